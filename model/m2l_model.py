@@ -1,0 +1,628 @@
+#!/usr/bin/env python3
+# BILBY-M2L reference model
+
+import argparse
+import random
+import sys
+from dataclasses import dataclass
+from fractions import Fraction
+from pathlib import Path
+
+NODES = 64
+RANK_MAX = 32
+BANKS = 4
+BANK_WORDS = 64
+SLOTS = 16
+BEATS = 263
+SIGMA_BEAT = 256
+WEIGHT_BEAT = 258
+HEADER_BEAT = 262
+CHARGE_BEATS = 16
+RESULT_BEATS = 32
+ACC_BITS = 40
+
+INT16_MIN = -(1 << 15)
+INT16_MAX = (1 << 15) - 1
+INT32_MIN = -(1 << 31)
+INT32_MAX = (1 << 31) - 1
+
+# header fields as (low bit, width)
+HEADER_FIELDS = {
+    "code": (0, 16),
+    "rank_minus_1": (16, 5),
+    "v_shift": (24, 5),
+    "s_shift": (32, 5),
+    "o_shift": (40, 5),
+}
+HEADER_FIELD_MASK = sum(((1 << width) - 1) << low for low, width in HEADER_FIELDS.values())
+
+
+# rounding and saturation
+
+def rnd(x, n):
+    if n == 0:
+        return x
+    s = 1 if x < 0 else 0
+    return (x + (1 << (n - 1)) - s) >> n
+
+
+def sat(x, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return min(max(x, low), high)
+
+
+def sat16(x):
+    return sat(x, 16)
+
+
+def sat32(x):
+    return sat(x, 32)
+
+
+# arithmetic steps
+
+def check_int16(name, values):
+    for value in values:
+        if not isinstance(value, int) or not INT16_MIN <= value <= INT16_MAX:
+            raise ValueError(f"{name} holds {value!r}, outside 16-bit signed")
+
+
+def check_accumulator(name, values):
+    for value in values:
+        if not -(1 << (ACC_BITS - 1)) <= value < (1 << (ACC_BITS - 1)):
+            raise OverflowError(f"{name} {value} overflows {ACC_BITS} bits")
+
+
+def weigh(q, w):
+    return [sat16(rnd(w[j] * q[j], 15)) for j in range(NODES)]
+
+
+def v_stage(Vt, wq, rank):
+    return [sum(Vt[k][j] * wq[j] for j in range(NODES)) for k in range(rank)]
+
+
+def scale(sigma, tn, s_shift):
+    return [sat16(rnd(sigma[k] * tn[k], s_shift)) for k in range(len(tn))]
+
+
+def u_stage(Ut, s, rank):
+    return [sum(Ut[k][i] * s[k] for k in range(rank)) for i in range(NODES)]
+
+
+def pair_trace(q, w, Vt, sigma, Ut, rank, v_shift, s_shift, o_shift):
+    if not 1 <= rank <= RANK_MAX:
+        raise ValueError(f"rank {rank} outside 1..{RANK_MAX}")
+    for name, shift in (("v_shift", v_shift), ("s_shift", s_shift), ("o_shift", o_shift)):
+        if not 0 <= shift <= 31:
+            raise ValueError(f"{name} {shift} outside 0..31")
+    check_int16("q", q[:NODES])
+    check_int16("w", w[:NODES])
+    check_int16("sigma", sigma[:rank])
+    for k in range(rank):
+        check_int16(f"Vt[{k}]", Vt[k][:NODES])
+        check_int16(f"Ut[{k}]", Ut[k][:NODES])
+
+    wq_product = [w[j] * q[j] for j in range(NODES)]
+    wq = weigh(q, w)
+    t = v_stage(Vt, wq, rank)
+    check_accumulator("t", t)
+    tn = [sat16(rnd(x, v_shift)) for x in t]
+    s_product = [sigma[k] * tn[k] for k in range(rank)]
+    s = scale(sigma, tn, s_shift)
+    L = u_stage(Ut, s, rank)
+    check_accumulator("L", L)
+    out = [sat32(rnd(x, o_shift)) for x in L]
+
+    # every narrowing as (input, shift, width, result)
+    narrowings = {
+        "wq": (wq_product, 15, 16, wq),
+        "tn": (t, v_shift, 16, tn),
+        "s": (s_product, s_shift, 16, s),
+        "out": (L, o_shift, 32, out),
+    }
+    return {"wq": wq, "t": t, "tn": tn, "s": s, "L": L, "out": out, "narrowings": narrowings}
+
+
+def compute_pair(q, w, Vt, sigma, Ut, rank, v_shift, s_shift, o_shift):
+    return pair_trace(q, w, Vt, sigma, Ut, rank, v_shift, s_shift, o_shift)["out"]
+
+
+# offset factors
+
+@dataclass
+class Offset:
+    code: int
+    rank: int
+    v_shift: int
+    s_shift: int
+    o_shift: int
+    w: list
+    Vt: list
+    sigma: list
+    Ut: list
+    spare: int = 0
+
+    def __post_init__(self):
+        # Rows at and above the rank travel on the stream too, so pad them.
+        self.w = list(self.w) + [0] * (NODES - len(self.w))
+        self.sigma = list(self.sigma) + [0] * (RANK_MAX - len(self.sigma))
+        self.Vt = [list(row) for row in self.Vt] + [[0] * NODES for _ in range(RANK_MAX - len(self.Vt))]
+        self.Ut = [list(row) for row in self.Ut] + [[0] * NODES for _ in range(RANK_MAX - len(self.Ut))]
+        if self.spare & HEADER_FIELD_MASK:
+            raise ValueError("spare header bits overlap the header fields")
+
+    def compute(self, q):
+        return compute_pair(q, self.w, self.Vt, self.sigma, self.Ut, self.rank,
+                            self.v_shift, self.s_shift, self.o_shift)
+
+    def trace(self, q):
+        return pair_trace(q, self.w, self.Vt, self.sigma, self.Ut, self.rank,
+                          self.v_shift, self.s_shift, self.o_shift)
+
+
+# word packing
+
+def pack(values, width):
+    mask = (1 << width) - 1
+    word = 0
+    for n, value in enumerate(values):
+        word |= (value & mask) << (width * n)
+    return word
+
+
+def unpack(word, width, count):
+    mask = (1 << width) - 1
+    values = []
+    for n in range(count):
+        value = (word >> (width * n)) & mask
+        if value >> (width - 1):
+            value -= 1 << width
+        values.append(value)
+    return values
+
+
+def bank_geometry(lanes):
+    if lanes not in (8, 16):
+        raise ValueError(f"LANES {lanes} is not 8 or 16")
+    return lanes // 4, NODES // lanes
+
+
+def bank_slot(lanes, bank, address, slot):
+    """Return (stage, k, column) of the factor held in one slot of a bank word."""
+    lanes_per_bank, cycles_per_word = bank_geometry(lanes)
+    c, m = divmod(slot, lanes_per_bank)
+    if address < 32:
+        v = address // (NODES // cycles_per_word)
+        k = lanes * v + lanes_per_bank * bank + m
+        j = cycles_per_word * (address % (NODES // cycles_per_word)) + c
+        return "V", k, j
+    u = (address - 32) // (32 // cycles_per_word)
+    i = lanes * u + lanes_per_bank * bank + m
+    k = cycles_per_word * ((address - 32) % (32 // cycles_per_word)) + c
+    return "U", k, i
+
+
+def header_word(offset):
+    fields = {
+        "code": offset.code,
+        "rank_minus_1": offset.rank - 1,
+        "v_shift": offset.v_shift,
+        "s_shift": offset.s_shift,
+        "o_shift": offset.o_shift,
+    }
+    word = offset.spare
+    for name, value in fields.items():
+        low, width = HEADER_FIELDS[name]
+        if not 0 <= value < (1 << width):
+            raise ValueError(f"header field {name} = {value} does not fit {width} bits")
+        word |= value << low
+    return word
+
+
+def factor_beats(offset, lanes=16):
+    beats = []
+
+    # bank words
+    for beat in range(BANKS * BANK_WORDS):
+        bank, address = divmod(beat, BANK_WORDS)
+        values = []
+        for slot in range(SLOTS):
+            stage, k, column = bank_slot(lanes, bank, address, slot)
+            matrix = offset.Vt if stage == "V" else offset.Ut
+            values.append(matrix[k][column])
+        check_int16(f"bank word {beat}", values)
+        beats.append(pack(values, 16))
+
+    # singular values and weights
+    for n in range(2):
+        beats.append(pack(offset.sigma[16 * n:16 * n + 16], 16))
+    for n in range(4):
+        beats.append(pack(offset.w[16 * n:16 * n + 16], 16))
+    check_int16("sigma", offset.sigma)
+    check_int16("w", offset.w)
+
+    beats.append(header_word(offset))
+    return beats
+
+
+def decode_beats(beats, lanes=16):
+    if len(beats) != BEATS:
+        raise ValueError(f"{len(beats)} beats, expected {BEATS}")
+    Vt = [[None] * NODES for _ in range(RANK_MAX)]
+    Ut = [[None] * NODES for _ in range(RANK_MAX)]
+
+    # bank words, each factor exactly once
+    for beat in range(BANKS * BANK_WORDS):
+        bank, address = divmod(beat, BANK_WORDS)
+        values = unpack(beats[beat], 16, SLOTS)
+        for slot in range(SLOTS):
+            stage, k, column = bank_slot(lanes, bank, address, slot)
+            matrix = Vt if stage == "V" else Ut
+            if matrix[k][column] is not None:
+                raise ValueError(f"{stage}t[{k}][{column}] is placed twice")
+            matrix[k][column] = values[slot]
+    for name, matrix in (("Vt", Vt), ("Ut", Ut)):
+        if any(value is None for row in matrix for value in row):
+            raise ValueError(f"{name} is not covered by the bank words")
+
+    sigma = unpack(beats[SIGMA_BEAT], 16, 16) + unpack(beats[SIGMA_BEAT + 1], 16, 16)
+    w = []
+    for n in range(4):
+        w += unpack(beats[WEIGHT_BEAT + n], 16, 16)
+
+    header = beats[HEADER_BEAT]
+    fields = {}
+    for name, (low, width) in HEADER_FIELDS.items():
+        fields[name] = (header >> low) & ((1 << width) - 1)
+    return Offset(code=fields["code"], rank=fields["rank_minus_1"] + 1,
+                  v_shift=fields["v_shift"], s_shift=fields["s_shift"], o_shift=fields["o_shift"],
+                  w=w, Vt=Vt, sigma=sigma, Ut=Ut, spare=header & ~HEADER_FIELD_MASK)
+
+
+def charge_beats(q):
+    check_int16("q", q)
+    return [pack(q[4 * n:4 * n + 4], 16) for n in range(CHARGE_BEATS)]
+
+
+def decode_charges(beats):
+    q = []
+    for word in beats:
+        q += unpack(word, 16, 4)
+    return q
+
+
+def result_beats(out):
+    for value in out:
+        if not INT32_MIN <= value <= INT32_MAX:
+            raise ValueError(f"result {value} outside 32-bit signed")
+    return [pack(out[2 * n:2 * n + 2], 32) for n in range(RESULT_BEATS)]
+
+
+def decode_results(beats):
+    out = []
+    for word in beats:
+        out += unpack(word, 32, 2)
+    return out
+
+
+# case folders
+
+def read_hex(path):
+    words = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        text = line.strip()
+        if not text or text.startswith("//"):
+            continue
+        try:
+            words.append(int(text, 16))
+        except ValueError:
+            raise ValueError(f"{path}:{number}: not a hex word: {text!r}") from None
+    return words
+
+
+def verify_case(folder):
+    """Recompute expected.hex of a case folder from its beats and charges."""
+    folder = Path(folder)
+    meta = read_hex(folder / "meta.hex")
+    if len(meta) != 2:
+        raise ValueError(f"{folder}/meta.hex holds {len(meta)} words, expected 2")
+    offsets_count, pairs_count = meta
+    beats = read_hex(folder / "beats.hex")
+    pairs = read_hex(folder / "pairs.hex")
+    charges = read_hex(folder / "charges.hex")
+    expected = read_hex(folder / "expected.hex")
+    sizes = ((beats, BEATS * offsets_count, "beats"), (pairs, pairs_count, "pairs"),
+             (charges, CHARGE_BEATS * pairs_count, "charges"),
+             (expected, RESULT_BEATS * pairs_count, "expected"))
+    for words, count, name in sizes:
+        if len(words) != count:
+            raise ValueError(f"{folder}/{name}.hex holds {len(words)} words, expected {count}")
+
+    offsets = [decode_beats(beats[BEATS * o:BEATS * (o + 1)]) for o in range(offsets_count)]
+    mismatches = 0
+    previous = 0
+    for p, descriptor in enumerate(pairs):
+        index = descriptor & 0xFF
+        if index >= offsets_count or index < previous:
+            raise ValueError(f"pair {p} names offset {index}, out of order or range")
+        previous = index
+        q = decode_charges(charges[CHARGE_BEATS * p:CHARGE_BEATS * (p + 1)])
+        out = offsets[index].compute(q)
+        words = result_beats(out)
+        for n in range(RESULT_BEATS):
+            if words[n] != expected[RESULT_BEATS * p + n]:
+                mismatches += 1
+    return pairs_count, mismatches
+
+
+# self-test
+
+def reference_rnd(x, n):
+    # Round half away from zero with exact fractions, independent of rnd().
+    value = Fraction(x, 1 << n)
+    magnitude = int(abs(value) + Fraction(1, 2))
+    return magnitude if value >= 0 else -magnitude
+
+
+def random_offset(rng, rank):
+    def value():
+        return rng.randint(INT16_MIN, INT16_MAX)
+    return Offset(code=rng.randint(0, 0xFFFF), rank=rank,
+                  v_shift=rng.randint(0, 31), s_shift=rng.randint(0, 31), o_shift=rng.randint(0, 31),
+                  w=[value() for _ in range(NODES)],
+                  Vt=[[value() for _ in range(NODES)] for _ in range(RANK_MAX)],
+                  sigma=[value() for _ in range(RANK_MAX)],
+                  Ut=[[value() for _ in range(NODES)] for _ in range(RANK_MAX)])
+
+
+def selftest_checks():
+    checks = []
+
+    def check(function):
+        checks.append(function)
+        return function
+
+    @check
+    def rounding_at_halves():
+        cases = [
+            (1, 1, 1), (-1, 1, -1), (3, 1, 2), (-3, 1, -2), (2, 1, 1), (-2, 1, -1),
+            (1 << 14, 15, 1), (-(1 << 14), 15, -1), (3 << 14, 15, 2), (-(3 << 14), 15, -2),
+            ((1 << 14) - 1, 15, 0), (-(1 << 14) + 1, 15, 0),
+            (1 << 30, 31, 1), (-(1 << 30), 31, -1), (3 << 30, 31, 2), (-(3 << 30), 31, -2),
+            ((1 << 30) - 1, 31, 0), (-(1 << 30) + 1, 31, 0), (-1, 31, 0),
+            (-(1 << 36), 31, -32), ((1 << 36) - 1, 31, 32),
+            (12345, 0, 12345), (-12345, 0, -12345), (-(1 << 39), 0, -(1 << 39)),
+        ]
+        return [f"rnd({x}, {n}) = {rnd(x, n)}, expected {want}"
+                for x, n, want in cases if rnd(x, n) != want]
+
+    @check
+    def rounding_against_fractions():
+        rng = random.Random(11)
+        errors = []
+        values = list(range(-70, 71))
+        for n in range(32):
+            samples = values + [rng.randint(-(1 << 39), (1 << 39) - 1) for _ in range(200)]
+            samples += [sign * ((2 * rng.randint(0, 1 << 8) + 1) << (n - 1)) for sign in (1, -1)
+                        for _ in range(20)] if n else []
+            for x in samples:
+                if rnd(x, n) != reference_rnd(x, n):
+                    errors.append(f"rnd({x}, {n}) = {rnd(x, n)}, exact {reference_rnd(x, n)}")
+        return errors[:10]
+
+    @check
+    def saturation_at_both_ends():
+        cases = [
+            (sat16, 32767, 32767), (sat16, 32768, 32767), (sat16, 1 << 36, 32767),
+            (sat16, -32768, -32768), (sat16, -32769, -32768), (sat16, -(1 << 36), -32768),
+            (sat32, INT32_MAX, INT32_MAX), (sat32, INT32_MAX + 1, INT32_MAX),
+            (sat32, INT32_MIN, INT32_MIN), (sat32, INT32_MIN - 1, INT32_MIN),
+            (sat16, 0, 0), (sat32, -1, -1),
+        ]
+        errors = [f"{function.__name__}({x}) = {function(x)}, expected {want}"
+                  for function, x, want in cases if function(x) != want]
+
+        # weighting saturates only upwards
+        if weigh([INT16_MIN] * NODES, [INT16_MIN] * NODES)[0] != INT16_MAX:
+            errors.append("w = q = -32768 does not saturate wq to 32767")
+        if weigh([INT16_MAX] * NODES, [INT16_MIN] * NODES)[0] != -32767:
+            errors.append("w = -32768, q = 32767 does not give wq = -32767")
+        return errors
+
+    @check
+    def pair_saturates_at_shift_0():
+        # wq = 32767, t = 64 * 32767 * 32767, tn and s saturate, L = 32 * Ut * s
+        minimum = [INT16_MIN] * NODES
+        Vt = [[INT16_MAX] * NODES for _ in range(RANK_MAX)]
+        Ut = [[INT16_MAX] * NODES for _ in range(RANK_MAX)]
+        errors = []
+        for sign, want in ((INT16_MAX, INT32_MAX), (INT16_MIN, INT32_MIN)):
+            trace = pair_trace(minimum, minimum, Vt, [sign] * RANK_MAX, Ut, RANK_MAX, 0, 0, 0)
+            if trace["tn"] != [INT16_MAX] * RANK_MAX:
+                errors.append("tn does not saturate high")
+            if trace["s"] != [sat16(sign * INT16_MAX)] * RANK_MAX:
+                errors.append(f"s = {trace['s'][0]} with sigma {sign}")
+            if trace["out"] != [want] * NODES:
+                errors.append(f"out = {trace['out'][0]}, expected {want}")
+        return errors
+
+    @check
+    def pair_at_shift_31():
+        # wq = 32767, t = -(64 * 32767 * 32768) = -(2^36 - 2^21), tn = -32
+        Vt = [[INT16_MIN] * NODES for _ in range(RANK_MAX)]
+        Ut = [[INT16_MIN] * NODES for _ in range(RANK_MAX)]
+        sigma = [INT16_MAX] * RANK_MAX
+        trace = pair_trace([INT16_MIN] * NODES, [INT16_MIN] * NODES, Vt, sigma, Ut, RANK_MAX, 31, 31, 0)
+        errors = []
+        if trace["tn"] != [-32] * RANK_MAX:
+            errors.append(f"tn = {trace['tn'][0]}, expected -32")
+        if trace["s"] != [0] * RANK_MAX:
+            errors.append(f"s = {trace['s'][0]}, expected 0 (-32 * 32767 / 2^31)")
+
+        # tn = -32768 and sigma = 32767 saturate s to -32768, so L = 2^30, which rounds to 1 at shift 31
+        Ut = [[INT16_MIN] * NODES] + [[0] * NODES for _ in range(RANK_MAX - 1)]
+        trace = pair_trace([INT16_MIN] * NODES, [INT16_MIN] * NODES, Vt, sigma, Ut, 1, 0, 0, 31)
+        if trace["s"][0] != INT16_MIN or trace["out"] != [1] * NODES:
+            errors.append(f"s = {trace['s'][0]}, out = {trace['out'][0]}, expected -32768 and 1")
+        return errors
+
+    @check
+    def hand_worked_example():
+        # q0 = 1000 and w0 = 0.5 give wq0 = 500; q1 = -3 and w1 = 32767 give -98301 / 2^15 = -2.9999, so -3
+        # t0 = 8192 * 500 + (-32768) * (-3) = 2^22, so tn0 = 4096 at v_shift 10
+        # s0 = 24576 * 4096 / 2^15 = 3072
+        # L = 3072 * (32767, -32768, 1, -1), over 2^11: 49150.5, -49152, 1.5, -1.5
+        q = [1000, -3] + [0] * 62
+        w = [16384, 32767] + [0] * 62
+        Vt = [[8192, -32768] + [0] * 62]
+        Ut = [[32767, -32768, 1, -1] + [0] * 60]
+        trace = pair_trace(q, w, Vt, [24576], Ut, 1, 10, 15, 11)
+        want = {"wq": [500, -3] + [0] * 62, "t": [1 << 22], "tn": [4096], "s": [3072],
+                "out": [49151, -49152, 2, -2] + [0] * 60}
+        return [f"{name} = {trace[name][:4]}, expected {value[:4]}"
+                for name, value in want.items() if trace[name] != value]
+
+    @check
+    def rows_above_rank_ignored():
+        rng = random.Random(12)
+        offset = random_offset(rng, 7)
+        q = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
+        before = offset.compute(q)
+        for k in range(7, RANK_MAX):
+            offset.sigma[k] = rng.randint(INT16_MIN, INT16_MAX)
+            offset.Vt[k] = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
+            offset.Ut[k] = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
+        return [] if offset.compute(q) == before else ["rows at or above the rank change the result"]
+
+    @check
+    def bank_words_by_hand():
+        # mark each factor with its position: Vt[k][j] = 64 k + j, Ut[k][i] = -(64 k + i) - 1
+        Vt = [[64 * k + j for j in range(NODES)] for k in range(RANK_MAX)]
+        Ut = [[-(64 * k + i) - 1 for i in range(NODES)] for k in range(RANK_MAX)]
+        offset = Offset(code=0x1234, rank=32, v_shift=1, s_shift=2, o_shift=3,
+                        w=list(range(NODES)), Vt=Vt, sigma=list(range(RANK_MAX)), Ut=Ut)
+        # (lanes, beat, slot, value): bank 1 word 17 is V pass 1, lanes 20..23, j = 4..7 with 16 lanes
+        cases = [
+            (16, 0, 0, Vt[0][0]), (16, 0, 5, Vt[1][1]), (16, 64 + 17, 0, Vt[20][4]),
+            (16, 64 + 17, 15, Vt[23][7]), (16, 192 + 31, 15, Vt[31][63]),
+            (16, 32, 0, Ut[0][0]), (16, 32, 6, Ut[1][2]), (16, 128 + 45, 9, Ut[22][25]),
+            (16, 192 + 63, 15, Ut[31][63]),
+            (8, 0, 3, Vt[1][1]), (8, 64 + 9, 0, Vt[10][8]), (8, 192 + 31, 15, Vt[31][63]),
+            (8, 32, 15, Ut[7][1]), (8, 64 + 37, 4, Ut[10][10]), (8, 192 + 63, 15, Ut[31][63]),
+        ]
+        errors = []
+        for lanes in (16, 8):
+            beats = factor_beats(offset, lanes)
+            for case_lanes, beat, slot, want in cases:
+                got = unpack(beats[beat], 16, SLOTS)[slot]
+                if case_lanes == lanes and got != want:
+                    errors.append(f"LANES {lanes} beat {beat} slot {slot} = {got}, expected {want}")
+            if beats[SIGMA_BEAT + 1] != pack(range(16, 32), 16):
+                errors.append("sigma[16..31] misplaced")
+            if unpack(beats[WEIGHT_BEAT + 3], 16, 16)[15] != 63:
+                errors.append("w[63] misplaced")
+            if beats[HEADER_BEAT] != 0x1234 | 31 << 16 | 1 << 24 | 2 << 32 | 3 << 40:
+                errors.append(f"header {beats[HEADER_BEAT]:x}")
+        return errors
+
+    @check
+    def bank_format_round_trip():
+        rng = random.Random(13)
+        errors = []
+        for lanes in (16, 8):
+            for rank in (1, 16, 20, 32):
+                offset = random_offset(rng, rank)
+                offset.spare = rng.getrandbits(256) & ~HEADER_FIELD_MASK
+                beats = factor_beats(offset, lanes)
+                if len(beats) != BEATS or any(not 0 <= b < (1 << 256) for b in beats):
+                    errors.append(f"LANES {lanes}: bad beat list")
+                if decode_beats(beats, lanes) != offset:
+                    errors.append(f"LANES {lanes} rank {rank}: decode differs from the factors")
+                other = 8 if lanes == 16 else 16
+                if decode_beats(beats, other) == offset:
+                    errors.append(f"LANES {lanes} words decode the same as LANES {other}")
+        return errors
+
+    @check
+    def port_beats():
+        errors = []
+        q = [1, -1, INT16_MIN, INT16_MAX] + list(range(60))
+        words = charge_beats(q)
+        if words[0] != 0x7FFF8000FFFF0001:
+            errors.append(f"charge beat 0 = {words[0]:016x}")
+        if decode_charges(words) != q:
+            errors.append("charge round trip")
+        out = [INT32_MIN, -1, INT32_MAX, 5] + list(range(-30, 30))
+        words = result_beats(out)
+        if words[0] != 0xFFFFFFFF80000000 or words[1] != 0x000000057FFFFFFF:
+            errors.append(f"result beats 0 and 1 = {words[0]:016x} {words[1]:016x}")
+        if decode_results(words) != out:
+            errors.append("result round trip")
+        return errors
+
+    @check
+    def accumulator_bound():
+        worst = NODES * (INT16_MIN * INT16_MIN)
+        return [] if worst < (1 << (ACC_BITS - 1)) else [f"64 products reach {worst}"]
+
+    return checks
+
+
+def selftest(break_rounding=False):
+    if break_rounding:
+        # Round halves upwards instead of away from zero, to see the checks catch it.
+        def broken_rnd(x, n):
+            return x if n == 0 else (x + (1 << (n - 1))) >> n
+        globals()["rnd"] = broken_rnd
+        print("rounding broken on purpose: halves round upwards")
+
+    passed = failed = 0
+    for check in selftest_checks():
+        try:
+            errors = check()
+        except Exception as error:
+            errors = [f"raised {type(error).__name__}: {error}"]
+        if errors:
+            failed += 1
+            print(f"FAIL {check.__name__}")
+            for line in errors[:5]:
+                print(f"     {line}")
+        else:
+            passed += 1
+            print(f"ok   {check.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return failed == 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="BILBY-M2L reference model")
+    parser.add_argument("--selftest", action="store_true", help="run the model's own checks")
+    parser.add_argument("--break-rounding", action="store_true",
+                        help="with --selftest, round halves upwards so that the checks must fail")
+    parser.add_argument("--verify-case", metavar="DIR", nargs="+",
+                        help="recompute expected.hex of case folders from their beats and charges")
+    args = parser.parse_args()
+
+    if args.break_rounding and not args.selftest:
+        parser.error("--break-rounding needs --selftest")
+    if not args.selftest and not args.verify_case:
+        parser.error("give --selftest or --verify-case")
+
+    ok = True
+    if args.selftest:
+        ok = selftest(args.break_rounding)
+    for folder in args.verify_case or []:
+        try:
+            pairs, mismatches = verify_case(folder)
+        except (OSError, ValueError) as error:
+            print(f"FAIL {folder}: {error}")
+            ok = False
+            continue
+        print(f"{'ok  ' if mismatches == 0 else 'FAIL'} {folder}: {pairs} pairs, {mismatches} result beats differ")
+        ok = ok and mismatches == 0
+    return 0 if ok else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
