@@ -330,11 +330,11 @@ Register map
    * - 0x010, 0x011
      - TABLE0, TABLE1
      - read
-     - offset table of buffer 0 or 1: bits 1..0 state, bit 2 short, bit 3 retired, bits 12..4 beat count, bits 17..13 rank minus 1, bits 31..16 offset code
+     - offset table of buffer 0 or 1: bits 1..0 state, bit 2 short, bit 3 retired, bits 12..4 beat count, bits 31..16 offset code
    * - 0x012, 0x013
      - SHIFT0, SHIFT1
      - read
-     - ``v_shift`` in bits 4..0, ``s_shift`` in bits 12..8, ``o_shift`` in bits 20..16 of buffer 0 or 1
+     - ``v_shift`` in bits 4..0, ``s_shift`` in bits 12..8, ``o_shift`` in bits 20..16 and rank minus 1 in bits 28..24, of buffer 0 or 1
 
 Every register reads 0 after core reset, except ID. The counters are 32 bits and wrap. Offset code, rank, shifts and beat count keep the values of the last load until the first beat of the next load.
 

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases. The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With V(p+1) scheduled before U(p), a buffer was freed 128 cycles before the weighting of the offset after next needed it, against about 290 cycles for credits and a load, so the lanes idled 95 to 135 cycles an offset.
+     - high
+     - Pairs run in order, V(p) then U(p). The buffer is free 384 cycles before it is needed.
+     - bench ``workload``: FIGURE pair_cycles at rank 32, two pairs an offset, offsets alternating buffers
+   * - R2
+     - With the interleaved order, one drain register took t[0..15], then t[16..31], then L of the previous pair before the scale unit had read t.
+     - high
+     - In-order pairs. Each V drain is read before the next drain, and one ``s`` buffer is enough.
+     - bench ``review``: back-to-back pairs at ranks 32 and 16, bit-exact
+   * - R3
+     - Nothing carried ``res_ready`` back to the lanes, so 40 beats overflowed any FIFO, and at rank 4 a U pass ended before its drain had left.
+     - high
+     - A U pass starts only with room in the result FIFO for its beats and those still in the drain.
+     - bench ``random`` (``res_ready`` low for 1,000 cycles, random ``res_ready``) and ``review`` (ranks 1 to 7)
+   * - R4
+     - With the interleaved order, the last pair of offset A on buffer 0 followed by a pair of offset C on buffer 0 deadlocked.
+     - high
+     - In-order pairs, and no stage waits on a later pair.
+     - bench ``review``: that queue order completes
+   * - R5
+     - An engine with no pair for an offset never gave the credit for its buffer, so the row never reloaded it.
+     - high
+     - A release-only descriptor, one charge beat with ``chg_desc[18]``, frees the buffer after the earlier pairs.
+     - bench ``review``: offset freed by a release
+   * - R6
+     - A core reset in mid-load cut the forward stream for the engines downstream, a reset in a charge vector misframed every later vector, ``chg_ready`` stayed high in the first edge of reset, and a dropped beat hung the row.
+     - high
+     - The header closes every load, a short load sets an error and still runs, ``chg_first`` frames vectors, ready and acknowledge outputs are cleared asynchronously, and a core reset goes with the row's reset.
+     - bench ``resets`` and ``errors``
+   * - R7
+     - Register-file flops behind a clock gate saw no edge during reset and held X after it.
+     - medium
+     - The clock gate wrapper opens its gate during its domain's reset.
+     - four-state run with no unknown control output after reset
+   * - R8
+     - A core reset alone cleared the read data after the cfg side had caught the acknowledge, and a cfg reset alone cleared the address and data that the core side was sampling.
+     - medium
+     - The held address, data and write flag of the bridge have no reset. Only the request and acknowledge levels reset.
+     - bench ``resets``: each reset alone at its minimum length, in each cycle of a control transfer
+   * - R9
+     - At 12 lanes a bank would serve three lanes and a 16-factor word would not divide, and a pair would take 384 cycles against 341.
+     - medium
+     - LANES is 8 or 16, and elaboration stops on any other value.
+     - elaboration of the top with LANES = 12 fails
+   * - R10
+     - Two scale beats 10 cycles apart overwrote the staging register, and the load still became ready with wrong weights and no error.
+     - medium
+     - A scale beat that arrives while the staging register is busy is not written, sets ERROR.SPACING and marks the load short.
+     - bench ``errors``: two scale beats 10 cycles apart
+   * - R11
+     - Ranks other than 16 and 32 can't meet 8 cycles a unit of rank with 16 lanes, and below rank 10 the single scale multiplier, below rank 4 the result port, rule it out.
+     - medium
+     - The figure binds at rank 32. The plan tabulates the other ranks with bounds, and the shortfall is a known limitation.
+     - bench ``ranks``: FIGURE rank20_pair_cycles against the table
+   * - R12
+     - Every macro input needs 55 ps of hold at every corner, and macro clocks hung on the tree after it was built would need about 2,200 delay cells.
+     - medium
+     - The macro clock pins are sinks of the register tree, about 40 ps ahead of the registers.
+     - hold at FF after clock tree synthesis, with the count of hold cells at macro inputs
+   * - R13
+     - Banks flush north and south leave a 40.4 um middle band, and a charge macro stacked over the scale macro reached 17 um into it.
+     - low
+     - The bands follow from the macro sizes, and the charge and scale macros sit side by side, flush north.
+     - floorplan check in CI
+   * - R14
+     - Counted from the clock pin, ``fac_out`` would arrive 94 ps late with 350 ps of insertion delay.
+     - none
+     - No change. Port budgets count from the mean clock arrival at the registers, and the port registers sit near that mean.
+     - sign-off port budgets and port skew, and the abutted-pair timing from the Liberty views
+   * - S1
+     - A pair meant for a buffer's next load could start on the old load's weights and factors, when a release of the other buffer let it reach the head while the buffer was still loaded and in use.
+     - high
+     - A last-use pair or a release retires its buffer, and later descriptors for it wait for its next header.
+     - bench ``review``: P1 (tag 0, last use), release of tag 1, P2 (tag 0, next load) gives P2 the new load's results
+   * - S2
+     - At ranks 1 to 4 a U pass ended before the previous pass's beats had left the drain register, which checked only FIFO space, so results were overwritten.
+     - high
+     - A U pass starts only when the FIFO has room for its beats and for those still in the drain.
+     - bench ``review``: rank 4, empty FIFO, ``res_ready`` high, all results intact
+   * - S3
+     - Opening clock gates during reset let the bridge's read data register, which has no reset, load changing values while the cfg side was about to copy it.
+     - medium
+     - The held registers of the bridge use a clock gate that does not open in reset, and their load enables are blocked during their own domain's reset.
+     - bench ``resets``: core reset alone in each cycle of a control read
