@@ -1,0 +1,143 @@
+# BILBY-M2L build
+
+DESIGN := bilby_m2l
+THREADS ?= 8
+BUILD := build
+export THREADS
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+export BUILD_DIR := $(BUILD)
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+LIB_FILES := $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files $$macro_lib_files]' | tclsh)
+SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+include tools/tools.mk
+include tools/bench.mk
+
+# Settings sections that every stage reads, and each stage's own
+COMMON_SETTINGS := Libraries|Cells kept out of the netlist|Checkpoints
+
+.PHONY: all synth floorplan scan pdn place equiv equiv-synth flowcheck flowcheck-selftest clean \
+	ci signoff-function signoff-early model-check lanes-check
+
+all: place
+
+# $(call stage,NAME,INPUT FILES,SETTINGS SECTIONS,OUTPUT,COMMAND)
+# Run COMMAND unless the inputs hash to the value kept from its last good run and OUTPUT is there.
+# The hash covers the input files, the stage's sections of the settings and the tool command lines.
+define stage
+	@mkdir -p $(BUILD)/$(1)
+	@hash=$$( { sha256sum $(2) tools/tools.mk; \
+		awk -v keep='^# ($(COMMON_SETTINGS)|$(3))$$' 'previous == "" && /^# / { on = ($$0 ~ keep) } on { print } { previous = $$0 }' flow/settings.tcl; \
+		} | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ "$$(cat $(BUILD)/$(1)/inputs.sha256 2>/dev/null)" = "$$hash" ]; then \
+		echo "$(1): inputs unchanged, kept $(4)"; \
+	else \
+		echo "$(1): running"; \
+		rm -f $(BUILD)/$(1)/inputs.sha256; \
+		$(5) || exit 1; \
+		echo "$$hash" > $(BUILD)/$(1)/inputs.sha256; \
+		echo "$(1): done"; \
+	fi
+endef
+
+# Synthesis
+synth:
+	$(call stage,synth,$(RTL_FILES) $(wildcard design.json) tools/synth.tcl constraints/$(DESIGN)_func.sdc,Synthesis,$(BUILD)/synth/$(DESIGN).v,\
+		test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }; \
+		RTL_FILES="$(RTL_FILES)" $(SYNTH) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
+		$(call check_log,$(BUILD)/synth/synth.log,$(SYNTH_MISSES)); \
+		python3 tools/unit_cells.py $(BUILD)/synth/cells_by_module.rpt | tee $(BUILD)/synth/cells_by_unit.rpt)
+
+# $(call layout,NAME,SCRIPT): run one layout stage script and check its log
+layout = $(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(1).log 2>&1 || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }; \
+	$(call check_log,$(BUILD)/$(1)/$(1).log,$(PNR_MISSES))
+
+# Floorplan, then the scan flop swap on it
+floorplan: synth
+	$(call stage,floorplan,$(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/common.tcl $(SDC_FILES),Floorplan,$(BUILD)/floorplan/$(DESIGN).odb,\
+		$(call layout,floorplan,floorplan))
+	$(call stage,scan,$(BUILD)/floorplan/$(DESIGN).odb flow/scan_swap.tcl flow/common.tcl $(SDC_FILES),Scan,$(BUILD)/scan/$(DESIGN).odb,\
+		$(call layout,scan,scan_swap))
+
+scan: floorplan
+
+pdn: floorplan
+	$(call stage,pdn,$(BUILD)/scan/$(DESIGN).odb flow/pdn.tcl flow/common.tcl $(SDC_FILES),Power grid,$(BUILD)/pdn/$(DESIGN).odb,\
+		$(call layout,pdn,pdn))
+
+# Global and detailed placement with repair, into build/place/bilby_m2l.def
+place: pdn
+	$(call stage,place,$(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Placement,$(BUILD)/place/$(DESIGN).def,\
+		$(call layout,place,place); \
+		cat $(BUILD)/place/reports/detailed.slack.rpt $(BUILD)/place/reports/detailed.cells.rpt; \
+		IMAGE_DEF=$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$(BUILD)/place/$(DESIGN).png $(IMAGE) flow/image.tcl > $(BUILD)/place/image.log 2>&1; \
+		test -s $(BUILD)/place/$(DESIGN).png || { echo "place: no picture written"; exit 1; })
+
+# Equivalence of the placed or the synthesized netlist with the RTL
+equiv: place
+	$(EQUIV) $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/hints $(BUILD)/equiv/place $(LIB_FILES) -- $(RTL_FILES)
+
+equiv-synth: synth
+	$(EQUIV) $(BUILD)/synth/$(DESIGN).v $(BUILD)/synth/hints $(BUILD)/equiv/synth $(LIB_FILES) -- $(RTL_FILES)
+
+# Floorplan and scan targets of the placed design
+FLOWCHECK = python3 scripts/check_floorplan.py --lef-dir $(FLOW_HOME)/platforms/asap7/lef --settings flow/settings.tcl
+
+flowcheck: place
+	$(FLOWCHECK) --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def
+
+# Move one fac_out pin off its twin's offset in a copy of the placed DEF and expect the check to fail
+flowcheck-selftest: place
+	@mkdir -p $(BUILD)/flowcheck
+	python3 scripts/check_floorplan.py --move-pin 'fac_out_data[0]' 0.48 $(BUILD)/place/$(DESIGN).def $(BUILD)/flowcheck/moved_pin.def
+	@if $(FLOWCHECK) --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/flowcheck/moved_pin.def > $(BUILD)/flowcheck/moved_pin.log 2>&1; then \
+		cat $(BUILD)/flowcheck/moved_pin.log; echo "flowcheck-selftest: the moved pin was not caught"; exit 1; fi
+	@grep "fac_out_data\[0\]" $(BUILD)/flowcheck/moved_pin.log
+	@echo "flowcheck-selftest: the moved pin was caught"
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/equiv $(BUILD)/flowcheck
+
+# Sign-off configuration
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+
+# Testbench, coverage and mutants on the RTL
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Constraints and taps of the placed design in every mode and corner
+signoff-early: place
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+
+# Reference model self-test and the generated cases against their generator
+model-check:
+	python3 model/m2l_model.py --selftest
+	python3 model/make_cases.py --check
+
+# Elaboration accepts 8 and 16 lanes and stops on 12
+lanes-check:
+	@mkdir -p $(BUILD)/lanes
+	verilator --lint-only -Wno-fatal -GLANES=8 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv > $(BUILD)/lanes/8.log 2>&1
+	verilator --lint-only -Wno-fatal -GLANES=16 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv > $(BUILD)/lanes/16.log 2>&1
+	@if verilator --lint-only -Wno-fatal -GLANES=12 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv > $(BUILD)/lanes/12.log 2>&1; then \
+		echo "lanes-check: LANES = 12 elaborated"; exit 1; fi
+	@grep -q m2l_lanes_must_be_8_or_16 $(BUILD)/lanes/12.log
+	@echo "lanes-check: 8 and 16 elaborate, 12 stops"
+
+# Continuous integration: every step runs, and the summary counts the misses
+CI_STEPS := model-check lanes-check signoff-function place equiv flowcheck flowcheck-selftest signoff-early
+ci:
+	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "ci: $$step"; \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/ci/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "ci: $$step passed"; tail -3 $(BUILD)/ci/$$step.log; \
+		else \
+			failed=$$((failed + 1)); echo "ci: $$step FAILED"; tail -40 $(BUILD)/ci/$$step.log; \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

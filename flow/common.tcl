@@ -1,0 +1,154 @@
+# Stage steps used by every script
+
+proc read_libraries {} {
+    global tech_lef cell_lefs macro_lefs lib_files macro_lib_files
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    foreach lib [concat $lib_files $macro_lib_files] {
+        read_liberty $lib
+    }
+}
+
+proc read_constraints {} {
+    global synth_sdc rc_file dont_use_cells
+    read_sdc $synth_sdc
+    source $rc_file
+    set_dont_use $dont_use_cells
+}
+
+# Stop on register inputs or ports that no constraint reaches
+proc check_constrained {report} {
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -multiple_clock -generated_clocks -loops
+    }
+    set file [open $report w]
+    puts $file $text
+    close $file
+    if {[string trim $text] ne ""} {
+        puts $text
+        error "constraints leave parts of the design untimed, see $report"
+    }
+    puts "constraints: every endpoint and port is timed"
+}
+
+# Stop on supply pins that are on no net
+proc check_supplies {} {
+    set open_pins 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach term [$inst getITerms] {
+            set type [[$term getMTerm] getSigType]
+            if {$type in {POWER GROUND} && [$term getNet] eq "NULL"} {
+                incr open_pins
+                if {$open_pins <= 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$term getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open_pins} {
+        error "$open_pins supply pins are on no net"
+    }
+    puts "supplies: every supply pin is on its net"
+}
+
+# Stop on macros outside the die, off the grid or overlapping
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed"
+        }
+        if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            error "macro $name lies outside the die"
+        }
+        lassign [$inst getOrigin] x y
+        if {$x % $grid || $y % $grid} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach {other xl yl xh yh} $boxes {
+            if {[$box xMin] < $xh && $xl < [$box xMax] && [$box yMin] < $yh && $yl < [$box yMax]} {
+                error "macros $name and $other overlap"
+            }
+        }
+        lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    puts "macros: [expr {[llength $boxes] / 5}] inside the die, on the grid and apart"
+}
+
+proc write_stage {dir} {
+    global design
+    file mkdir $dir
+    write_db $dir/$design.odb
+    write_def $dir/$design.def
+    write_verilog $dir/$design.v
+}
+
+# Write slack, worst paths, utilization and cell counts of a stage
+proc report_stage {stage dir} {
+    set prefix $dir/$stage
+    report_worst_slack -max -digits 1 > $prefix.slack.rpt
+    report_tns -digits 1 >> $prefix.slack.rpt
+    report_worst_slack -min -digits 1 >> $prefix.slack.rpt
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $prefix.paths.rpt
+    report_checks -path_delay max -group_path_count 10 -format end -digits 1 > $prefix.ends.rpt
+    report_design_area > $prefix.area.rpt
+
+    # Count cells by kind and threshold voltage
+    set counts [dict create]
+    set macro_area 0.0
+    set cell_area 0.0
+    set total 0
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+            dict incr counts macro
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
+        set name [$master getName]
+        if {[string match TAPCELL* $name]} {
+            dict incr counts tap
+            continue
+        }
+        incr total
+        regexp {_ASAP7_75t_(\w+)$} $name -> vt
+        dict incr counts vt_$vt
+        if {[string match SDF* $name]} {
+            dict incr counts scan_flop
+        } elseif {[string match DFF* $name]} {
+            dict incr counts plain_flop
+        } elseif {[string match ICG* $name]} {
+            dict incr counts clock_gate
+        } elseif {[regexp {^(BUF|HB)} $name]} {
+            dict incr counts buffer
+        }
+    }
+    set core [$block getCoreArea]
+    set core_area [expr {[$core dx] * [$core dy] / double($dbu) / $dbu}]
+    set file [open $prefix.cells.rpt w]
+    puts $file [format "cells %d" $total]
+    foreach key [lsort [dict keys $counts]] {
+        puts $file [format "%s %d" $key [dict get $counts $key]]
+    }
+    set slvt [expr {[dict exists $counts vt_SL] ? [dict get $counts vt_SL] : 0}]
+    puts $file [format "slvt_share %.3f" [expr {double($slvt) / $total}]]
+    puts $file [format "cell_area_um2 %.1f" $cell_area]
+    puts $file [format "macro_area_um2 %.1f" $macro_area]
+    puts $file [format "core_area_um2 %.1f" $core_area]
+    puts $file [format "utilization %.4f" [expr {($cell_area + $macro_area) / $core_area}]]
+    close $file
+    puts "$stage: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
+    return [expr {double($slvt) / $total}]
+}

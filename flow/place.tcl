@@ -1,0 +1,42 @@
+# BILBY-M2L placement
+
+source flow/settings.tcl
+source flow/common.tcl
+set_thread_count $threads
+
+read_libraries
+read_db $pdn_dir/$design.odb
+read_constraints
+set reports $place_dir/reports
+file mkdir $reports
+
+# Stop on anything the constraints leave untimed
+check_constrained $reports/check_setup.rpt
+
+# Place globally, driven by timing
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+write_stage $place_dir/global
+report_stage global $reports
+
+# Buffer for slew, load and fanout, then legalize
+# The scan enable is held by case analysis, so its net is buffered on request.
+repair_design -case_ports
+detailed_placement
+
+# Repair setup and legalize again
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+check_supplies
+check_macros
+write_stage $place_dir
+set slvt_share [report_stage detailed $reports]
+
+# Stop if repair took too many cells to SLVT
+if {$slvt_share > $slvt_share_limit} {
+    error [format "SLVT cells are %.1f%% of all, over the limit of %.0f%%" [expr {100 * $slvt_share}] [expr {100 * $slvt_share_limit}]]
+}

@@ -1,0 +1,86 @@
+# BILBY-M2L flow settings
+
+set design bilby_m2l
+set build_dir build
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir $::env(BUILD_DIR)
+}
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+if {[info exists ::env(THREADS)]} {
+    set threads $::env(THREADS)
+}
+
+# Libraries
+# LVT comes first so that flops and clock buffers default to it.
+set vt_flavors {LVT SLVT RVT}
+set lib_files {}
+foreach vt $vt_flavors {
+    lappend lib_files \
+        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
+        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+}
+set macro_names {fakeram7_64x256 fakeram7_256x32 fakeram7_128x64}
+set macro_lib_files {}
+set macro_lefs {}
+foreach macro $macro_names {
+    lappend macro_lib_files $platform_dir/lib/NLDM/$macro.lib
+    lappend macro_lefs $platform_dir/lef/$macro.lef
+}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set rc_file $platform_dir/setRC.tcl
+
+# Cells kept out of the netlist
+# RVT is read only for the port driver and the clock gate of the RTL. DFFHQx4 and
+# DFFLQx4 have no scan twin, and scan flops come in by the swap after the floorplan.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFFHQx4_* DFFLQx4_* ICGx*DC_*}
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set slvt_share_limit 0.35
+
+# Checkpoints
+set synth_dir $build_dir/synth
+set synth_netlist $synth_dir/$design.v
+set floorplan_dir $build_dir/floorplan
+set scan_dir $build_dir/scan
+set pdn_dir $build_dir/pdn
+set place_dir $build_dir/place
+
+# Synthesis
+set synth_sdc constraints/bilby_m2l_func.sdc
+set top_parameters {LANES 16}
+
+# Floorplan
+set utilization 0.53
+set aspect_ratio 0.5
+set site asap7sc7p5t
+set row_height 0.270
+set core_margin 1.08
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set macro_halo 2.16
+set edge_width 10.0
+set centre_channel 8.5
+set edge_pin_layers {M4 M6}
+set top_pin_layers {M5 M7}
+set signal_layers {M1 M7}
+set supply_layers {M8 M9}
+
+# Power grid
+set rail_width 0.018
+set strap_pitch 5.4
+set riser_width 0.544
+set riser_spacing 0.544
+set mesh_width 1.6
+set mesh_spacing 1.6
+set mesh_pitch 16.2
+
+# Placement
+set place_density 0.60
+set setup_margin 0.0
