@@ -69,7 +69,7 @@ pdn: floorplan
 
 # Global and detailed placement with repair, into build/place/bilby_m2l.def
 place: pdn
-	$(call stage,place,$(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Placement,$(BUILD)/place/$(DESIGN).def,\
+	$(call stage,place,$(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Scan|Placement,$(BUILD)/place/$(DESIGN).def,\
 		$(call layout,place,place); \
 		cat $(BUILD)/place/reports/detailed.slack.rpt $(BUILD)/place/reports/detailed.cells.rpt; \
 		IMAGE_DEF=$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$(BUILD)/place/$(DESIGN).png $(IMAGE) flow/image.tcl > $(BUILD)/place/image.log 2>&1; \
@@ -120,9 +120,9 @@ model-check:
 # Elaboration accepts 8 and 16 lanes and stops on 12
 lanes-check:
 	@mkdir -p $(BUILD)/lanes
-	verilator --lint-only -Wno-fatal -GLANES=8 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv > $(BUILD)/lanes/8.log 2>&1
-	verilator --lint-only -Wno-fatal -GLANES=16 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv > $(BUILD)/lanes/16.log 2>&1
-	@if verilator --lint-only -Wno-fatal -GLANES=12 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv > $(BUILD)/lanes/12.log 2>&1; then \
+	verilator --lint-only -Wno-fatal -GLANES=8 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv > $(BUILD)/lanes/8.log 2>&1
+	verilator --lint-only -Wno-fatal -GLANES=16 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv > $(BUILD)/lanes/16.log 2>&1
+	@if verilator --lint-only -Wno-fatal -GLANES=12 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv > $(BUILD)/lanes/12.log 2>&1; then \
 		echo "lanes-check: LANES = 12 elaborated"; exit 1; fi
 	@grep -q m2l_lanes_must_be_8_or_16 $(BUILD)/lanes/12.log
 	@echo "lanes-check: 8 and 16 elaborate, 12 stops"

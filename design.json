@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/bilby_m2l_func.sdc",
-      "constraints/bilby_m2l_shift.sdc"
+      "constraints/bilby_m2l_func.sdc"
     ]
   },
   "goal": {
