@@ -114,7 +114,11 @@ signoff-early: place
 
 # Reference model self-test and the generated cases against their generator
 model-check:
+	@mkdir -p $(BUILD)
 	python3 model/m2l_model.py --selftest
+	@if python3 model/m2l_model.py --selftest --break-rounding > $(BUILD)/model-broken.log 2>&1; then \
+		echo "model-check: the self-test passed with rounding broken"; exit 1; fi
+	@echo "model-check: the self-test fails with rounding broken, as it must"
 	python3 model/make_cases.py --check
 
 # Elaboration accepts 8 and 16 lanes and stops on 12
