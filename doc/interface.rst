@@ -283,7 +283,7 @@ The control port is a four-phase request and acknowledge port on cfg_clk.
 2. The engine carries out the access in the core_clk domain and raises ``ctl_ack``. For a read, ``ctl_rdata`` is valid while ``ctl_ack`` is high.
 3. You lower ``ctl_req``. The engine then lowers ``ctl_ack``, and a new request may start in the cycle after ``ctl_ack`` is seen low.
 
-With both clocks running at their func periods, ``ctl_ack`` rises within 12 cfg_clk cycles of ``ctl_req`` and falls within 12 cycles of ``ctl_req`` falling. Addresses are word addresses. A read of an unmapped address returns 0, and a write to one, or to a read-only register, changes nothing.
+Each request is carried out exactly once, however long ``ctl_req`` stays high after ``ctl_ack`` has risen. With both clocks running at their func periods, ``ctl_ack`` rises within 12 cfg_clk cycles of ``ctl_req`` and falls within 12 cycles of ``ctl_req`` falling. Addresses are word addresses. A read of an unmapped address returns 0, and a write to one, or to a read-only register, changes nothing.
 
 Register map
 ------------
@@ -364,7 +364,7 @@ Config reset alone
 - From the moment ``cfg_rst_n`` falls, ``ctl_ack`` is low. The cfg side forgets the request in progress.
 - The register file, the counters and all core logic are unchanged.
 - A write in progress when ``cfg_rst_n`` falls is carried out at most once: it may or may not have taken effect. You repeat it after the reset.
-- A request raised in the first cfg_clk cycle after the reset ends is carried out normally, once the acknowledge of any earlier request has fallen on the core side.
+- A request raised in the first cfg_clk cycle after the reset ends is carried out normally, once the acknowledge of any earlier request has fallen on the core side. The cfg side takes no request before the fifth rising edge of cfg_clk after ``cfg_rst_n`` rises, so ``ctl_ack`` rises no earlier than the eighth.
 
 Scan
 ----

@@ -224,6 +224,7 @@ int ctl_fall_cycles = 0;
 bit ctl_aborted = 1'b0;
 bit ctl_ack_was_seen = 1'b0;
 bit ctl_immediate = 1'b0;
+int ctl_hold_cycles = 0;
 realtime ctl_ack_seen_time = 0;
 realtime ctl_req_time = 0;
 
@@ -291,6 +292,22 @@ initial begin : control_server
         fail("interface specification, Control port", $sformatf("ctl_ack rose %0d cfg cycles after ctl_req", n));
       if (!ctl_job_we && $isunknown(ctl_rdata))
         fail("interface specification, Control port", $sformatf("ctl_rdata unknown for address %h", ctl_job_addr));
+    end
+
+    // Keep the request high after the acknowledge when a test asks for it
+    if (!ctl_aborted) begin
+      for (n = 0; n < ctl_hold_cycles; n++) begin
+        @(posedge cfg_clk);
+        if (cfg_rst_n !== 1'b1) begin
+          ctl_aborted = 1'b1;
+          break;
+        end
+        if (ctl_ack !== 1'b1)
+          fail("interface specification, Control port", $sformatf("ctl_ack fell %0d cfg cycles into a held request",
+                                                                  n + 1));
+        if (!ctl_job_we && ctl_rdata !== first_rdata)
+          fail("interface specification, Control port", "ctl_rdata changed while ctl_req was held high");
+      end
     end
 
     // Lower the request and wait for the acknowledge to fall

@@ -733,6 +733,10 @@ task automatic test_control();
     fail("interface specification, Register map (ERROR)", $sformatf("clear sweep: INDEX changed outcome %0d times", flips));
   expect_reg(REG_DROPS, 35, 32'hFFFF_FFFF, "interface specification, Register map", "DROPS after the clear sweep");
 
+  // Requests held high long after ctl_ack
+  held_clear_during_load();
+  held_error_clear();
+
   // Free buffer 0 for the end of the test
   p = m2l_lib::new_random_pair(c);
   m2l_lib::pr_tag[p] = 1'b0;
@@ -740,6 +744,67 @@ task automatic test_control();
   queue_job(p);
   wait_done(5000, "last use of buffer 0");
   expect_reg(REG_STATUS, 32'h0, 32'h1FFF, "interface specification, Register map", "STATUS at the end");
+endtask
+
+// Clear BEATS with ctl_req held for 80 cfg cycles after ctl_ack, while a
+// whole load of buffer 1 is accepted. Every beat of the load comes after the
+// acknowledge, so a clear that is carried out again loses some of them.
+task automatic held_clear_during_load();
+  int e, p;
+  realtime load_end;
+  e = m2l_lib::new_random_offset(9);
+  ctl_hold_cycles = 80;
+  fork
+    ctl_write(REG_CLEAR, 32'h2);
+    begin
+      while (ctl_req !== 1'b1) @(negedge core_clk);
+      while (ctl_ack !== 1'b1) @(negedge core_clk);
+      load_now(e, 1'b1);
+      load_end = $realtime;
+      if (ctl_req !== 1'b1)
+        fail("testbench", "held ctl_req fell before the load ended");
+    end
+  join
+  ctl_hold_cycles = 0;
+  $display("CLEAR of BEATS held for 80 cfg cycles, load ended %0.1f ns before ctl_req fell",
+           ctl_ack_seen_time + 80 * CFG_PERIOD_NS - load_end);
+  core_cycles(30);
+  expect_table(1, e, 2'd2, 1'b0, 1'b0, 263, "buffer 1 loaded under a held CLEAR");
+  expect_reg(REG_BEATS, 263, 32'hFFFF_FFFF, "interface specification, Control port",
+             "BEATS after a load under a held CLEAR");
+
+  // Free buffer 1 again
+  p = m2l_lib::new_random_pair(e);
+  m2l_lib::pr_tag[p] = 1'b1;
+  m2l_lib::pr_last[p] = 1'b1;
+  queue_job(p);
+  wait_done(5000, "last use of the load under a held CLEAR");
+endtask
+
+// Clear INDEX with ctl_req held for 60 cfg cycles after ctl_ack, and raise
+// INDEX again a few cycles after the acknowledge
+task automatic held_error_clear();
+  logic [31:0] drops;
+  ctl_read(REG_DROPS, drops);
+  ctl_hold_cycles = 60;
+  fork
+    ctl_write(REG_ERROR, ERR_INDEX);
+    begin
+      while (ctl_req !== 1'b1) @(negedge core_clk);
+      while (ctl_ack !== 1'b1) @(negedge core_clk);
+      core_cycles(4);
+      stream_lock();
+      stream_beat(400, 1'b0, '0);
+      stream_idle(1);
+      stream_unlock();
+    end
+  join
+  ctl_hold_cycles = 0;
+  expect_reg(REG_ERROR, ERR_INDEX, 32'hFFFF_FFFF, "interface specification, Control port",
+             "INDEX raised after the acknowledge of a held clear");
+  expect_reg(REG_DROPS, drops + 1, 32'hFFFF_FFFF, "interface specification, Control port",
+             "DROPS after a held clear of INDEX");
+  ctl_write(REG_ERROR, ERR_INDEX);
 endtask
 
 // Load entry e into buffer t now, outside a plan
@@ -1088,6 +1153,72 @@ task automatic reset_sweep_point(int kind, bit we, int d, output int outcome);
   endcase
 endtask
 
+// Time of the last rising edge of core_clk
+realtime core_rise_time = 0;
+always @(posedge core_clk) core_rise_time = $realtime;
+
+// Phase of core_clk at this moment, in eighths of its period
+function automatic int core_phase_eighth();
+  int eighth;
+  eighth = int'($floor(($realtime - core_rise_time) * 8.0 / period_ns));
+  return (eighth < 0) ? 0 : (eighth > 7) ? 7 : eighth;
+endfunction
+
+// Write SCRATCH with ctl_req high before cfg_rst_n rises, and count the
+// rising edges of cfg_clk from the release until ctl_ack is high. The release
+// comes offset eighths of a core period after a core_clk edge, always in the
+// low half of cfg_clk, so that it never meets a rising edge. Odd offsets
+// raise ctl_req together with the reset, even ones at the release.
+task automatic cfg_release_point(int offset, output int edges, output realtime lag);
+  logic [31:0] value;
+  while (ctl_busy) @(negedge cfg_clk);
+  ctl_busy = 1'b1;
+  value = 32'h5EED_0000 | 32'(offset);
+  @(negedge cfg_clk);
+  cfg_rst_n = 1'b0;
+  ctl_addr = REG_SCRATCH;
+  ctl_we = 1'b1;
+  ctl_wdata = value;
+  if (offset % 2 == 1) ctl_req = 1'b1;
+  cfg_cycles(8);
+
+  // Release at the chosen phase of core_clk
+  @(posedge core_clk);
+  #(offset * period_ns / 8.0);
+  ctl_req = 1'b1;
+  cfg_rst_n = 1'b1;
+
+  // Sample ctl_ack in the middle of each cfg cycle
+  edges = 0;
+  lag = 0;
+  while (edges < 24) begin
+    @(posedge cfg_clk);
+    edges++;
+    if (edges == 5) lag = $realtime - core_rise_time;
+    @(negedge cfg_clk);
+    if (ctl_ack === 1'b1) break;
+  end
+  $display("cfg release at %0d/8 of a core period: core_clk %0.3f ns into its cycle at cfg_clk edge 5, ctl_ack at edge %0d",
+           offset, lag, edges);
+  if (ctl_ack !== 1'b1)
+    fail("interface specification, Config reset alone",
+         $sformatf("no ctl_ack within 24 cfg cycles of the release (release phase %0d/8)", offset));
+  else if (edges < 8)
+    fail("interface specification, Config reset alone",
+         $sformatf("ctl_ack rose at cfg_clk edge %0d after cfg_rst_n rose, not before the eighth (release phase %0d/8)",
+                   edges, offset));
+
+  // Finish the access and check that the write took effect
+  ctl_req = 1'b0;
+  repeat (12) if (ctl_ack === 1'b1) @(negedge cfg_clk);
+  if (ctl_ack !== 1'b0)
+    fail("interface specification, Control port",
+         $sformatf("ctl_ack did not fall within 12 cfg cycles after a cfg reset (release phase %0d/8)", offset));
+  ctl_busy = 1'b0;
+  expect_reg(REG_SCRATCH, value, 32'hFFFF_FFFF, "interface specification, Config reset alone",
+             "write raised before the end of a cfg reset");
+endtask
+
 // A vector that a reset will cut off
 function automatic int copy_pair_for_reset();
   int p;
@@ -1098,9 +1229,10 @@ function automatic int copy_pair_for_reset();
 endfunction
 
 task automatic test_resets();
-  int span, outcome, ones, loads_before, extra;
+  int span, outcome, ones, loads_before, extra, edges, earliest, latest, eighth, waited;
+  logic [7:0] searched, covered;
   logic [31:0] data;
-  realtime t0, t_req;
+  realtime t0, t_req, lag;
   string names [3];
   power_on_reset();
   ctl_write(REG_SCRATCH, 32'h5555_AAAA);
@@ -1215,6 +1347,30 @@ task automatic test_resets();
       else $display("sweep of %s on a read of ID: %0d points", names[kind], span + 1);
     end
   end
+
+  // Earliest acknowledge after a cfg reset. Each point starts where core_clk
+  // is in another eighth of its cycle at a cfg_clk edge. The two clocks reach
+  // a new phase only by their slow drift, so the wait is capped at 4,000
+  // cycles, and the phases at the edge that takes the request are counted.
+  earliest = 1000;
+  latest = 0;
+  searched = '0;
+  covered = '0;
+  waited = 0;
+  for (int point = 0; point < 8; point++) begin
+    do begin
+      @(posedge cfg_clk);
+      eighth = core_phase_eighth();
+      waited++;
+    end while (searched[eighth] && waited < 4000);
+    searched[eighth] = 1'b1;
+    cfg_release_point(point, edges, lag);
+    covered[int'($floor(lag * 8.0 / period_ns)) % 8] = 1'b1;
+    if (edges < earliest) earliest = edges;
+    if (edges > latest) latest = edges;
+  end
+  $display("ctl_ack after a cfg reset: cfg_clk edge %0d to %0d, core_clk in %0d of 8 phases at edge 5, %0d cycles of drift",
+           earliest, latest, $countones(covered), waited);
 
   // Traffic still runs
   make_sequence(2, 2, 0);
