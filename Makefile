@@ -14,12 +14,13 @@ SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
 include tools/tools.mk
 include tools/bench.mk
+include scripts/metrics.mk
 
 # Settings sections that every stage reads, and each stage's own
 COMMON_SETTINGS := Libraries|Cells kept out of the netlist|Checkpoints
 
-.PHONY: all synth floorplan scan pdn place equiv equiv-synth flowcheck flowcheck-selftest clean \
-	ci signoff-function signoff-early model-check lanes-check
+.PHONY: all synth floorplan scan pdn place cts route final gds scandef scandef-selftest equiv equiv-synth \
+	flowcheck flowcheck-selftest clean ci signoff signoff-function signoff-early model-check lanes-check
 
 all: place
 
@@ -75,6 +76,49 @@ place: pdn
 		IMAGE_DEF=$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$(BUILD)/place/$(DESIGN).png $(IMAGE) flow/image.tcl > $(BUILD)/place/image.log 2>&1; \
 		test -s $(BUILD)/place/$(DESIGN).png || { echo "place: no picture written"; exit 1; })
 
+# Clock trees, then setup and hold repair at both corners
+cts: place
+	$(call stage,cts,$(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/common.tcl $(SDC_FILES),Clock tree,$(BUILD)/cts/$(DESIGN).def,\
+		$(call layout,cts,cts); \
+		cat $(BUILD)/cts/reports/clock_tree.rpt $(BUILD)/cts/reports/cts.corners.rpt $(BUILD)/cts/reports/hold.rpt | grep -v '^ *$$' | head -24)
+
+# Global and detailed routing
+route: cts
+	$(call stage,route,$(BUILD)/cts/$(DESIGN).odb flow/route.tcl flow/common.tcl $(SDC_FILES),Clock tree|Routing,$(BUILD)/route/$(DESIGN).def,\
+		$(call layout,route,route); \
+		grep -E 'GRT-9010|GRT-9038|Number of violations' $(BUILD)/route/route.log | tail -3; \
+		cat $(BUILD)/route/reports/global_route.corners.rpt)
+
+# Fill, the final database, DEF and netlist, and extracted timing
+final: route
+	$(call stage,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Final,$(BUILD)/final/$(DESIGN).def,\
+		$(call layout,final,final); \
+		cat $(BUILD)/final/reports/final.corners.rpt $(BUILD)/final/reports/clock_tree.rpt $(BUILD)/final/reports/final.cells.rpt; \
+		test ! -s $(BUILD)/final/reports/drc.rpt || { echo "final: the router's checker left markers"; exit 1; }; \
+		IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$(BUILD)/final/$(DESIGN).png $(IMAGE) flow/image.tcl > $(BUILD)/final/image.log 2>&1; \
+		test -s $(BUILD)/final/$(DESIGN).png || { echo "final: no picture written"; exit 1; })
+
+# GDS: the final DEF with the kit's cell layouts, merged by KLayout
+GDS_ARGS := $(shell echo 'source flow/settings.tcl; puts "--tech $$klayout_tech --lef $$tech_lef $$cell_lefs $$macro_lefs --gds $$cell_gds --allow-empty $$gds_allow_empty --top $$design"' | tclsh)
+
+gds: final
+	$(call stage,gds,$(BUILD)/final/$(DESIGN).def flow/stream_gds.py,Final,$(BUILD)/final/$(DESIGN).gds,\
+		python3 flow/stream_gds.py $(GDS_ARGS) $(BUILD)/final/$(DESIGN).def $(BUILD)/final/$(DESIGN).gds > $(BUILD)/gds/gds.log 2>&1 \
+		|| { tail -5 $(BUILD)/gds/gds.log; exit 1; }; tail -2 $(BUILD)/gds/gds.log)
+
+# Scan description for chip integration, traced in the final DEF
+scandef: final
+	python3 scripts/scan_chains.py $(BUILD)/final/$(DESIGN).def --description $(BUILD)/final/$(DESIGN).scan
+
+# Cut chain 0 in a copy of the final DEF and expect the trace to fail
+scandef-selftest: final
+	@mkdir -p $(BUILD)/flowcheck
+	python3 scripts/scan_chains.py $(BUILD)/final/$(DESIGN).def --break-chain $(BUILD)/flowcheck/cut_chain.def
+	@if python3 scripts/scan_chains.py $(BUILD)/flowcheck/cut_chain.def > $(BUILD)/flowcheck/cut_chain.log 2>&1; then \
+		cat $(BUILD)/flowcheck/cut_chain.log; echo "scandef-selftest: the cut chain was not caught"; exit 1; fi
+	@grep -m1 MISS $(BUILD)/flowcheck/cut_chain.log
+	@echo "scandef-selftest: the cut chain was caught"
+
 # Equivalence of the placed or the synthesized netlist with the RTL
 equiv: place
 	$(EQUIV) $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/hints $(BUILD)/equiv/place $(LIB_FILES) -- $(RTL_FILES)
@@ -98,7 +142,8 @@ flowcheck-selftest: place
 	@echo "flowcheck-selftest: the moved pin was caught"
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/equiv $(BUILD)/flowcheck
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/equiv $(BUILD)/flowcheck \
+		$(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/libraries
 
 # Sign-off configuration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -111,6 +156,10 @@ signoff-function:
 # Constraints and taps of the placed design in every mode and corner
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+
+# Every stage, the project's own checks of the layout, then the whole sign-off
+signoff: gds scandef scandef-selftest flowcheck flowcheck-selftest
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 # Reference model self-test and the generated cases against their generator
 model-check:
@@ -145,3 +194,5 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+include flow/views.mk

@@ -11,6 +11,85 @@ proc read_libraries {} {
     }
 }
 
+# Read the slow and fast corners; the memories have one view, which serves both
+proc read_corner_libraries {} {
+    global tech_lef cell_lefs macro_lefs lib_files fast_lib_files macro_lib_files
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+        read_lef $lef
+    }
+    define_corners slow fast
+    foreach lib [concat $lib_files $macro_lib_files] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $fast_lib_files {
+        read_liberty -corner fast $lib
+    }
+
+    # Read a renamed copy of each memory view for the fast corner, because the timer keeps only
+    # the first library of a name.
+    global build_dir
+    file mkdir $build_dir/libraries
+    foreach lib $macro_lib_files {
+        set name [file rootname [file tail $lib]]
+        set file [open $lib]
+        set text [read $file]
+        close $file
+        regsub "library\\s*\\(\\s*$name\\s*\\)" $text "library(${name}_fast)" text
+        set copy $build_dir/libraries/${name}_fast.lib
+        set file [open $copy w]
+        puts -nonewline $file $text
+        close $file
+        read_liberty -corner fast $copy
+    }
+}
+
+# The functional constraints with scan_en left free, so that repair also sees the shift paths for hold
+proc read_flow_constraints {} {
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+}
+
+# Report clock arrivals at register clock pins by clock: late arrivals at the slow corner
+proc report_clock_arrivals {report} {
+    set file [open $report w]
+    set lines {}
+    foreach clock {core_clk cfg_clk} {
+        set arrivals {}
+        foreach pin [get_pins -hierarchical */CLK] {
+            set cell [get_property [get_property $pin instance] ref_name]
+            if {![regexp {^(SDF|DFF)} $cell]} {
+                continue
+            }
+            set names {}
+            foreach found [get_property $pin clocks] {
+                lappend names [get_name $found]
+            }
+            if {$clock ni $names} {
+                continue
+            }
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        set arrivals [lsort -real $arrivals]
+        set count [llength $arrivals]
+        set total 0.0
+        foreach arrival $arrivals {
+            set total [expr {$total + $arrival}]
+        }
+        set line [format "%s registers %d latency %.1f to %.1f ps mean %.1f skew %.1f ps" $clock $count \
+            [lindex $arrivals 0] [lindex $arrivals end] [expr {$total / $count}] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+        puts $file $line
+        puts $line
+    }
+
+    # Memory clock pins
+    foreach pin [get_pins -hierarchical */clk] {
+        set line [format "macro %s latency %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+        puts $file $line
+    }
+    close $file
+}
+
 proc read_constraints {} {
     global synth_sdc rc_file dont_use_cells
     read_sdc $synth_sdc
@@ -116,8 +195,12 @@ proc report_stage {stage dir} {
             dict incr counts macro
             continue
         }
-        set cell_area [expr {$cell_area + $area}]
         set name [$master getName]
+        if {[string match FILLER* $name]} {
+            dict incr counts filler
+            continue
+        }
+        set cell_area [expr {$cell_area + $area}]
         if {[string match TAPCELL* $name]} {
             dict incr counts tap
             continue
@@ -151,4 +234,30 @@ proc report_stage {stage dir} {
     close $file
     puts "$stage: worst setup slack [sta::format_time [sta::worst_slack_cmd max] 1] ps, tns [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
     return [expr {double($slvt) / $total}]
+}
+
+# Write worst setup and hold slack at each corner, in functional mode and with scan_en free
+proc report_corners {report} {
+    set file [open $report w]
+    foreach constraints {read_constraints read_flow_constraints} label {func func_scan_en_free} {
+        $constraints
+        foreach corner {slow fast} {
+            foreach delay {max min} {
+                set path [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
+                set slack [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+                set line "$label $corner [expr {$delay eq "max" ? "setup" : "hold"}] worst slack $slack ps"
+                puts $file $line
+                puts $line
+            }
+        }
+    }
+    read_constraints
+    close $file
+}
+
+# Join the supply pins of new cells to the grid
+proc connect_supplies {} {
+    add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+    global_connect
 }

@@ -15,6 +15,11 @@ check_constrained $reports/check_setup.rpt
 
 # Place globally, driven by timing
 global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains along the placed flops, then buffer every port
+source flow/scan_stitch.tcl
+buffer_ports -buffer_cell $port_buffer
+
 estimate_parasitics -placement
 write_stage $place_dir/global
 report_stage global $reports

@@ -23,6 +23,7 @@ foreach vt $vt_flavors {
         $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib \
         $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
+set fast_lib_files [string map {_SS_ _FF_} $lib_files]
 set macro_names {fakeram7_64x256 fakeram7_256x32 fakeram7_128x64}
 set macro_lib_files {}
 set macro_lefs {}
@@ -51,6 +52,9 @@ set floorplan_dir $build_dir/floorplan
 set scan_dir $build_dir/scan
 set pdn_dir $build_dir/pdn
 set place_dir $build_dir/place
+set cts_dir $build_dir/cts
+set route_dir $build_dir/route
+set final_dir $build_dir/final
 
 # Synthesis
 set synth_sdc constraints/bilby_m2l_func.sdc
@@ -72,6 +76,10 @@ set top_pin_layers {M5 M7}
 set signal_layers {M1 M7}
 set supply_layers {M8 M9}
 
+# Scan
+set scan_chains 16
+set synchronizer_first_stage {*_sync.first_stage*}
+
 # Power grid
 set rail_width 0.018
 set strap_pitch 5.4
@@ -84,3 +92,36 @@ set mesh_pitch 16.2
 # Placement
 set place_density 0.60
 set setup_margin 0.0
+set port_buffer BUFx4_ASAP7_75t_L
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_trunk_layers {M5 M6 M7}
+set clock_max_skew 50
+set macro_clock_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_lead 40
+set macro_buffer_delay 25
+set macro_clock_ps_per_um 0.3
+set macro_clock_tolerance 10
+set cts_setup_margin 10
+set hold_margin 5
+
+# Routing
+# M1 carries the cell pins and the ways into them. Wires start on M2, as in the stock platform,
+# because the router's M1 patches beside the cells' V0 cuts break V0.M1.AUX.3.
+set lowest_routing_layer M2
+set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_setup_margin 0
+set route_slack_floor -20
+set detail_route_iterations 64
+
+# Final
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach vt {L SL R} {
+    lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set gds_allow_empty {^fakeram7_}

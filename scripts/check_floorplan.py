@@ -2,11 +2,14 @@
 """Floorplan and scan check of the placed BILBY-M2L layout."""
 
 import argparse
+import fnmatch
 import glob
 import math
 import os
 import re
 import sys
+
+import scan_chains
 
 EDGE_LAYERS = {"M4", "M6"}
 TOP_LAYERS = {"M5", "M7"}
@@ -295,9 +298,19 @@ def main():
     flops = {name: master for name, (master, _) in placed.components.items() if re.match(r"(DFF|SDF)", master)}
     scan = [name for name, master in flops.items() if master.startswith("SDF")]
     asynchronous = sorted(name for name, master in flops.items() if master.startswith("DFFASR"))
-    plain = sorted(name for name, master in flops.items() if not master.startswith(("SDF", "DFFASR")))
+    first_stages = sorted(name for name, master in flops.items()
+                          if not master.startswith(("SDF", "DFFASR")) and fnmatch.fnmatchcase(name, scan_chains.SYNCHRONIZER_FIRST_STAGE))
+    plain = sorted(name for name, master in flops.items() if not master.startswith(("SDF", "DFFASR")) and name not in first_stages)
     check.item(scan and not plain, f"scan: {len(scan)} scan flops, {len(plain)} plain flops without asynchronous controls {plain[:5] if plain else ''}")
     print(f"note  scan: flops with asynchronous controls kept out: {', '.join(asynchronous)}")
+    print(f"note  scan: synchronizer first stages kept out: {', '.join(first_stages)}")
+
+    # Scan chains: each non-excluded flop on exactly one chain of its own domain
+    chains, faults = scan_chains.trace({name: master for name, (master, _) in placed.components.items()}, placed.nets)
+    lengths = [len(chain["flops"]) for chain in chains]
+    check.item(not faults, f"scan: {len(chains)} chains traced from scan_in to scan_out, lengths {lengths} {faults[:3] if faults else ''}")
+    core_lengths = lengths[:scan_chains.CFG_CHAIN]
+    check.item(max(core_lengths) - min(core_lengths) <= 1, f"scan: core_clk chains balanced, {min(core_lengths)} to {max(core_lengths)} flops")
     check.item(len(scan) / max(1, len(flops)) >= 0.99, f"scan: scan flop share {100 * len(scan) / max(1, len(flops)):.2f}%")
 
     # Scan enable: every SE pin hangs on scan_en through buffers and inverter pairs only
