@@ -1,0 +1,107 @@
+# Measurements that the sign-off run leaves out
+
+include tools/metrics_tools.mk
+
+METRICS_DIR := $(BUILD)/metrics
+METRICS_THREADS := 4
+
+# Stage measured: place, cts or final
+METRICS_STAGE ?= final
+METRICS_NETLIST ?= $(BUILD)/$(METRICS_STAGE)/$(DESIGN).v
+METRICS_DEF ?= $(BUILD)/$(METRICS_STAGE)/$(DESIGN).def
+METRICS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef $$cell_lefs $$macro_lefs]' | tclsh)
+
+# Limits of the specification, the SLVT one as the flow settings give it
+GATED_MIN_PCT := 85
+SLVT_MAX_PCT := $(shell echo 'source flow/settings.tcl; puts [expr {100 * $$slvt_share_limit}]' | tclsh)
+FLOORPLAN_UTILIZATION_PCT := 53
+FLOORPLAN_TOLERANCE_PCT := 1
+CLOCK_MAX_LATENCY_PS := 350
+CLOCK_MAX_SKEW_PS := 80
+IDLE_MAX_PCT := 15
+
+# SPEF for the clock run: the final stage's own extraction, else none and an estimate from placement
+CLOCK_SPEF ?= $(if $(filter final,$(METRICS_STAGE)),$(BUILD)/final/$(DESIGN).spef)
+POWER_DIR ?= $(METRICS_DIR)/power
+SCAN_DESCRIPTION ?= $(BUILD)/$(METRICS_STAGE)/$(DESIGN).scan
+SCAN_MACROS := $(wildcard tb/macros/*.sv)
+SCAN_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+# Each script takes its input first and the LEF files last
+LEF_ARGS := --lef $(METRICS_LEFS)
+GATED_SHARE = python3 scripts/gated_share.py --min-pct $(GATED_MIN_PCT)
+SLVT_SHARE = python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT)
+UTILIZATION = python3 scripts/utilization.py
+CLOCK_LATENCY = CLOCK_MAX_LATENCY_PS=$(CLOCK_MAX_LATENCY_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
+	openroad -threads $(METRICS_THREADS) -no_splash -exit scripts/clock_latency.tcl
+IDLE_POWER = python3 scripts/idle_power.py --max-pct $(IDLE_MAX_PCT)
+SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(METRICS_NETLIST) --models $(SCAN_MODELS) \
+	--macros $(SCAN_MACROS) --simulator "$(SCAN_SIM)"
+FAULT = python3 scripts/metrics_faults.py
+
+.PHONY: metrics gated-share slvt-share utilization clock-latency idle-power scan-shift metrics-selftest
+
+METRICS_STEPS := gated-share slvt-share utilization clock-latency idle-power scan-shift
+
+# Every measurement runs, and the summary counts the misses
+metrics:
+	@mkdir -p $(METRICS_DIR); passed=0; failed=0; \
+	for step in $(METRICS_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(METRICS_DIR)/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); verdict=passed; else failed=$$((failed + 1)); verdict=FAILED; fi; \
+		grep -h '^FIGURE' $(METRICS_DIR)/$$step.log; \
+		echo "metrics: $$step $$verdict, log in $(METRICS_DIR)/$$step.log"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+gated-share:
+	$(GATED_SHARE) $(METRICS_NETLIST) $(LEF_ARGS)
+
+slvt-share:
+	$(SLVT_SHARE) $(METRICS_DEF) $(LEF_ARGS)
+
+utilization:
+	$(UTILIZATION) $(BUILD)/floorplan/$(DESIGN).def --figure floorplan_utilization_pct --target-pct $(FLOORPLAN_UTILIZATION_PCT) --tolerance-pct $(FLOORPLAN_TOLERANCE_PCT) $(LEF_ARGS)
+	$(UTILIZATION) $(METRICS_DEF) $(LEF_ARGS)
+
+clock-latency:
+	CLOCK_DEF=$(METRICS_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_LATENCY)
+
+# The sign-off power check on the workload and on the idle run
+idle-power:
+	@mkdir -p $(POWER_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(METRICS_THREADS) --only power --out $(POWER_DIR)/workload
+	signoff run $(SIGNOFF_CONFIG) -j $(METRICS_THREADS) --only power -D workload=idle --out $(POWER_DIR)/idle
+	$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json
+
+scan-shift:
+	$(SCAN_SHIFT) --scan $(SCAN_DESCRIPTION) --out $(METRICS_DIR)/scan/$(METRICS_STAGE)
+
+# $(call expect_fail,NAME,COMMAND,PATTERN): the command must fail and print the pattern
+SELFTEST_DIR := $(METRICS_DIR)/selftest
+expect_fail = if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+		cat $(SELFTEST_DIR)/$(1).log; echo "metrics-selftest: $(1) passed its bad input"; exit 1; fi; \
+	if ! grep -E '$(3)' $(SELFTEST_DIR)/$(1).log; then \
+		tail -20 $(SELFTEST_DIR)/$(1).log; echo "metrics-selftest: $(1) did not fail on the planted fault"; exit 1; fi; \
+	echo "metrics-selftest: $(1) failed on its bad input, as it must"
+
+# Plant one fault in a copy of each good input and expect the measurement to fail on it
+# The idle-power fault needs the reports of a run of idle-power in POWER_DIR.
+metrics-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(FAULT) ungate $(METRICS_NETLIST) --out $(SELFTEST_DIR)/ungated.v
+	@$(call expect_fail,gated-share,$(GATED_SHARE) $(SELFTEST_DIR)/ungated.v $(LEF_ARGS),^gated-share: FAIL)
+	$(FAULT) slvt $(METRICS_DEF) --out $(SELFTEST_DIR)/slvt.def
+	@$(call expect_fail,slvt-share,$(SLVT_SHARE) $(SELFTEST_DIR)/slvt.def $(LEF_ARGS),^slvt-share: FAIL)
+	$(FAULT) drop-macros $(BUILD)/floorplan/$(DESIGN).def --out $(SELFTEST_DIR)/dropped_macros.def
+	@$(call expect_fail,utilization,$(UTILIZATION) $(SELFTEST_DIR)/dropped_macros.def \
+		--target-pct $(FLOORPLAN_UTILIZATION_PCT) --tolerance-pct $(FLOORPLAN_TOLERANCE_PCT) $(LEF_ARGS),^utilization: FAIL)
+	$(FAULT) slow-tree $(METRICS_DEF) --out $(SELFTEST_DIR)/slow_tree.def $(LEF_ARGS)
+	@$(call expect_fail,clock-latency,CLOCK_DEF=$(SELFTEST_DIR)/slow_tree.def $(CLOCK_LATENCY),^clock-latency: FAIL)
+	$(FAULT) busy-idle $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json --out $(SELFTEST_DIR)/busy_idle.json
+	@$(call expect_fail,idle-power,$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(SELFTEST_DIR)/busy_idle.json,^idle-power: FAIL)
+	$(FAULT) scan $(SCAN_DESCRIPTION) --out $(SELFTEST_DIR)/bad.scan
+	@$(call expect_fail,scan-shift,$(SCAN_SHIFT) --scan $(SELFTEST_DIR)/bad.scan --out $(SELFTEST_DIR)/scan,SCAN chain +3 .* wrong)
+	@grep -E 'SCAN chain 15 .* wrong' $(SELFTEST_DIR)/scan-shift.log
+	@echo "metrics-selftest: every measurement failed on its bad input"

@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+"""Bad inputs for the measurement scripts, each made from a good one"""
+
+import argparse
+import json
+import re
+import sys
+
+import design_files
+
+TREE_CELL = re.compile(r"^(BUF|HB\d)")
+
+
+def ungate(source, target, prefix):
+    """Clock every flop under a prefix straight from core_clk, past its clock gate."""
+    statements = open(source).read().split(";")
+    moved = 0
+    for index, statement in enumerate(statements):
+        words = statement.split(None, 2)
+        if len(words) == 3 and re.match(r"(DFF|SDF)", words[0]) and words[1].lstrip("\\").startswith(prefix):
+            statements[index], count = re.subn(r"\.CLK\([^)]*\)", ".CLK(core_clk)", statement)
+            moved += count
+    if moved == 0:
+        sys.exit(f"metrics_faults: no flop under {prefix} in {source}")
+    open(target, "w").write(";".join(statements))
+    print(f"metrics_faults: {moved} flops under {prefix} clocked past their gates in {target}")
+
+
+def slvt(source, target):
+    """Turn every second LVT logic cell into its SLVT twin."""
+    turned = 0
+
+    def swap(match):
+        nonlocal turned
+        turned += 1
+        return match.group(1) + "_ASAP7_75t_SL " if turned % 2 else match.group(0)
+
+    text = re.sub(r"(?m)^(\s*- \S+ (?!TAPCELL|FILLER|DECAP)\w+)_ASAP7_75t_L ", swap, open(source).read())
+    open(target, "w").write(text)
+    print(f"metrics_faults: {(turned + 1) // 2} of {turned} LVT cells turned SLVT in {target}")
+
+
+def drop_macros(source, target, master, count):
+    """Leave some instances of a macro out of the components."""
+    text = open(source).read()
+    pattern = re.compile(rf"(?m)^\s*- \S+ {master} [^;]*;\n")
+    found = pattern.findall(text)
+    if len(found) < count:
+        sys.exit(f"metrics_faults: {len(found)} {master} in {source}, {count} needed")
+    for entry in found[:count]:
+        text = text.replace(entry, "", 1)
+    text = re.sub(r"(?m)^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - count} ;", text)
+    open(target, "w").write(text)
+    print(f"metrics_faults: {count} {master} left out of {target}")
+
+
+def slow_tree(source, target, lefs, clock):
+    """Put the weakest delay buffer in place of every buffer of a clock tree."""
+    cells, _ = design_files.read_lefs(lefs)
+    text = open(source).read()
+    masters = dict(re.findall(r"(?m)^\s*- (\S+) (\S+)", text.split("END COMPONENTS")[0]))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    loads = {}
+    for match in re.finditer(r"^\s*- (\S+)(.*?);", section, re.M | re.S):
+        for owner, pin in re.findall(r"\( (\S+) (\S+) \)", match.group(2).split("+ ROUTED")[0]):
+            loads.setdefault(match.group(1), []).append((owner, pin))
+    outputs = {}
+    for net, terms in loads.items():
+        for owner, pin in terms:
+            if owner != "PIN" and cells[masters[owner]]["pins"].get(pin) == "OUTPUT":
+                outputs[(owner, pin)] = net
+
+    # Walk the tree from the clock port down to the clock gates and registers
+    tree = set()
+    frontier = [net for net, terms in loads.items() if ("PIN", clock) in terms]
+    while frontier:
+        for owner, pin in loads.get(frontier.pop(), []):
+            if owner != "PIN" and pin == "A" and TREE_CELL.match(masters[owner]) and owner not in tree:
+                tree.add(owner)
+                frontier.append(outputs.get((owner, "Y")))
+    if not tree:
+        sys.exit(f"metrics_faults: no buffer on the {clock} tree in {source}")
+
+    def swap(match):
+        if match.group(2) not in tree:
+            return match.group(0)
+        return f"{match.group(1)}{match.group(2)} HB1xp67_ASAP7_75t_{match.group(3)} "
+
+    text = re.sub(r"(?m)^(\s*- )(\S+) \w+_ASAP7_75t_(\w+) ", swap, text)
+    open(target, "w").write(text)
+    print(f"metrics_faults: {len(tree)} buffers of the {clock} tree turned into delay cells in {target}")
+
+
+def busy_idle(workload, idle, target):
+    """An idle report that carries the workload's power."""
+    report = json.load(open(idle))
+    busy = json.load(open(workload))["checks"]["power"]["figures"]
+    for name in ("power_mw", "macro_power_mw"):
+        report["checks"]["power"]["figures"][name]["value"] = busy[name]["value"]
+    json.dump(report, open(target, "w"), indent=1)
+    print(f"metrics_faults: {target} carries the workload's power")
+
+
+def scan_description(source, target):
+    """Lengthen chain 3 by one flop and flip the output inversion of chain 15."""
+    lines = open(source).read().splitlines(keepends=True)
+    changed = 0
+    for index, line in enumerate(lines):
+        words = line.split()
+        if len(words) == 8 and words[0] == "chain" and words[1] in ("3", "15"):
+            if words[1] == "3":
+                words[5] = str(int(words[5]) + 1)
+            else:
+                words[7] = "no" if words[7] == "yes" else "yes"
+            lines[index] = " ".join(words) + "\n"
+            changed += 1
+    if changed != 2:
+        sys.exit(f"metrics_faults: chains 3 and 15 not found in {source}")
+    open(target, "w").writelines(lines)
+    print(f"metrics_faults: chain 3 lengthened and chain 15 inverted in {target}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("fault", choices=["ungate", "slvt", "drop-macros", "slow-tree", "busy-idle", "scan"])
+    parser.add_argument("inputs", nargs="+")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--lef", nargs="+")
+    args = parser.parse_args()
+
+    if args.fault == "ungate":
+        ungate(args.inputs[0], args.out, "u_mac_array.")
+    elif args.fault == "slvt":
+        slvt(args.inputs[0], args.out)
+    elif args.fault == "drop-macros":
+        drop_macros(args.inputs[0], args.out, "fakeram7_64x256", 2)
+    elif args.fault == "slow-tree":
+        slow_tree(args.inputs[0], args.out, args.lef, "core_clk")
+    elif args.fault == "busy-idle":
+        busy_idle(args.inputs[0], args.inputs[1], args.out)
+    else:
+        scan_description(args.inputs[0], args.out)
+
+
+if __name__ == "__main__":
+    main()
