@@ -12,6 +12,8 @@ RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("desi
 LIB_FILES := $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files $$macro_lib_files]' | tclsh)
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
 include tools/bench.mk
 include scripts/metrics.mk
@@ -158,8 +160,33 @@ signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
 # Every stage, the project's own checks of the layout, then the whole sign-off
-signoff: gds scandef scandef-selftest flowcheck flowcheck-selftest
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+# Every stage, the whole sign-off run, then the project's own checks of what it leaves out
+SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest xcheck xcheck-bad \
+	views views-check abut views-selftest handoff
+signoff: gds scandef
+	@mkdir -p $(BUILD)/own; status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	passed=0; failed=0; \
+	for step in $(SIGNOFF_OWN); do \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/own/$$step.log 2>&1; then \
+			passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+		else \
+			failed=$$((failed + 1)); status=1; echo "signoff: $$step FAILED, see $(BUILD)/own/$$step.log"; \
+		fi; \
+	done; \
+	grep -h '^FIGURE' $(BUILD)/own/*.log | sort -u; \
+	echo "$$passed passed, $$failed failed"; \
+	exit $$status
+
+# Hand-off views for chip integration
+HANDOFF := $(BUILD)/handoff
+handoff: gds scandef views
+	@mkdir -p $(HANDOFF)
+	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN).scan $(HANDOFF)/
+	cp $(VIEWS_LEF) $(VIEWS_LIBS) $(HANDOFF)/
+	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * | grep -v SHA256SUMS > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Reference model self-test and the generated cases against their generator
 model-check:

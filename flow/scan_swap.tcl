@@ -58,6 +58,37 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops swapped, $kept flops kept plain"
 
+# Join the test enable of every clock gate to scan_en
+# Synthesis ties the test enable of the clock gates that it infers low, so their registers
+# would stay shut in shift mode. Their SE pins join scan_en like those of the RTL's own gates.
+set retied 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set test [$inst findITerm SE]
+    set net [$test getNet]
+    if {$net eq $scan_enable} {
+        continue
+    }
+    set tie NULL
+    if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            error "[$inst getName]: test enable on [$net getName], neither scan_en nor a tie cell"
+        }
+        set tie [$driver getInst]
+    }
+    $test disconnect
+    $test connect $scan_enable
+    if {$tie ne "NULL" && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+    incr retied
+}
+puts "scan swap: $retied clock gates joined to scan_en"
+
 # Drop the consensus term of the reset bypass muxes
 # Synthesis builds each as OA222 with a third pair that repeats the two data inputs. The timer
 # cannot see that this pair is redundant, so the raw reset input stays timed through it in

@@ -333,6 +333,11 @@ def main():
     unreached = [name for name in scan if polarity.get(driven.get(name, {}).get("SE")) != 0]
     check.item(scan and not unreached, f"scan: every SE pin on scan_en through buffers and inverter pairs {unreached[:3] if unreached else ''}")
 
+    # Clock gates: every test enable on scan_en too, so that shift mode opens each gate
+    gates = [name for name, (master, _) in placed.components.items() if master.startswith("ICG")]
+    shut = [name for name in gates if polarity.get(driven.get(name, {}).get("SE")) != 0]
+    check.item(gates and not shut, f"scan: {len(gates)} clock gates with their test enable on scan_en {shut[:3] if shut else ''}")
+
     print(f"check_floorplan: {check.misses} misses")
     sys.exit(1 if check.misses else 0)
 
