@@ -26,3 +26,43 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - \-
      - 34,214 placed, 5,816 cells + 13,161 macros, 55.9%
      - ``r01_trial_placement.rst``
+   * - r02
+     - 8aa4745
+     - clock tree, stopped
+     - about -90
+     - not recorded
+     - \-
+     - \-
+     - \-
+     - 2,442 hold cells, 616 at memory inputs
+     - ``r02_clock_tree.rst``
+   * - r03
+     - 8aa4745
+     - whole sign-off, FAIL
+     - +20.0
+     - 0
+     - +6.6 (FF)
+     - 0
+     - 1
+     - 57.0%
+     - ``r03_first_signoff.rst``
+   * - r04
+     - 93a3d44
+     - whole sign-off, OPEN
+     - +23.4
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 57.0%
+     - ``r04_scan_gates.rst``
+   * - r05
+     - 134de65
+     - whole sign-off, PASS
+     - +22.0
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - 38,578 placed, 6,158 cells + 13,161 macros, 57.2%
+     - ``r05_signoff_pass.rst``
