@@ -50,7 +50,7 @@ Clocks
 
 core_clk runs at 889 ps in func and cfg_clk at 4 ns. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
 
-The factor stream crosses two engines and the gap between them in one cycle: each engine's west input and east output budget is 55% of the period. The run in ``runs/`` that times two abutted engines from the Liberty views gives the slack of that path at SS and FF.
+The factor stream crosses two engines and the gap between them in one cycle: each engine's west input and east output budget is 55% of the period. Timed from the Liberty views alone, two abutted engines have at least +429.9 ps of setup and +131.0 ps of hold slack at SS, and +625.3 ps and +66.1 ps at FF, on all 267 links (run r05, ``make abut``). The views carry the engine's own clock insertion, 124 to 202 ps from the core_clk pin to the registers at SS, and match the extracted block within 1.8 ps at every corner (``make views-check``).
 
 Resets and row-level rules
 --------------------------
@@ -67,4 +67,4 @@ There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_
 Power
 -----
 
-The static drop inside the macro stays within the share of the 3% limit that the block keeps, with 3 mW for each active memory. The drop in your grid adds to it, so budget the rest of the limit for the levels above.
+With the M9 supply pins held ideal and 3 mW for each active memory, the static drop inside the macro is 1.94% of the supply on the sustained workload (run r05, an estimate). The drop in your grid adds to it, so the levels above have 1.06% of the 3% limit left. The workload draws 84.3 mW, of which 61.7 mW is the memories' estimate and 22.6 mW the standard cells. With clocks running and no traffic the standard cells draw 1.84 mW.
