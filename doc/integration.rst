@@ -50,7 +50,7 @@ Clocks
 
 core_clk runs at 889 ps in func and cfg_clk at 4 ns. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
 
-The factor stream crosses two engines and the gap between them in one cycle: each engine's west input and east output budget is 55% of the period. Timed from the Liberty views alone, two abutted engines have at least +429.9 ps of setup and +131.0 ps of hold slack at SS, and +625.3 ps and +66.1 ps at FF, on all 267 links (run r05, ``make abut``). The views carry the engine's own clock insertion, 124 to 202 ps from the core_clk pin to the registers at SS, and match the extracted block within 1.8 ps at every corner (``make views-check``).
+The factor stream crosses two engines and the gap between them in one cycle: each engine's west input and east output budget is 55% of the period. Timed from the Liberty views alone, two abutted engines have at least +429.9 ps of setup and +131.0 ps of hold slack at SS, and +625.3 ps and +66.1 ps at FF, on all 267 links (run r05, ``make abut``). The views carry the engine's own clock insertion, 213.7 ps on average and 232.5 ps at most from the core_clk pin to the registers at SS (run r05, ``make clock-latency``), and match the extracted block within 1.8 ps at every corner (``make views-check``).
 
 Resets and row-level rules
 --------------------------
