@@ -66,3 +66,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - 38,578 placed, 6,158 cells + 13,161 macros, 57.2%
      - ``r05_signoff_pass.rst``
+   * - r06
+     - 0a31703
+     - make signoff from a clean checkout, PASS
+     - +22.0
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 0
+     - as r05
+     - ``r06_clean_signoff.rst``
