@@ -76,3 +76,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r05
      - ``r06_clean_signoff.rst``
+   * - r07
+     - 0a31703 with hold margin 12 ps
+     - final stage, trial, not adopted
+     - +13.8
+     - 0
+     - +8.7 (FF)
+     - 0
+     - \-
+     - 57.6%
+     - ``r07_hold_margin_trial.rst``
