@@ -22,4 +22,4 @@ Hold at FF was the thinnest margin of r05, +5.6 ps at sign-off, and the sign-off
      - 56.9%
      - 57.6%
 
-The larger margin bought 2.1 ps of hold for 3.3 ps of setup and twice the hold cells at the memory inputs, so the extracted hold did not follow the margin: the repair meets its margin on the placement estimate, and the extracted wires then take most of it back. The flow keeps 5 ps. A top that times the engines flat and finds hold short should add margin there instead, where the flat parasitics are known.
+The larger margin bought 2.1 ps of hold for 3.3 ps of setup and twice the hold cells at the memory inputs, so the extracted hold did not follow the margin. The repair works on estimated parasitics, and the endpoints that set the extracted hold were not traced in this trial. The flow keeps 5 ps. A top that times the engines flat and finds hold short should add margin there instead, where the flat parasitics are known.
