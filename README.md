@@ -8,11 +8,11 @@ The picture is the routed design of run r05: the factor banks of buffer 0 along 
 
 ## Targets and results
 
-Run r05 (commit 134de65) gave SIGNOFF PASS in both modes at SS, TT and FF, and the project's own checks passed on the same layout. The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory.
+Run r05 (commit 134de65) gave SIGNOFF PASS in both modes at SS, TT and FF, and the project's own checks passed on the same layout. Run r06 rebuilt everything with `make signoff` from a clean checkout of commit 0a31703 and gave the same figures, SIGNOFF PASS with 29 checks (the run record included), also under the release bars, and all twelve own steps passed. The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r05 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars too | r06 |
 | Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | r05, bench `workload` |
 | Lanes | 8 to 16 | 16 | r05, bench `workload` |
 | Cycles per pair at rank 20 | 260 at most (plan's table) | 208 | r05, bench `ranks` |
