@@ -46,7 +46,7 @@ The block plan was reviewed against the requirements before any design work, by 
      - Register-file flops behind a clock gate saw no edge during reset and held X after it.
      - medium
      - The clock gate wrapper opens its gate during its domain's reset.
-     - four-state run with no unknown control output after reset
+     - four-state run with no unknown control output after reset (``make xcheck``, and ``xcheck-bad`` without reset fails)
    * - R8
      - A core reset alone cleared the read data after the cfg side had caught the acknowledge, and a cfg reset alone cleared the address and data that the core side was sampling.
      - medium
@@ -56,7 +56,7 @@ The block plan was reviewed against the requirements before any design work, by 
      - At 12 lanes a bank would serve three lanes and a 16-factor word would not divide, and a pair would take 384 cycles against 341.
      - medium
      - LANES is 8 or 16, and elaboration stops on any other value.
-     - elaboration of the top with LANES = 12 fails
+     - ``make lanes-check``: LANES = 12 stops elaboration, 8 and 16 elaborate
    * - R10
      - Two scale beats 10 cycles apart overwrote the staging register, and the load still became ready with wrong weights and no error.
      - medium
@@ -71,7 +71,7 @@ The block plan was reviewed against the requirements before any design work, by 
      - Every macro input needs 55 ps of hold at every corner, and macro clocks hung on the tree after it was built would need about 2,200 delay cells.
      - medium
      - The macro clock pins are sinks of the register tree, about 40 ps ahead of the registers.
-     - hold at FF after clock tree synthesis, with the count of hold cells at macro inputs
+     - hold at FF after clock tree synthesis and the hold cells at memory inputs: 616 with memory clocks late (run r02), 62 with them on the register tree (runs r03 to r05)
    * - R13
      - Banks flush north and south leave a 40.4 um middle band, and a charge macro stacked over the scale macro reached 17 um into it.
      - low
@@ -81,7 +81,7 @@ The block plan was reviewed against the requirements before any design work, by 
      - Counted from the clock pin, ``fac_out`` would arrive 94 ps late with 350 ps of insertion delay.
      - none
      - No change. Port budgets count from the mean clock arrival at the registers, and the port registers sit near that mean.
-     - sign-off port budgets and port skew, and the abutted-pair timing from the Liberty views
+     - sign-off port budgets and port skew (18.1 ps, run r05), and the abutted-pair timing from the Liberty views (``make abut``)
    * - S1
      - A pair meant for a buffer's next load could start on the old load's weights and factors, when a release of the other buffer let it reach the head while the buffer was still loaded and in use.
      - high
