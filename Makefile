@@ -22,7 +22,7 @@ include scripts/metrics.mk
 COMMON_SETTINGS := Libraries|Cells kept out of the netlist|Checkpoints
 
 .PHONY: all synth floorplan scan pdn place cts route final gds scandef scandef-selftest equiv equiv-synth \
-	flowcheck flowcheck-selftest clean ci signoff signoff-function signoff-early model-check lanes-check
+	flowcheck flowcheck-selftest clean ci signoff signoff-function signoff-early model-test lanes-check
 
 all: place
 
@@ -189,12 +189,12 @@ handoff: gds scandef views
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
 # Reference model self-test and the generated cases against their generator
-model-check:
+model-test:
 	@mkdir -p $(BUILD)
 	python3 model/m2l_model.py --selftest
 	@if python3 model/m2l_model.py --selftest --break-rounding > $(BUILD)/model-broken.log 2>&1; then \
-		echo "model-check: the self-test passed with rounding broken"; exit 1; fi
-	@echo "model-check: the self-test fails with rounding broken, as it must"
+		echo "model-test: the self-test passed with rounding broken"; exit 1; fi
+	@echo "model-test: the self-test fails with rounding broken, as it must"
 	python3 model/make_cases.py --check
 
 # Elaboration accepts 8 and 16 lanes and stops on 12
@@ -208,7 +208,7 @@ lanes-check:
 	@echo "lanes-check: 8 and 16 elaborate, 12 stops"
 
 # Continuous integration: every step runs, and the summary counts the misses
-CI_STEPS := model-check lanes-check signoff-function place equiv flowcheck flowcheck-selftest signoff-early
+CI_STEPS := model-test lanes-check signoff-function place equiv flowcheck flowcheck-selftest signoff-early
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
