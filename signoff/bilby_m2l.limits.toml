@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling at twice the planned 50,000 cells
-cells = 100000
+# Ceiling at twice the planned size of about 32,000 cells
+cells = 64000
 
 [limits]
 ir_drop_pct = 3
@@ -113,3 +113,35 @@ max = 4096
 figure = "bench_lanes"
 min = 8
 max = 16
+
+# Pair interval of 8 cycles per unit of rank at the other ranks that are multiples of 4 from 12
+[[goal]]
+figure = "rank12_cycles_times_lanes"
+value = "bench_rank12_pair_cycles * bench_lanes"
+max = 1536
+
+[[goal]]
+figure = "rank16_cycles_times_lanes"
+value = "bench_rank16_pair_cycles * bench_lanes"
+max = 2048
+
+[[goal]]
+figure = "rank20_cycles_times_lanes"
+value = "bench_rank20_pair_cycles * bench_lanes"
+max = 2560
+
+[[goal]]
+figure = "rank24_cycles_times_lanes"
+value = "bench_rank24_pair_cycles * bench_lanes"
+max = 3072
+
+[[goal]]
+figure = "rank28_cycles_times_lanes"
+value = "bench_rank28_pair_cycles * bench_lanes"
+max = 3584
+
+# Outline fixed at RTL freeze: 264.222 x 131.760 um die
+[[goal]]
+figure = "die_area_um2"
+min = 34813
+max = 34815
