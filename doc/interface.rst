@@ -185,7 +185,7 @@ The factor stream has no backpressure. A beat is present in every core_clk cycle
    * - Beat
      - Contents of fac_in_data
    * - 0 to 255
-     - a bank word: bank ``beat[7:6]``, word address ``beat[5:0]``, in the format of the block plan
+     - a bank word: bank ``beat[7:6]``, word address ``beat[5:0]``, as given under Bank words below
    * - 256
      - ``sigma[0..15]``, value ``n`` in bits ``16 n + 15 .. 16 n``
    * - 257
@@ -198,6 +198,55 @@ The factor stream has no backpressure. A beat is present in every core_clk cycle
      - invalid: dropped, and ERROR.INDEX is set
 
 A load is normally all 263 beats of one buffer, in any order with the header last, and with at least 16 cycles between two scale beats (256 to 261) of either buffer. The header needs no spacing.
+
+Bank words
+~~~~~~~~~~
+
+Bank ``g`` of a buffer feeds lane group ``g``, lanes ``4 g`` to ``4 g + 3``. A bank word holds 16 factors, for the four lanes of the group over four consecutive cycles. Factor slot ``f`` occupies bits ``16 f + 15 .. 16 f``, and slot ``f = 4 c + m`` holds the factor of lane ``4 g + m`` in cycle ``c`` of the word.
+
+Words 32 to 63 hold the U-transpose factor, in the same place at every rank. Word ``32 + 8 u + w`` of bank ``g`` holds ``Ut[k][i]`` in slot ``4 c + m``, with ``i = 16 u + 4 g + m`` and ``k = 4 w + c``, for U pass ``u`` = 0..3 and ``w`` = 0..7.
+
+Words 0 to 31 hold the V-transpose factor, in the order of the V passes of the offset's rank (see the table of V passes of a pair in the block plan). A pass that starts at block ``b`` and covers ``B`` blocks (4 for a full pass, 2 for a half pass, 1 for a quarter pass) takes words ``4 b`` to ``4 b + 4 B - 1``. Word ``a`` of that range is read in cycles ``t = 4 (a - 4 b) + c`` of the pass, and slot ``4 c + m`` of bank ``g`` holds ``Vt[k][j]``:
+
+.. list-table:: V words of bank g, pass starting at block b, t = 4 (a - 4 b) + c
+   :header-rows: 1
+
+   * - Shape
+     - k
+     - j
+   * - full
+     - ``4 b + 4 g + m``
+     - ``t``
+   * - half
+     - ``4 b + 4 (g mod 2) + m``
+     - ``32 floor(g / 2) + t``
+   * - quarter
+     - ``4 b + m``
+     - ``16 g + t``
+
+.. list-table:: V passes and their words
+   :header-rows: 1
+
+   * - Rank
+     - Passes (words)
+   * - 1 to 4
+     - quarter (0 to 3)
+   * - 5 to 8
+     - quarter (0 to 3), quarter (4 to 7)
+   * - 9 to 12
+     - half (0 to 7), quarter (8 to 11)
+   * - 13 to 16
+     - half (0 to 7), quarter (8 to 11), quarter (12 to 15)
+   * - 17 to 20
+     - full (0 to 15), quarter (16 to 19)
+   * - 21 to 24
+     - full (0 to 15), half (16 to 23)
+   * - 25 to 28
+     - full (0 to 15), half (16 to 23), quarter (24 to 27)
+   * - 29 to 32
+     - full (0 to 15), full (16 to 31)
+
+At rank 32 this is the same layout as two full passes over all 64 nodes. Words past the last pass, and factors for rows ``k`` at or above the rank, are never used, and the stream may carry any value there. The layout follows the rank in the header of the same load, so a row scheduler builds the bank words of an offset from its rank.
 
 Factor buffers
 --------------

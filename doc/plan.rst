@@ -49,62 +49,304 @@ The shifts ``v_shift``, ``s_shift`` and ``o_shift`` are 0 to 31 and belong to th
 Lanes and schedule
 ------------------
 
-The MAC array has ``LANES`` lanes, 16 in this build. Eight is the only other value, and elaboration stops on any other one, because the bank word format needs a bank to serve a whole number of lanes. Each lane has one 16 x 16 multiplier, pipelined ahead of a 40-bit accumulator that adds one product every cycle, and a drain register. The accumulate loop itself is one cycle.
+The MAC array has 16 lanes in four groups of four. Lane ``4 g + m`` is member ``m`` of group ``g``, and bank ``g`` of the active buffer feeds group ``g``. Each lane has one 16 x 16 multiplier, pipelined ahead of a 40-bit accumulator that adds one product every cycle, and a drain register. The accumulate loop itself is one cycle. Elaboration stops on any other lane count, because the pass shapes below are built on four groups of four lanes.
 
-In the V stage each lane owns one ``k`` and the weighted charges ``wq[j]`` are broadcast to all lanes, one ``j`` a cycle. A V pass lasts 64 cycles, and ``ceil(r / LANES)`` passes cover the rank. In the U stage each lane owns one ``i`` and ``s[k]`` is broadcast, one ``k`` a cycle. There are ``64 / LANES`` U passes, each of ``PH * ceil(r / PH)`` cycles, where ``PH = 64 / LANES`` is the number of cycles that one bank word serves. Cycles of a U pass with ``k`` at or above the rank add nothing. At the end of each pass the accumulators are copied into the drain registers and start the next pass in the next cycle.
+Ranks are handled in blocks of four, ``4 b`` to ``4 b + 3``, and a pair of rank ``r`` has ``n = ceil(r / 4)`` blocks. Cycles for ranks at or above ``r`` in the last block add nothing to the result, so a rank that is not a multiple of 4 takes as long as the next multiple of 4. This follows from the bank word, which serves four consecutive ``k`` of a lane in the U stage and four ranks of a group in the V stage.
 
-Pairs run in order: V(p), U(p), V(p+1), U(p+1). The scale unit, which owns the one scale multiplier, narrows and scales ``t`` as each V pass drains, and weights the charges of pair p+1 while U(p) runs. The operands ``wq`` and ``s`` leave the scale unit through one register stage in each group of lanes, because one 16-bit bus can't reach all multipliers across the die in one cycle.
+V passes
+~~~~~~~~
 
-.. list-table:: Cycles per pair at rank 32
+In the V stage each lane owns one rank ``k`` and adds ``Vt[k][j] * wq[j]`` over a slice of the nodes ``j``, one node a cycle. A V pass has one of three shapes. Each group takes its own slice of the nodes, and its operand register is loaded with the ``wq`` value of that slice, so the scale unit drives one 16-bit operand bus to each group.
+
+.. list-table:: V pass shapes (pass starting at block b, cycle t of the pass)
    :header-rows: 1
 
-   * - LANES
-     - V passes
-     - U passes
-     - Cycles per pair
-   * - 16
-     - 2 x 64
-     - 4 x 32
-     - 256
+   * - Shape
+     - Ranks
+     - Cycles
+     - Rank of lane 4 g + m
+     - Node in cycle t
+   * - full
+     - 16
+     - 64
+     - ``4 b + 4 g + m``
+     - ``t``
+   * - half
+     - 8
+     - 32
+     - ``4 b + 4 (g mod 2) + m``
+     - ``32 floor(g / 2) + t``
+   * - quarter
+     - 4
+     - 16
+     - ``4 b + m``
+     - ``16 g + t``
+
+In a half pass the sum for one rank is split over two groups, and in a quarter pass over all four. The partial sums are added exactly in 40 bits before the narrowing, so ``t[k]`` is the sum of the arithmetic table and the result stays bit-exact with the model. Every shape takes 16 cycles for each block, so the V stage of a pair takes ``16 n`` cycles for every split. The passes of a pair run in this order:
+
+.. list-table:: V passes of a pair
+   :header-rows: 1
+
+   * - Blocks n
+     - Ranks
+     - Passes in order
+     - V cycles
+     - First rank of the last pass
+   * - 1
+     - 1 to 4
+     - quarter
+     - 16
+     - 0
+   * - 2
+     - 5 to 8
+     - quarter, quarter
+     - 32
+     - 4
+   * - 3
+     - 9 to 12
+     - half, quarter
+     - 48
+     - 8
+   * - 4
+     - 13 to 16
+     - half, quarter, quarter
+     - 64
+     - 12
+   * - 5
+     - 17 to 20
+     - full, quarter
+     - 80
+     - 16
+   * - 6
+     - 21 to 24
+     - full, half
+     - 96
+     - 16
+   * - 7
+     - 25 to 28
+     - full, half, quarter
+     - 112
+     - 24
    * - 8
-     - 4 x 64
-     - 8 x 32
-     - 512
+     - 29 to 32
+     - full, full
+     - 128
+     - 16
 
-The steady-state pair interval at rank 32 is exactly 4,096 / LANES cycles, which is the requirement of 8 cycles per unit of rank with 16 lanes. It holds when each offset carries at least two pairs, the charges of the next pair are queued and ``res_ready`` is high.
+Larger passes go first, so that the last pass is short and its ranks are the last that the U stage reads. At rank 16 a single full pass would leave nothing to overlap, because the first U pass reads ``s[0]`` in its first cycle, so ranks 13 to 16 take a half pass and two quarter passes.
 
-At other ranks a pair needs at least ``64 * ceil(r / LANES) + (64 / LANES) * PH * ceil(r / PH)`` MAC cycles, which with 16 lanes is ``64 * ceil(r / 16) + 16 * ceil(r / 4)``. Only ranks 16 and 32 fill every lane in every V pass. Below rank 32 the scale unit can also add cycles between V and U, because at rank 16 or less the first U pass needs ``s[0]`` from the only V pass. The result port takes one beat a cycle and a pair has 32 beats, and the single scale multiplier needs ``64 + r`` operations a pair, so ranks below about 10 are held by those instead. Each such pass waits at its start and never inside it. The table gives the MAC cycles with 16 lanes and the bound that the design meets, as the steady-state interval between pairs of one offset with ``res_ready`` high.
+Drain and reduction
+~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Pair interval with 16 lanes (known limitation below rank 32)
+At the end of each pass the accumulators are copied into the drain registers and the lanes start the next pass in the next cycle. The drain registers form one chain that shifts towards lane 0. After a V pass it shifts one lane a cycle, and after ``c`` shifts lanes 0, 4, 8 and 12 hold member ``c`` of each group. The scale unit adds those taps that hold a partial sum of the pass's shape (lane 0 for a full pass, lanes 0 and 8 for a half pass, all four for a quarter pass), so it receives ``t[4 b + c]`` in shift ``c``, one rank a cycle in rank order. This sum is folded into the add that puts the narrowing's rounding offset on ``t``. A pass of ``R`` ranks is drained in ``R`` cycles, which ends before the next pass, of at least 16 cycles, reloads the chain. After a U pass the chain shifts two lanes a cycle into the output formatter.
+
+Scale unit
+~~~~~~~~~~
+
+The scale unit owns the one scale multiplier. It narrows and scales each ``t[k]`` as it arrives from the drain, and it weights the charges of the next pair in every cycle that scaling leaves free. Scaling goes first, because the U stage reads ``s[k]`` in a fixed cycle. The multiplier takes one product a cycle through four stages: the operand registers, two 16 x 8 partial products, the rounded sum, and the shift and saturation.
+
+The singular values of the current pair are fetched ahead into a queue of four, and the weights of the next pair, each with its charge, into a queue of four, both from the scale macro's read slots in even cycles. The singular values have those slots first. A scaled value is written into the ``s`` buffer and, in the same cycle, it can go straight into the operand registers when the U stage reads it then.
+
+The weighted charges of the next pair are written into a staging buffer of 64 x 16 bits. When a pair starts, its staging buffer is copied in one cycle into the operand buffer that its V passes read, so the next pair can be weighted while the current one is still in its V stage. This matters below rank 16, where the U stage is shorter than the 64 weightings of a pair.
+
+Timing of the last V pass
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted from the cycle in which the sequencer issues the last element of the last V pass, the drain holds rank ``k0`` (the first rank of that pass) 6 cycles later, the reduced and biased ``t[k0]`` is in its register after 7, and ``s[k0]`` leaves the multiplier after 10, which is the cycle in which the operand of U cycle 8 is read. Rank ``k0 + c`` is 
+``c`` cycles later and is read ``c`` cycles later. The U stage can therefore start right after the V stage whenever the last pass starts at rank 8 or above. Otherwise the first U pass waits ``8 - k0`` cycles: 8 cycles at ranks 1 to 4 and 4 at ranks 5 to 8.
+
+U passes
+~~~~~~~~
+
+In the U stage each lane owns one ``i`` and ``s[k]`` is broadcast to every group, one ``k`` a cycle in increasing order. There are four U passes, each of ``4 n`` cycles, for ``i`` = ``16 u + 4 g + m`` in pass ``u``. A U pass shorter than 8 cycles waits at its end until its drain has left, because the drain takes 8 cycles for the 8 result beats of a pass.
+
+Pairs run in order: V(p), U(p), V(p+1), U(p+1), and the V stage of the next pair starts in the cycle after the last U pass ends. The operands ``wq`` and ``s`` leave the scale unit through one register stage in each group of lanes, because one 16-bit bus can't reach all multipliers across the die in one cycle.
+
+Pair interval
+~~~~~~~~~~~~~
+
+A pair takes ``16 n`` cycles of V passes and ``16 n`` of U passes, ``32 n`` in all, which is exactly 8 cycles per unit of rank at every rank that is a multiple of 4 from 12 to 32: 256 cycles at rank 32, as the requirements state. Below rank 9 shared resources bind instead.
+
+- The scale macro's read slots: a pair needs 32 reads of weights and ``ceil(r / 2)`` of singular values, one read every other cycle.
+- The scale multiplier: 64 weightings and ``r`` scalings, one product a cycle.
+- The result port: 32 beats a pair, one a cycle.
+- The weighting of the next pair starts only when the next pair has been taken from the queue, in the cycle after the current pair starts, and the next pair starts only when it is complete.
+
+The table gives the steady-state interval between pairs of one offset, with the charges of the next pair queued, ``res_ready`` high and the loads hidden, for every rank. The ranks run of the testbench measures every rank against it.
+
+.. list-table:: Pair interval with 16 lanes
    :header-rows: 1
 
    * - Rank
      - MAC cycles
      - Interval at most
-   * - 1 to 4
-     - 80
-     - 200
-   * - 5 to 8
+     - Bound by
+     - Pairs per offset for hidden loads
+   * - 1
+     - 32
+     - 75
+     - scale macro read slots
+     - 5
+   * - 2
+     - 32
+     - 75
+     - scale macro read slots
+     - 5
+   * - 3
+     - 32
+     - 77
+     - scale macro read slots
+     - 5
+   * - 4
+     - 32
+     - 77
+     - scale macro read slots
+     - 5
+   * - 5
+     - 64
+     - 79
+     - scale macro read slots
+     - 5
+   * - 6
+     - 64
+     - 79
+     - scale macro read slots
+     - 5
+   * - 7
+     - 64
+     - 81
+     - scale macro read slots
+     - 5
+   * - 8
+     - 64
+     - 81
+     - scale macro read slots
+     - 5
+   * - 9
      - 96
-     - 200
-   * - 9 to 12
-     - 112
-     - 200
-   * - 13 to 16
+     - 96
+     - MAC array
+     - 4
+   * - 10
+     - 96
+     - 96
+     - MAC array
+     - 4
+   * - 11
+     - 96
+     - 96
+     - MAC array
+     - 4
+   * - 12
+     - 96
+     - 96
+     - MAC array
+     - 4
+   * - 13
      - 128
-     - 200
-   * - 17 to 20
-     - 208
-     - 260
-   * - 21 to 24
+     - 128
+     - MAC array
+     - 3
+   * - 14
+     - 128
+     - 128
+     - MAC array
+     - 3
+   * - 15
+     - 128
+     - 128
+     - MAC array
+     - 3
+   * - 16
+     - 128
+     - 128
+     - MAC array
+     - 3
+   * - 17
+     - 160
+     - 160
+     - MAC array
+     - 3
+   * - 18
+     - 160
+     - 160
+     - MAC array
+     - 3
+   * - 19
+     - 160
+     - 160
+     - MAC array
+     - 3
+   * - 20
+     - 160
+     - 160
+     - MAC array
+     - 3
+   * - 21
+     - 192
+     - 192
+     - MAC array
+     - 3
+   * - 22
+     - 192
+     - 192
+     - MAC array
+     - 3
+   * - 23
+     - 192
+     - 192
+     - MAC array
+     - 3
+   * - 24
+     - 192
+     - 192
+     - MAC array
+     - 3
+   * - 25
      - 224
-     - 270
-   * - 25 to 28
-     - 240
-     - 280
-   * - 29 to 32
+     - 224
+     - MAC array
+     - 2
+   * - 26
+     - 224
+     - 224
+     - MAC array
+     - 2
+   * - 27
+     - 224
+     - 224
+     - MAC array
+     - 2
+   * - 28
+     - 224
+     - 224
+     - MAC array
+     - 2
+   * - 29
      - 256
-     - 256 at rank 32, 290 at ranks 29 to 31
+     - 256
+     - MAC array
+     - 2
+   * - 30
+     - 256
+     - 256
+     - MAC array
+     - 2
+   * - 31
+     - 256
+     - 256
+     - MAC array
+     - 2
+   * - 32
+     - 256
+     - 256
+     - MAC array
+     - 2
+
+Loads
+~~~~~
+
+One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs its header, and it must end before that pair's V stage. An offset therefore needs enough pairs for its load to be hidden, as the table of pair intervals gives: two at ranks 25 to 32 (at rank 32, 512 cycles against about 290, as the requirements state), more at lower ranks. With fewer pairs the engine idles at the start of each offset for about the difference.
 
 Pass rules
 ----------
@@ -112,8 +354,8 @@ Pass rules
 These rules keep the lanes from stalling inside a pass.
 
 1. A pair starts with its weighting only when its descriptor is at the head of the queue, its charges have all arrived and its factor buffer is ready for it (see the buffer rules in the interface specification).
-2. A V pass starts only when the weighted charges of its pair are complete, and the drain registers will have been read before the pass ends.
-3. A U pass starts only when ``s[k]`` will be ready by cycle ``k`` of the pass, and the result FIFO has room for every beat of the pass plus every beat still waiting in the drain registers. The drain registers are then empty when the pass ends. This carries ``res_ready`` back to pass boundaries, and holds the short U passes of ranks 1 to 7, which end before their drain has left.
+2. A pair's first V pass starts only when the weighted charges of the pair are complete and the pair before it has ended. Every V pass is followed at once by the next pass of the pair, because its drain is read, one rank a cycle, before the next pass ends.
+3. A U pass starts only when ``s[k]`` will be ready by cycle ``k`` of the pass, and the result FIFO of 24 beats has room for the 8 beats of the pass plus every beat of earlier passes that has not yet been written into it. The drain registers are then empty when the pass ends. This carries ``res_ready`` back to pass boundaries, and holds the U passes of ranks 1 to 4, which end before their drain has left. With 16 beats, the third U pass at rank 12 would wait about 4 cycles for the first pass's beats to leave, which is why the FIFO holds 24.
 4. The buffer of a pair whose descriptor carries the last-use bit is freed when the last bank word of its last U pass has been read.
 
 Memories
@@ -144,22 +386,7 @@ All memories are single-port fakeram7 macros of the platform, each behind a wrap
 Bank word format
 ~~~~~~~~~~~~~~~~
 
-The factor banks are sliced by lane. Bank ``b`` of a buffer serves lanes ``LB * b`` to ``LB * b + LB - 1``, with ``LB = LANES / 4`` lanes per bank. One 256-bit word holds 16 factors, for ``LB`` lanes over ``PH`` consecutive cycles. Factor slot ``f`` of a word occupies bits ``16 f + 15 .. 16 f``, and slot ``f = LB * c + m`` holds the factor of lane ``LB * b + m`` in cycle ``c`` of the word (``c`` = 0..PH-1). All four banks of the active buffer are read together once every ``PH`` cycles, and each lane picks its factor from ``rd_out`` through a ``PH``-to-1 multiplexer.
-
-.. list-table:: Bank words of bank b (a = word address)
-   :header-rows: 1
-
-   * - Words
-     - Stage
-     - Slot f = LB * c + m holds
-   * - 0 to 31
-     - V
-     - ``Vt[k][j]`` with ``v = a / (64 / PH)``, ``k = LANES * v + LB * b + m``, ``j = PH * (a mod (64 / PH)) + c``
-   * - 32 to 63
-     - U
-     - ``Ut[k][i]`` with ``u = (a - 32) / (32 / PH)``, ``i = LANES * u + LB * b + m``, ``k = PH * ((a - 32) mod (32 / PH)) + c``
-
-With 16 lanes, ``LB`` is 4 and ``PH`` is 4: a V pass reads 16 words and a U pass 8. With 8 lanes, ``LB`` is 2 and ``PH`` is 8: a V pass reads 8 words and a U pass 4. Factors for rows ``k`` at or above the rank are never used, and the stream may carry any value there.
+The factor banks are sliced by lane group. Bank ``g`` of a buffer serves lanes ``4 g`` to ``4 g + 3``, and one 256-bit word holds the factors of those four lanes over four consecutive cycles. All four banks of the active buffer are read together once every four cycles, and each lane picks its factor from ``rd_out`` through a 4-to-1 multiplexer for each buffer. The layout of every word, for each pass shape, is in the interface specification (section Factor stream, Bank words), because the row scheduler builds the stream from it.
 
 Scale memory
 ~~~~~~~~~~~~
@@ -199,16 +426,16 @@ Units
      - input skid buffer behind the registered ``chg_ready``, charge macro, descriptor FIFO of eight
    * - Scale unit
      - m2l_scale_unit
-     - one 16 x 16 multiplier, shifter, rounding and saturation, ``wq`` buffer (64 x 16) and ``s`` buffer (32 x 16)
+     - reduction of the partial sums, one 16 x 16 multiplier, shifter, rounding and saturation, queues of singular values and weights, ``wq`` staging and operand buffers (64 x 16 each), ``s`` buffer (32 x 16), four operand buses
    * - MAC array
      - m2l_mac_array, m2l_mac_lane
-     - LANES lanes with operand registers, multiplier, accumulator and drain register
+     - 16 lanes in four groups with operand registers, multiplier, accumulator and drain chain
    * - Sequencer
      - m2l_sequencer
      - pair and pass schedule, bank and scale-macro read addresses, buffer use
    * - Output formatter
      - m2l_output_formatter
-     - 40-to-32-bit narrowing, two results a beat, 16-beat result FIFO, ``res_free`` credits
+     - 40-to-32-bit narrowing, two results a beat, 24-beat result FIFO, ``res_free`` credits
    * - Control port
      - m2l_control_port
      - cfg_clk bridge, register file, counters
