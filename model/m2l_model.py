@@ -20,6 +20,20 @@ HEADER_BEAT = 262
 CHARGE_BEATS = 16
 RESULT_BEATS = 32
 ACC_BITS = 40
+LANES = 16
+
+# V passes of a pair by number of blocks, and the blocks of each shape
+PASS_ORDER = {
+    1: ("quarter",),
+    2: ("quarter", "quarter"),
+    3: ("half", "quarter"),
+    4: ("half", "quarter", "quarter"),
+    5: ("full", "quarter"),
+    6: ("full", "half"),
+    7: ("full", "half", "quarter"),
+    8: ("full", "full"),
+}
+PASS_BLOCKS = {"full": 4, "half": 2, "quarter": 1}
 
 INT16_MIN = -(1 << 15)
 INT16_MAX = (1 << 15) - 1
@@ -144,7 +158,7 @@ class Offset:
     spare: int = 0
 
     def __post_init__(self):
-        # Rows at and above the rank travel on the stream too, so pad them.
+        # Pad the rows at and above the rank, which the stream still carries.
         self.w = list(self.w) + [0] * (NODES - len(self.w))
         self.sigma = list(self.sigma) + [0] * (RANK_MAX - len(self.sigma))
         self.Vt = [list(row) for row in self.Vt] + [[0] * NODES for _ in range(RANK_MAX - len(self.Vt))]
@@ -182,25 +196,52 @@ def unpack(word, width, count):
     return values
 
 
-def bank_geometry(lanes):
-    if lanes not in (8, 16):
-        raise ValueError(f"LANES {lanes} is not 8 or 16")
-    return lanes // 4, NODES // lanes
+def check_lanes(lanes):
+    if lanes != LANES:
+        raise ValueError(f"LANES {lanes} is not supported, the pass shapes need {LANES}")
 
 
-def bank_slot(lanes, bank, address, slot):
-    """Return (stage, k, column) of the factor held in one slot of a bank word."""
-    lanes_per_bank, cycles_per_word = bank_geometry(lanes)
-    c, m = divmod(slot, lanes_per_bank)
-    if address < 32:
-        v = address // (NODES // cycles_per_word)
-        k = lanes * v + lanes_per_bank * bank + m
-        j = cycles_per_word * (address % (NODES // cycles_per_word)) + c
-        return "V", k, j
-    u = (address - 32) // (32 // cycles_per_word)
-    i = lanes * u + lanes_per_bank * bank + m
-    k = cycles_per_word * ((address - 32) % (32 // cycles_per_word)) + c
-    return "U", k, i
+def v_passes(rank):
+    """Return (shape, first block, blocks) of every V pass of a pair, in order."""
+    if not 1 <= rank <= RANK_MAX:
+        raise ValueError(f"rank {rank} outside 1..{RANK_MAX}")
+    passes = []
+    block = 0
+    for shape in PASS_ORDER[(rank + 3) // 4]:
+        passes.append((shape, block, PASS_BLOCKS[shape]))
+        block += PASS_BLOCKS[shape]
+    return passes
+
+
+def v_slot(shape, block, bank, address, slot):
+    """Return (k, j) of one slot of a V word in the pass of this shape that starts at block."""
+    c, m = divmod(slot, 4)
+    t = 4 * (address - 4 * block) + c
+    if shape == "full":
+        return 4 * block + 4 * bank + m, t
+    if shape == "half":
+        return 4 * block + 4 * (bank % 2) + m, 32 * (bank // 2) + t
+    return 4 * block + m, 16 * bank + t
+
+
+def bank_slot(rank, bank, address, slot):
+    """Return (stage, k, column) of one slot of a bank word, or None past the last V pass."""
+    if address >= 32:
+        c, m = divmod(slot, 4)
+        u, w = divmod(address - 32, 8)
+        return "U", 4 * w + c, 16 * u + 4 * bank + m
+    for shape, block, blocks in v_passes(rank):
+        if 4 * block <= address < 4 * (block + blocks):
+            k, j = v_slot(shape, block, bank, address, slot)
+            return "V", k, j
+    return None
+
+
+def filler_slot(bank, address, slot):
+    # Words past the last V pass keep the rank-32 layout of two full passes, so they carry
+    # the offset's own factors, as rows above the rank do.
+    k, j = v_slot("full", 4 * (address // 16), bank, address, slot)
+    return "V", k, j
 
 
 def header_word(offset):
@@ -220,7 +261,8 @@ def header_word(offset):
     return word
 
 
-def factor_beats(offset, lanes=16):
+def factor_beats(offset, lanes=LANES):
+    check_lanes(lanes)
     beats = []
 
     # bank words
@@ -228,7 +270,7 @@ def factor_beats(offset, lanes=16):
         bank, address = divmod(beat, BANK_WORDS)
         values = []
         for slot in range(SLOTS):
-            stage, k, column = bank_slot(lanes, bank, address, slot)
+            stage, k, column = bank_slot(offset.rank, bank, address, slot) or filler_slot(bank, address, slot)
             matrix = offset.Vt if stage == "V" else offset.Ut
             values.append(matrix[k][column])
         check_int16(f"bank word {beat}", values)
@@ -246,38 +288,60 @@ def factor_beats(offset, lanes=16):
     return beats
 
 
-def decode_beats(beats, lanes=16):
+def header_fields(word):
+    return {name: (word >> low) & ((1 << width) - 1) for name, (low, width) in HEADER_FIELDS.items()}
+
+
+def decode_beats(beats, lanes=LANES):
+    """Rebuild an offset from its beats, with 0 in the Vt rows from 4 ceil(rank / 4) up, which no pass carries."""
+    check_lanes(lanes)
     if len(beats) != BEATS:
         raise ValueError(f"{len(beats)} beats, expected {BEATS}")
+    header = beats[HEADER_BEAT]
+    fields = header_fields(header)
+    rank = fields["rank_minus_1"] + 1
+    v_rows = 4 * ((rank + 3) // 4)
     Vt = [[None] * NODES for _ in range(RANK_MAX)]
     Ut = [[None] * NODES for _ in range(RANK_MAX)]
 
-    # bank words, each factor exactly once
+    # bank words, each factor of a V pass or U pass exactly once
     for beat in range(BANKS * BANK_WORDS):
         bank, address = divmod(beat, BANK_WORDS)
         values = unpack(beats[beat], 16, SLOTS)
         for slot in range(SLOTS):
-            stage, k, column = bank_slot(lanes, bank, address, slot)
+            place = bank_slot(rank, bank, address, slot)
+            if place is None:
+                continue
+            stage, k, column = place
+            if stage == "V" and k >= v_rows:
+                raise ValueError(f"Vt[{k}][{column}] is placed at rank {rank}")
             matrix = Vt if stage == "V" else Ut
             if matrix[k][column] is not None:
                 raise ValueError(f"{stage}t[{k}][{column}] is placed twice")
             matrix[k][column] = values[slot]
-    for name, matrix in (("Vt", Vt), ("Ut", Ut)):
-        if any(value is None for row in matrix for value in row):
-            raise ValueError(f"{name} is not covered by the bank words")
+    for name, matrix, rows in (("Vt", Vt, v_rows), ("Ut", Ut, RANK_MAX)):
+        if any(value is None for row in matrix[:rows] for value in row):
+            raise ValueError(f"{name} rows 0..{rows - 1} are not covered by the bank words")
+    Vt[v_rows:] = [[0] * NODES for _ in range(RANK_MAX - v_rows)]
 
     sigma = unpack(beats[SIGMA_BEAT], 16, 16) + unpack(beats[SIGMA_BEAT + 1], 16, 16)
     w = []
     for n in range(4):
         w += unpack(beats[WEIGHT_BEAT + n], 16, 16)
-
-    header = beats[HEADER_BEAT]
-    fields = {}
-    for name, (low, width) in HEADER_FIELDS.items():
-        fields[name] = (header >> low) & ((1 << width) - 1)
-    return Offset(code=fields["code"], rank=fields["rank_minus_1"] + 1,
+    return Offset(code=fields["code"], rank=rank,
                   v_shift=fields["v_shift"], s_shift=fields["s_shift"], o_shift=fields["o_shift"],
                   w=w, Vt=Vt, sigma=sigma, Ut=Ut, spare=header & ~HEADER_FIELD_MASK)
+
+
+def offset_differences(a, b):
+    """Name the fields in which two offsets differ, counting only the rows below the rank."""
+    names = [name for name in ("code", "rank", "v_shift", "s_shift", "o_shift", "spare", "w")
+             if getattr(a, name) != getattr(b, name)]
+    rank = min(a.rank, b.rank)
+    for name in ("Vt", "sigma", "Ut"):
+        if getattr(a, name)[:rank] != getattr(b, name)[:rank]:
+            names.append(name)
+    return names
 
 
 def charge_beats(q):
@@ -500,48 +564,124 @@ def selftest_checks():
         # mark each factor with its position: Vt[k][j] = 64 k + j, Ut[k][i] = -(64 k + i) - 1
         Vt = [[64 * k + j for j in range(NODES)] for k in range(RANK_MAX)]
         Ut = [[-(64 * k + i) - 1 for i in range(NODES)] for k in range(RANK_MAX)]
-        offset = Offset(code=0x1234, rank=32, v_shift=1, s_shift=2, o_shift=3,
-                        w=list(range(NODES)), Vt=Vt, sigma=list(range(RANK_MAX)), Ut=Ut)
-        # (lanes, beat, slot, value): bank 1 word 17 is V pass 1, lanes 20..23, j = 4..7 with 16 lanes
+
+        # (rank, bank, word, slot, factor), slot 4 c + m
         cases = [
-            (16, 0, 0, Vt[0][0]), (16, 0, 5, Vt[1][1]), (16, 64 + 17, 0, Vt[20][4]),
-            (16, 64 + 17, 15, Vt[23][7]), (16, 192 + 31, 15, Vt[31][63]),
-            (16, 32, 0, Ut[0][0]), (16, 32, 6, Ut[1][2]), (16, 128 + 45, 9, Ut[22][25]),
-            (16, 192 + 63, 15, Ut[31][63]),
-            (8, 0, 3, Vt[1][1]), (8, 64 + 9, 0, Vt[10][8]), (8, 192 + 31, 15, Vt[31][63]),
-            (8, 32, 15, Ut[7][1]), (8, 64 + 37, 4, Ut[10][10]), (8, 192 + 63, 15, Ut[31][63]),
+            # quarter at block 0
+            (4, 0, 0, 0, Vt[0][0]), (4, 1, 2, 6, Vt[2][25]), (4, 2, 3, 13, Vt[1][47]),
+            (4, 3, 3, 15, Vt[3][63]),
+            # half at block 0, quarter at block 2
+            (12, 0, 0, 0, Vt[0][0]), (12, 1, 0, 1, Vt[5][0]), (12, 3, 5, 6, Vt[6][53]),
+            (12, 2, 7, 15, Vt[3][63]), (12, 0, 8, 0, Vt[8][0]), (12, 1, 9, 7, Vt[11][21]),
+            (12, 2, 10, 8, Vt[8][42]), (12, 3, 11, 15, Vt[11][63]),
+            # half at block 0, quarters at blocks 2 and 3
+            (16, 1, 3, 4, Vt[4][13]), (16, 2, 9, 2, Vt[10][36]), (16, 0, 12, 0, Vt[12][0]),
+            (16, 2, 13, 9, Vt[13][38]), (16, 3, 15, 15, Vt[15][63]),
+            # full at block 0, quarter at block 4
+            (20, 1, 0, 0, Vt[4][0]), (20, 2, 6, 9, Vt[9][26]), (20, 3, 15, 15, Vt[15][63]),
+            (20, 0, 16, 0, Vt[16][0]), (20, 1, 17, 0, Vt[16][20]), (20, 1, 17, 6, Vt[18][21]),
+            (20, 2, 18, 12, Vt[16][43]), (20, 3, 19, 15, Vt[19][63]),
+            # full at block 0, half at block 4
+            (24, 2, 10, 7, Vt[11][41]), (24, 0, 16, 0, Vt[16][0]), (24, 1, 16, 3, Vt[23][0]),
+            (24, 3, 20, 5, Vt[21][49]), (24, 2, 23, 15, Vt[19][63]),
+            # full at block 0, half at block 4, quarter at block 6
+            (28, 0, 1, 4, Vt[0][5]), (28, 2, 17, 1, Vt[17][36]), (28, 1, 19, 10, Vt[22][14]),
+            (28, 0, 24, 0, Vt[24][0]), (28, 1, 25, 4, Vt[24][21]), (28, 2, 26, 11, Vt[27][42]),
+            (28, 3, 27, 15, Vt[27][63]),
+            # two full passes, k = 16 v + 4 g + m and j = 4 (a mod 16) + c as before
+            (32, 0, 0, 0, Vt[0][0]), (32, 0, 0, 5, Vt[1][1]), (32, 2, 9, 6, Vt[10][37]),
+            (32, 1, 17, 0, Vt[20][4]), (32, 1, 17, 15, Vt[23][7]), (32, 3, 31, 15, Vt[31][63]),
+            # ranks inside a block, rows at and above the rank with their own factors
+            (13, 0, 12, 0, Vt[12][0]), (10, 3, 11, 15, Vt[11][63]), (1, 3, 3, 15, Vt[3][63]),
+            # filler past the last pass in the rank-32 layout
+            (4, 1, 4, 0, Vt[4][16]), (12, 0, 12, 0, Vt[0][48]), (16, 3, 16, 0, Vt[28][0]),
+            (20, 0, 20, 0, Vt[16][16]), (24, 1, 24, 0, Vt[20][32]), (28, 3, 31, 15, Vt[31][63]),
+            # U words at any rank
+            (4, 0, 32, 0, Ut[0][0]), (12, 0, 32, 6, Ut[1][2]), (20, 2, 45, 9, Ut[22][25]),
+            (32, 3, 63, 15, Ut[31][63]),
         ]
         errors = []
-        for lanes in (16, 8):
-            beats = factor_beats(offset, lanes)
-            for case_lanes, beat, slot, want in cases:
-                got = unpack(beats[beat], 16, SLOTS)[slot]
-                if case_lanes == lanes and got != want:
-                    errors.append(f"LANES {lanes} beat {beat} slot {slot} = {got}, expected {want}")
+        for rank in sorted({case[0] for case in cases}):
+            offset = Offset(code=0x1234, rank=rank, v_shift=1, s_shift=2, o_shift=3,
+                            w=list(range(NODES)), Vt=Vt, sigma=list(range(RANK_MAX)), Ut=Ut)
+            beats = factor_beats(offset)
+            for case_rank, bank, address, slot, want in cases:
+                got = unpack(beats[BANK_WORDS * bank + address], 16, SLOTS)[slot]
+                if case_rank == rank and got != want:
+                    errors.append(f"rank {rank} bank {bank} word {address} slot {slot} = {got}, expected {want}")
             if beats[SIGMA_BEAT + 1] != pack(range(16, 32), 16):
-                errors.append("sigma[16..31] misplaced")
+                errors.append(f"rank {rank}: sigma[16..31] misplaced")
             if unpack(beats[WEIGHT_BEAT + 3], 16, 16)[15] != 63:
-                errors.append("w[63] misplaced")
-            if beats[HEADER_BEAT] != 0x1234 | 31 << 16 | 1 << 24 | 2 << 32 | 3 << 40:
-                errors.append(f"header {beats[HEADER_BEAT]:x}")
+                errors.append(f"rank {rank}: w[63] misplaced")
+            if beats[HEADER_BEAT] != 0x1234 | (rank - 1) << 16 | 1 << 24 | 2 << 32 | 3 << 40:
+                errors.append(f"rank {rank}: header {beats[HEADER_BEAT]:x}")
+        return errors
+
+    @check
+    def bank_layout_by_rank():
+        rng = random.Random(14)
+        offset = random_offset(rng, 32)
+        errors = []
+        by_rank = {}
+        for rank in range(1, RANK_MAX + 1):
+            offset.rank = rank
+            by_rank[rank] = factor_beats(offset)
+
+        # U words at every rank, V words shared within a block
+        for rank in range(1, RANK_MAX + 1):
+            top = 4 * ((rank + 3) // 4)
+            for bank in range(BANKS):
+                u_words = slice(BANK_WORDS * bank + 32, BANK_WORDS * (bank + 1))
+                v_words = slice(BANK_WORDS * bank, BANK_WORDS * bank + 32)
+                if by_rank[rank][u_words] != by_rank[32][u_words]:
+                    errors.append(f"rank {rank}: U words of bank {bank} differ from rank 32")
+                if by_rank[rank][v_words] != by_rank[top][v_words]:
+                    errors.append(f"rank {rank}: V words of bank {bank} differ from rank {top}")
+
+        # passes end to end over words 0 to 4 n - 1
+        for n, shapes in PASS_ORDER.items():
+            words = [address for _, block, blocks in v_passes(4 * n)
+                     for address in range(4 * block, 4 * (block + blocks))]
+            if words != list(range(4 * n)):
+                errors.append(f"{n} blocks: passes {shapes} take words {words}")
+        try:
+            factor_beats(offset, lanes=8)
+            errors.append("LANES 8 is accepted")
+        except ValueError:
+            pass
         return errors
 
     @check
     def bank_format_round_trip():
         rng = random.Random(13)
         errors = []
-        for lanes in (16, 8):
-            for rank in (1, 16, 20, 32):
-                offset = random_offset(rng, rank)
-                offset.spare = rng.getrandbits(256) & ~HEADER_FIELD_MASK
-                beats = factor_beats(offset, lanes)
-                if len(beats) != BEATS or any(not 0 <= b < (1 << 256) for b in beats):
-                    errors.append(f"LANES {lanes}: bad beat list")
-                if decode_beats(beats, lanes) != offset:
-                    errors.append(f"LANES {lanes} rank {rank}: decode differs from the factors")
-                other = 8 if lanes == 16 else 16
-                if decode_beats(beats, other) == offset:
-                    errors.append(f"LANES {lanes} words decode the same as LANES {other}")
+        for rank in range(1, RANK_MAX + 1):
+            offset = random_offset(rng, rank)
+            offset.spare = rng.getrandbits(256) & ~HEADER_FIELD_MASK
+            beats = factor_beats(offset)
+            if len(beats) != BEATS or any(not 0 <= b < (1 << 256) for b in beats):
+                errors.append(f"rank {rank}: bad beat list")
+            decoded = decode_beats(beats)
+            differ = offset_differences(decoded, offset)
+            if differ:
+                errors.append(f"rank {rank}: decode differs in {', '.join(differ)}")
+
+            # rows up to the end of the last block come back, the rest are 0
+            top = 4 * ((rank + 3) // 4)
+            if decoded.Vt[:top] != offset.Vt[:top] or decoded.Ut != offset.Ut or decoded.sigma != offset.sigma:
+                errors.append(f"rank {rank}: rows below {top} or the singular values differ")
+            if any(value for row in decoded.Vt[top:] for value in row):
+                errors.append(f"rank {rank}: Vt rows from {top} are not 0")
+
+        # the same bank words read with the rank-32 layout
+        offset = random_offset(rng, 12)
+        beats = factor_beats(offset)
+        beats[HEADER_BEAT] |= 31 << HEADER_FIELDS["rank_minus_1"][0]
+        decoded = decode_beats(beats)
+        if decoded.rank != 32 or decoded.Vt[:12] == offset.Vt[:12]:
+            errors.append("rank 12 V words decode the same with the rank-32 layout")
+        if decoded.Ut != offset.Ut:
+            errors.append("rank 12 U words decode differently with the rank-32 layout")
         return errors
 
     @check

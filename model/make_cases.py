@@ -258,11 +258,14 @@ def case_rank32(rng):
     return entries
 
 
+RANKS_PAIRS = 5
+
+
 def case_ranks(rng):
     entries = []
     for rank in range(1, RANK_MAX + 1):
         offset = random_offset(rng, rank)
-        charges = random_pairs(rng, 1)
+        charges = random_pairs(rng, RANKS_PAIRS)
         fit_shifts(offset, charges)
         entries.append((offset, charges))
     return entries
@@ -314,7 +317,7 @@ def case_edges(rng):
 
 CASES = [
     ("rank32", 3201, "rank 32, full-range random values", case_rank32),
-    ("ranks", 3202, "ranks 1 to 32, one pair each", case_ranks),
+    ("ranks", 3202, "ranks 1 to 32, five pairs each", case_ranks),
     ("edges", 3203, "saturation and rounding corners, shifts 0 and 31", case_edges),
     ("rank16", 3204, "rank 16, full-range random values", case_rank16),
     ("rank20", 3205, "rank 20, four pairs on one offset", case_rank20),
@@ -336,6 +339,16 @@ def events(trace):
                 key = "half+" if x > 0 else "half-"
                 found[(name, key)] = found.get((name, key), 0) + 1
     return found
+
+
+def ranks_misses(entries):
+    ranks = sorted(offset.rank for offset, _ in entries)
+    missing = [] if ranks == list(range(1, RANK_MAX + 1)) else [f"ranks {ranks} are not 1 to {RANK_MAX} once each"]
+    for offset, charges in entries:
+        distinct = len({tuple(q) for q in charges})
+        if distinct < RANKS_PAIRS:
+            missing.append(f"rank {offset.rank} has {distinct} distinct pairs")
+    return missing
 
 
 EDGE_NEEDS = [(name, key) for name in ("wq", "tn", "s", "out") for key in ("half+", "half-", "sat+", "sat-")
@@ -400,6 +413,11 @@ def generate(selected):
             if missing:
                 raise SystemExit(f"edges misses {', '.join(missing)}")
             print("edges coverage: " + ", ".join(f"{s} {k} {coverage[(s, k)]}" for s, k in EDGE_NEEDS))
+        if name == "ranks":
+            missing = ranks_misses(entries)
+            if missing:
+                raise SystemExit(f"ranks misses {', '.join(missing)}")
+            print(f"ranks coverage: ranks 1 to {RANK_MAX} once each, at least {RANKS_PAIRS} distinct pairs each")
         print(summary(name, entries, outputs, coverage))
         results[name] = text
     return results
