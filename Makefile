@@ -178,16 +178,6 @@ signoff: gds scandef
 	echo "$$passed passed, $$failed failed"; \
 	exit $$status
 
-# Hand-off views for chip integration
-HANDOFF := $(BUILD)/handoff
-handoff: gds scandef views
-	@mkdir -p $(HANDOFF)
-	cp $(BUILD)/final/$(DESIGN).gds $(BUILD)/final/$(DESIGN).v $(BUILD)/final/$(DESIGN).spef $(BUILD)/final/$(DESIGN).scan $(HANDOFF)/
-	cp $(VIEWS_LEF) $(VIEWS_LIBS) $(HANDOFF)/
-	cp constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * | grep -v SHA256SUMS > SHA256SUMS
-	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
-
 # Reference model self-test and the generated cases against their generator
 model-test:
 	@mkdir -p $(BUILD)
@@ -197,15 +187,16 @@ model-test:
 	@echo "model-test: the self-test fails with rounding broken, as it must"
 	python3 model/make_cases.py --check
 
-# Elaboration accepts 8 and 16 lanes and stops on 12
+# Elaboration accepts 16 lanes and stops on 8 and 12
 lanes-check:
 	@mkdir -p $(BUILD)/lanes
-	verilator --lint-only -Wno-fatal -GLANES=8 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv > $(BUILD)/lanes/8.log 2>&1
 	verilator --lint-only -Wno-fatal -GLANES=16 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv > $(BUILD)/lanes/16.log 2>&1
-	@if verilator --lint-only -Wno-fatal -GLANES=12 --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv > $(BUILD)/lanes/12.log 2>&1; then \
-		echo "lanes-check: LANES = 12 elaborated"; exit 1; fi
-	@grep -q m2l_lanes_must_be_8_or_16 $(BUILD)/lanes/12.log
-	@echo "lanes-check: 8 and 16 elaborate, 12 stops"
+	@for lanes in 8 12; do \
+		if verilator --lint-only -Wno-fatal -GLANES=$$lanes --top-module $(DESIGN) $(RTL_FILES) tb/macros/*.sv tb/cells/*.sv > $(BUILD)/lanes/$$lanes.log 2>&1; then \
+			echo "lanes-check: LANES = $$lanes elaborated"; exit 1; fi; \
+		grep -q m2l_lanes_must_be_16 $(BUILD)/lanes/$$lanes.log || { echo "lanes-check: LANES = $$lanes failed for another reason"; exit 1; }; \
+	done
+	@echo "lanes-check: 16 elaborates, 8 and 12 stop"
 
 # Continuous integration: every step runs, and the summary counts the misses
 CI_STEPS := model-test lanes-check signoff-function place equiv flowcheck flowcheck-selftest signoff-early

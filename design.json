@@ -10,6 +10,7 @@
     "rtl/m2l_factor_loader.sv",
     "rtl/m2l_charge_queue.sv",
     "rtl/m2l_control_port.sv",
+    "rtl/m2l_operand_queue.sv",
     "rtl/m2l_mac_lane.sv",
     "rtl/m2l_mac_array.sv",
     "rtl/m2l_scale_unit.sv",

@@ -44,13 +44,12 @@ module bilby_m2l #(
   output logic [31:0]  ctl_rdata
 );
 
-  localparam int PHW = $clog2(64 / LANES);
-
-  // Stop elaboration on a lane count that the bank word format does not divide
-  // The module is deliberately undefined, because simulators that are run
-  // with warnings allowed go past an elaboration-time fatal task.
-  if (LANES != 8 && LANES != 16) begin : lanes_check
-    m2l_lanes_must_be_8_or_16 unsupported ();
+  // Stop elaboration on any lane count but 16
+  // The pass shapes are built on four groups of four lanes. The module is
+  // deliberately undefined, because simulators that are run with warnings
+  // allowed go past an elaboration-time fatal task.
+  if (LANES != 16) begin : lanes_check
+    m2l_lanes_must_be_16 unsupported ();
   end
 
   logic clk;
@@ -206,6 +205,7 @@ module bilby_m2l #(
   logic [4:0]       scale_s_shift;
   logic             op_read;
   logic             op_stage_u;
+  logic [1:0]       op_shape;
   logic [5:0]       op_index;
   logic [3:0]       bank_rd_en;
   logic             bank_rd_tag;
@@ -213,9 +213,10 @@ module bilby_m2l #(
   logic             mac_valid;
   logic             mac_first;
   logic             mac_last;
-  logic [PHW-1:0]   mac_phase;
+  logic [1:0]       mac_phase;
   logic             mac_tag;
   logic             mac_stage_u;
+  logic [1:0]       mac_shape;
   logic [3:0]       mac_groups;
   logic             mac_last_pass;
   logic             mac_parity;
@@ -227,9 +228,7 @@ module bilby_m2l #(
   logic [4:0]       info_o_shift;
   logic             pair_busy;
 
-  m2l_sequencer #(
-    .LANES (LANES)
-  ) u_sequencer (
+  m2l_sequencer u_sequencer (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_en       (test_en),
@@ -262,6 +261,7 @@ module bilby_m2l #(
     .scale_s_shift (scale_s_shift),
     .op_read       (op_read),
     .op_stage_u    (op_stage_u),
+    .op_shape      (op_shape),
     .op_index      (op_index),
     .bank_rd_en    (bank_rd_en),
     .bank_rd_tag   (bank_rd_tag),
@@ -272,6 +272,7 @@ module bilby_m2l #(
     .mac_phase     (mac_phase),
     .mac_tag       (mac_tag),
     .mac_stage_u   (mac_stage_u),
+    .mac_shape     (mac_shape),
     .mac_groups    (mac_groups),
     .mac_last_pass (mac_last_pass),
     .mac_parity    (mac_parity),
@@ -299,15 +300,16 @@ module bilby_m2l #(
   );
 
   // Scale unit
-  logic [15:0] operand;
-  logic        v_drain_load;
-  logic        drain_take;
-  logic [39:0] drain_head0;
-  logic [39:0] drain_head1;
+  logic [3:0][15:0] operand;
+  logic             v_drain_load;
+  logic [1:0]       v_drain_shape;
+  logic [3:0][39:0] acc_taps;
+  logic [3:0][39:0] drain_taps;
+  logic             drain_take;
+  logic [39:0]      drain_head0;
+  logic [39:0]      drain_head1;
 
-  m2l_scale_unit #(
-    .LANES (LANES)
-  ) u_scale_unit (
+  m2l_scale_unit u_scale_unit (
     .clk           (clk),
     .rst_n         (rst_n),
     .test_en       (test_en),
@@ -323,10 +325,13 @@ module bilby_m2l #(
     .scale_v_shift (scale_v_shift),
     .scale_s_shift (scale_s_shift),
     .v_drain_load  (v_drain_load),
-    .drain_head    (drain_head0),
+    .v_drain_shape (v_drain_shape),
+    .acc_taps      (acc_taps),
+    .drain_taps    (drain_taps),
     .drain_take    (drain_take),
     .op_read       (op_read),
     .op_stage_u    (op_stage_u),
+    .op_shape      (op_shape),
     .op_index      (op_index),
     .operand       (operand),
     .scale_rd_en   (scale_rd_en),
@@ -433,9 +438,7 @@ module bilby_m2l #(
   logic drain_u_valid;
   logic drain_u_last;
 
-  m2l_mac_array #(
-    .LANES (LANES)
-  ) u_mac_array (
+  m2l_mac_array u_mac_array (
     .clk            (clk),
     .rst_n          (rst_n),
     .test_en        (test_en),
@@ -445,6 +448,7 @@ module bilby_m2l #(
     .mac_phase      (mac_phase),
     .mac_tag        (mac_tag),
     .mac_stage_u    (mac_stage_u),
+    .mac_shape      (mac_shape),
     .mac_groups     (mac_groups),
     .mac_last_pass  (mac_last_pass),
     .mac_parity     (mac_parity),
@@ -453,7 +457,10 @@ module bilby_m2l #(
     .drain_take     (drain_take),
     .drain_head0    (drain_head0),
     .drain_head1    (drain_head1),
+    .acc_taps       (acc_taps),
+    .drain_taps     (drain_taps),
     .v_drain_load   (v_drain_load),
+    .v_drain_shape  (v_drain_shape),
     .drain_u_load      (drain_u_load),
     .drain_load_parity (drain_load_parity),
     .drain_u_valid     (drain_u_valid),

@@ -1,8 +1,6 @@
 // MAC array
 
-module m2l_mac_array #(
-  parameter int LANES = 16
-) (
+module m2l_mac_array (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_en,
@@ -11,39 +9,37 @@ module m2l_mac_array #(
   input  logic                     mac_valid,
   input  logic                     mac_first,
   input  logic                     mac_last,
-  input  logic [$clog2(64/LANES)-1:0] mac_phase,
+  input  logic [1:0]               mac_phase,
   input  logic                     mac_tag,
   input  logic                     mac_stage_u,
+  input  logic [1:0]               mac_shape,
   input  logic [3:0]               mac_groups,
   input  logic                     mac_last_pass,
   input  logic                     mac_parity,
 
   // Operands
-  input  logic [15:0]              operand,
+  input  logic [3:0][15:0]         operand,
   input  logic [1:0][3:0][255:0]   bank_rd_data,
 
   // Drain
   input  logic                     drain_take,
   output logic [39:0]              drain_head0,
   output logic [39:0]              drain_head1,
+  output logic [3:0][39:0]         acc_taps,
+  output logic [3:0][39:0]         drain_taps,
   output logic                     v_drain_load,
+  output logic [1:0]               v_drain_shape,
   output logic                     drain_u_load,
   output logic                     drain_load_parity,
   output logic                     drain_u_valid,
   output logic                     drain_u_last
 );
 
-  localparam int PH = 64 / LANES;
-  localparam int LB = LANES / 4;
-  localparam int BEATS = LANES / 2;
-  localparam int COUNT_BITS = $clog2(BEATS + 1);
-
-  // Stop elaboration on a lane count that the bank word format does not divide
-  // The module is deliberately undefined, because simulators that are run
-  // with warnings allowed go past an elaboration-time fatal task.
-  if (LANES != 8 && LANES != 16) begin : lanes_check
-    m2l_lanes_must_be_8_or_16 unsupported ();
-  end
+  localparam int LANES = 16;
+  localparam int PH = 4;
+  localparam int LB = 4;
+  localparam int BEATS = 8;
+  localparam int COUNT_BITS = 4;
 
   logic                     select_clk;
   logic [3:0][2*PH-1:0]     select_q;
@@ -56,6 +52,7 @@ module m2l_mac_array #(
   logic                     f_last;
   logic [3:0]               f_groups;
   logic                     f_stage_u;
+  logic [1:0]               f_shape;
   logic                     f_last_pass;
   logic                     f_parity;
   logic                     m_valid;
@@ -63,6 +60,7 @@ module m2l_mac_array #(
   logic                     m_last;
   logic [3:0]               m_groups;
   logic                     m_stage_u;
+  logic [1:0]               m_shape;
   logic                     m_last_pass;
   logic                     m_parity;
   logic                     a_valid;
@@ -70,10 +68,12 @@ module m2l_mac_array #(
   logic                     a_last;
   logic [3:0]               a_groups;
   logic                     a_stage_u;
+  logic [1:0]               a_shape;
   logic                     a_last_pass;
   logic                     a_parity;
   logic                     d_last;
   logic                     d_stage_u;
+  logic [1:0]               d_shape;
   logic                     d_last_pass;
   logic                     d_parity;
 
@@ -82,6 +82,7 @@ module m2l_mac_array #(
   logic                     drain_shift;
   logic                     drain_double;
   logic [LANES+1:0][39:0]   drain;
+  logic [LANES-1:0][39:0]   acc;
 
   // Control pipeline
   // Stage F loads the factor and operand, M the partial products, A the
@@ -111,19 +112,23 @@ module m2l_mac_array #(
     f_first <= mac_first;
     f_groups <= mac_groups;
     f_stage_u <= mac_stage_u;
+    f_shape <= mac_shape;
     f_last_pass <= mac_last_pass;
     f_parity <= mac_parity;
     m_first <= f_first;
     m_groups <= f_groups;
     m_stage_u <= f_stage_u;
+    m_shape <= f_shape;
     m_last_pass <= f_last_pass;
     m_parity <= f_parity;
     a_first <= m_first;
     a_groups <= m_groups;
     a_stage_u <= m_stage_u;
+    a_shape <= m_shape;
     a_last_pass <= m_last_pass;
     a_parity <= m_parity;
     d_stage_u <= a_stage_u;
+    d_shape <= a_shape;
     d_last_pass <= a_last_pass;
     d_parity <= a_parity;
   end
@@ -159,8 +164,11 @@ module m2l_mac_array #(
     );
 
     always_ff @(posedge operand_clk[group]) begin
-      operand_q[group] <= operand;
+      operand_q[group] <= operand[group];
     end
+
+    assign acc_taps[group] = acc[LB * group];
+    assign drain_taps[group] = drain[LB * group + 1];
   end
 
   // Lanes
@@ -196,6 +204,7 @@ module m2l_mac_array #(
       .drain_double  (drain_double),
       .drain_next    (drain[lane+1]),
       .drain_after   (drain[lane+2]),
+      .acc_value     (acc[lane]),
       .drain_value   (drain[lane])
     );
   end
@@ -225,6 +234,7 @@ module m2l_mac_array #(
   end
 
   assign v_drain_load = d_last & ~d_stage_u;
+  assign v_drain_shape = d_shape;
   assign drain_u_load = d_last & d_stage_u;
   assign drain_load_parity = d_parity;
   assign drain_head0 = drain[0];

@@ -18,6 +18,7 @@ module m2l_mac_lane #(
   input  logic                    drain_double,
   input  logic [39:0]             drain_next,
   input  logic [39:0]             drain_after,
+  output logic [39:0]             acc_value,
   output logic [39:0]             drain_value
 );
 
@@ -91,6 +92,8 @@ module m2l_mac_lane #(
   always_ff @(posedge acc_clk) begin
     acc_q <= acc_sum;
   end
+
+  assign acc_value = acc_q;
 
   // Drain register, shifted towards lane 0
   always_ff @(posedge drain_clk) begin

@@ -37,7 +37,7 @@ module m2l_output_formatter (
   output logic        evt_pair_done
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 24;
 
   // Rounding offset
   // Adding 2^(shift-1) - 1, and one more for a value that is not negative,
@@ -98,8 +98,8 @@ module m2l_output_formatter (
   logic [DEPTH-1:0][63:0] entry_data;
   logic [DEPTH-1:0]      entry_last;
   logic [DEPTH-1:0]      entry_parity;
-  logic [3:0]            write_pointer;
-  logic [3:0]            read_pointer;
+  logic [4:0]            write_pointer;
+  logic [4:0]            read_pointer;
   logic [63:0]           narrowed;
   logic                  pop;
   logic                  out_clk;
@@ -183,7 +183,7 @@ module m2l_output_formatter (
   for (genvar entry = 0; entry < DEPTH; entry++) begin : entries
     m2l_clock_gate u_gate (
       .clk     (clk),
-      .en      (pick_valid && write_pointer == 4'(entry)),
+      .en      (pick_valid && write_pointer == 5'(entry)),
       .rst_n   (rst_n),
       .test_en (test_en),
       .gclk    (entry_clk[entry])
@@ -215,10 +215,10 @@ module m2l_output_formatter (
     end
     else begin
       if (pick_valid) begin
-        write_pointer <= write_pointer + 4'd1;
+        write_pointer <= write_pointer == 5'(DEPTH - 1) ? '0 : write_pointer + 5'd1;
       end
       if (pop) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer == 5'(DEPTH - 1) ? '0 : read_pointer + 5'd1;
       end
       fifo_count <= fifo_count + {4'd0, pick_valid} - {4'd0, pop};
     end

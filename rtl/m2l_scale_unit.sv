@@ -1,47 +1,49 @@
 // Scale unit
 
-module m2l_scale_unit #(
-  parameter int LANES = 16
-) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_en,
-  input  logic        phase,
+module m2l_scale_unit (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
+  input  logic             phase,
 
   // Weighting of the next pair
-  input  logic        weigh_start,
-  input  logic        weigh_tag,
-  input  logic [2:0]  weigh_slot,
-  output logic        wq_ready,
-  output logic        charges_read,
+  input  logic             weigh_start,
+  input  logic             weigh_tag,
+  input  logic [2:0]       weigh_slot,
+  output logic             wq_ready,
+  output logic             charges_read,
 
   // Scaling of the current pair
-  input  logic        scale_restart,
-  input  logic        scale_tag,
-  input  logic [4:0]  scale_rank_m1,
-  input  logic [4:0]  scale_v_shift,
-  input  logic [4:0]  scale_s_shift,
-  input  logic        v_drain_load,
-  input  logic [39:0] drain_head,
-  output logic        drain_take,
+  input  logic             scale_restart,
+  input  logic             scale_tag,
+  input  logic [4:0]       scale_rank_m1,
+  input  logic [4:0]       scale_v_shift,
+  input  logic [4:0]       scale_s_shift,
+  input  logic             v_drain_load,
+  input  logic [1:0]       v_drain_shape,
+  input  logic [3:0][39:0] acc_taps,
+  input  logic [3:0][39:0] drain_taps,
+  output logic             drain_take,
 
-  // Operand reads for the lanes
-  input  logic        op_read,
-  input  logic        op_stage_u,
-  input  logic [5:0]  op_index,
-  output logic [15:0] operand,
+  // Operand reads for the lane groups
+  input  logic             op_read,
+  input  logic             op_stage_u,
+  input  logic [1:0]       op_shape,
+  input  logic [5:0]       op_index,
+  output logic [3:0][15:0] operand,
 
   // Scale memory and charge queue, read in even cycles
-  output logic        scale_rd_en,
-  output logic [7:0]  scale_rd_addr,
-  input  logic [31:0] scale_rd_data,
-  output logic        chg_rd_en,
-  output logic [2:0]  chg_rd_slot,
-  output logic [3:0]  chg_rd_word,
-  input  logic [63:0] chg_rd_data
+  output logic             scale_rd_en,
+  output logic [7:0]       scale_rd_addr,
+  input  logic [31:0]      scale_rd_data,
+  output logic             chg_rd_en,
+  output logic [2:0]       chg_rd_slot,
+  output logic [3:0]       chg_rd_word,
+  input  logic [63:0]      chg_rd_data
 );
 
-  localparam int ITEM_BITS = $clog2(LANES + 1);
+  localparam logic [1:0] SHAPE_HALF = 2'd1;
+  localparam logic [1:0] SHAPE_FULL = 2'd2;
 
   // Rounding offset
   // Adding 2^(shift-1) - 1, and one more for a value that is not negative,
@@ -77,29 +79,14 @@ module m2l_scale_unit #(
     end
   endfunction
 
-  logic                 weigh_active;
-  logic                 weigh_buffer;
-  logic [2:0]           weigh_vector;
-  logic [5:0]           weigh_index;
-  logic [6:0]           weigh_count;
-
-  logic [5:0]           scale_index;
-  logic [ITEM_BITS-1:0] items_left;
-  logic [5:0]           rank_left;
-  logic [ITEM_BITS-1:0] new_items;
-  logic [ITEM_BITS-1:0] items_available;
-  logic                 start_scale;
-  logic                 start_weigh;
-  logic                 take_two;
-
-  logic                 slot_valid;
-  logic                 slot_scale;
-  logic                 slot_two;
-  logic [5:0]           slot_index;
-  logic                 held_valid;
-  logic                 held_scale;
-  logic                 held_two;
-  logic [5:0]           held_index;
+  // Ranks of a V pass shape
+  function automatic logic [4:0] shape_ranks(input logic [1:0] shape);
+    case (shape)
+      SHAPE_FULL: shape_ranks = 5'd16;
+      SHAPE_HALF: shape_ranks = 5'd8;
+      default:    shape_ranks = 5'd4;
+    endcase
+  endfunction
 
   logic                 mask_clk;
   logic [29:0]          v_mask;
@@ -108,15 +95,54 @@ module m2l_scale_unit #(
   logic [29:0]          s_mask;
   logic                 s_shift_zero;
   logic [24:0]          s_range;
-  logic [24:0]          p3_range;
+
+  logic                 read_sigma;
+  logic                 read_weight;
+  logic                 read_clk;
+  logic                 pending_sigma;
+  logic                 pending_weight;
+  logic                 arrive_sigma;
+  logic                 arrive_weight;
+  logic                 arrive_high;
+  logic [5:0]           sigma_fetch;
+  logic                 sigma_left;
+  logic [2:0]           sigma_count;
+  logic [1:0]           sigma_flight;
+  logic [15:0]          sigma_head;
+  logic                 weigh_active;
+  logic                 weigh_buffer;
+  logic [2:0]           weigh_vector;
+  logic [5:0]           weigh_fetch;
+  logic [2:0]           weight_count;
+  logic [1:0]           weight_flight;
+  logic [31:0]          weight_head;
+
+  logic [5:0]           scale_index;
+  logic [4:0]           items_left;
+  logic [5:0]           rank_left;
+  logic [4:0]           new_items;
+  logic [4:0]           items_available;
+  logic                 take;
+  logic [1:0]           take_shape;
+  logic                 shape_clk;
+  logic [1:0]           drain_shape;
+  logic [3:0][39:0]     taps;
+  logic [39:0]          tap_sum;
+
+  logic                 sum_valid;
+  logic                 sum_clk;
+  logic [39:0]          sum;
+  logic [15:0]          sum_sigma;
+  logic [5:0]           sum_index;
+  logic                 t_valid;
   logic                 t_clk;
   logic [39:0]          t_biased;
-  logic [32:0]          p2_mask;
-  logic                 p2_carry;
+  logic [15:0]          t_sigma;
+  logic [5:0]           t_index;
+
+  logic                 weigh_issue;
+  logic [5:0]           weigh_element;
   logic                 element_valid;
-  logic                 element_second;
-  logic [15:0]          element_a;
-  logic [15:0]          element_b;
   logic                 factor_clk;
   logic [15:0]          factor_a;
   logic [15:0]          factor_b;
@@ -133,127 +159,28 @@ module m2l_scale_unit #(
   logic [5:0]           p2_index;
   logic [4:0]           p2_shift;
   logic                 p2_negative;
+  logic [32:0]          p2_mask;
+  logic                 p2_carry;
   logic                 product_clk;
   logic [32:0]          product;
   logic                 p3_valid;
   logic                 p3_scale;
   logic [5:0]           p3_index;
   logic [4:0]           p3_shift;
+  logic [24:0]          p3_range;
   logic [15:0]          result;
 
-  logic [63:0]          wq_clk;
+  logic [63:0]          stage_clk;
+  logic [63:0][15:0]    wq_stage;
+  logic                 copy_clk;
   logic [63:0][15:0]    wq_buffer;
   logic [31:0]          s_clk;
   logic [31:0][15:0]    s_buffer;
-  logic                 operand_clk;
+  logic [6:0]           weigh_count;
   logic [5:0]           s_count;
-
-  // Items of the V drain still to scale
-  assign rank_left = {1'b0, scale_rank_m1} + 6'd1 - scale_index;
-  assign new_items = (rank_left > 6'(LANES)) ? ITEM_BITS'(LANES) : ITEM_BITS'(rank_left);
-  assign items_available = v_drain_load ? new_items : items_left;
-
-  // Choose the work of the next slot
-  // Scaling goes first, because the first U pass reads s[k] in a fixed cycle.
-  assign start_scale = phase && items_available != '0;
-  assign start_weigh = phase && !start_scale && weigh_active;
-  assign take_two = items_available > ITEM_BITS'(1);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      items_left <= '0;
-      scale_index <= '0;
-    end
-    else begin
-      if (start_scale) begin
-        items_left <= items_available - (take_two ? ITEM_BITS'(2) : ITEM_BITS'(1));
-      end
-      else begin
-        items_left <= items_available;
-      end
-
-      if (scale_restart) begin
-        scale_index <= '0;
-      end
-      else if (start_scale) begin
-        scale_index <= scale_index + (take_two ? 6'd2 : 6'd1);
-      end
-    end
-  end
-
-  // Weighting job
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      weigh_active <= 1'b0;
-      weigh_index <= '0;
-    end
-    else if (weigh_start) begin
-      weigh_active <= 1'b1;
-      weigh_index <= '0;
-    end
-    else if (start_weigh) begin
-      weigh_active <= weigh_index != 6'd62;
-      weigh_index <= weigh_index + 6'd2;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (weigh_start) begin
-      weigh_buffer <= weigh_tag;
-      weigh_vector <= weigh_slot;
-    end
-  end
-
-  // Drive the slot's memory reads in the even cycle that follows
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_valid <= 1'b0;
-      scale_rd_en <= 1'b0;
-      chg_rd_en <= 1'b0;
-      charges_read <= 1'b0;
-    end
-    else begin
-      slot_valid <= start_scale | start_weigh;
-      scale_rd_en <= start_scale | start_weigh;
-      chg_rd_en <= start_weigh && weigh_index[1:0] == 2'd0;
-      charges_read <= start_weigh && weigh_index == 6'd60;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start_scale) begin
-      slot_scale <= 1'b1;
-      slot_two <= take_two;
-      slot_index <= scale_index;
-      scale_rd_addr <= {scale_tag, 3'b000, scale_index[4:1]};
-    end
-    else if (start_weigh) begin
-      slot_scale <= 1'b0;
-      slot_two <= 1'b1;
-      slot_index <= weigh_index;
-      scale_rd_addr <= {weigh_buffer, 7'd16 + 7'(weigh_index[5:1])};
-      chg_rd_slot <= weigh_vector;
-      chg_rd_word <= weigh_index[5:2];
-    end
-  end
-
-  // Hold the slot for the two cycles after its read
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-    end
-    else if (!phase) begin
-      held_valid <= slot_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!phase) begin
-      held_scale <= slot_scale;
-      held_two <= slot_two;
-      held_index <= slot_index;
-    end
-  end
+  logic                 bypass;
+  logic [15:0]          s_value;
+  logic                 operand_clk;
 
   // Rounding masks of the pair's shifts
   m2l_clock_gate u_mask_gate (
@@ -273,28 +200,215 @@ module m2l_scale_unit #(
     s_range <= range_mask(scale_s_shift);
   end
 
-  // Take t values from the drain
-  // One value is taken for each scaling element, with the rounding offset of
-  // the narrowing already added.
-  assign drain_take = phase ? (held_valid && held_scale && held_two) : (slot_valid && slot_scale);
+  // Choose the read of the next even cycle
+  // Singular values go first. A queue takes a read only while it can hold
+  // the two values of that read and of the one still in flight.
+  assign sigma_left = sigma_fetch <= {1'b0, scale_rank_m1};
+  assign read_sigma = phase && !scale_restart && sigma_left && 4'(sigma_count) + 4'({sigma_flight, 1'b0}) <= 4'd4;
+  assign read_weight = phase && !read_sigma && weigh_active && 4'(weight_count) + 4'({weight_flight, 1'b0}) <= 4'd4;
+  assign sigma_flight = {1'b0, pending_sigma} + {1'b0, arrive_sigma};
+  assign weight_flight = {1'b0, pending_weight} + {1'b0, arrive_weight};
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sigma_fetch <= '0;
+      weigh_active <= 1'b0;
+      weigh_fetch <= '0;
+    end
+    else begin
+      if (scale_restart) begin
+        sigma_fetch <= '0;
+      end
+      else if (read_sigma) begin
+        sigma_fetch <= sigma_fetch + 6'd2;
+      end
+
+      if (weigh_start) begin
+        weigh_active <= 1'b1;
+        weigh_fetch <= '0;
+      end
+      else if (read_weight) begin
+        weigh_active <= weigh_fetch != 6'd62;
+        weigh_fetch <= weigh_fetch + 6'd2;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (weigh_start) begin
+      weigh_buffer <= weigh_tag;
+      weigh_vector <= weigh_slot;
+    end
+  end
+
+  // Drive the memories in the even cycle and catch the data in the odd one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_rd_en <= 1'b0;
+      chg_rd_en <= 1'b0;
+      charges_read <= 1'b0;
+      pending_sigma <= 1'b0;
+      pending_weight <= 1'b0;
+      arrive_sigma <= 1'b0;
+      arrive_weight <= 1'b0;
+    end
+    else begin
+      scale_rd_en <= read_sigma | read_weight;
+      chg_rd_en <= read_weight && weigh_fetch[1:0] == 2'd0;
+      charges_read <= read_weight && weigh_fetch == 6'd60;
+      pending_sigma <= read_sigma;
+      pending_weight <= read_weight;
+      arrive_sigma <= pending_sigma && !scale_restart;
+      arrive_weight <= pending_weight;
+    end
+  end
+
+  m2l_clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_sigma | read_weight | pending_weight),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (read_sigma) begin
+      scale_rd_addr <= {scale_tag, 3'b000, sigma_fetch[4:1]};
+    end
+    else if (read_weight) begin
+      scale_rd_addr <= {weigh_buffer, 7'd16 + 7'(weigh_fetch[5:1])};
+      chg_rd_slot <= weigh_vector;
+      chg_rd_word <= weigh_fetch[5:2];
+    end
+    if (pending_weight) begin
+      arrive_high <= scale_rd_addr[0];
+    end
+  end
+
+  // Queues of singular values and of weights with their charges
+  m2l_operand_queue #(
+    .WIDTH (16)
+  ) u_sigma_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_en),
+    .flush       (scale_restart),
+    .push        (arrive_sigma),
+    .push_first  (scale_rd_data[15:0]),
+    .push_second (scale_rd_data[31:16]),
+    .pop         (take),
+    .head        (sigma_head),
+    .count       (sigma_count)
+  );
+
+  m2l_operand_queue #(
+    .WIDTH (32)
+  ) u_weight_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_en     (test_en),
+    .flush       (weigh_start),
+    .push        (arrive_weight),
+    .push_first  ({chg_rd_data[32*arrive_high +: 16], scale_rd_data[15:0]}),
+    .push_second ({chg_rd_data[32*arrive_high + 16 +: 16], scale_rd_data[31:16]}),
+    .pop         (weigh_issue),
+    .head        (weight_head),
+    .count       (weight_count)
+  );
+
+  // Take one rank a cycle from the drain
+  // The first rank of a pass comes straight from the accumulators in the
+  // cycle in which the drain loads, the others from the second lane of each
+  // group as the drain shifts.
+  assign rank_left = {1'b0, scale_rank_m1} + 6'd1 - scale_index;
+  assign new_items = (rank_left > 6'(shape_ranks(v_drain_shape))) ? shape_ranks(v_drain_shape) : 5'(rank_left);
+  assign items_available = v_drain_load ? new_items : items_left;
+  assign take = items_available != '0;
+  assign take_shape = v_drain_load ? v_drain_shape : drain_shape;
+  assign taps = v_drain_load ? acc_taps : drain_taps;
+  assign drain_take = take && !v_drain_load;
+
+  always_comb begin
+    case (take_shape)
+      SHAPE_FULL: tap_sum = taps[0];
+      SHAPE_HALF: tap_sum = taps[0] + taps[2];
+      default:    tap_sum = taps[0] + taps[1] + taps[2] + taps[3];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      items_left <= '0;
+      scale_index <= '0;
+      sum_valid <= 1'b0;
+      t_valid <= 1'b0;
+    end
+    else begin
+      items_left <= items_available - {4'd0, take};
+      if (scale_restart) begin
+        scale_index <= '0;
+      end
+      else if (take) begin
+        scale_index <= scale_index + 6'd1;
+      end
+      sum_valid <= take;
+      t_valid <= sum_valid;
+    end
+  end
+
+  m2l_clock_gate u_shape_gate (
+    .clk     (clk),
+    .en      (v_drain_load),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .gclk    (shape_clk)
+  );
+
+  always_ff @(posedge shape_clk) begin
+    drain_shape <= v_drain_shape;
+  end
+
+  m2l_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (take),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= tap_sum;
+    sum_sigma <= sigma_head;
+    sum_index <= scale_index;
+  end
+
+  // Add the rounding offset of the narrowing
   m2l_clock_gate u_t_gate (
     .clk     (clk),
-    .en      (drain_take),
+    .en      (sum_valid),
     .rst_n   (rst_n),
     .test_en (test_en),
     .gclk    (t_clk)
   );
 
   always_ff @(posedge t_clk) begin
-    t_biased <= drain_head + (v_shift_zero ? '1 : {10'd0, v_mask}) + {39'd0, !drain_head[39] || v_shift_zero};
+    t_biased <= sum + (v_shift_zero ? '1 : {10'd0, v_mask}) + {39'd0, !sum[39] || v_shift_zero};
+    t_sigma <= sum_sigma;
+    t_index <= sum_index;
   end
 
-  // Select the operands of element 0 in the odd cycle and of element 1 in the even one
-  assign element_second = held_valid && !phase;
-  assign element_valid = held_valid && (phase || held_two);
-  assign element_a = element_second ? scale_rd_data[31:16] : scale_rd_data[15:0];
-  assign element_b = held_scale ? shift_saturate(t_biased, scale_v_shift, v_range) : chg_rd_data[16*{held_index[1], element_second} +: 16];
+  // Multiplier operands: a scaling when t is ready, else a weighting
+  assign weigh_issue = !t_valid && weight_count != '0;
+  assign element_valid = t_valid || weigh_issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || weigh_start) begin
+      weigh_element <= '0;
+    end
+    else if (weigh_issue) begin
+      weigh_element <= weigh_element + 6'd1;
+    end
+  end
 
   m2l_clock_gate u_factor_gate (
     .clk     (clk),
@@ -305,11 +419,19 @@ module m2l_scale_unit #(
   );
 
   always_ff @(posedge factor_clk) begin
-    factor_a <= element_a;
-    factor_b <= element_b;
-    p1_scale <= held_scale;
-    p1_index <= held_index + {5'd0, element_second};
-    p1_shift <= held_scale ? scale_s_shift : 5'd15;
+    if (t_valid) begin
+      factor_a <= t_sigma;
+      factor_b <= shift_saturate(t_biased, scale_v_shift, v_range);
+      p1_index <= t_index;
+      p1_shift <= scale_s_shift;
+    end
+    else begin
+      factor_a <= weight_head[15:0];
+      factor_b <= weight_head[31:16];
+      p1_index <= weigh_element;
+      p1_shift <= 5'd15;
+    end
+    p1_scale <= t_valid;
   end
 
   // The product is negative when the signs differ and neither factor is 0
@@ -365,26 +487,39 @@ module m2l_scale_unit #(
     end
   end
 
-  // Narrow and write the wq or s buffer
+  // Narrow and write the staging or s buffer
   assign p3_range = p3_scale ? s_range : range_mask(5'd15);
   assign result = shift_saturate({{7{product[32]}}, product}, p3_shift, p3_range);
 
-  for (genvar entry = 0; entry < 64; entry++) begin : wq_entries
+  for (genvar entry = 0; entry < 64; entry++) begin : stage_entries
     m2l_clock_gate u_gate (
       .clk     (clk),
       .en      (p3_valid && !p3_scale && p3_index == 6'(entry)),
       .rst_n   (rst_n),
       .test_en (test_en),
-      .gclk    (wq_clk[entry])
+      .gclk    (stage_clk[entry])
     );
 
     logic [15:0] value;
 
-    always_ff @(posedge wq_clk[entry]) begin
+    always_ff @(posedge stage_clk[entry]) begin
       value <= result;
     end
 
-    assign wq_buffer[entry] = value;
+    assign wq_stage[entry] = value;
+  end
+
+  // Copy the staging buffer into the operand buffer as the pair starts
+  m2l_clock_gate u_copy_gate (
+    .clk     (clk),
+    .en      (scale_restart),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .gclk    (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    wq_buffer <= wq_stage;
   end
 
   for (genvar entry = 0; entry < 32; entry++) begin : s_entries
@@ -416,7 +551,12 @@ module m2l_scale_unit #(
 
   assign wq_ready = weigh_count == 7'd64;
 
-  // Operand for the lane groups
+  // Operands of the four lane groups
+  // A U read of the value that the multiplier finishes in the same cycle
+  // takes it before it reaches the s buffer.
+  assign bypass = p3_valid && p3_scale && p3_index[4:0] == op_index[4:0];
+  assign s_value = bypass ? result : s_buffer[op_index[4:0]];
+
   m2l_clock_gate u_operand_gate (
     .clk     (clk),
     .en      (op_read),
@@ -426,12 +566,24 @@ module m2l_scale_unit #(
   );
 
   always_ff @(posedge operand_clk) begin
-    operand <= op_stage_u ? s_buffer[op_index[4:0]] : wq_buffer[op_index];
+    for (int group = 0; group < 4; group++) begin
+      if (op_stage_u) begin
+        operand[group] <= s_value;
+      end
+      else begin
+        case (op_shape)
+          SHAPE_FULL: operand[group] <= wq_buffer[op_index];
+          SHAPE_HALF: operand[group] <= wq_buffer[{group[1], op_index[4:0]}];
+          default:    operand[group] <= wq_buffer[{group[1:0], op_index[3:0]}];
+        endcase
+      end
+    end
   end
 
   // Check the schedule
-  // s[k] is written before the U pass reads it, and a V drain is scaled
-  // before the next one lands.
+  // Every s[k] is written or bypassed before the U stage reads it, a V
+  // drain is scaled before the next one lands, and the queue holds the
+  // singular value of each rank taken.
   always_ff @(posedge clk) begin
     if (!rst_n || scale_restart) begin
       s_count <= '0;
@@ -443,8 +595,9 @@ module m2l_scale_unit #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(op_read && op_stage_u && op_index >= s_count));
+      assert (!(op_read && op_stage_u && op_index >= s_count && !bypass));
       assert (!(v_drain_load && items_left != '0));
+      assert (!(take && sigma_count == '0));
     end
   end
 

@@ -1,8 +1,6 @@
 // Pair and pass sequencer
 
-module m2l_sequencer #(
-  parameter int LANES = 16
-) (
+module m2l_sequencer (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     test_en,
@@ -41,6 +39,7 @@ module m2l_sequencer #(
   output logic [4:0]               scale_s_shift,
   output logic                     op_read,
   output logic                     op_stage_u,
+  output logic [1:0]               op_shape,
   output logic [5:0]               op_index,
 
   // Factor banks of the active buffer
@@ -52,9 +51,10 @@ module m2l_sequencer #(
   output logic                     mac_valid,
   output logic                     mac_first,
   output logic                     mac_last,
-  output logic [$clog2(64/LANES)-1:0] mac_phase,
+  output logic [1:0]               mac_phase,
   output logic                     mac_tag,
   output logic                     mac_stage_u,
+  output logic [1:0]               mac_shape,
   output logic [3:0]               mac_groups,
   output logic                     mac_last_pass,
   output logic                     mac_parity,
@@ -70,23 +70,64 @@ module m2l_sequencer #(
   output logic                     pair_busy
 );
 
-  localparam int PH = 64 / LANES;
-  localparam int PHW = $clog2(PH);
-  localparam int LB = LANES / 4;
-  localparam int LW = $clog2(LANES);
-  localparam int BEATS = LANES / 2;
-  localparam int U_PASSES = 64 / LANES;
-  localparam int FIFO_DEPTH = 16;
+  localparam int BEATS = 8;
+  localparam int U_PASSES = 4;
+  localparam int FIFO_DEPTH = 24;
 
-  // Wait before the first U pass when the last V drain starts at t[0]
-  // The scale unit turns the drain into s at one value a cycle, which trails
-  // the U pass's read of s[k] in its cycle k by this many cycles.
-  localparam int SCALE_GAP = 10;
+  localparam logic [1:0] SHAPE_QUARTER = 2'd0;
+  localparam logic [1:0] SHAPE_HALF = 2'd1;
+  localparam logic [1:0] SHAPE_FULL = 2'd2;
+
+  // Lead of the scale unit over the U stage
+  // The first rank of the last V pass leaves the multiplier 10 cycles after
+  // that pass's last issue, when the operand of U cycle 8 is read, so a last
+  // pass that starts below rank 8 makes the first U pass wait.
+  localparam int SCALE_LEAD = 8;
+
+  // V passes of a pair by blocks of four ranks
+  // Larger passes go first and the last pass is short, so that its ranks are
+  // the last ones that the U stage reads.
+  function automatic logic [1:0] pass_shape(input logic [2:0] blocks_m1, input logic [2:0] pass);
+    case (blocks_m1)
+      3'd0, 3'd1: pass_shape = SHAPE_QUARTER;
+      3'd2, 3'd3: pass_shape = pass == 3'd0 ? SHAPE_HALF : SHAPE_QUARTER;
+      3'd4:       pass_shape = pass == 3'd0 ? SHAPE_FULL : SHAPE_QUARTER;
+      3'd5:       pass_shape = pass == 3'd0 ? SHAPE_FULL : SHAPE_HALF;
+      3'd6:       pass_shape = pass == 3'd0 ? SHAPE_FULL : pass == 3'd1 ? SHAPE_HALF : SHAPE_QUARTER;
+      default:    pass_shape = SHAPE_FULL;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] pass_block(input logic [2:0] blocks_m1, input logic [2:0] pass);
+    case (blocks_m1)
+      3'd0, 3'd1: pass_block = pass;
+      3'd2, 3'd3: pass_block = pass == 3'd0 ? 3'd0 : pass + 3'd1;
+      3'd6:       pass_block = pass == 3'd0 ? 3'd0 : pass == 3'd1 ? 3'd4 : 3'd6;
+      default:    pass_block = pass == 3'd0 ? 3'd0 : 3'd4;
+    endcase
+  endfunction
+
+  function automatic logic [2:0] last_v_pass(input logic [2:0] blocks_m1);
+    case (blocks_m1)
+      3'd0:       last_v_pass = 3'd0;
+      3'd3, 3'd6: last_v_pass = 3'd2;
+      default:    last_v_pass = 3'd1;
+    endcase
+  endfunction
 
   // Active lane groups of a V pass
+  // A group is active when the first rank that it holds is below the rank.
   function automatic logic [3:0] v_groups(input logic [4:0] rank_m1, input logic [2:0] pass);
+    logic [1:0] shape;
+    logic [2:0] block;
+    shape = pass_shape(rank_m1[4:2], pass);
+    block = pass_block(rank_m1[4:2], pass);
     for (int group = 0; group < 4; group++) begin
-      v_groups[group] = 6'(LANES) * 6'(pass) + 6'(LB * group) <= {1'b0, rank_m1};
+      case (shape)
+        SHAPE_FULL: v_groups[group] = block + 3'(group) <= rank_m1[4:2];
+        SHAPE_HALF: v_groups[group] = block + 3'(group % 2) <= rank_m1[4:2];
+        default:    v_groups[group] = 1'b1;
+      endcase
     end
   endfunction
 
@@ -124,6 +165,9 @@ module m2l_sequencer #(
   logic [1:0]  release_pending;
 
   logic [2:0]  v_last_pass;
+  logic [1:0]  v_shape;
+  logic [2:0]  v_block;
+  logic [5:0]  v_length_m1;
   logic [5:0]  u_length_m1;
   logic [5:0]  length_m1;
   logic        pass_ending;
@@ -132,7 +176,7 @@ module m2l_sequencer #(
   logic        have_more;
   logic        next_is_u;
   logic [2:0]  next_pass;
-  logic [5:0]  last_v_base;
+  logic [4:0]  last_v_base;
   logic [3:0]  gap_after;
   logic        gap_ok;
   logic        credit_ok;
@@ -146,7 +190,6 @@ module m2l_sequencer #(
   logic [5:0]  read_address;
 
   logic        head_ready;
-  logic        wq_free;
   logic        pop_pair;
   logic        pop_release;
   logic        next_clk;
@@ -158,9 +201,12 @@ module m2l_sequencer #(
   logic [1:0]  pair_free;
 
   // Pass geometry of the current pair
-  assign v_last_pass = 3'(current_rank_m1 >> LW);
-  assign u_length_m1 = 6'({current_rank_m1[4:PHW], {PHW{1'b1}}});
-  assign length_m1 = current_stage_u ? u_length_m1 : 6'd63;
+  assign v_last_pass = last_v_pass(current_rank_m1[4:2]);
+  assign v_shape = pass_shape(current_rank_m1[4:2], current_pass);
+  assign v_block = pass_block(current_rank_m1[4:2], current_pass);
+  assign v_length_m1 = v_shape == SHAPE_FULL ? 6'd63 : v_shape == SHAPE_HALF ? 6'd31 : 6'd15;
+  assign u_length_m1 = {1'b0, current_rank_m1[4:2], 2'b11};
+  assign length_m1 = current_stage_u ? u_length_m1 : v_length_m1;
   assign pass_ending = issuing && count == length_m1;
   assign idle_slot = !issuing || pass_ending;
   assign final_pass = current_stage_u && current_pass == 3'(U_PASSES - 1);
@@ -171,12 +217,12 @@ module m2l_sequencer #(
   // Idle cycles after the pass now issued
   // The first U pass waits for s of the last V drain, and a short U pass
   // waits for the drain of the one before it.
-  assign last_v_base = 6'(LANES) * 6'(v_last_pass);
+  assign last_v_base = {v_block, 2'b00};
 
   always_comb begin
     gap_after = '0;
-    if (!current_stage_u && current_pass == v_last_pass && last_v_base < 6'(SCALE_GAP)) begin
-      gap_after = 4'(6'(SCALE_GAP) - last_v_base);
+    if (!current_stage_u && current_pass == v_last_pass && last_v_base < 5'(SCALE_LEAD)) begin
+      gap_after = 4'(5'(SCALE_LEAD) - last_v_base);
     end
     else if (current_stage_u && u_length_m1 < 6'(BEATS - 1)) begin
       gap_after = 4'(6'(BEATS - 1) - u_length_m1);
@@ -194,8 +240,7 @@ module m2l_sequencer #(
   // A release waits while the charges of a pair are still being read, so that
   // charge slots are freed in the order of their descriptors.
   assign head_ready = desc_valid && buf_ready[desc_tag] && !retired[desc_tag];
-  assign wq_free = !current_valid || current_stage_u || current_pass == v_last_pass;
-  assign pop_pair = head_ready && !desc_release && !next_valid && wq_free;
+  assign pop_pair = head_ready && !desc_release && !next_valid;
   assign pop_release = head_ready && desc_release && !charges_pending;
   assign desc_pop = pop_pair | pop_release;
   assign weigh_start = pop_pair;
@@ -328,16 +373,16 @@ module m2l_sequencer #(
   end
 
   // Issue one element to the banks, the scale unit and the lanes
-  assign bank_read = issuing && count[PHW-1:0] == '0;
-  assign bank_last_read = bank_read && final_pass && count[5:PHW] == u_length_m1[5:PHW];
+  assign bank_read = issuing && count[1:0] == '0;
+  assign bank_last_read = bank_read && final_pass && count[5:2] == u_length_m1[5:2];
   assign element_valid = issuing && (!current_stage_u || count <= {1'b0, current_rank_m1});
 
   always_comb begin
     if (current_stage_u) begin
-      read_address = 6'd32 + 6'(current_pass) * 6'(32 / PH) + 6'(count >> PHW);
+      read_address = {1'b1, current_pass[1:0], count[4:2]};
     end
     else begin
-      read_address = 6'(current_pass) * 6'(64 / PH) + 6'(count >> PHW);
+      read_address = {1'b0, v_block, 2'b00} + {2'b00, count[5:2]};
     end
   end
 
@@ -370,11 +415,13 @@ module m2l_sequencer #(
       bank_rd_addr <= read_address;
     end
     op_stage_u <= current_stage_u;
+    op_shape <= v_shape;
     op_index <= count;
     mac_first <= count == '0;
-    mac_phase <= count[PHW-1:0];
+    mac_phase <= count[1:0];
     mac_tag <= current_tag;
     mac_stage_u <= current_stage_u;
+    mac_shape <= v_shape;
     mac_groups <= pass_groups;
     mac_last_pass <= final_pass;
     mac_parity <= current_parity;
