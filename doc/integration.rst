@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-BILBY-M2L is delivered as one hard macro that you place 64 times, in eight rows of eight engines. This page tells you what you receive, how the engines of a row abut, and what the accelerator must provide at the pins. The behaviour at the ports is in the interface specification, and the arithmetic and floorplan in the block plan.
+BILBY-M2L is delivered as one hard macro that you place 64 times, in eight rows of eight engines. This page tells you what you receive, how the engines of a row abut, how your grid joins their supply pins, and what the accelerator must provide at the pins in each mode. The behaviour at the ports is in the interface specification, and the arithmetic and floorplan in the block plan.
 
 Deliverables
 ------------
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff/``.
+``make handoff`` collects the views of one build into ``build/handoff/`` and builds any that are missing first. It stops if a file is missing or empty, or if the timing views and the abstract were not written from the final layout of that build.
 
 .. list-table::
    :header-rows: 1
@@ -20,9 +20,12 @@ Deliverables
    * - Abstract
      - ``bilby_m2l.lef``
      - ``flow/views.tcl``
-   * - Timing at SS, TT and FF
-     - ``bilby_m2l_SS.lib``, ``bilby_m2l_TT.lib``, ``bilby_m2l_FF.lib``
-     - ``flow/views.tcl``, one corner per session
+   * - Timing in functional mode at SS, TT and FF
+     - ``bilby_m2l_func_SS.lib``, ``bilby_m2l_func_TT.lib``, ``bilby_m2l_func_FF.lib``
+     - ``flow/views.tcl``, one mode and corner per session
+   * - Timing in shift mode at SS, TT and FF
+     - ``bilby_m2l_shift_SS.lib``, ``bilby_m2l_shift_TT.lib``, ``bilby_m2l_shift_FF.lib``
+     - ``flow/views.tcl``, one mode and corner per session
    * - Netlist
      - ``bilby_m2l.v``
      - the final layout database
@@ -35,27 +38,170 @@ Deliverables
    * - Scan description
      - ``bilby_m2l.scan``
      - ``scripts/scan_chains.py``
+   * - Source of the hand-off
+     - ``COMMIT.txt``
+     - ``flow/views.mk``: the commit, whether the work tree was clean, the build folder and the hash of the layout's inputs
+   * - Checksums
+     - ``SHA256SUMS``
+     - ``flow/views.mk``
 
 The memories are the platform's fakeram7 macros. Their Liberty has a typical corner only, so every figure that rests on it, the memory read and hold times among them, is an estimate.
 
 Outline and pins
 ----------------
 
-The macro is a 2:1 rectangle, long east-west, 264.222 x 131.76 um. Its supply pins are the M9 straps, VDD and VSS, which your grid joins from above. Signals use M1 to M7 inside the macro, and the LEF blocks every layer over the whole outline apart from the pins.
+The macro is a 2:1 rectangle, long east-west, 264.222 x 131.76 um. Signals use M1 to M7 inside the macro. The LEF blocks M1 to M8 over the whole outline apart from the pins, and M9 everywhere except along the supply pins (see Supply connection).
 
 Every ``fac_in`` pin on the west edge has its ``fac_out`` twin on the east edge at the same offset and on the same layer (M4 or M6). Two engines placed side by side with no gap therefore connect straight across, with no routing between them. The charge port and ``chg_ready`` lie on the north edge, on M5 and M7, over the centre column. The result port, the credits, the control port, both clocks, both resets and the scan pins lie on the south edge, with core_clk at the middle of the edge.
+
+Supply connection
+-----------------
+
+The supply pins are the engine's top straps on M9, which is the kit's top routing layer and runs north to south. They are placed by the power grid script from the grid settings, and are the same in every build of this floorplan (run r05 layout, abstract of this change).
+
+.. list-table:: Supply pins, in um from the south-west corner
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Width
+     - Pitch
+     - West edge of the first strap
+     - South and north ends
+   * - VSS
+     - M9
+     - 16
+     - 1.6
+     - 16.2
+     - 4.33
+     - 1.071 and 130.689
+   * - VDD
+     - M9
+     - 16
+     - 1.6
+     - 16.2
+     - 7.53
+     - 1.071 and 130.689
+
+Each VDD strap lies 1.6 um east of a VSS strap. The straps end at the outer edges of the outermost rails, 1.071 um inside the south and north edges, so they do not reach either edge. Nothing lies above M9, and engines in neighbouring rows do not touch pin to pin, so your grid must join the pins on M9 itself.
+
+Place M9 straps of your own exactly over the engine's straps, at the same x positions and no wider than 1.6 um, and run them north to south over every row. Each of your straps overlaps an engine strap along its whole length, and that overlap is the connection. Join your M9 straps to your M8 mesh only outside the engine outlines, in the channels between rows and beyond the array, because the abstract blocks M8 over the whole engine.
+
+The strap positions repeat with each engine and not at one pitch along the row. The engine is 264.222 um wide, which is not a multiple of 16.2 um, so in a row of eight abutted engines the first VSS strap of engine k (k = 0 to 7) lies 264.222 k + 4.33 um from the row's west edge, and the first VSS strap of an engine lies 21.222 um east of the last VSS strap of its western neighbour. A row that is flipped north to south keeps the same strap positions and ends.
+
+In the abstract the M9 blockage leaves 1 um free on each side of every strap over the full height of the engine, which is the kit's M9 spacing for a 1.6 um wide wire on a long run. Your straps can therefore enter across the north and south edges and run on over the pins. Abstracts written before this change blocked M9 over the whole outline, the pins included, so that no M9 strap could legally reach them. ``flow/views.tcl`` now opens the blockage along the pins, after it has checked that no other M9 shape of the engine lies there.
+
+``make views-supply``, which ``make views-check`` runs first, holds the written abstract to this description. Both nets must have shapes on M9 only, at the width, pitch and offsets of the grid settings over the core's full height, and no M9 blockage may come within 1 um of a strap. ``make views-selftest`` shows the check failing on an abstract with one VDD strap moved by one M9 track (0.08 um) and on one with M9 blocked over the whole outline.
+
+Timing views
+------------
+
+There is one Liberty view for each mode and corner. Each view was written in a session of its own, with only that corner's cell libraries loaded, from the mode's constraints with the built clock tree propagated. The constraints' driving cells are left out, so that every arc starts at the engine's own pins.
+
+.. list-table:: Views by mode
+   :header-rows: 1
+
+   * - Mode
+     - Views
+     - Clocks
+     - Held by case analysis
+     - Use for
+   * - func
+     - ``bilby_m2l_func_SS.lib``, ``_TT``, ``_FF``
+     - core_clk 889 ps, cfg_clk 4 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+     - functional timing of the accelerator
+   * - shift
+     - ``bilby_m2l_shift_SS.lib``, ``_TT``, ``_FF``
+     - both at 10 ns
+     - ``scan_mode`` = 1
+     - scan shift and capture cycles
+
+``scan_mode`` is a static pin in both modes. Every view holds it by case analysis, so no view has an arc on it, and that is expected. Tie it to 0 in functional operation and to 1 for test, and set the same case analysis in your own constraints. ``scan_en`` is held at 0 in the functional views and has no arc there. The shift views leave it free, because it switches between shift and capture cycles, so they carry its setup and hold arcs to both clocks. The scan flops check their scan input whatever ``scan_en`` is, so ``scan_in`` and ``scan_out`` have the same arcs in both views. Use the shift views when you time the chains at 10 ns.
+
+``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps. The functional views reproduce the figures of run r05.
+
+.. list-table:: Worst difference between view and extracted block, ps (run r05 layout, views of this change)
+   :header-rows: 1
+
+   * - View
+     - Setup
+     - Hold
+     - Clock to output
+     - Insertion
+   * - func SS
+     - 1.81
+     - 0.30
+     - -0.51
+     - -0.73
+   * - func TT
+     - 1.74
+     - 0.33
+     - -0.51
+     - -0.70
+   * - func FF
+     - 1.80
+     - 0.23
+     - -0.40
+     - -0.51
+   * - shift SS
+     - 1.80
+     - 0.30
+     - -0.51
+     - -0.73
+   * - shift TT
+     - 1.75
+     - 0.33
+     - -0.51
+     - -0.70
+   * - shift FF
+     - 1.80
+     - 0.23
+     - -0.40
+     - -0.65
+
+Each view has 6,568 items. ``make views-selftest`` shows the check failing on a functional view with one clock-to-output arc 20 ps slower, on a shift view with a ``scan_in`` setup 20 ps longer and on one with a ``scan_out`` clock-to-output 20 ps slower. The view writer itself fails on a view without clock arcs, and on a shift view in which ``scan_en`` has no setup or hold arc.
 
 Clocks
 ------
 
-core_clk runs at 889 ps in func and cfg_clk at 4 ns. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
+core_clk runs at 889 ps in functional mode and cfg_clk at 4 ns. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
 
-The factor stream crosses two engines and the gap between them in one cycle: each engine's west input and east output budget is 55% of the period. Timed from the Liberty views alone, two abutted engines have at least +429.9 ps of setup and +131.0 ps of hold slack at SS, and +625.3 ps and +66.1 ps at FF, on all 267 links (run r05, ``make abut``). The views carry the engine's own clock insertion, 213.7 ps on average and 232.5 ps at most from the core_clk pin to the registers at SS (run r05, ``make clock-latency``), and match the extracted block within 1.8 ps at every corner (``make views-check``).
+The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 213.7 ps on average and 232.5 ps at most (run r05, ``make clock-latency``).
+
+.. list-table:: Clock insertion in the views, ps (run r05 layout, views of this change)
+   :header-rows: 1
+
+   * - Corner
+     - core_clk earliest
+     - core_clk latest
+     - cfg_clk earliest
+     - cfg_clk latest
+   * - SS
+     - 122.3
+     - 203.1
+     - 68.5
+     - 74.2
+   * - TT
+     - 95.1
+     - 154.4
+     - 52.2
+     - 56.7
+   * - FF
+     - 80.5
+     - 128.9
+     - 43.1
+     - 47.5
+
+The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period. Timed from the functional views alone, two abutted engines have at least +429.9 ps of setup and +131.0 ps of hold slack at SS, and +625.3 ps and +66.1 ps at FF, on all 267 links (run r05, ``make abut``, and the same with the views of this change).
 
 Resets and row-level rules
 --------------------------
 
 Each domain has its own active-low reset, asserted asynchronously and released inside the engine. Hold ``core_rst_n`` low for at least 8 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk cycles. A core reset clears the forward path of the factor stream and both factor buffers, so reset the core of every engine of a row together with the row scheduler. A cfg reset alone leaves the core and its registers as they are.
+
+In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 426.5 ps for ``core_rst_n`` and 223.8 ps for ``cfg_rst_n`` at SS (run r05 layout, views of this change). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
 
 The row scheduler sends each offset as 263 beats with the header last and at least 16 cycles between the six scale beats. It counts the ``res_free`` credits of all eight engines of its row before it loads a buffer again. An engine that has no pair for an offset must still be sent a release-only descriptor, or the row never gets its credit.
 
@@ -63,6 +209,54 @@ Scan
 ----
 
 There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_clk. Shift with ``scan_en`` and ``scan_mode`` at 1. Every scan flop stores its scan input and drives its inverted output, so each chain inverts at every flop. The scan description gives, for each chain, its scan input and output, its length, the inversion from ``scan_in`` to each flop and from each flop to ``scan_out``, and the order of the flops. The reset synchronizers and the two asynchronously cleared port registers, ``chg_ready`` and ``ctl_ack``, are not on a chain.
+
+``scan_en`` is buffered inside the engine to every scan flop and every clock gate, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
+
+.. list-table:: Scan pins in the shift views, ps (run r05 layout, views of this change)
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+   * - ``scan_en`` setup to core_clk
+     - 972.5
+     - 679.0
+     - 542.2
+   * - ``scan_en`` hold to core_clk
+     - 150.6
+     - 110.1
+     - 89.5
+   * - ``scan_en`` setup to cfg_clk
+     - 701.2
+     - 511.4
+     - 408.8
+   * - ``scan_en`` hold to cfg_clk
+     - -78.3
+     - -59.1
+     - -49.0
+   * - ``scan_in`` setup, chains 0 to 14
+     - -17.6
+     - -22.1
+     - -22.3
+   * - ``scan_in`` hold, chains 0 to 14
+     - 126.0
+     - 102.0
+     - 86.9
+   * - ``scan_in[15]`` setup and hold
+     - 18.8 and 39.5
+     - 7.9 and 30.3
+     - 1.4 and 28.5
+   * - ``scan_out`` clock to output, chains 0 to 14, earliest and latest
+     - 270.5 and 379.3
+     - 200.4 and 269.9
+     - 160.6 and 208.2
+   * - ``scan_out[15]`` clock to output, earliest and latest
+     - 237.6 and 248.1
+     - 170.7 and 177.5
+     - 132.5 and 137.6
+
+If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time by 73.7 ps at FF before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
 
 Power
 -----

@@ -3,21 +3,24 @@
 # The routed design comes from 'make final', which these targets don't run.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_SOURCE := $(VIEWS_DIR)/source
+VIEWS_MODES := func shift
 VIEWS_CORNERS := SS TT FF
 VIEWS_PAIR_CORNERS := SS FF
 VIEWS_THREADS := 4
 VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN).lef
-VIEWS_LIBS := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
-VIEWS_TABLES := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/check/$(DESIGN)_$(corner).block)
-VIEWS_SDC := constraints/$(DESIGN)_views.sdc constraints/$(DESIGN)_func.sdc
-VIEWS_INPUTS := $(VIEWS_SOURCE)/$(DESIGN).odb flow/settings.tcl scripts/views_common.tcl $(VIEWS_SDC)
-VIEWS_REPORTED := ^(FIGURE|MISS|Error|views:|compare_views:.*(PASS|FAIL|untimed)|abut_pair:.*(PASS|FAIL))
+VIEWS_NAMES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_LIBS := $(foreach view,$(VIEWS_NAMES),$(VIEWS_DIR)/$(DESIGN)_$(view).lib)
+VIEWS_TABLES := $(foreach view,$(VIEWS_NAMES),$(VIEWS_DIR)/check/$(DESIGN)_$(view).block)
+VIEWS_FUNC_SDC := constraints/$(DESIGN)_views.sdc constraints/$(DESIGN)_func.sdc
+VIEWS_SHIFT_SDC := constraints/$(DESIGN)_views_shift.sdc constraints/$(DESIGN)_shift.sdc
+VIEWS_INPUTS := $(VIEWS_SOURCE)/$(DESIGN).odb flow/settings.tcl scripts/views_common.tcl
+VIEWS_REPORTED := ^(FIGURE|MISS|Error|views:|compare_views:.*(PASS|FAIL|untimed)|abut_pair:.*(PASS|FAIL)|supply_pins:)
 
-.PHONY: views abut views-check views-selftest
+.PHONY: views abut views-check views-selftest views-supply handoff
 
 # Run one session at a time, each on its own share of threads
-.NOTPARALLEL: views abut views-check views-selftest
-views abut views-check views-selftest $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
+.NOTPARALLEL: views abut views-check views-selftest views-supply handoff
+views abut views-check views-selftest views-supply handoff $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
 
 views: $(VIEWS_LEF) $(VIEWS_LIBS)
 
@@ -39,47 +42,63 @@ $(VIEWS_SOURCE)/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DES
 	(cd $(VIEWS_SOURCE) && sha256sum $(DESIGN).odb $(DESIGN).spef) > $(VIEWS_SOURCE)/source.sha256; \
 	echo "views: copied the routed design of $(BUILD)/final"
 
-# $(call views_run,CORNER,OUTPUTS,ENVIRONMENT): one corner's view, removed again on any failure
-views_run = mkdir -p $(VIEWS_DIR); log=$(VIEWS_DIR)/views_$(1).log; \
-	if VIEWS_CORNER=$(1) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE) $(3) $(PNR) flow/views.tcl > $$log 2>&1 \
-		&& ! grep -E '$(PNR_MISSES)' $$log; then \
+# $(call views_run,MODE,CORNER,OUTPUTS,ENVIRONMENT): one view, removed again on any failure
+views_run = mkdir -p $(VIEWS_DIR); log=$(VIEWS_DIR)/views_$(1)_$(2).log; \
+	if VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SOURCE=$(VIEWS_SOURCE) $(4) \
+		$(PNR) flow/views.tcl > $$log 2>&1 && ! grep -E '$(PNR_MISSES)' $$log; then \
 		grep -E '$(VIEWS_REPORTED)' $$log; \
 	else \
-		tail -20 $$log; rm -f $(2); echo "views: $(1) failed, see $$log"; exit 1; \
+		tail -20 $$log; rm -f $(3); echo "views: $(1) at $(2) failed, see $$log"; exit 1; \
 	fi
 
-# The abstract is the same at every corner and comes with the typical view
-$(VIEWS_DIR)/$(DESIGN)_TT.lib $(VIEWS_LEF) &: flow/views.tcl $(VIEWS_INPUTS)
-	@$(call views_run,TT,$(VIEWS_DIR)/$(DESIGN)_TT.lib $(VIEWS_LEF),VIEWS_LEF=$(VIEWS_LEF))
+# The abstract is the same in every mode and at every corner, and comes with the typical functional view
+$(VIEWS_DIR)/$(DESIGN)_func_TT.lib $(VIEWS_LEF) &: flow/views.tcl $(VIEWS_INPUTS) $(VIEWS_FUNC_SDC)
+	@$(call views_run,func,TT,$(VIEWS_DIR)/$(DESIGN)_func_TT.lib $(VIEWS_LEF),VIEWS_LEF=$(VIEWS_LEF))
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: flow/views.tcl $(VIEWS_INPUTS)
-	@$(call views_run,$*,$@)
+$(VIEWS_DIR)/$(DESIGN)_func_%.lib: flow/views.tcl $(VIEWS_INPUTS) $(VIEWS_FUNC_SDC)
+	@$(call views_run,func,$*,$@)
 
-# Port timing of the extracted block, which views-check holds the views against
-$(VIEWS_DIR)/check/$(DESIGN)_%.block: scripts/compare_views.tcl $(VIEWS_INPUTS)
-	@mkdir -p $(VIEWS_DIR)/check
-	@log=$(VIEWS_DIR)/check/block_$*.log; \
-	if VIEWS_SIDE=block VIEWS_CORNER=$* VIEWS_TABLE=$@ VIEWS_SOURCE=$(VIEWS_SOURCE) $(PNR) scripts/compare_views.tcl > $$log 2>&1 \
-		&& ! grep -E '$(PNR_MISSES)' $$log; then \
+$(VIEWS_DIR)/$(DESIGN)_shift_%.lib: flow/views.tcl $(VIEWS_INPUTS) $(VIEWS_SHIFT_SDC)
+	@$(call views_run,shift,$*,$@)
+
+# $(call block_run,MODE,CORNER,TABLE): port timing of the extracted block, which views-check
+# holds the views against
+block_run = mkdir -p $(VIEWS_DIR)/check; log=$(VIEWS_DIR)/check/block_$(1)_$(2).log; \
+	if VIEWS_SIDE=block VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_TABLE=$(3) VIEWS_SOURCE=$(VIEWS_SOURCE) \
+		$(PNR) scripts/compare_views.tcl > $$log 2>&1 && ! grep -E '$(PNR_MISSES)' $$log; then \
 		grep -E '$(VIEWS_REPORTED)' $$log; \
 	else \
-		tail -20 $$log; rm -f $@; echo "views-check: the block's timing at $* failed, see $$log"; exit 1; \
+		tail -20 $$log; rm -f $(3); echo "views-check: the block's timing in $(1) mode at $(2) failed, see $$log"; exit 1; \
 	fi
 
-# $(call compare_view,CORNER,VIEW,REPORT,LOG)
-compare_view = VIEWS_SIDE=view VIEWS_CORNER=$(1) VIEWS_LIB=$(2) VIEWS_TABLE=$(VIEWS_DIR)/check/$(DESIGN)_$(1).block \
-	VIEWS_REPORT=$(3) $(PNR) scripts/compare_views.tcl > $(4) 2>&1 && ! grep -E '$(PNR_MISSES)' $(4)
+$(VIEWS_DIR)/check/$(DESIGN)_func_%.block: scripts/compare_views.tcl $(VIEWS_INPUTS) $(VIEWS_FUNC_SDC)
+	@$(call block_run,func,$*,$@)
+
+$(VIEWS_DIR)/check/$(DESIGN)_shift_%.block: scripts/compare_views.tcl $(VIEWS_INPUTS) $(VIEWS_SHIFT_SDC)
+	@$(call block_run,shift,$*,$@)
+
+# $(call compare_view,MODE,CORNER,VIEW,REPORT,LOG)
+compare_view = VIEWS_SIDE=view VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIB=$(strip $(3)) \
+	VIEWS_TABLE=$(VIEWS_DIR)/check/$(DESIGN)_$(1)_$(2).block VIEWS_REPORT=$(strip $(4)) \
+	$(PNR) scripts/compare_views.tcl > $(5) 2>&1 && ! grep -E '$(PNR_MISSES)' $(5)
 
 # $(call abut_pair,CORNER,VIEW,FOLDER,LOG)
-abut_pair = VIEWS_CORNER=$(1) VIEWS_LIB=$(2) VIEWS_WORK=$(3) $(PNR) scripts/abut_pair.tcl > $(4) 2>&1 \
+abut_pair = VIEWS_CORNER=$(1) VIEWS_LIB=$(strip $(2)) VIEWS_WORK=$(strip $(3)) $(PNR) scripts/abut_pair.tcl > $(4) 2>&1 \
 	&& ! grep -E '$(PNR_MISSES)' $(4)
 
-# Each view against the extracted block at its corner
-views-check: $(VIEWS_LIBS) $(VIEWS_TABLES)
+# Supply pins of the abstract, against the power grid's settings
+SUPPLY_CHECK = python3 scripts/check_supply_pins.py --settings flow/settings.tcl
+
+views-supply: $(VIEWS_LEF)
+	$(SUPPLY_CHECK) $(VIEWS_LEF)
+
+# Each view against the extracted block in its mode and at its corner
+views-check: views-supply $(VIEWS_LIBS) $(VIEWS_TABLES)
 	@passed=0; failed=0; \
-	for corner in $(VIEWS_CORNERS); do \
-		log=$(VIEWS_DIR)/check/view_$$corner.log; \
-		if $(call compare_view,$$corner,$(VIEWS_DIR)/$(DESIGN)_$$corner.lib,$(VIEWS_DIR)/check/$(DESIGN)_$$corner.rpt,$$log); then \
+	for view in $(VIEWS_NAMES); do \
+		mode=$${view%_*}; corner=$${view#*_}; \
+		log=$(VIEWS_DIR)/check/view_$$view.log; \
+		if $(call compare_view,$${mode},$${corner},$(VIEWS_DIR)/$(DESIGN)_$$view.lib,$(VIEWS_DIR)/check/$(DESIGN)_$$view.rpt,$$log); then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); \
@@ -89,12 +108,12 @@ views-check: $(VIEWS_LIBS) $(VIEWS_TABLES)
 	echo "views-check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Two engines abutted west to east, timed from the views alone
-abut: $(foreach corner,$(VIEWS_PAIR_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+# Two engines abutted west to east, timed from the functional views alone
+abut: $(foreach corner,$(VIEWS_PAIR_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corner).lib)
 	@mkdir -p $(VIEWS_DIR)/pair; passed=0; failed=0; \
 	for corner in $(VIEWS_PAIR_CORNERS); do \
 		log=$(VIEWS_DIR)/pair/pair_$$corner.log; \
-		if $(call abut_pair,$$corner,$(VIEWS_DIR)/$(DESIGN)_$$corner.lib,$(VIEWS_DIR)/pair,$$log); then \
+		if $(call abut_pair,$$corner,$(VIEWS_DIR)/$(DESIGN)_func_$$corner.lib,$(VIEWS_DIR)/pair,$$log); then \
 			passed=$$((passed + 1)); \
 		else \
 			failed=$$((failed + 1)); \
@@ -104,31 +123,78 @@ abut: $(foreach corner,$(VIEWS_PAIR_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).li
 	echo "abut: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Make each check fail once on a bad input: views of a block whose clocks are held still,
-# and perturbed copies of the slow view, with a clock-to-output arc 20 ps slower for
-# views-check and a setup time one core_clk period longer for the pair
+# $(call expect_miss,NAME,COMMAND,LOG,PATTERN): the command must fail and its log show the pattern
 VIEWS_SELFTEST := $(VIEWS_DIR)/selftest
+expect_miss = if $(2); then tail -20 $(3); echo "views-selftest: $(1) was not caught"; exit 1; fi; \
+	grep -E '$(4)' $(3) || { tail -20 $(3); echo "views-selftest: $(1) failed for another reason"; exit 1; }; \
+	echo "views-selftest: $(1) was caught"
 
-views-selftest: $(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_DIR)/check/$(DESIGN)_SS.block
+# Make each check fail once on a bad input: a functional view of a block whose clocks are
+# held still and a shift view with scan_en held, perturbed copies of the slow views (a
+# functional clock-to-output arc 20 ps slower, a scan setup 20 ps longer and a scan
+# clock-to-output 20 ps slower for views-check, a setup time one core_clk period longer
+# for the pair), and abstracts with a supply pin moved by one M9 track and with the M9
+# blockage over the pins
+views-selftest: $(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_LEF) \
+		$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_SS.lib $(VIEWS_DIR)/check/$(DESIGN)_$(mode)_SS.block)
 	@mkdir -p $(VIEWS_SELFTEST)
 	@printf 'source constraints/$(DESIGN)_views.sdc\nset_case_analysis 0 [get_ports {core_clk cfg_clk}]\n' > $(VIEWS_SELFTEST)/held_clocks.sdc
-	@if VIEWS_CORNER=SS VIEWS_DIR=$(VIEWS_SELFTEST) VIEWS_SOURCE=$(VIEWS_SOURCE) VIEWS_SDC=$(VIEWS_SELFTEST)/held_clocks.sdc \
-		$(PNR) flow/views.tcl > $(VIEWS_SELFTEST)/held_clocks.log 2>&1; then \
-		tail -20 $(VIEWS_SELFTEST)/held_clocks.log; echo "views-selftest: the view without clocks was not caught"; exit 1; fi
-	@grep -E '^MISS the view has no setup_rising arc' $(VIEWS_SELFTEST)/held_clocks.log \
-		|| { tail -20 $(VIEWS_SELFTEST)/held_clocks.log; echo "views-selftest: the view failed for another reason"; exit 1; }
-	@echo "views-selftest: the view without clocks was caught"
-	python3 scripts/perturb_view.py $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_SELFTEST)/slow_arc_SS.lib \
+	@$(call expect_miss,held_clocks,VIEWS_MODE=func VIEWS_CORNER=SS VIEWS_DIR=$(VIEWS_SELFTEST) VIEWS_SOURCE=$(VIEWS_SOURCE) \
+		VIEWS_SDC=$(VIEWS_SELFTEST)/held_clocks.sdc $(PNR) flow/views.tcl > $(VIEWS_SELFTEST)/held_clocks.log 2>&1,\
+		$(VIEWS_SELFTEST)/held_clocks.log,^MISS the view has no setup_rising arc)
+	@printf 'source constraints/$(DESIGN)_views_shift.sdc\nset_case_analysis 1 [get_ports scan_en]\n' > $(VIEWS_SELFTEST)/held_scan_en.sdc
+	@$(call expect_miss,held_scan_en,VIEWS_MODE=shift VIEWS_CORNER=SS VIEWS_DIR=$(VIEWS_SELFTEST) VIEWS_SOURCE=$(VIEWS_SOURCE) \
+		VIEWS_SDC=$(VIEWS_SELFTEST)/held_scan_en.sdc $(PNR) flow/views.tcl > $(VIEWS_SELFTEST)/held_scan_en.log 2>&1,\
+		$(VIEWS_SELFTEST)/held_scan_en.log,^MISS scan_en has no setup_rising or hold_rising arc)
+	python3 scripts/perturb_view.py $(VIEWS_DIR)/$(DESIGN)_func_SS.lib $(VIEWS_SELFTEST)/slow_arc_func_SS.lib \
 		--pin 'fac_out_data[7]' --timing-type rising_edge --tables cell_rise --add 20
-	@if $(call compare_view,SS,$(VIEWS_SELFTEST)/slow_arc_SS.lib,$(VIEWS_SELFTEST)/slow_arc_SS.rpt,$(VIEWS_SELFTEST)/slow_arc_SS.log); then \
-		tail -20 $(VIEWS_SELFTEST)/slow_arc_SS.log; echo "views-selftest: the slow arc was not caught"; exit 1; fi
-	@grep -E '^MISS .*fac_out_data\[7\]' $(VIEWS_SELFTEST)/slow_arc_SS.log \
-		|| { tail -20 $(VIEWS_SELFTEST)/slow_arc_SS.log; echo "views-selftest: the check failed on something else"; exit 1; }
-	@echo "views-selftest: the slow arc was caught"
-	python3 scripts/perturb_view.py $(VIEWS_DIR)/$(DESIGN)_SS.lib $(VIEWS_SELFTEST)/late_setup_SS.lib \
+	@$(call expect_miss,slow_arc_func_SS,$(call compare_view,func,SS,$(VIEWS_SELFTEST)/slow_arc_func_SS.lib,\
+		$(VIEWS_SELFTEST)/slow_arc_func_SS.rpt,$(VIEWS_SELFTEST)/slow_arc_func_SS.log),\
+		$(VIEWS_SELFTEST)/slow_arc_func_SS.log,^MISS .*fac_out_data\[7\])
+	python3 scripts/perturb_view.py $(VIEWS_DIR)/$(DESIGN)_shift_SS.lib $(VIEWS_SELFTEST)/late_scan_in_shift_SS.lib \
+		--pin 'scan_in[3]' --timing-type setup_rising --add 20
+	@$(call expect_miss,late_scan_in_shift_SS,$(call compare_view,shift,SS,$(VIEWS_SELFTEST)/late_scan_in_shift_SS.lib,\
+		$(VIEWS_SELFTEST)/late_scan_in_shift_SS.rpt,$(VIEWS_SELFTEST)/late_scan_in_shift_SS.log),\
+		$(VIEWS_SELFTEST)/late_scan_in_shift_SS.log,^MISS .* setup scan_in\[3\])
+	python3 scripts/perturb_view.py $(VIEWS_DIR)/$(DESIGN)_shift_SS.lib $(VIEWS_SELFTEST)/slow_scan_out_shift_SS.lib \
+		--pin 'scan_out[12]' --timing-type rising_edge --tables cell_rise,cell_fall --add 20
+	@$(call expect_miss,slow_scan_out_shift_SS,$(call compare_view,shift,SS,$(VIEWS_SELFTEST)/slow_scan_out_shift_SS.lib,\
+		$(VIEWS_SELFTEST)/slow_scan_out_shift_SS.rpt,$(VIEWS_SELFTEST)/slow_scan_out_shift_SS.log),\
+		$(VIEWS_SELFTEST)/slow_scan_out_shift_SS.log,^MISS .*scan_out\[12\])
+	python3 scripts/perturb_view.py $(VIEWS_DIR)/$(DESIGN)_func_SS.lib $(VIEWS_SELFTEST)/late_setup_func_SS.lib \
 		--pin 'fac_in_data[5]' --timing-type setup_rising --add 889
-	@if $(call abut_pair,SS,$(VIEWS_SELFTEST)/late_setup_SS.lib,$(VIEWS_SELFTEST),$(VIEWS_SELFTEST)/late_setup_SS.log); then \
-		tail -20 $(VIEWS_SELFTEST)/late_setup_SS.log; echo "views-selftest: the late setup time was not caught"; exit 1; fi
-	@grep -E '^MISS setup: .*u_east/fac_in_data\[5\]' $(VIEWS_SELFTEST)/late_setup_SS.log \
-		|| { tail -20 $(VIEWS_SELFTEST)/late_setup_SS.log; echo "views-selftest: the pair failed on something else"; exit 1; }
-	@echo "views-selftest: the late setup time was caught"
+	@$(call expect_miss,late_setup_func_SS,$(call abut_pair,SS,$(VIEWS_SELFTEST)/late_setup_func_SS.lib,$(VIEWS_SELFTEST),\
+		$(VIEWS_SELFTEST)/late_setup_func_SS.log),\
+		$(VIEWS_SELFTEST)/late_setup_func_SS.log,^MISS setup: .*u_east/fac_in_data\[5\])
+	python3 scripts/check_supply_pins.py --move-pin VDD 3 0.08 $(VIEWS_LEF) $(VIEWS_SELFTEST)/moved_pin.lef
+	@$(call expect_miss,moved_pin,$(SUPPLY_CHECK) $(VIEWS_SELFTEST)/moved_pin.lef > $(VIEWS_SELFTEST)/moved_pin.log 2>&1,\
+		$(VIEWS_SELFTEST)/moved_pin.log,^MISS VDD)
+	python3 scripts/check_supply_pins.py --cover-pins $(VIEWS_LEF) $(VIEWS_SELFTEST)/covered_pins.lef
+	@$(call expect_miss,covered_pins,$(SUPPLY_CHECK) $(VIEWS_SELFTEST)/covered_pins.lef > $(VIEWS_SELFTEST)/covered_pins.log 2>&1,\
+		$(VIEWS_SELFTEST)/covered_pins.log,^MISS .*blockage)
+
+# Hand-off views for chip integration, all from the views and the final layout of one build
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(BUILD)/final/$(DESIGN).,gds v spef scan) $(VIEWS_LEF) $(VIEWS_LIBS) \
+	constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+
+handoff: gds scandef views
+	@for file in $(HANDOFF_FILES); do \
+		test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	@(cd $(BUILD)/final && sha256sum $(DESIGN).odb $(DESIGN).spef) | cmp -s - $(VIEWS_SOURCE)/source.sha256 \
+		|| { echo "handoff: the views were not written from the layout in $(BUILD)/final, run make views"; exit 1; }
+	rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)
+	cp $(HANDOFF_FILES) $(HANDOFF)/
+	@commit=$$(git rev-parse HEAD) && changes=$$(git status --porcelain) || { echo "handoff: can't read the commit"; exit 1; }; \
+	{ echo "# BILBY-M2L hand-off, written by flow/views.mk"; \
+		echo "commit $$commit"; \
+		if [ -z "$$changes" ]; then echo "tree clean"; \
+		else echo "tree modified, $$(echo "$$changes" | wc -l) paths changed or untracked"; fi; \
+		echo "build $(BUILD)"; \
+		echo "layout inputs $$(cat $(BUILD)/final/inputs.sha256)"; \
+	} > $(HANDOFF)/COMMIT.txt
+	@cat $(HANDOFF)/COMMIT.txt
+	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
+	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"

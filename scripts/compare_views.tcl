@@ -4,18 +4,20 @@ source flow/settings.tcl
 source scripts/views_common.tcl
 
 set side [require_env VIEWS_SIDE]
+set mode [require_env VIEWS_MODE]
 set corner [require_env VIEWS_CORNER]
 set table [require_env VIEWS_TABLE]
+set sdc [views_sdc $mode]
 # The specification's limit, in ps
 set tolerance 10.0
-puts "compare_views: $side side at $corner"
+puts "compare_views: $side side in $mode mode at $corner"
 
 # Time each port against the edge at the clock port, as the view's arcs count. The port
 # delays are read without a reference register, and the reset inputs are timed as clocked
 # checks, since their max delay without clock latency has no counterpart in Liberty.
-proc read_port_constraints {} {
+proc read_port_constraints {sdc} {
     set ::clock_tree_built 0
-    read_sdc constraints/bilby_m2l_views.sdc
+    read_sdc $sdc
     set_propagated_clock [all_clocks]
     unset_path_exceptions -setup -from [get_ports {core_rst_n cfg_rst_n}]
 }
@@ -143,17 +145,17 @@ proc measure_all {insertion} {
 # Block side: write the table
 if {$side eq "block"} {
     read_block $corner [require_env VIEWS_SOURCE]
-    read_port_constraints
+    read_port_constraints $sdc
     set measured [measure_all block_insertion]
     set file [open $table.tmp w]
     puts $file "# BILBY-M2L port timing of the extracted block, written by scripts/compare_views.tcl"
-    puts $file "corner $corner"
+    puts $file "view $mode $corner"
     dict for {key value} $measured {
         puts $file "$key $value"
     }
     close $file
     file rename -force $table.tmp $table
-    puts "FIGURE views_block_${corner}_items [dict size $measured]"
+    puts "FIGURE views_block_${mode}_${corner}_items [dict size $measured]"
     puts "compare_views: wrote $table"
     exit 0
 }
@@ -168,12 +170,12 @@ set file [open [require_file $table]]
 set lines [split [string trim [read $file]] \n]
 close $file
 set block [dict create]
-set table_corner ""
+set table_view ""
 foreach line $lines {
     if {[string match "#*" $line]} {
         continue
     }
-    if {[regexp {^corner (\S+)$} $line -> table_corner]} {
+    if {[regexp {^view (\S+ \S+)$} $line -> table_view]} {
         continue
     }
     if {![regexp {^(\S+ \S+ \S+ \S+) (none|-?[0-9]+\.[0-9]+)$} $line -> key value]} {
@@ -181,8 +183,8 @@ foreach line $lines {
     }
     dict set block $key $value
 }
-if {$table_corner ne $corner} {
-    error "$table is of corner '$table_corner', not $corner"
+if {$table_view ne "$mode $corner"} {
+    error "$table is of '$table_view', not $mode $corner"
 }
 
 # Time one engine from its view. The memories' views are read only because the
@@ -192,11 +194,11 @@ foreach macro_lib $macro_lib_files {
     read_liberty [require_file $macro_lib]
 }
 set work [file dirname $report]
-set ports [write_engine_top $design ${design}_engine $work/${design}_engine_$corner.v]
+set ports [write_engine_top $design ${design}_engine $work/${design}_engine_${mode}_$corner.v]
 puts "compare_views: wrote a top with $ports ports from $lib"
-read_verilog $work/${design}_engine_$corner.v
+read_verilog $work/${design}_engine_${mode}_$corner.v
 link_design ${design}_engine
-read_port_constraints
+read_port_constraints $sdc
 set view [measure_all view_insertion]
 
 # Compare item by item
@@ -238,7 +240,7 @@ dict for {key value} $view {
 }
 
 set file [open $report w]
-puts $file "# $lib against the extracted block at $corner: slack for setup and hold, arrival for clock to output, in ps"
+puts $file "# $lib against the extracted block in $mode mode at $corner: slack for setup and hold, arrival for clock to output, in ps"
 puts $file [format "%-10s %-22s %-24s %-5s %10s %10s %8s" condition check port edge block view view-block]
 foreach row [lsort -real -decreasing -index 7 [lmap row $rows { linsert $row end [expr {abs([lindex $row end])}] }]] {
     lassign $row condition check port edge value other difference
@@ -253,13 +255,13 @@ foreach kind {setup hold clock_to_output insertion} {
         continue
     }
     lassign [dict get $worst $kind] difference where
-    puts [format "FIGURE views_check_%s_%s_worst_difference_ps %.2f" $corner $kind $difference]
+    puts [format "FIGURE views_check_%s_%s_%s_worst_difference_ps %.2f" $mode $corner $kind $difference]
     puts "compare_views: $kind: [dict get $timed $kind] items, worst at $where"
 }
 dict for {port checks} $untimed {
     puts "compare_views: untimed on both sides: $port [lsort -unique $checks]"
 }
-puts "FIGURE views_check_${corner}_misses [llength $misses]"
+puts "FIGURE views_check_${mode}_${corner}_misses [llength $misses]"
 foreach miss [lrange $misses 0 49] {
     puts "MISS $miss"
 }
@@ -267,7 +269,7 @@ if {[llength $misses] > 50} {
     puts "MISS and [expr {[llength $misses] - 50}] more"
 }
 if {[llength $misses]} {
-    puts "compare_views: $corner FAIL"
+    puts "compare_views: $mode $corner FAIL"
     exit 1
 }
-puts "compare_views: $corner PASS, every item within $tolerance ps"
+puts "compare_views: $mode $corner PASS, every item within $tolerance ps"

@@ -14,6 +14,15 @@ proc require_file {path} {
     return $path
 }
 
+# Views SDC of a mode
+proc views_sdc {mode} {
+    switch -- $mode {
+        func { return constraints/bilby_m2l_views.sdc }
+        shift { return constraints/bilby_m2l_views_shift.sdc }
+    }
+    error "mode $mode is not func or shift"
+}
+
 # Read the routed block at one corner: the corner's cell libraries, the memories'
 # typical views, the final database and its extracted parasitics
 proc read_block {corner source_dir} {
