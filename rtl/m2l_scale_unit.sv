@@ -104,6 +104,7 @@ module m2l_scale_unit (
   logic                 arrive_sigma;
   logic                 arrive_weight;
   logic                 arrive_high;
+  logic                 scaling;
   logic [5:0]           sigma_fetch;
   logic                 sigma_left;
   logic [2:0]           sigma_count;
@@ -203,7 +204,7 @@ module m2l_scale_unit (
   // Choose the read of the next even cycle
   // Singular values go first. A queue takes a read only while it can hold
   // the two values of that read and of the one still in flight.
-  assign sigma_left = sigma_fetch <= {1'b0, scale_rank_m1};
+  assign sigma_left = scaling && sigma_fetch <= {1'b0, scale_rank_m1};
   assign read_sigma = phase && !scale_restart && sigma_left && 4'(sigma_count) + 4'({sigma_flight, 1'b0}) <= 4'd4;
   assign read_weight = phase && !read_sigma && weigh_active && 4'(weight_count) + 4'({weight_flight, 1'b0}) <= 4'd4;
   assign sigma_flight = {1'b0, pending_sigma} + {1'b0, arrive_sigma};
@@ -211,12 +212,14 @@ module m2l_scale_unit (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      scaling <= 1'b0;
       sigma_fetch <= '0;
       weigh_active <= 1'b0;
       weigh_fetch <= '0;
     end
     else begin
       if (scale_restart) begin
+        scaling <= 1'b1;
         sigma_fetch <= '0;
       end
       else if (read_sigma) begin

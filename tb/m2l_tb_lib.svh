@@ -113,16 +113,69 @@ class m2l_lib;
   endfunction
 
   // Bank word mapping
-  static function int vt_beat(int k, int j);
-    int v, b, a;
-    v = k / LANES_TB;
-    b = (k % LANES_TB) / LB;
-    a = v * (64 / PH) + j / PH;
-    return 64 * b + a;
+  // V passes of a pair by its number of blocks, in blocks of four ranks each:
+  // 4 is a full pass, 2 a half pass and 1 a quarter pass, largest first.
+  localparam int PASS_ORDER [8][3] = '{'{1, 0, 0}, '{1, 1, 0}, '{2, 1, 0}, '{2, 1, 1},
+                                       '{4, 1, 0}, '{4, 2, 0}, '{4, 2, 1}, '{4, 4, 0}};
+
+  // V pass that holds row k at a rank, as its first block and its size
+  static function void v_pass(int rank, int k, output int first, output int blocks);
+    int start, size;
+    first = -1;
+    blocks = 0;
+    start = 0;
+    for (int n = 0; n < 3; n++) begin
+      size = PASS_ORDER[(rank + 3) / 4 - 1][n];
+      if (size != 0 && k / 4 >= start && k / 4 < start + size) begin
+        first = start;
+        blocks = size;
+      end
+      start += size;
+    end
+    if (rank < 1 || rank > 32 || first < 0) begin
+      $display("BENCH FAIL row %0d is in no V pass at rank %0d", k, rank);
+      $finish;
+    end
   endfunction
 
-  static function int vt_slot(int k, int j);
-    return LB * (j % PH) + k % LB;
+  // First rank of the last V pass
+  static function int last_pass_rank(int rank);
+    int first, blocks;
+    v_pass(rank, 4 * ((rank + 3) / 4) - 1, first, blocks);
+    return 4 * first;
+  endfunction
+
+  // Bank and cycle of the pass that carry Vt[k][j]
+  static function void vt_place(int rank, int k, int j, output int bank, output int t);
+    int first, blocks;
+    v_pass(rank, k, first, blocks);
+    case (blocks)
+      4: begin
+        bank = (k - 4 * first) / 4;
+        t = j;
+      end
+      2: begin
+        bank = 2 * (j / 32) + (k - 4 * first) / 4;
+        t = j % 32;
+      end
+      default: begin
+        bank = j / 16;
+        t = j % 16;
+      end
+    endcase
+  endfunction
+
+  static function int vt_beat(int rank, int k, int j);
+    int first, blocks, bank, t;
+    v_pass(rank, k, first, blocks);
+    vt_place(rank, k, j, bank, t);
+    return 64 * bank + 4 * first + t / 4;
+  endfunction
+
+  static function int vt_slot(int rank, int k, int j);
+    int bank, t;
+    vt_place(rank, k, j, bank, t);
+    return 4 * (t % 4) + k % 4;
   endfunction
 
   static function int ut_beat(int k, int i);
@@ -138,7 +191,9 @@ class m2l_lib;
   endfunction
 
   static function longint lib_vt(int e, int k, int j);
-    return slot16(lib_beat[NBEATS*e + vt_beat(k, j)], vt_slot(k, j));
+    int rank;
+    rank = hdr_rank(e);
+    return slot16(lib_beat[NBEATS*e + vt_beat(rank, k, j)], vt_slot(rank, k, j));
   endfunction
 
   static function longint lib_ut(int e, int k, int i);
@@ -197,13 +252,14 @@ class m2l_lib;
   endfunction
 
   // Reference of the arithmetic table
-  // Computes the 32 result beats of pair p from the charges of p and the
-  // factors of library entry e.
-  static function void ref_pair(int p, int e);
+  // scale_pair gives s[k] of pair p on library entry e in pr_scaled, and
+  // ref_pair the 32 result beats of p in pr_exp.
+  static longint pr_scaled [PAIR_MAX*32];
+
+  static function void scale_pair(int p, int e);
     longint wq [64];
-    longint s [32];
-    longint acc, tn, out0, out1;
-    int rank, v_shift, s_shift, o_shift;
+    longint acc, tn;
+    int rank, v_shift, s_shift;
     logic [255:0] h;
     logic signed [15:0] q;
 
@@ -211,7 +267,6 @@ class m2l_lib;
     rank = int'(h[20:16]) + 1;
     v_shift = int'(h[28:24]);
     s_shift = int'(h[36:32]);
-    o_shift = int'(h[44:40]);
 
     for (int j = 0; j < 64; j++) begin
       q = pr_chg[16*p + j / 4][16*(j % 4) +: 16];
@@ -219,21 +274,32 @@ class m2l_lib;
     end
 
     for (int k = 0; k < 32; k++) begin
-      s[k] = 0;
+      pr_scaled[32*p + k] = 0;
       if (k < rank) begin
         acc = 0;
         for (int j = 0; j < 64; j++) acc += lib_vt(e, k, j) * wq[j];
         tn = sat16(rnd(acc, v_shift));
-        s[k] = sat16(rnd(lib_sigma(e, k) * tn, s_shift));
+        pr_scaled[32*p + k] = sat16(rnd(lib_sigma(e, k) * tn, s_shift));
       end
     end
+  endfunction
+
+  static function void ref_pair(int p, int e);
+    longint acc, out0, out1;
+    int rank, o_shift;
+    logic [255:0] h;
+
+    h = lib_beat[NBEATS*e + 262];
+    rank = int'(h[20:16]) + 1;
+    o_shift = int'(h[44:40]);
+    scale_pair(p, e);
 
     for (int n = 0; n < 32; n++) begin
       acc = 0;
-      for (int k = 0; k < rank; k++) acc += lib_ut(e, k, 2*n) * s[k];
+      for (int k = 0; k < rank; k++) acc += lib_ut(e, k, 2*n) * pr_scaled[32*p + k];
       out0 = sat32(rnd(acc, o_shift));
       acc = 0;
-      for (int k = 0; k < rank; k++) acc += lib_ut(e, k, 2*n + 1) * s[k];
+      for (int k = 0; k < rank; k++) acc += lib_ut(e, k, 2*n + 1) * pr_scaled[32*p + k];
       out1 = sat32(rnd(acc, o_shift));
       pr_exp[32*p + n] = {out1[31:0], out0[31:0]};
     end

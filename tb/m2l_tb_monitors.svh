@@ -84,6 +84,7 @@ logic [15:0] res_pending_tid;
 logic res_pending_last;
 int res_beat_index = 0;
 longint last_done_cycle = -1;
+longint res_stall_cycles = 0;
 
 function automatic void check_results();
   int p;
@@ -104,6 +105,7 @@ function automatic void check_results();
     res_beat_index = 0;
     return;
   end
+  if (res_valid === 1'b1 && res_ready !== 1'b1) res_stall_cycles++;
   if (res_valid === 1'b1 && res_ready === 1'b1) begin
     results_taken++;
     if (exp_queue.size() == 0) begin

@@ -9,6 +9,13 @@ int plan_delay [$];
 bit loader_done = 1'b1;
 bit load_shuffle = 1'b0;
 int stream_load_count = 0;
+int load_hold = 0;
+int load_lag_min = 0;
+int load_lag_max = -1;
+
+// Hold a load this many cycles after its credit, so that its header arrives
+// about 290 cycles after the release, as with the credits of eight engines
+localparam int ROW_LOAD_HOLD = 26;
 
 function automatic void plan_load(int e, bit tag, int delay);
   plan_entry.push_back(e);
@@ -19,18 +26,30 @@ endfunction
 // Send the planned loads in order, each one once every earlier load of its
 // buffer has been freed.
 task automatic loader();
-  int e, t, d;
+  int e, t, d, lag;
+  bit waited;
+  longint credit;
   loader_done = 1'b0;
   while (plan_entry.size() != 0 && !traffic_abort) begin
     e = plan_entry.pop_front();
     t = plan_tag.pop_front();
     d = plan_delay.pop_front();
+    waited = free_seen[t] < loads_issued[t];
     while (free_seen[t] < loads_issued[t] && !traffic_abort) @(negedge core_clk);
     if (traffic_abort) break;
+    credit = -1;
+    if (waited && free_cycle[t].size() >= loads_issued[t]) credit = free_cycle[t][loads_issued[t] - 1];
     if (d > 0) core_cycles(d);
     loads_issued[t]++;
     send_load(e, t, load_shuffle);
     stream_load_count++;
+
+    // Cycles from the awaited credit to the header, which the last rising edge took
+    if (credit >= 0 && !traffic_abort) begin
+      lag = int'(cycle - 1 - credit);
+      if (load_lag_max < 0 || lag < load_lag_min) load_lag_min = lag;
+      if (lag > load_lag_max) load_lag_max = lag;
+    end
   end
   plan_entry.delete();
   plan_tag.delete();
@@ -117,7 +136,7 @@ function automatic void seq_queue(bit first_tag);
   n = 0;
   for (int s = 0; s < seq_entry.size(); s++) begin
     t = (first_tag + s) % 2;
-    plan_load(seq_entry[s], t, 0);
+    plan_load(seq_entry[s], t, load_hold);
     for (int k = 0; k < seq_count[s]; k++) begin
       p = seq_pairs[n];
       n++;
@@ -165,29 +184,164 @@ function automatic void seq_case(int count);
   end
 endfunction
 
-// Interval bounds of the plan with 16 lanes
+// Table "Pair interval with 16 lanes" of the BILBY-M2L specification:
+// interval at most, and pairs per offset for hidden loads, by rank
+localparam int PAIR_TABLE [32][2] = '{
+  '{ 76, 5},   // rank 1
+  '{ 76, 5},   // rank 2
+  '{ 80, 5},   // rank 3
+  '{ 80, 5},   // rank 4
+  '{ 84, 5},   // rank 5
+  '{ 85, 5},   // rank 6
+  '{ 86, 5},   // rank 7
+  '{ 87, 5},   // rank 8
+  '{ 96, 4},   // rank 9
+  '{ 96, 4},   // rank 10
+  '{ 96, 4},   // rank 11
+  '{ 96, 4},   // rank 12
+  '{128, 3},   // rank 13
+  '{128, 3},   // rank 14
+  '{128, 3},   // rank 15
+  '{128, 3},   // rank 16
+  '{160, 3},   // rank 17
+  '{160, 3},   // rank 18
+  '{160, 3},   // rank 19
+  '{160, 3},   // rank 20
+  '{192, 3},   // rank 21
+  '{192, 3},   // rank 22
+  '{192, 3},   // rank 23
+  '{192, 3},   // rank 24
+  '{224, 2},   // rank 25
+  '{224, 2},   // rank 26
+  '{224, 2},   // rank 27
+  '{224, 2},   // rank 28
+  '{256, 2},   // rank 29
+  '{256, 2},   // rank 30
+  '{256, 2},   // rank 31
+  '{256, 2}    // rank 32
+};
+
 function automatic int interval_bound(int rank);
-  if (rank <= 16) return 200;
-  if (rank <= 20) return 260;
-  if (rank <= 24) return 270;
-  if (rank <= 28) return 280;
-  if (rank <= 31) return 290;
-  return 4096 / LANES_TB;
+  if (rank < 1 || rank > 32) begin
+    fail("testbench", $sformatf("no interval bound for rank %0d", rank));
+    return 0;
+  end
+  return PAIR_TABLE[rank - 1][0];
+endfunction
+
+function automatic int hidden_load_pairs(int rank);
+  if (rank < 1 || rank > 32) begin
+    fail("testbench", $sformatf("no pairs per offset for rank %0d", rank));
+    return 1;
+  end
+  return PAIR_TABLE[rank - 1][1];
+endfunction
+
+// MAC cycles of a pair, 8 cycles per unit of rank in blocks of four
+function automatic int mac_cycles(int rank);
+  return 32 * ((rank + 3) / 4);
+endfunction
+
+// Position of the first pair of offset s in seq_pairs
+function automatic int seq_first(int s);
+  int n;
+  n = 0;
+  for (int r = 0; r < s; r++) n += seq_count[r];
+  return n;
+endfunction
+
+// Cycles between the completions of two pairs, or -1 if either is missing
+function automatic int pair_gap(int p, int q);
+  if (m2l_lib::pr_done_cycle[p] < 0 || m2l_lib::pr_done_cycle[q] < 0) return -1;
+  return int'(m2l_lib::pr_done_cycle[q] - m2l_lib::pr_done_cycle[p]);
 endfunction
 
 // Largest interval between consecutive pairs of offset s of the last sequence
 function automatic int seq_interval(int s);
-  int n, worst, p, q;
-  n = 0;
-  for (int r = 0; r < s; r++) n += seq_count[r];
+  int n, worst, gap;
+  n = seq_first(s);
   worst = -1;
   for (int k = 1; k < seq_count[s]; k++) begin
-    p = seq_pairs[n + k - 1];
-    q = seq_pairs[n + k];
-    if (m2l_lib::pr_done_cycle[p] >= 0 && m2l_lib::pr_done_cycle[q] >= 0 && m2l_lib::pr_done_cycle[q] - m2l_lib::pr_done_cycle[p] > worst)
-      worst = int'(m2l_lib::pr_done_cycle[q] - m2l_lib::pr_done_cycle[p]);
+    gap = pair_gap(seq_pairs[n + k - 1], seq_pairs[n + k]);
+    if (gap < 0) return -1;
+    if (gap > worst) worst = gap;
   end
   return worst;
+endfunction
+
+// Smallest interval between consecutive pairs of offset s
+function automatic int seq_interval_min(int s);
+  int n, best, gap;
+  n = seq_first(s);
+  best = -1;
+  for (int k = 1; k < seq_count[s]; k++) begin
+    gap = pair_gap(seq_pairs[n + k - 1], seq_pairs[n + k]);
+    if (gap < 0) return -1;
+    if (best < 0 || gap < best) best = gap;
+  end
+  return best;
+endfunction
+
+// Interval from the last pair of offset s - 1 to the first pair of offset s
+function automatic int seq_boundary(int s);
+  int n;
+  if (s < 1 || seq_count[s] == 0 || seq_count[s - 1] == 0) return -1;
+  n = seq_first(s);
+  return pair_gap(seq_pairs[n - 1], seq_pairs[n]);
+endfunction
+
+// Check that the pairs of offsets first to last of the last sequence come
+// the given number of cycles apart within each offset. Returns the largest
+// step into the offsets after the first.
+function automatic int check_exact_intervals(int first, int last, int cycles, string what);
+  int n, gap, across;
+  across = -1;
+  for (int s = first; s <= last; s++) begin
+    n = seq_first(s);
+    for (int k = 1; k < seq_count[s]; k++) begin
+      gap = pair_gap(seq_pairs[n + k - 1], seq_pairs[n + k]);
+      if (gap != cycles)
+        fail("specification, Pair interval", $sformatf("%s: pairs %0d and %0d of offset %0d (rank %0d) %0d cycles apart, %0d expected",
+                                                   what, k - 1, k, s, m2l_lib::hdr_rank(seq_entry[s]), gap, cycles));
+    end
+    if (s > first && seq_boundary(s) > across) across = seq_boundary(s);
+  end
+  return across;
+endfunction
+
+// Pairs with the same charges
+function automatic bit same_charges(int p, int q);
+  for (int n = 0; n < 16; n++)
+    if (m2l_lib::pr_chg[16*p + n] !== m2l_lib::pr_chg[16*q + n]) return 1'b0;
+  return 1'b1;
+endfunction
+
+// Pair k of a run on case offset o. The case's own pairs are taken in turn,
+// and a random one stands in where the case would repeat the previous pair.
+function automatic int case_pair_distinct(int o, int k, int previous);
+  int p;
+  p = case_pair_of(o, k);
+  if (previous >= 0 && same_charges(p, previous)) return m2l_lib::new_random_pair(m2l_lib::pr_entry[p]);
+  return m2l_lib::copy_pair(p);
+endfunction
+
+// Library entry of the case offset with the given rank, or -1
+function automatic int case_offset_of_rank(int rank);
+  for (int o = 0; o < m2l_lib::case_offsets; o++)
+    if (m2l_lib::hdr_rank(m2l_lib::case_base_entry + o) == rank && case_pair_of(o, 0) >= 0) return o;
+  return -1;
+endfunction
+
+// Ranks of the last V pass whose s values are the same in pairs p and q
+function automatic int last_pass_matches(int p, int q);
+  int rank, same;
+  rank = m2l_lib::hdr_rank(m2l_lib::pr_entry[p]);
+  m2l_lib::scale_pair(p, m2l_lib::pr_entry[p]);
+  m2l_lib::scale_pair(q, m2l_lib::pr_entry[q]);
+  same = 0;
+  for (int k = m2l_lib::last_pass_rank(rank); k < rank; k++)
+    if (m2l_lib::pr_scaled[32*p + k] == m2l_lib::pr_scaled[32*q + k]) same++;
+  return same;
 endfunction
 
 //--------------------------------------------------------------------------
@@ -222,12 +376,12 @@ function automatic longint test_limit_ns(string name);
   case (name)
     "workload": return 40000;
     "idle":     return 20000;
-    "ranks":    return 120000;
+    "ranks":    return 300000;
     "random":   return 200000;
     "resets":   return 300000;
     "control":  return 100000;
     "errors":   return 100000;
-    "review":   return 150000;
+    "review":   return 300000;
     "xcheck":   return 20000;
     default:    return 10000;
   endcase
@@ -327,7 +481,9 @@ endfunction
 // ranks: every rank against the model, with the interval bounds
 
 task automatic test_ranks();
-  int interval, rank, rank20;
+  int rank, o, pairs, previous, steady, across, worst, gap, rank20;
+  int steady_at [32];
+  bit missing;
   string names [5];
   power_on_reset();
 
@@ -338,18 +494,82 @@ task automatic test_ranks();
     check_case_reference();
   end
 
+  // Every rank on four loads of its case offset, alternating buffers. The
+  // pairs of the first offset start from an idle engine, so the intervals
+  // count from the second offset on.
   m2l_lib::load_case("ranks");
   check_case_reference();
+  load_hold = ROW_LOAD_HOLD;
+  load_lag_max = -1;
+  for (rank = 1; rank <= 32; rank++) begin
+    steady_at[rank - 1] = -1;
+    o = case_offset_of_rank(rank);
+    if (o < 0) begin
+      fail("testbench", $sformatf("case ranks has no offset of rank %0d", rank));
+      continue;
+    end
+    pairs = hidden_load_pairs(rank);
+    seq_clear();
+    previous = -1;
+    for (int s = 0; s < 4; s++) begin
+      seq_offset(m2l_lib::case_base_entry + o, 1'b0);
+      for (int k = 0; k < pairs; k++) begin
+        previous = case_pair_distinct(o, s * pairs + k, previous);
+        seq_pair(previous);
+      end
+    end
+    seq_run(rank % 2, 20000, $sformatf("rank %0d", rank));
+
+    // Largest intervals within and across offsets
+    steady = -1;
+    across = -1;
+    missing = 1'b0;
+    for (int s = 1; s < seq_entry.size(); s++) begin
+      gap = seq_interval(s);
+      if (gap < 0 && pairs > 1) missing = 1'b1;
+      if (gap > steady) steady = gap;
+      gap = seq_boundary(s);
+      if (gap < 0) missing = 1'b1;
+      if (gap > across) across = gap;
+    end
+    steady_at[rank - 1] = steady;
+    worst = (steady > across) ? steady : across;
+    $display("rank %0d: %0d pairs per offset, within offsets %0d cycles, across offsets %0d cycles, bound %0d",
+             rank, pairs, steady, across, interval_bound(rank));
+    if (missing)
+      fail("specification, Pair interval", $sformatf("rank %0d: pairs without results, no interval", rank));
+    else if (worst > interval_bound(rank))
+      fail("specification, Pair interval",
+           $sformatf("rank %0d: %0d cycles between pairs with %0d pairs per offset, at most %0d", rank, worst,
+                     pairs, interval_bound(rank)));
+  end
+  $display("loads that waited for a credit: header %0d to %0d cycles after it", load_lag_min, load_lag_max);
+  load_hold = 0;
+  $display("FIGURE rank12_pair_cycles %0d", steady_at[11]);
+  $display("FIGURE rank16_pair_cycles %0d", steady_at[15]);
+  $display("FIGURE rank20_pair_cycles %0d", steady_at[19]);
+  $display("FIGURE rank24_pair_cycles %0d", steady_at[23]);
+  $display("FIGURE rank28_pair_cycles %0d", steady_at[27]);
+
+  // Ranks 1 to 32 back to back in one queue, three pairs each
   seq_clear();
-  seq_case(3);
-  seq_run(1'b0, 40000, "ranks 1 to 32");
+  for (int o = 0; o < m2l_lib::case_offsets; o++) begin
+    if (case_pair_of(o, 0) < 0) continue;
+    seq_offset(m2l_lib::case_base_entry + o, 1'b0);
+    previous = -1;
+    for (int k = 0; k < 3; k++) begin
+      previous = case_pair_distinct(o, k, previous);
+      seq_pair(previous);
+    end
+  end
+  seq_run(1'b0, 40000, "ranks 1 to 32 in one queue");
   for (int s = 0; s < seq_entry.size(); s++) begin
     rank = m2l_lib::hdr_rank(seq_entry[s]);
-    interval = seq_interval(s);
-    $display("rank %0d: interval %0d cycles, bound %0d", rank, interval, interval_bound(rank));
-    if (interval < 0 || interval > interval_bound(rank))
-      fail("specification, Lanes and schedule",
-           $sformatf("rank %0d: %0d cycles between pairs, at most %0d", rank, interval,
+    gap = seq_interval(s);
+    $display("rank %0d in one queue: interval %0d cycles, bound %0d", rank, gap, interval_bound(rank));
+    if (gap < 0 || gap > interval_bound(rank))
+      fail("specification, Pair interval",
+           $sformatf("rank %0d in one queue: %0d cycles between pairs, at most %0d", rank, gap,
                      interval_bound(rank)));
   end
 
@@ -359,9 +579,9 @@ task automatic test_ranks();
   seq_case(4);
   seq_run(1'b1, 10000, "rank 20");
   rank20 = seq_interval(0);
-  $display("FIGURE rank20_pair_cycles %0d", rank20);
+  $display("rank 20 with four pairs on one offset: interval %0d cycles, bound %0d", rank20, interval_bound(20));
   if (rank20 < 0 || rank20 > interval_bound(20))
-    fail("specification, Lanes and schedule", $sformatf("rank 20: %0d cycles", rank20));
+    fail("specification, Pair interval", $sformatf("rank 20: %0d cycles", rank20));
 
   // Saturation and rounding corners
   m2l_lib::load_case("edges");
@@ -426,7 +646,7 @@ endtask
 // review: the directed cases of the design review
 
 task automatic test_review();
-  int a, b, c, d, e, p1, p2, rel, frees_before;
+  int a, b, c, d, e, p1, p2, rel, frees_before, failures_before;
   power_on_reset();
 
   // R2: back-to-back pairs at ranks 32 and 16
@@ -530,6 +750,210 @@ task automatic test_review();
   seq_offset(e, 1'b0);
   for (int k = 0; k < 6; k++) seq_pair(m2l_lib::new_random_pair(e));
   seq_run(1'b0, 20000, "S2 rank 4 drain");
+
+  // Sliced V passes
+  failures_before = fail_count;
+  review_last_pass();
+  review_verdict("C1", failures_before);
+  review_u_backpressure();
+  review_verdict("C2", failures_before);
+  review_eight_per_rank();
+  review_verdict("C3", failures_before);
+  review_two_pairs_rank20();
+  review_verdict("C4", failures_before);
+  review_mixed_ranks();
+  review_verdict("rank changes", failures_before);
+endtask
+
+// Report the failures of one directed case and start counting the next
+function automatic void review_verdict(string what, inout int failures_before);
+  if (fail_count == failures_before) $display("%s: pass", what);
+  else $display("%s: FAIL, %0d check failures", what, fail_count - failures_before);
+  failures_before = fail_count;
+endfunction
+
+// Print the intervals of every offset of the last sequence
+function automatic void show_intervals(string what);
+  for (int s = 0; s < seq_entry.size(); s++)
+    $display("%s: offset %0d, rank %0d, %0d pairs, within %0d to %0d cycles, from the offset before %0d cycles",
+             what, s, m2l_lib::hdr_rank(seq_entry[s]), seq_count[s], seq_interval_min(s), seq_interval(s),
+             seq_boundary(s));
+endfunction
+
+// Pair k on case offset o whose s values of the last V pass all differ
+// from those of pair previous
+function automatic int last_pass_pair(int o, int k, int previous);
+  int p, tries;
+  p = case_pair_distinct(o, k, previous);
+  tries = 0;
+  while (previous >= 0 && last_pass_matches(p, previous) != 0 && tries < 40) begin
+    p = m2l_lib::new_random_pair(m2l_lib::case_base_entry + o);
+    tries++;
+  end
+  if (previous >= 0 && last_pass_matches(p, previous) != 0)
+    fail("testbench", $sformatf("no pair found whose last V pass differs from pair %0d", previous));
+  return p;
+endfunction
+
+// C1: a late s of the last V pass would give the previous pair's value, so
+// every pair differs from the one before in each s of that pass.
+task automatic review_last_pass();
+  int o, p, previous;
+  $display("C1: four pairs on one offset at each of ranks 12 to 16, res_ready high, s of the last V pass");
+  $display("C1: differing from pair to pair; 96 cycles at rank 12 and 128 at ranks 13 to 16, bit-exact");
+  m2l_lib::load_case("ranks");
+  seq_clear();
+  for (int rank = 12; rank <= 16; rank++) begin
+    o = case_offset_of_rank(rank);
+    if (o < 0) begin
+      fail("testbench", $sformatf("case ranks has no offset of rank %0d", rank));
+      continue;
+    end
+    seq_offset(m2l_lib::case_base_entry + o, 1'b0);
+    previous = -1;
+    for (int k = 0; k < 4; k++) begin
+      p = last_pass_pair(o, k, previous);
+      seq_pair(p);
+      previous = p;
+    end
+  end
+  seq_run(1'b0, 20000, "C1 ranks 12 to 16");
+  show_intervals("C1");
+  for (int s = 0; s < seq_entry.size(); s++)
+    void'(check_exact_intervals(s, s, mac_cycles(m2l_lib::hdr_rank(seq_entry[s])), "C1"));
+endtask
+
+// Lower res_ready at cycles after the first beat of pair p is taken
+task automatic drop_results(int p, int points [$], int lengths [$]);
+  longint start, limit;
+  limit = cycle + 20000;
+  while (!(exp_queue.size() != 0 && exp_queue[0] == p && res_beat_index >= 1) &&
+         m2l_lib::pr_done_cycle[p] < 0 && cycle < limit)
+    @(negedge core_clk);
+  if (m2l_lib::pr_done_cycle[p] >= 0 || cycle >= limit) begin
+    fail("testbench", $sformatf("pair %0d gave no first beat to hold back", p));
+    return;
+  end
+  start = cycle;
+  foreach (points[n]) begin
+    while (cycle < start + points[n]) @(negedge core_clk);
+    res_low_until = cycle + lengths[n];
+    while (cycle < res_low_until) @(negedge core_clk);
+  end
+endtask
+
+// C2: rank 12 at 96 cycles, and res_ready low inside the U stage at ranks 4, 12 and 16
+task automatic review_u_backpressure();
+  int e, taken_before, pairs_before;
+  longint stalls_before;
+  int ranks [3];
+  $display("C2: rank 12 at 96 cycles with res_ready high");
+  seq_clear();
+  e = m2l_lib::new_random_offset(12);
+  seq_offset(e, 1'b0);
+  for (int k = 0; k < 4; k++) seq_pair(m2l_lib::new_random_pair(e));
+  seq_run(1'b1, 10000, "C2 rank 12");
+  show_intervals("C2");
+  void'(check_exact_intervals(0, 0, 96, "C2"));
+
+  ranks = '{4, 12, 16};
+  foreach (ranks[r]) begin
+    $display("C2: rank %0d with res_ready low 3, 20 and 41 cycles after a pair's first beat: bit-exact, no beat lost or repeated, beat held",
+             ranks[r]);
+    seq_clear();
+    e = m2l_lib::new_random_offset(ranks[r]);
+    seq_offset(e, 1'b0);
+    for (int k = 0; k < 4; k++) seq_pair(m2l_lib::new_random_pair(e));
+    taken_before = results_taken;
+    pairs_before = pairs_taken;
+    stalls_before = res_stall_cycles;
+    seq_queue(1'b0);
+    start_loader();
+    fork
+      begin
+        drop_results(seq_pairs[0], '{3}, '{24});
+        drop_results(seq_pairs[1], '{20}, '{30});
+        drop_results(seq_pairs[2], '{41}, '{20});
+        drop_results(seq_pairs[3], '{3, 20, 41}, '{10, 12, 20});
+      end
+      wait_done(20000, $sformatf("C2 rank %0d behind res_ready", ranks[r]));
+    join
+    $display("C2: rank %0d: %0d cycles with a beat waiting behind res_ready, %0d beats and %0d pairs taken",
+             ranks[r], res_stall_cycles - stalls_before, results_taken - taken_before, pairs_taken - pairs_before);
+    if (results_taken - taken_before != 128 || pairs_taken - pairs_before != 4)
+      fail("interface specification, Result port",
+           $sformatf("rank %0d: %0d beats in %0d pairs taken, 128 in 4 expected", ranks[r],
+                     results_taken - taken_before, pairs_taken - pairs_before));
+    if (res_stall_cycles == stalls_before)
+      fail("testbench", $sformatf("rank %0d: res_ready never held a beat back", ranks[r]));
+  end
+endtask
+
+// C3: 8 cycles per unit of rank at ranks 12, 20 and 28
+task automatic review_eight_per_rank();
+  int e;
+  int ranks [3];
+  $display("C3: three pairs on one offset at each of ranks 12, 20 and 28, 96, 160 and 224 cycles apart, bit-exact");
+  ranks = '{12, 20, 28};
+  seq_clear();
+  foreach (ranks[r]) begin
+    e = m2l_lib::new_random_offset(ranks[r]);
+    seq_offset(e, 1'b0);
+    for (int k = 0; k < 3; k++) seq_pair(m2l_lib::new_random_pair(e));
+  end
+  seq_run(1'b0, 20000, "C3 ranks 12, 20 and 28");
+  show_intervals("C3");
+  for (int s = 0; s < seq_entry.size(); s++)
+    void'(check_exact_intervals(s, s, 8 * ranks[s], "C3"));
+endtask
+
+// C4: two pairs per offset at rank 20, where the table asks for three
+task automatic review_two_pairs_rank20();
+  int o, previous, across;
+  $display("C4: two pairs per offset at rank 20 over four offsets: 160 cycles within offsets, and the step across offsets");
+  m2l_lib::load_case("rank20");
+  o = case_offset_of_rank(20);
+  if (o < 0) begin
+    fail("testbench", "case rank20 has no offset of rank 20");
+    return;
+  end
+  seq_clear();
+  previous = -1;
+  for (int s = 0; s < 4; s++) begin
+    seq_offset(m2l_lib::case_base_entry + o, 1'b0);
+    for (int k = 0; k < 2; k++) begin
+      previous = case_pair_distinct(o, 2 * s + k, previous);
+      seq_pair(previous);
+    end
+  end
+  load_hold = ROW_LOAD_HOLD;
+  seq_run(1'b1, 20000, "C4 rank 20, two pairs per offset");
+  load_hold = 0;
+  show_intervals("C4");
+  across = check_exact_intervals(0, 3, interval_bound(20), "C4");
+  $display("rank 20 with two pairs per offset: %0d cycles across offsets", across);
+  if (across > interval_bound(20))
+    $display("C4: larger than %0d, as the specification states for fewer than %0d pairs per offset at rank 20",
+             interval_bound(20), hidden_load_pairs(20));
+  else
+    $display("C4: NOTE not larger than %0d, so two pairs per offset hide the load at rank 20, where the specification asks for %0d",
+             interval_bound(20), hidden_load_pairs(20));
+endtask
+
+// Rank 4 and rank 8 between rank 32 and rank 12 offsets in one queue
+task automatic review_mixed_ranks();
+  int e;
+  int ranks [8];
+  $display("rank changes: offsets of ranks 4, 32, 8, 12, 4, 8, 32 and 12 in one queue, bit-exact");
+  ranks = '{4, 32, 8, 12, 4, 8, 32, 12};
+  seq_clear();
+  foreach (ranks[r]) begin
+    e = m2l_lib::new_random_offset(ranks[r]);
+    seq_offset(e, 1'b0);
+    for (int k = 0; k < 2; k++) seq_pair(m2l_lib::new_random_pair(e));
+  end
+  seq_run(1'b0, 20000, "ranks 4 and 8 among ranks 32 and 12");
+  show_intervals("rank changes");
 endtask
 
 //--------------------------------------------------------------------------
@@ -866,7 +1290,7 @@ task automatic test_errors();
   expect_table(1, b, 2'd3, 1'b0, 1'b0, 263, "buffer 1 in use");
   stream_lock();
   stream_beat(262, 1'b1, m2l_lib::make_header(16'h1234, 3, 1, 1, 1, 1'b0));
-  stream_beat(m2l_lib::vt_beat(0, 0), 1'b1, m2l_lib::rand256(m2l_lib::RNG_STIM));
+  stream_beat(m2l_lib::vt_beat(m2l_lib::hdr_rank(b), 0, 0), 1'b1, m2l_lib::rand256(m2l_lib::RNG_STIM));
   stream_idle(1);
   stream_unlock();
   drops_expected += 2;
@@ -883,7 +1307,7 @@ task automatic test_errors();
   // SHORT0: a load with a missing bank beat still runs and frees
   c = m2l_lib::new_random_offset(6);
   d = m2l_lib::lib_alloc();
-  missing = m2l_lib::vt_beat(0, 0);
+  missing = m2l_lib::vt_beat(m2l_lib::hdr_rank(c), 0, 0);
   for (int n = 0; n < m2l_lib::NBEATS; n++) m2l_lib::lib_beat[m2l_lib::NBEATS*d + n] = m2l_lib::lib_beat[m2l_lib::NBEATS*c + n];
   m2l_lib::lib_beat[m2l_lib::NBEATS*d + missing] = m2l_lib::lib_beat[m2l_lib::NBEATS*a + missing];
   loads_issued[0]++;
