@@ -35,8 +35,17 @@ set_design_rules -same_polarity
 # Keep unit borders for the cell count, but optimise across them
 set_keep_hierarchy -all -across
 
-# Infer clock gates beside the ones in the RTL
-set_clock_gating -cells $clock_gate_cell
+# Infer no clock gates
+# Every gate comes from the RTL's clock gate wrapper, whose test enable is on scan_en. An
+# inferred gate has its test enable tied low and would stay shut in shift mode.
+set_clock_gating -off
+
+# Keep the reset bypass cells of the synchronizers as instantiated
+set bypass_cells [get_cells -hierarchical u_bypass*]
+if {[llength $bypass_cells] != 4} {
+    error "expected 4 reset bypass cells, found [llength $bypass_cells]"
+}
+set_dont_touch $bypass_cells
 
 read_sdc -read_dir /opt/signoff $synth_sdc
 
