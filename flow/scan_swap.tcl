@@ -58,99 +58,64 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops swapped, $kept flops kept plain"
 
-# Join the test enable of every clock gate to scan_en
-# Synthesis ties the test enable of the clock gates that it infers low, so their registers
-# would stay shut in shift mode. Their SE pins join scan_en like those of the RTL's own gates.
-set retied 0
+# Stop on a clock gate whose test enable is not on scan_en
+# Synthesis infers no gates, and the clock gate wrapper takes its test enable from scan_en, so
+# every gate must reach shift mode open without a change here.
+proc driving_net {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+set gates 0
+set shut {}
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
     }
-    set test [$inst findITerm SE]
-    set net [$test getNet]
-    if {$net eq $scan_enable} {
-        continue
+    incr gates
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL" || [driving_net $net] ne $scan_enable} {
+        lappend shut "[$inst getName] ([expr {$net eq "NULL" ? "open" : [$net getName]}])"
     }
-    set tie NULL
-    if {$net ne "NULL"} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
-            error "[$inst getName]: test enable on [$net getName], neither scan_en nor a tie cell"
-        }
-        set tie [$driver getInst]
-    }
-    $test disconnect
-    $test connect $scan_enable
-    if {$tie ne "NULL" && [llength [$net getITerms]] <= 1 && [llength [$net getBTerms]] == 0} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-    }
-    incr retied
 }
-puts "scan swap: $retied clock gates joined to scan_en"
+if {[llength $shut]} {
+    error "scan swap: [llength $shut] of $gates clock gates have their test enable off scan_en: [lrange $shut 0 4]"
+}
+puts "scan swap: $gates clock gates with their test enable on scan_en"
 
-# Drop the consensus term of the reset bypass muxes
-# Synthesis builds each as OA222 with a third pair that repeats the two data inputs. The timer
-# cannot see that this pair is redundant, so the raw reset input stays timed through it in
-# functional mode although scan_mode is held at 0. OA22 on the first two pairs is the same function.
-set select [[$block findBTerm scan_mode] getNet]
-set complement {}
-foreach term [$select getITerms] {
-    if {[string match INV* [[[$term getInst] getMaster] getName]]} {
-        lappend complement [[[$term getInst] findITerm Y] getNet]
-    }
-}
-set rebuilt 0
-foreach inst [$block getInsts] {
-    if {![regexp {^OA222x2_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
-        continue
-    }
-    set pairs {}
-    foreach pair {{A1 A2} {B1 B2} {C1 C2}} {
-        set nets {}
-        foreach pin $pair {
-            lappend nets [[$inst findITerm $pin] getNet]
-        }
-        lappend pairs $nets
-    }
-    set selected {}
-    set data {}
-    foreach nets $pairs {
-        foreach net $nets {
-            if {$net eq $select || $net in $complement} {
-                lappend selected $nets
+# Stop on an OA222 that scan_mode reaches
+# The reset synchronizers build their bypass from kept OA22 and inverter cells. An OA222 on
+# scan_mode is an inferred bypass with its consensus term, which keeps the raw reset timed in
+# functional mode.
+set select_nets [list [[$block findBTerm scan_mode] getNet]]
+for {set index 0} {$index < [llength $select_nets]} {incr index} {
+    foreach term [[lindex $select_nets $index] getITerms] {
+        set inst [$term getInst]
+        if {[$term isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && $output ni $select_nets} {
+                lappend select_nets $output
             }
         }
     }
-    if {[llength $selected] != 2} {
-        continue
-    }
-    set others {}
-    foreach nets $selected {
-        foreach net $nets {
-            if {$net ne $select && $net ni $complement} {
-                lappend others $net
-            }
-        }
-    }
-    set consensus [lsearch -all -inline -not -exact $pairs [lindex $selected 0]]
-    set consensus [lsearch -all -inline -not -exact $consensus [lindex $selected 1]]
-    if {[llength $consensus] != 1 || [lsort [lindex $consensus 0]] ne [lsort $others]} {
-        continue
-    }
-    set name [$inst getName]
-    set output [[$inst findITerm Y] getNet]
-    $inst rename ${name}_consensus
-    set mux [odb::dbInst_create $block [$db findMaster OA22x2_ASAP7_75t_$vt] $name]
-    foreach pins {{A1 A2} {B1 B2}} nets $selected {
-        foreach pin $pins net $nets {
-            [$mux findITerm $pin] connect $net
-        }
-    }
-    [$mux findITerm Y] connect $output
-    odb::dbInst_destroy $inst
-    incr rebuilt
 }
-puts "scan swap: $rebuilt reset bypass muxes rebuilt without their consensus term"
+set consensus {}
+foreach net $select_nets {
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[string match OA222* [[$inst getMaster] getName]] && [$inst getName] ni $consensus} {
+            lappend consensus [$inst getName]
+        }
+    }
+}
+if {[llength $consensus]} {
+    error "scan swap: [llength $consensus] OA222 cells on scan_mode: [lrange $consensus 0 4]"
+}
+puts "scan swap: no OA222 on scan_mode or its [expr {[llength $select_nets] - 1}] buffered or inverted copies"
 
 write_stage $scan_dir

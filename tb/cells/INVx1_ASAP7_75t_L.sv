@@ -1,0 +1,10 @@
+// Behavioural model of the ASAP7 inverter cell
+
+module INVx1_ASAP7_75t_L (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
