@@ -134,7 +134,8 @@ FLOWCHECK = python3 scripts/check_floorplan.py --lef-dir $(FLOW_HOME)/platforms/
 flowcheck: place
 	$(FLOWCHECK) --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/place/$(DESIGN).def
 
-# Move one fac_out pin off its twin's offset in a copy of the placed DEF and expect the check to fail
+# Move one fac_out pin off its twin's offset, and widen the die, in copies of the placed DEF,
+# and expect the check to fail on each
 flowcheck-selftest: place
 	@mkdir -p $(BUILD)/flowcheck
 	python3 scripts/check_floorplan.py --move-pin 'fac_out_data[0]' 0.48 $(BUILD)/place/$(DESIGN).def $(BUILD)/flowcheck/moved_pin.def
@@ -142,10 +143,15 @@ flowcheck-selftest: place
 		cat $(BUILD)/flowcheck/moved_pin.log; echo "flowcheck-selftest: the moved pin was not caught"; exit 1; fi
 	@grep "fac_out_data\[0\]" $(BUILD)/flowcheck/moved_pin.log
 	@echo "flowcheck-selftest: the moved pin was caught"
+	python3 scripts/check_floorplan.py --widen-die 0.054 $(BUILD)/place/$(DESIGN).def $(BUILD)/flowcheck/wide_die.def
+	@if $(FLOWCHECK) --floorplan $(BUILD)/floorplan/$(DESIGN).def --placed $(BUILD)/flowcheck/wide_die.def > $(BUILD)/flowcheck/wide_die.log 2>&1; then \
+		cat $(BUILD)/flowcheck/wide_die.log; echo "flowcheck-selftest: the widened die was not caught"; exit 1; fi
+	@grep "^MISS  outline: placed die" $(BUILD)/flowcheck/wide_die.log
+	@echo "flowcheck-selftest: the widened die was caught"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/equiv $(BUILD)/flowcheck \
-		$(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/gds $(BUILD)/libraries
+		$(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/libraries
 
 # Sign-off configuration
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml

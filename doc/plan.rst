@@ -138,7 +138,7 @@ Larger passes go first, so that the last pass is short and its ranks are the las
 Drain and reduction
 ~~~~~~~~~~~~~~~~~~~
 
-At the end of each pass the accumulators are copied into the drain registers and the lanes start the next pass in the next cycle. The drain registers form one chain that shifts towards lane 0. After a V pass it shifts one lane a cycle, and after ``c`` shifts lanes 0, 4, 8 and 12 hold member ``c`` of each group. The scale unit adds those taps that hold a partial sum of the pass's shape (lane 0 for a full pass, lanes 0 and 8 for a half pass, all four for a quarter pass), so it receives ``t[4 b + c]`` in shift ``c``, one rank a cycle in rank order. This sum is folded into the add that puts the narrowing's rounding offset on ``t``. A pass of ``R`` ranks is drained in ``R`` cycles, which ends before the next pass, of at least 16 cycles, reloads the chain. After a U pass the chain shifts two lanes a cycle into the output formatter.
+At the end of each pass the accumulators are copied into the drain registers, and the lanes start the next pass in the next cycle. The drain registers form one chain that shifts towards lane 0. After a V pass the scale unit takes one rank a cycle in rank order. It takes the first rank of the pass from the accumulators of lanes 0, 4, 8 and 12 in the cycle in which the drain loads, and each later rank from lanes 1, 5, 9 and 13 as the chain shifts one lane a cycle. Of these four values it adds those that hold a partial sum of the pass's shape (group 0 for a full pass, groups 0 and 2 for a half pass, all four for a quarter pass), exactly in 40 bits, and the next stage adds the narrowing's rounding offset to give ``t[k]``. A pass of ``R`` ranks is drained in ``R`` cycles, which ends before the next pass, of at least 16 cycles, reloads the chain. After a U pass the chain shifts two lanes a cycle into the output formatter.
 
 Scale unit
 ~~~~~~~~~~
@@ -152,8 +152,7 @@ The weighted charges of the next pair are written into a staging buffer of 64 x 
 Timing of the last V pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Counted from the cycle in which the sequencer issues the last element of the last V pass, the drain holds rank ``k0`` (the first rank of that pass) 6 cycles later, the reduced and biased ``t[k0]`` is in its register after 7, and ``s[k0]`` leaves the multiplier after 10, which is the cycle in which the operand of U cycle 8 is read. Rank ``k0 + c`` is 
-``c`` cycles later and is read ``c`` cycles later. The U stage can therefore start right after the V stage whenever the last pass starts at rank 8 or above. Otherwise the first U pass waits ``8 - k0`` cycles: 8 cycles at ranks 1 to 4 and 4 at ranks 5 to 8.
+Counted from the cycle in which the sequencer issues the last element of the last V pass, the accumulators hold the pass's first rank ``k0`` in cycle 5, its sum is in the reduction register in cycle 6, ``t[k0]`` with its rounding offset in cycle 7, and ``s[k0]`` leaves the multiplier in cycle 10. That is the cycle in which the operand of U cycle 8 is read when the first U pass starts right after the V stage. Rank ``k0 + c`` follows ``c`` cycles later and is read ``c`` cycles later. The U stage can therefore start without a gap whenever the last pass starts at rank 8 or above, and otherwise the first U pass waits ``8 - k0`` cycles: 8 cycles at ranks 1 to 4 and 4 at ranks 5 to 8.
 
 U passes
 ~~~~~~~~
@@ -165,12 +164,7 @@ Pairs run in order: V(p), U(p), V(p+1), U(p+1), and the V stage of the next pair
 Pair interval
 ~~~~~~~~~~~~~
 
-A pair takes ``16 n`` cycles of V passes and ``16 n`` of U passes, ``32 n`` in all, which is exactly 8 cycles per unit of rank at every rank that is a multiple of 4 from 12 to 32: 256 cycles at rank 32, as the requirements state. Below rank 9 shared resources bind instead.
-
-- The scale macro's read slots: a pair needs 32 reads of weights and ``ceil(r / 2)`` of singular values, one read every other cycle.
-- The scale multiplier: 64 weightings and ``r`` scalings, one product a cycle.
-- The result port: 32 beats a pair, one a cycle.
-- The weighting of the next pair starts only when the next pair has been taken from the queue, in the cycle after the current pair starts, and the next pair starts only when it is complete.
+A pair takes ``16 n`` cycles of V passes and ``16 n`` of U passes, ``32 n`` in all, which is exactly 8 cycles per unit of rank at every rank that is a multiple of 4 from 12 to 32 (256 cycles at rank 32, as the requirements state). Below rank 9 the next pair's weighting binds instead. It starts when the next pair is taken from the queue, in the cycle after the current pair starts, and the next pair can start only when its 64 weighted charges are complete. The weighting needs 32 reads of weights from the scale macro, which has a read slot every other cycle, and shares those slots with the ``ceil(r / 2)`` reads of singular values, which go first. With the queue and multiplier latency this gives 76 to 87 cycles at ranks 1 to 8. The scale multiplier (64 weightings and ``r`` scalings, one product a cycle) and the result port (32 beats a pair, one a cycle) bind less.
 
 The table gives the steady-state interval between pairs of one offset, with the charges of the next pair queued, ``res_ready`` high and the loads hidden, for every rank. The ranks run of the testbench measures every rank against it.
 
@@ -184,43 +178,43 @@ The table gives the steady-state interval between pairs of one offset, with the 
      - Pairs per offset for hidden loads
    * - 1
      - 32
-     - 75
-     - scale macro read slots
+     - 76
+     - weighting of the next pair
      - 5
    * - 2
      - 32
-     - 75
-     - scale macro read slots
+     - 76
+     - weighting of the next pair
      - 5
    * - 3
      - 32
-     - 77
-     - scale macro read slots
+     - 80
+     - weighting of the next pair
      - 5
    * - 4
      - 32
-     - 77
-     - scale macro read slots
+     - 80
+     - weighting of the next pair
      - 5
    * - 5
      - 64
-     - 79
-     - scale macro read slots
+     - 84
+     - weighting of the next pair
      - 5
    * - 6
      - 64
-     - 79
-     - scale macro read slots
+     - 85
+     - weighting of the next pair
      - 5
    * - 7
      - 64
-     - 81
-     - scale macro read slots
+     - 86
+     - weighting of the next pair
      - 5
    * - 8
      - 64
-     - 81
-     - scale macro read slots
+     - 87
+     - weighting of the next pair
      - 5
    * - 9
      - 96
@@ -346,7 +340,7 @@ The table gives the steady-state interval between pairs of one offset, with the 
 Loads
 ~~~~~
 
-One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs its header, and it must end before that pair's V stage. An offset therefore needs enough pairs for its load to be hidden, as the table of pair intervals gives: two at ranks 25 to 32 (at rank 32, 512 cycles against about 290, as the requirements state), more at lower ranks. With fewer pairs the engine idles at the start of each offset for about the difference.
+One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs that header, and it must end before that pair's V stage. A load is therefore hidden when the offset's ``m`` pairs last at least 290 cycles plus the weighting time, about ``2 (32 + ceil(r / 2)) + 12`` cycles, so ``m`` is the smallest count with ``m`` times the interval at least that sum. The table gives ``m`` for every rank: two at ranks 25 to 32 (at rank 32, 512 cycles against about 398, as the requirements state), three at ranks 13 to 24, four at ranks 9 to 12 and five below. With fewer pairs the engine idles at the start of each offset by about the difference.
 
 Pass rules
 ----------
@@ -481,7 +475,7 @@ core_clk enters at the middle of the south edge and rises to a root buffer in th
 Floorplan
 ---------
 
-The core is a 2:1 rectangle, long east-west, at 53% utilization counting standard cells and macros over the core. The plan starts from about 268 x 134 um, for 13,160 um2 of macros and about 6,000 um2 of cells, and the outline follows the synthesized cell area. From west to east:
+The die is fixed at the outline of the RTL freeze, 264.222 x 131.760 um, with a core of 262.062 x 129.600 um inside a margin of 1.08 um. That outline was sized for 53% utilization, counting standard cells and macros over the core, with the first build's 4,840 um2 of cells and 13,161 um2 of macros. The sliced V passes add about 900 um2 of cells, which puts the floorplan at about 55%. From west to east:
 
 .. list-table:: Floorplan, west to east
    :header-rows: 1

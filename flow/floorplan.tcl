@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized area: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core for the target utilization, with the die at the given aspect around it
+# Fit the core inside the fixed die, the margin on every side
 # The margin keeps the straps of the power grid clear of the pins on the die edges.
 foreach lib [[ord::get_db] getLibs] {
     set found [$lib findSite $site]
@@ -36,15 +36,18 @@ foreach lib [[ord::get_db] getLibs] {
         set site_width [um [$found getWidth]]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set stretch [expr {2 * $core_margin * (1 / $aspect_ratio - 1)}]
-set core_height [expr {(sqrt($stretch ** 2 + 4 * $core_area / $aspect_ratio) - $stretch) * $aspect_ratio / 2}]
-set rows [expr {2 * round($core_height / $row_height / 2)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set width [expr {$core_width + 2 * $core_margin}]
-set height [expr {$core_height + 2 * $core_margin}]
+set width $die_width
+set height $die_height
+set core_width [expr {$width - 2 * $core_margin}]
+set core_height [expr {$height - 2 * $core_margin}]
+set rows [expr {round($core_height / $row_height)}]
+set sites [expr {round($core_width / $site_width)}]
+if {abs($rows * $row_height - $core_height) > 0.0005 || $rows % 2} {
+    error [format "core height %.3f um does not hold an even number of %.3f um rows" $core_height $row_height]
+}
+if {abs($sites * $site_width - $core_width) > 0.0005} {
+    error [format "core width %.3f um does not hold a whole number of %.3f um sites" $core_width $site_width]
+}
 set core_low $core_margin
 set core_high [expr {$height - $core_margin}]
 puts [format "die: %.3f x %.3f um, aspect %.3f" $width $height [expr {$width / $height}]]

@@ -42,7 +42,6 @@ set rc_file $platform_dir/setRC.tcl
 # RVT is read only for the port driver and the clock gate of the RTL. DFFHQx4 and
 # DFFLQx4 have no scan twin, and scan flops come in by the swap after the floorplan.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R SDF* DFFHQx4_* DFFLQx4_* ICGx*DC_*}
-set clock_gate_cell ICGx1_ASAP7_75t_L
 set slvt_share_limit 0.35
 
 # Checkpoints
@@ -61,8 +60,9 @@ set synth_sdc constraints/bilby_m2l_func.sdc
 set top_parameters {LANES 16}
 
 # Floorplan
-set utilization 0.53
-set aspect_ratio 0.5
+# The die is fixed at the outline of the RTL freeze.
+set die_width 264.222
+set die_height 131.760
 set site asap7sc7p5t
 set row_height 0.270
 set core_margin 1.08

@@ -15,6 +15,9 @@ EDGE_LAYERS = {"M4", "M6"}
 TOP_LAYERS = {"M5", "M7"}
 SUPPLY_LAYER = "M9"
 
+# Die of the RTL freeze, from the origin
+DIE = (264.222, 131.760)
+
 # Orientation of each bank by buffer and bank, as DEF writes them (MY is FN, R180 is S, MX is FS)
 BANK_ORIENTATION = {
     (0, 0): "FN", (0, 1): "N", (0, 2): "FN", (0, 3): "N",
@@ -124,10 +127,15 @@ def main():
     parser.add_argument("--lef-dir", help="folder of the kit's LEF files")
     parser.add_argument("--move-pin", nargs=4, metavar=("PIN", "DY", "GOOD_DEF", "BAD_DEF"),
                         help="write a copy of a DEF with one pin moved by DY um, as a bad input")
+    parser.add_argument("--widen-die", nargs=3, metavar=("DX", "GOOD_DEF", "BAD_DEF"),
+                        help="write a copy of a DEF with the die DX um wider, as a bad input")
     args = parser.parse_args()
 
     if args.move_pin:
         move_pin(*args.move_pin)
+        return
+    if args.widen_die:
+        widen_die(*args.widen_die)
         return
     if not (args.floorplan and args.placed and args.lef_dir):
         parser.error("--floorplan, --placed and --lef-dir are needed")
@@ -140,9 +148,8 @@ def main():
     placed = Def(args.placed)
 
     # Flow settings
-    target = float(settings["utilization"])
-    check.item(target == 0.53, f"settings: utilization target {target}")
-    check.item(float(settings["aspect_ratio"]) == 0.5, f"settings: aspect ratio (height over width) {settings['aspect_ratio']}")
+    die_setting = (float(settings["die_width"]), float(settings["die_height"]))
+    check.item(die_setting == DIE, f"settings: die {die_setting[0]:.3f} x {die_setting[1]:.3f} um (frozen at {DIE[0]:.3f} x {DIE[1]:.3f})")
     check.item(set(settings["edge_pin_layers"].split()) == EDGE_LAYERS, f"settings: west and east pin layers {settings['edge_pin_layers']}")
     check.item(set(settings["top_pin_layers"].split()) == TOP_LAYERS, f"settings: north and south pin layers {settings['top_pin_layers']}")
     check.item(settings["signal_layers"].split() == ["M1", "M7"], f"settings: signal layers {settings['signal_layers']}")
@@ -150,11 +157,14 @@ def main():
 
     # Outline and utilization at the floorplan
     margin = float(settings["core_margin"])
+    for stage, layout in (("floorplan", floorplan), ("placed", placed)):
+        corners = layout.die
+        held = all(abs(a - b) < 0.0005 for a, b in zip(corners, (0.0, 0.0) + DIE))
+        check.item(held, f"outline: {stage} die ({corners[0]:.3f}, {corners[1]:.3f}) to ({corners[2]:.3f}, {corners[3]:.3f}) um, "
+                   f"frozen at {DIE[0]:.3f} x {DIE[1]:.3f}")
     die = floorplan.die
-    width, height = die[2] - die[0], die[3] - die[1]
     core = (die[0] + margin, die[1] + margin, die[2] - margin, die[3] - margin)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    check.item(abs(width / height - 2) <= 0.02, f"outline: die {width:.3f} x {height:.3f} um, aspect {width / height:.3f} (2:1 within 1%)")
     rows = (min(row[0] for row in floorplan.rows), min(row[1] for row in floorplan.rows),
             max(row[2] for row in floorplan.rows), max(row[1] for row in floorplan.rows) + float(settings["row_height"]))
     check.item(all(abs(a - b) < 0.01 for a, b in zip(rows, core)), f"outline: rows span the core {core}")
@@ -164,8 +174,7 @@ def main():
                 if master in sizes and not master.startswith("TAPCELL") and not master.startswith("fakeram"))
     macros = sum(math.prod(sizes[master]) for master, _ in floorplan.components.values() if master.startswith("fakeram"))
     utilization = (cells + macros) / core_area
-    check.item(abs(utilization - target) <= 0.01,
-               f"utilization at floorplan: cells {cells:.1f} + macros {macros:.1f} over core {core_area:.1f} um2 = {100 * utilization:.2f}% (53 +- 1)")
+    print(f"note  utilization at floorplan: cells {cells:.1f} + macros {macros:.1f} over core {core_area:.1f} um2 = {100 * utilization:.2f}%")
     cells = sum(math.prod(sizes[master]) for master, _ in placed.components.values()
                 if master in sizes and not master.startswith("fakeram"))
     print(f"note  utilization after placement: cells and taps {cells:.1f} + macros {macros:.1f} um2 = {100 * (cells + macros) / core_area:.2f}%")
@@ -352,6 +361,18 @@ def move_pin(pin, offset, source, target):
         sys.exit(f"check_floorplan: pin {pin} not found in {source}")
     open(target, "w").write(text)
     print(f"check_floorplan: wrote {target} with {pin} moved by {offset} um")
+
+
+def widen_die(offset, source, target):
+    """Copy a DEF with the upper x of the die moved out."""
+    text = open(source).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pattern = re.compile(r"(DIEAREA \( -?\d+ -?\d+ \) \( )(-?\d+)")
+    text, count = pattern.subn(lambda found: f"{found.group(1)}{int(found.group(2)) + round(float(offset) * units)}", text, count=1)
+    if count != 1:
+        sys.exit(f"check_floorplan: no DIEAREA in {source}")
+    open(target, "w").write(text)
+    print(f"check_floorplan: wrote {target} with the die {offset} um wider")
 
 
 if __name__ == "__main__":

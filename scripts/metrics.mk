@@ -14,8 +14,10 @@ METRICS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef 
 # Limits of the specification, the SLVT one as the flow settings give it
 GATED_MIN_PCT := 85
 SLVT_MAX_PCT := $(shell echo 'source flow/settings.tcl; puts [expr {100 * $$slvt_share_limit}]' | tclsh)
-FLOORPLAN_UTILIZATION_PCT := 53
-FLOORPLAN_TOLERANCE_PCT := 1
+# The outline is fixed since the RTL freeze, and the specification expects about 55% at the
+# floorplan with the cells of the sliced V passes.
+FLOORPLAN_UTILIZATION_PCT := 55
+FLOORPLAN_TOLERANCE_PCT := 2
 CLOCK_MAX_LATENCY_PS := 350
 CLOCK_MAX_SKEW_PS := 80
 IDLE_MAX_PCT := 15
