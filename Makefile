@@ -21,7 +21,7 @@ include scripts/metrics.mk
 # Settings sections that every stage reads, and each stage's own
 COMMON_SETTINGS := Libraries|Cells kept out of the netlist|Checkpoints
 
-.PHONY: all synth floorplan scan pdn place cts route final gds scandef scandef-selftest equiv equiv-synth \
+.PHONY: all synth floorplan scan pdn place cts route eco final gds scandef scandef-selftest equiv equiv-synth \
 	flowcheck flowcheck-selftest clean ci signoff signoff-function signoff-early model-test lanes-check
 
 all: place
@@ -91,9 +91,15 @@ route: cts
 		grep -E 'GRT-9010|GRT-9038|Number of violations' $(BUILD)/route/route.log | tail -3; \
 		cat $(BUILD)/route/reports/global_route.corners.rpt)
 
+# Timing and limit repair on the routed wires, rerouted incrementally
+eco: route
+	$(call stage,eco,$(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/common.tcl $(SDC_FILES),Clock tree|Routing|ECO|Final,$(BUILD)/eco/$(DESIGN).odb,\
+		$(call layout,eco,eco); \
+		grep -v -E '^(inserted|resized|removed|moved) ' $(BUILD)/eco/reports/eco.rpt)
+
 # Fill, the final database, DEF and netlist, and extracted timing
-final: route
-	$(call stage,final,$(BUILD)/route/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Final,$(BUILD)/final/$(DESIGN).def,\
+final: eco
+	$(call stage,final,$(BUILD)/eco/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Final,$(BUILD)/final/$(DESIGN).def,\
 		$(call layout,final,final); \
 		cat $(BUILD)/final/reports/final.corners.rpt $(BUILD)/final/reports/clock_tree.rpt $(BUILD)/final/reports/final.cells.rpt; \
 		test ! -s $(BUILD)/final/reports/drc.rpt || { echo "final: the router's checker left markers"; exit 1; }; \
@@ -169,7 +175,7 @@ signoff-early: place
 # Every stage, the whole sign-off run, then the project's own checks of what it leaves out
 SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest xcheck xcheck-bad \
 	views views-check abut views-selftest handoff
-signoff: gds scandef
+signoff: eco gds scandef
 	@mkdir -p $(BUILD)/own; status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
 	passed=0; failed=0; \

@@ -5,7 +5,7 @@ source flow/common.tcl
 set_thread_count $threads
 
 read_corner_libraries
-read_db $route_dir/$design.odb
+read_db $eco_dir/$design.odb
 set ::clock_tree_built 1
 read_constraints
 set reports $final_dir/reports

@@ -116,6 +116,9 @@ set route_setup_margin 0
 set route_slack_floor -20
 set detail_route_iterations 64
 
+# ECO
+set eco_dir $build_dir/eco
+
 # Final
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set rcx_rules $platform_dir/rcx_patterns.rules
