@@ -100,6 +100,9 @@ module m2l_output_formatter (
   logic [DEPTH-1:0]      entry_parity;
   logic [4:0]            write_pointer;
   logic [4:0]            read_pointer;
+  logic [63:0]           read_data;
+  logic                  read_last;
+  logic                  read_parity;
   logic [63:0]           narrowed;
   logic                  pop;
   logic                  out_clk;
@@ -204,6 +207,21 @@ module m2l_output_formatter (
     assign entry_parity[entry] = parity;
   end
 
+  // Select the entry at the read pointer
+  // The pointer counts to 23 only, and a pointer past the last entry selects nothing.
+  always_comb begin
+    read_data = '0;
+    read_last = 1'b0;
+    read_parity = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (read_pointer == 5'(entry)) begin
+        read_data = entry_data[entry];
+        read_last = entry_last[entry];
+        read_parity = entry_parity[entry];
+      end
+    end
+  end
+
   // FIFO pointers
   assign pop = fifo_count != '0 && (!res_valid || res_ready);
 
@@ -234,8 +252,8 @@ module m2l_output_formatter (
   );
 
   always_ff @(posedge out_clk) begin
-    res_data <= entry_data[read_pointer];
-    res_tid <= tid_table[entry_parity[read_pointer]];
+    res_data <= read_data;
+    res_tid <= tid_table[read_parity];
   end
 
   always_ff @(posedge out_clk) begin
@@ -243,7 +261,7 @@ module m2l_output_formatter (
       res_last <= 1'b0;
     end
     else begin
-      res_last <= entry_last[read_pointer];
+      res_last <= read_last;
     end
   end
 
