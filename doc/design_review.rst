@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases. The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases (S1 to S3). The change after RTL freeze, which brings every rank to 8 cycles per unit of rank, was reviewed the same way before its RTL was written (C1 to C5). The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -55,18 +55,18 @@ The block plan was reviewed against the requirements before any design work, by 
    * - R9
      - At 12 lanes a bank would serve three lanes and a 16-factor word would not divide, and a pair would take 384 cycles against 341.
      - medium
-     - LANES is 8 or 16, and elaboration stops on any other value.
-     - ``make lanes-check``: LANES = 12 stops elaboration, 8 and 16 elaborate
+     - LANES was 8 or 16, and elaboration stopped on any other value. Since the change after RTL freeze the pass shapes are built on four groups of four lanes, so only 16 elaborates.
+     - ``make lanes-check``: LANES = 12 and LANES = 8 stop elaboration, 16 elaborates
    * - R10
      - Two scale beats 10 cycles apart overwrote the staging register, and the load still became ready with wrong weights and no error.
      - medium
      - A scale beat that arrives while the staging register is busy is not written, sets ERROR.SPACING and marks the load short.
      - bench ``errors``: two scale beats 10 cycles apart
    * - R11
-     - Ranks other than 16 and 32 can't meet 8 cycles a unit of rank with 16 lanes, and below rank 10 the single scale multiplier, below rank 4 the result port, rule it out.
-     - medium
-     - The figure binds at rank 32. The plan tabulates the other ranks with bounds, and the shortfall is a known limitation.
-     - bench ``ranks``: FIGURE rank20_pair_cycles against the table
+     - A pair took ``64 ceil(r / 16) + 16 ceil(r / 4)`` cycles, so ranks other than 16 and 32 missed 8 cycles a unit of rank (rank 20: 208 against 160, rank 24: 224 against 192), and below rank 16 the interval was bound at 200 cycles.
+     - high
+     - First listed as a known limitation, which eased a requirement that is a rate at every rank. Fixed by the change after RTL freeze: sliced V passes take 16 cycles a block of four ranks, so a pair takes ``32 ceil(r / 4)`` cycles from rank 9 up.
+     - bench ``ranks``: every rank 1 to 32 against the specification's table, bit-exact, with FIGURE rank12, rank16, rank20, rank24 and rank28_pair_cycles
    * - R12
      - Every macro input needs 55 ps of hold at every corner, and macro clocks hung on the tree after it was built would need about 2,200 delay cells.
      - medium
@@ -97,3 +97,28 @@ The block plan was reviewed against the requirements before any design work, by 
      - medium
      - The held registers of the bridge use a clock gate that does not open in reset, and their load enables are blocked during their own domain's reset.
      - bench ``resets``: core reset alone in each cycle of a control read
+   * - C1
+     - At rank 12 the last V pass's ranks are read from U cycle 8, but the first build's path from the last V issue through drain, t register, narrowing, multiplier and s buffer to the operand register delivered at U cycle 9 or 10 before any reduction stage, so rank 12 would take 98 to 99 cycles.
+     - high
+     - The first rank of each V pass is taken from the accumulators in the cycle in which the drain loads, which leaves a stage for the reduction, and a scaled value is bypassed into the operand registers as it is written. ``s[k0]`` of the last pass is ready exactly in the cycle of U cycle 8, and an assertion in the scale unit holds every U read to a written or bypassed value.
+     - bench ``review`` C1: ranks 12 to 16 back to back with differing s values, 96 and 128 cycles, bit-exact; bench ``ranks``
+   * - C2
+     - The result FIFO rule reserved a U pass's 8 beats at its start. With 12-cycle U passes at rank 12 the third pass waited about 4 cycles for the first pass's beats to leave a 16-beat FIFO, so the pair took at least 100 cycles.
+     - high
+     - The result FIFO holds 24 beats. The rule still reserves every beat of a pass at its start, so no beat is lost under backpressure.
+     - bench ``review`` C2: rank 12 at 96 cycles with ``res_ready`` high, and ``res_ready`` dropped inside U passes at ranks 4, 12 and 16, bit-exact with no beat lost
+   * - C3
+     - The drain moved one lane for each value taken, from lane 0, while a rank's partial sums lie 4 lanes apart, so at rank 20 a rank was ready after the U cycle that read it, and at rank 12 the next drain reloaded the chain after 11 of 16 partial sums.
+     - high
+     - The scale unit reads the drain at lanes 1, 5, 9 and 13 (and the accumulators at 0, 4, 8 and 12 for the first rank), so each shift delivers every partial sum of one rank, and a pass of R ranks is drained in R cycles, before the next drain.
+     - bench ``review`` C3: ranks 12, 20 and 28 at 96, 160 and 224 cycles, bit-exact; bench ``ranks``
+   * - C4
+     - At 160 cycles a pair, two pairs per offset at rank 20 last 320 cycles against about 290 from a buffer's release to its next header plus the next weighting, so the engine would idle about 50 cycles an offset, and at rank 12 two pairs are shorter than the 263 beats alone.
+     - medium
+     - The specification gives, for every rank, the pairs per offset that hide a load (two at ranks 25 to 32, three at 13 to 24, four at 9 to 12, five below), and the rank figures are measured with that many.
+     - bench ``ranks``: every rank with its pairs per offset, intervals across offsets within the bound; bench ``review`` C4: two pairs per offset at rank 20, 160 cycles within offsets and 204 across
+   * - C5
+     - The 7.5-track library has no multiplexer cell, so a reset synchronizer's bypass that synthesis infers comes out as OA222 with a consensus term, through which the timer sees the raw reset in func mode; the layout flow rebuilt it.
+     - medium
+     - m2l_reset_sync builds the bypass from an instantiated OA22 and an inverter on scan_mode, kept from optimization, and the scan stage edits no logic.
+     - sign-off crossings, equiv and rtl checks, and the scan stage, which stops if a clock gate's test enable is off scan_en or a reset bypass is built as OA222

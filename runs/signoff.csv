@@ -4,20 +4,29 @@ bilby_m2l,bench_idle_end_ns,4104.9
 bilby_m2l,bench_idle_start_ns,104.902
 bilby_m2l,bench_lanes,16
 bilby_m2l,bench_pair_cycles,256
-bilby_m2l,bench_rank20_pair_cycles,208
-bilby_m2l,bench_workload_end_ns,6772.85
-bilby_m2l,bench_workload_start_ns,1310.83
-bilby_m2l,cell_area_um2,6158.1
+bilby_m2l,bench_rank12_pair_cycles,96
+bilby_m2l,bench_rank16_pair_cycles,128
+bilby_m2l,bench_rank20_pair_cycles,160
+bilby_m2l,bench_rank24_pair_cycles,192
+bilby_m2l,bench_rank28_pair_cycles,224
+bilby_m2l,bench_workload_end_ns,6773.73
+bilby_m2l,bench_workload_start_ns,1311.72
+bilby_m2l,cell_area_um2,7580.67
 bilby_m2l,core_area_um2,33963.2
 bilby_m2l,die_area_um2,34813.9
-bilby_m2l,excepted_endpoints,2184
+bilby_m2l,excepted_endpoints,2262
 bilby_m2l,exceptions,20
-bilby_m2l,hold_slack_ns,0.005613
+bilby_m2l,hold_slack_ns,0.006193
 bilby_m2l,max_delays_ns,14.889
 bilby_m2l,pair_cycles_times_lanes,4096
 bilby_m2l,period_ns,0.889
-bilby_m2l,power_mw,84.3459
-bilby_m2l,setup_slack_ns,0.021952
-bilby_m2l,synth_cells,30438
-bilby_m2l,timed_endpoints,37022
-bilby_m2l,wire_length_um,425570
+bilby_m2l,power_mw,86.3071
+bilby_m2l,rank12_cycles_times_lanes,1536
+bilby_m2l,rank16_cycles_times_lanes,2048
+bilby_m2l,rank20_cycles_times_lanes,2560
+bilby_m2l,rank24_cycles_times_lanes,3072
+bilby_m2l,rank28_cycles_times_lanes,3584
+bilby_m2l,setup_slack_ns,0.022904
+bilby_m2l,synth_cells,36052
+bilby_m2l,timed_endpoints,45006
+bilby_m2l,wire_length_um,486101
