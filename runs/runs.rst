@@ -86,3 +86,33 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - \-
      - 57.6%
      - ``r07_hold_margin_trial.rst``
+   * - r08
+     - 54c09d3, first build's flow
+     - detailed placement
+     - +41.1
+     - 0
+     - +12.1 (ideal clocks)
+     - \-
+     - \-
+     - 40,410 placed, 35,442 synthesized
+     - ``r08_sliced_placement.rst``
+   * - r09
+     - d11f4f1 with flow changes in progress
+     - whole sign-off, FAIL (electrical)
+     - +22.7
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 36,204 synthesized, 7,450 cells + 13,161 macros
+     - ``r09_first_sliced_signoff.rst``
+   * - r10
+     - 4d21719, pending rows removed
+     - whole sign-off, PASS
+     - +22.9
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - 36,052 synthesized, 7,581 cells + 13,161 macros, 61.3%
+     - ``r10_sliced_signoff_pass.rst``
