@@ -57,7 +57,7 @@ Every ``fac_in`` pin on the west edge has its ``fac_out`` twin on the east edge 
 Supply connection
 -----------------
 
-The supply pins are the engine's top straps on M9, which is the kit's top routing layer and runs north to south. They are placed by the power grid script from the grid settings, and are the same in every build of this floorplan (run r05 layout, abstract of this change).
+The supply pins are the engine's top straps on M9, which is the kit's top routing layer and runs north to south. They are placed by the power grid script from the grid settings, and are the same in every build of this floorplan (run r10 layout and abstract).
 
 .. list-table:: Supply pins, in um from the south-west corner
    :header-rows: 1
@@ -120,9 +120,9 @@ There is one Liberty view for each mode and corner. Each view was written in a s
 
 ``scan_mode`` is a static pin in both modes. Every view holds it by case analysis, so no view has an arc on it, and that is expected. Tie it to 0 in functional operation and to 1 for test, and set the same case analysis in your own constraints. ``scan_en`` is held at 0 in the functional views and has no arc there. The shift views leave it free, because it switches between shift and capture cycles, so they carry its setup and hold arcs to both clocks. The scan flops check their scan input whatever ``scan_en`` is, so ``scan_in`` and ``scan_out`` have the same arcs in both views. Use the shift views when you time the chains at 10 ns.
 
-``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps. The functional views reproduce the figures of run r05.
+``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps. The functional views reproduce the figures of run r10.
 
-.. list-table:: Worst difference between view and extracted block, ps (run r05 layout, views of this change)
+.. list-table:: Worst difference between view and extracted block, ps (run r10 layout and views)
    :header-rows: 1
 
    * - View
@@ -131,35 +131,35 @@ There is one Liberty view for each mode and corner. Each view was written in a s
      - Clock to output
      - Insertion
    * - func SS
-     - 1.81
-     - 0.30
-     - -0.51
-     - -0.73
-   * - func TT
-     - 1.74
-     - 0.33
-     - -0.51
+     - 1.85
+     - 0.24
+     - -0.57
      - -0.70
+   * - func TT
+     - 1.75
+     - 0.28
+     - -0.41
+     - -0.68
    * - func FF
-     - 1.80
-     - 0.23
-     - -0.40
-     - -0.51
+     - 1.70
+     - 0.22
+     - 0.38
+     - -0.56
    * - shift SS
-     - 1.80
-     - 0.30
-     - -0.51
-     - -0.73
+     - 1.85
+     - 0.24
+     - -0.57
+     - -0.69
    * - shift TT
      - 1.75
-     - 0.33
-     - -0.51
-     - -0.70
+     - 0.28
+     - -0.41
+     - -0.68
    * - shift FF
-     - 1.80
-     - 0.23
-     - -0.40
-     - -0.65
+     - 1.70
+     - 0.22
+     - 0.38
+     - -0.56
 
 Each view has 6,568 items. ``make views-selftest`` shows the check failing on a functional view with one clock-to-output arc 20 ps slower, on a shift view with a ``scan_in`` setup 20 ps longer and on one with a ``scan_out`` clock-to-output 20 ps slower. The view writer itself fails on a view without clock arcs, and on a shift view in which ``scan_en`` has no setup or hold arc.
 
@@ -168,9 +168,9 @@ Clocks
 
 core_clk runs at 889 ps in functional mode and cfg_clk at 4 ns. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
 
-The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 213.7 ps on average and 232.5 ps at most (run r05, ``make clock-latency``).
+The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 234.9 ps on average and 259.6 ps at most (run r10, ``make clock-latency``).
 
-.. list-table:: Clock insertion in the views, ps (run r05 layout, views of this change)
+.. list-table:: Clock insertion in the views, ps (run r10 layout and views)
    :header-rows: 1
 
    * - Corner
@@ -179,29 +179,29 @@ The views carry the engine's own clock insertion as clock tree arcs on the clock
      - cfg_clk earliest
      - cfg_clk latest
    * - SS
-     - 122.3
-     - 203.1
+     - 158.0
+     - 235.4
      - 68.5
-     - 74.2
+     - 74.1
    * - TT
-     - 95.1
-     - 154.4
+     - 121.2
+     - 177.2
      - 52.2
      - 56.7
    * - FF
-     - 80.5
-     - 128.9
-     - 43.1
-     - 47.5
+     - 100.8
+     - 144.3
+     - 43.0
+     - 47.2
 
-The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period. Timed from the functional views alone, two abutted engines have at least +429.9 ps of setup and +131.0 ps of hold slack at SS, and +625.3 ps and +66.1 ps at FF, on all 267 links (run r05, ``make abut``, and the same with the views of this change).
+The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period. Timed from the functional views alone, two abutted engines have at least +481.0 ps of setup and +153.5 ps of hold slack at SS, and +656.1 ps and +75.8 ps at FF, on all 267 links (run r10, ``make abut``).
 
 Resets and row-level rules
 --------------------------
 
 Each domain has its own active-low reset, asserted asynchronously and released inside the engine. Hold ``core_rst_n`` low for at least 8 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk cycles. A core reset clears the forward path of the factor stream and both factor buffers, so reset the core of every engine of a row together with the row scheduler. A cfg reset alone leaves the core and its registers as they are.
 
-In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 426.5 ps for ``core_rst_n`` and 223.8 ps for ``cfg_rst_n`` at SS (run r05 layout, views of this change). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
+In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 397.0 ps for ``core_rst_n`` and 194.9 ps for ``cfg_rst_n`` at SS (run r10 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
 
 The row scheduler sends each offset as 263 beats with the header last and at least 16 cycles between the six scale beats. It counts the ``res_free`` credits of all eight engines of its row before it loads a buffer again. An engine that has no pair for an offset must still be sent a release-only descriptor, or the row never gets its credit.
 
@@ -212,7 +212,7 @@ There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_
 
 ``scan_en`` is buffered inside the engine to every scan flop and every clock gate, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
 
-.. list-table:: Scan pins in the shift views, ps (run r05 layout, views of this change)
+.. list-table:: Scan pins in the shift views, ps (run r10 layout and views)
    :header-rows: 1
 
    * - Arc
@@ -220,45 +220,45 @@ There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_
      - TT
      - FF
    * - ``scan_en`` setup to core_clk
-     - 972.5
-     - 679.0
-     - 542.2
+     - 1109.7
+     - 757.6
+     - 586.5
    * - ``scan_en`` hold to core_clk
-     - 150.6
-     - 110.1
-     - 89.5
+     - 137.1
+     - 110.3
+     - 91.7
    * - ``scan_en`` setup to cfg_clk
-     - 701.2
-     - 511.4
-     - 408.8
+     - 709.8
+     - 507.6
+     - 418.7
    * - ``scan_en`` hold to cfg_clk
-     - -78.3
-     - -59.1
-     - -49.0
+     - -179.7
+     - -137.7
+     - -113.2
    * - ``scan_in`` setup, chains 0 to 14
-     - -17.6
-     - -22.1
-     - -22.3
+     - -42.5
+     - -42.7
+     - -42.0
    * - ``scan_in`` hold, chains 0 to 14
-     - 126.0
-     - 102.0
-     - 86.9
+     - 137.8
+     - 111.6
+     - 95.4
    * - ``scan_in[15]`` setup and hold
-     - 18.8 and 39.5
-     - 7.9 and 30.3
-     - 1.4 and 28.5
+     - 38.3 and 13.3
+     - 21.5 and 13.8
+     - 15.1 and 13.3
    * - ``scan_out`` clock to output, chains 0 to 14, earliest and latest
-     - 270.5 and 379.3
-     - 200.4 and 269.9
-     - 160.6 and 208.2
+     - 292.8 and 383.7
+     - 217.5 and 281.1
+     - 173.0 and 222.0
    * - ``scan_out[15]`` clock to output, earliest and latest
-     - 237.6 and 248.1
-     - 170.7 and 177.5
-     - 132.5 and 137.6
+     - 281.5 and 291.2
+     - 199.3 and 206.1
+     - 151.4 and 157.4
 
-If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time by 73.7 ps at FF before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
+If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time by 77.7 ps at FF before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
 
 Power
 -----
 
-With the M9 supply pins held ideal and 3 mW for each active memory, the static drop inside the macro is 1.94% of the supply on the sustained workload (run r05, an estimate). The drop in your grid adds to it, so the levels above have 1.06% of the 3% limit left. The workload draws 84.3 mW, of which 61.7 mW is the memories' estimate and 22.6 mW the standard cells. With clocks running and no traffic the standard cells draw 1.84 mW.
+With the M9 supply pins held ideal and 3 mW for each active memory, the static drop inside the macro is 1.94% of the supply on the sustained workload (run r10, an estimate). The drop in your grid adds to it, so the levels above have 1.06% of the 3% limit left. The workload draws 86.3 mW, of which 61.7 mW is the memories' estimate and 24.6 mW the standard cells. With clocks running and no traffic the standard cells draw 2.25 mW, 9.2% of their power on the workload (run r10, ``make idle-power``).

@@ -37,4 +37,4 @@ Causes and fixes:
      - 0
    * - Shift views against the block (ps)
      - 55.8
-     - 2.3
+     - 1.85

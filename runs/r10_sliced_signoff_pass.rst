@@ -49,7 +49,7 @@ ECO stage of this build (``build/eco/reports/eco.rpt``): 5 hold endpoints under 
      - 1.94%
    * - Views against the block
      - 1.8 ps, func only
-     - 2.3 ps, func and shift
+     - 1.85 ps, func and shift
    * - Abutted pair, worst setup and hold (ps)
      - +429.9, +66.1
      - +481.0, +75.8

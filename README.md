@@ -31,7 +31,7 @@ This is release 1.0 of the block. Its figures come from run r10 (commit 4d21719,
 | SLVT share of cells | 35% | 5.6% | r10, `make slvt-share` |
 | Static IR drop | 3% per rail | 1.94% (estimate) | r10 |
 | Utilization at the floorplan | about 55% at the frozen outline | 56.0% | r10, `make utilization` |
-| Liberty against extracted timing, func and shift | 10 ps | 2.3 ps at worst (setup) | r10, `make views-check` |
+| Liberty against extracted timing, func and shift | 10 ps | 1.85 ps at worst (setup) | r10, `make views-check` |
 | Two abutted engines from the views | no negative slack at SS and FF | setup +481.0 ps, hold +75.8 ps at worst | r10, `make abut` |
 | Scan chains that shift | 16 of 16 | 16 of 16 (9,808 flops) | r10, `make scan-shift` |
 | Synthesized cells | about 32,000 (ceiling 64,000) | 36,052 | r10 |
