@@ -116,3 +116,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - 36,052 synthesized, 7,581 cells + 13,161 macros, 61.3%
      - ``r10_sliced_signoff_pass.rst``
+   * - r11
+     - efe7e13, clean clone
+     - make signoff and --release, PASS
+     - +22.9
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0
+     - as r10
+     - ``r11_release.rst``

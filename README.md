@@ -8,13 +8,13 @@ The picture is the routed design of run r10: the factor banks of buffer 0 along 
 
 ## Release 1.0
 
-This is release 1.0 of the block. Its figures come from run r10 (commit 4d21719, whole sign-off with `--record`). The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory. `signoff/pending` is empty.
+This is release 1.0 of the block, built from commit efe7e13. In run r11 a clean clone of that commit, with an empty build folder and HOME, rebuilt every stage with `make signoff`, which gave SIGNOFF PASS with 28 checks in func and shift at SS, TT and FF and passed all twelve own checks in 26 minutes, and `signoff run --release` on the same build gave SIGNOFF PASS too. Its figures equal those of run r10 (commit 4d21719, recorded with `--record`). The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory. `signoff/pending` is empty, so nothing stands open against the sign-off.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars too | r10, r11 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars too | r11 |
 | Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | r10, bench `workload` |
 | Cycles per pair at rank 12 | 1,536 / LANES = 96 | 96 | r10, bench `ranks` |
 | Cycles per pair at rank 16 | 2,048 / LANES = 128 | 128 | r10, bench `ranks` |
