@@ -80,7 +80,7 @@ place: pdn
 
 # Clock trees, then setup and hold repair at both corners
 cts: place
-	$(call stage,cts,$(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/common.tcl $(SDC_FILES),Clock tree,$(BUILD)/cts/$(DESIGN).def,\
+	$(call stage,cts,$(BUILD)/place/$(DESIGN).odb flow/cts.tcl flow/scan_reorder.tcl flow/common.tcl $(SDC_FILES),Scan|Clock tree,$(BUILD)/cts/$(DESIGN).def,\
 		$(call layout,cts,cts); \
 		cat $(BUILD)/cts/reports/clock_tree.rpt $(BUILD)/cts/reports/cts.corners.rpt $(BUILD)/cts/reports/hold.rpt | grep -v '^ *$$' | head -24)
 

@@ -261,3 +261,50 @@ proc connect_supplies {} {
     add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
     global_connect
 }
+
+# Write the worst hold paths at the fast corner into scan inputs and into other pins,
+# with the clock paths in full, and the count of endpoints under the margin in each class
+proc report_hold_paths {report margin} {
+    set scan_inputs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            lappend scan_inputs [$inst getName]/SI
+        }
+    }
+    set counts [dict create scan_input 0 data 0 memory 0 other 0]
+    set worst [dict create]
+    foreach path [find_timing_paths -path_delay min -corner fast -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1] {
+        set pin [get_property $path endpoint]
+        set name [get_full_name $pin]
+        if {[string match */SI $name]} {
+            set class scan_input
+        } elseif {[string match */D $name]} {
+            set class data
+        } elseif {[set inst [[ord::get_db_block] findInst [string range $name 0 [string last / $name]-1]]] ne "NULL"
+                  && [[$inst getMaster] isBlock]} {
+            set class memory
+        } else {
+            set class other
+        }
+        dict incr counts $class
+        if {![dict exists $worst $class]} {
+            dict set worst $class $pin
+        }
+    }
+    set file [open $report w]
+    dict for {class count} $counts {
+        puts $file "hold endpoints under $margin ps at the fast corner, $class: $count"
+        puts "hold endpoints under $margin ps at the fast corner, $class: $count"
+    }
+    close $file
+    foreach class {scan_input data memory other} {
+        if {[dict exists $worst $class]} {
+            report_checks -path_delay min -corner fast -to [dict get $worst $class] -format full_clock_expanded \
+                -fields {fanout cap slew} -digits 1 >> $report
+        }
+    }
+    if {[llength $scan_inputs]} {
+        report_checks -path_delay min -corner fast -to [get_pins $scan_inputs] -group_path_count 5 -endpoint_path_count 1 \
+            -format full_clock_expanded -digits 1 >> $report
+    }
+}

@@ -148,6 +148,13 @@ report_clock_arrivals $reports/clock_tree.rpt
 report_clock_latency -digits 1 > $reports/clock_latency.rpt
 report_stage tree $reports
 
+# Stitch the chains again along the tree
+source flow/scan_reorder.tcl
+estimate_parasitics -placement
+read_flow_constraints
+report_hold_paths $reports/hold_before_repair.rpt $hold_margin
+read_constraints
+
 # Repair setup, then hold at both corners, and legalize
 set hold_start [dict create]
 foreach inst [$block getInsts] {
@@ -155,6 +162,7 @@ foreach inst [$block getInsts] {
 }
 repair_timing -setup -setup_margin $cts_setup_margin
 read_flow_constraints
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 read_constraints
 detailed_placement

@@ -42,10 +42,11 @@ proc measure {spef} {
                     dict set failing $endpoint 1
                 }
                 if {$slack < $margin} {
-                    dict set under $endpoint 1
+                    dict set under $endpoint $slack
                 }
             }
             dict set result $check $corner [list [get_property $worst slack] [dict size $failing] [dict size $under]]
+            dict set result ${check}_ends $corner $under
         }
     }
     # Count electrical violations with scan_en free, since a net held by case analysis
@@ -140,9 +141,11 @@ if {$electrical == 0 && $setup_misses == 0 && $hold_misses == 0} {
     if {$setup_misses > 0} {
         repair_timing -setup -setup_margin $route_setup_margin
     }
+    # Pad only the ends under the margin, since the repair otherwise also pads ends that meet it narrowly
     if {$hold_misses > 0} {
         read_flow_constraints
-        repair_timing -hold -hold_margin $hold_margin
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin $hold_margin -hold_missed_only
         read_constraints
     }
 
@@ -309,6 +312,13 @@ puts $file [format "%-34s %10d" "cells removed" [llength $removed]]
 puts $file [format "%-34s %10d" "cells moved" [llength $moved]]
 puts $file [format "%-34s %10d" "nets rerouted" [llength $rerouted]]
 puts $file [format "%-34s %10d" "router markers" $markers]
+foreach check {setup hold} {
+    foreach corner {slow fast} {
+        dict for {endpoint slack} [dict get $before ${check}_ends $corner] {
+            puts $file [format "under margin before: %s %s %s %.1f ps" $check $corner $endpoint $slack]
+        }
+    }
+}
 foreach label {inserted resized removed moved} {
     foreach line [set $label] {
         puts $file "$label $line"

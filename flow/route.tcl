@@ -25,7 +25,8 @@ report_stage global_route $reports
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 read_flow_constraints
-repair_timing -hold -hold_margin $hold_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_constraints
 detailed_placement
 check_placement -verbose

@@ -106,6 +106,7 @@ set macro_clock_ps_per_um 0.3
 set macro_clock_tolerance 10
 set cts_setup_margin 10
 set hold_margin 5
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Routing
 # M1 carries the cell pins and the ways into them. Wires start on M2, as in the stock platform,
