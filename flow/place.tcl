@@ -20,13 +20,15 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 buffer_ports -buffer_cell $port_buffer
 
+# Build the scan enable tree and keep repair off it
+source flow/scan_enable_tree.tcl
+
 estimate_parasitics -placement
 write_stage $place_dir/global
 report_stage global $reports
 
 # Buffer for slew, load and fanout, then legalize
-# The scan enable is held by case analysis, so its net is buffered on request.
-repair_design -case_ports
+repair_design
 detailed_placement
 
 # Repair setup and legalize again
@@ -40,6 +42,9 @@ check_supplies
 check_macros
 write_stage $place_dir
 set slvt_share [report_stage detailed $reports]
+
+# Check the scan enable tree with scan_en free
+report_scan_enable_tree $reports/scan_enable_tree.rpt
 
 # Stop if repair took too many cells to SLVT
 if {$slvt_share > $slvt_share_limit} {

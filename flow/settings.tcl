@@ -94,6 +94,20 @@ set place_density 0.60
 set setup_margin 0.0
 set port_buffer BUFx4_ASAP7_75t_L
 
+# Scan enable tree
+# Level 0 is the buffer at the scan_en pin, and five levels follow it. Each level gives its
+# cell and the most loads that one of its buffers drives, down to the leaves on the SE pins.
+# The port buffer drives a single buffer in the middle of the core, so that the wire from
+# the south edge is cut before the tree splits.
+set scan_enable_levels {
+    BUFx16f_ASAP7_75t_L 1
+    BUFx16f_ASAP7_75t_L 2
+    BUFx12f_ASAP7_75t_L 6
+    BUFx12f_ASAP7_75t_L 6
+    BUFx8_ASAP7_75t_L 6
+    BUFx6f_ASAP7_75t_L 24
+}
+
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
