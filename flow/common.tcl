@@ -308,3 +308,21 @@ proc report_hold_paths {report margin} {
             -format full_clock_expanded -digits 1 >> $report
     }
 }
+
+# Give the cut layers the platform's via resistance before extraction
+# The technology LEF has none, so extraction would otherwise take every via as a short.
+proc set_cut_resistances {} {
+    global rc_file
+    set file [open $rc_file]
+    set count 0
+    foreach line [split [read $file] \n] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+            [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+            incr count
+        }
+    }
+    close $file
+    if {$count == 0} {
+        error "no via resistance in $rc_file"
+    }
+}

@@ -11,18 +11,22 @@ read_constraints
 set reports $eco_dir/reports
 file mkdir $reports
 file delete $reports/eco.rpt $reports/eco_drc.rpt $reports/antenna.rpt
-define_process_corner -ext_model_index 0 X
 set block [ord::get_db_block]
 
 # Time the extracted wires
 # Setup is timed in functional mode and hold with scan_en free, as in routing. The constraints are read
-# again after each extraction, because the port budgets follow the clock arrivals.
+# again after each extraction, because the port budgets follow the clock arrivals. The wires are
+# extracted as at sign-off, since the router's own extraction reads the clock paths up to 2.3 ps early.
 proc measure {spef} {
-    global rcx_rules route_setup_margin hold_margin
-    extract_parasitics -ext_model_file $rcx_rules
-    write_spef $spef
+    global route_setup_margin hold_margin design
+    set def [file rootname $spef].def
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(EXTRACTOR) flow/extract.tcl >& [file rootname $spef].log
+    if {![file exists $spef]} {
+        error "extraction wrote no $spef, see [file rootname $spef].log"
+    }
     read_spef $spef
-    file delete $spef
+    file delete $spef $def
     set result [dict create]
     foreach check {setup hold} delay {max min} constraints {read_constraints read_flow_constraints} \
         margin [list $route_setup_margin $hold_margin] {
