@@ -7,6 +7,9 @@ REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIB_FILES)) --remov
 # Layout steps run OpenROAD commands in the place-and-route tool
 PNR = laypnr -threads $(THREADS) -no_splash -exit
 
+# The ECO stage extracts with OpenROAD, as the sign-off does
+EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+
 # Pictures come from OpenROAD itself, since the place-and-route tool draws none
 IMAGE = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
 
