@@ -132,7 +132,10 @@ set route_slack_floor -20
 set detail_route_iterations 64
 
 # ECO
+# The ECO stage aims 1 ps past the flow's hold margin, because the sign-off timer read hold at
+# FF up to 0.4 ps lower than this stage does on the same extraction.
 set eco_dir $build_dir/eco
+set eco_hold_target 6
 
 # Final
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
