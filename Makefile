@@ -72,7 +72,7 @@ pdn: floorplan
 
 # Global and detailed placement with repair, into build/place/bilby_m2l.def
 place: pdn
-	$(call stage,place,$(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Scan|Placement|Scan enable tree,$(BUILD)/place/$(DESIGN).def,\
+	$(call stage,place,$(BUILD)/pdn/$(DESIGN).odb flow/place.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/spares.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Scan|Placement|Scan enable tree|Spares,$(BUILD)/place/$(DESIGN).def,\
 		$(call layout,place,place); \
 		cat $(BUILD)/place/reports/detailed.slack.rpt $(BUILD)/place/reports/detailed.cells.rpt; \
 		IMAGE_DEF=$(BUILD)/place/$(DESIGN).def IMAGE_PNG=$(BUILD)/place/$(DESIGN).png $(IMAGE) flow/image.tcl > $(BUILD)/place/image.log 2>&1; \

@@ -258,6 +258,134 @@ There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_
 
 If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time by 77.7 ps at FF before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
 
+Spare cells
+-----------
+
+The layout holds 416 spare cells for a metal-only change, in 16 clusters of 26. Each cluster sits at a point of the Spares section of ``flow/settings.tcl``, and ``flow/spares.tcl`` adds the cells after global placement, so that detailed placement legalizes them with the rest of the logic. Every spare is an LVT cell of drive x1 or x2.
+
+.. list-table:: Spare cells by kind
+   :header-rows: 1
+
+   * - Cell
+     - In each cluster
+     - In all
+   * - ``INVx1_ASAP7_75t_L``
+     - 3
+     - 48
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 32
+   * - ``BUFx2_ASAP7_75t_L``
+     - 3
+     - 48
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 3
+     - 48
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 3
+     - 48
+   * - ``AOI21x1_ASAP7_75t_L``
+     - 2
+     - 32
+   * - ``OAI21x1_ASAP7_75t_L``
+     - 2
+     - 32
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - 16
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - 16
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+     - 32
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 4
+     - 64
+   * - Total
+     - 26
+     - 416
+
+Every instance name begins with ``spare_``, followed by the cluster, the kind of cell and a number within the cluster, for example ``spare_lanes_west_south_nand2x1_0``. The tie cells are named like the other spares (``spare_lanes_west_south_tielox1_0``), and their nets ``spare_<cluster>_low_<n>``. A script therefore finds all of them with ``get_cells spare_*``, and ``make cell-census`` counts them by master.
+
+The clusters below are the bounding boxes of their cells in the final DEF of this build, in um from the south-west corner of the die.
+
+.. list-table:: Spare clusters as built
+   :header-rows: 1
+
+   * - Cluster
+     - Region
+     - x
+     - y
+   * - ``lanes_west_south``
+     - lanes 0 to 7, south
+     - 59.1 to 65.1
+     - 23.8 to 24.8
+   * - ``lanes_west_middle``
+     - lanes 0 to 7, middle band
+     - 59.2 to 65.1
+     - 64.5 to 65.9
+   * - ``lanes_west_north``
+     - lanes 0 to 7, north
+     - 59.1 to 64.8
+     - 99.4 to 100.7
+   * - ``lanes_east_south``
+     - lanes 8 to 15, south
+     - 199.3 to 204.6
+     - 23.8 to 24.8
+   * - ``lanes_east_middle``
+     - lanes 8 to 15, middle band
+     - 199.1 to 204.6
+     - 64.8 to 65.9
+   * - ``lanes_east_north``
+     - lanes 8 to 15, north
+     - 198.9 to 204.7
+     - 99.4 to 100.7
+   * - ``band_edge_west``
+     - middle band, between ``u_bank_t0_b0`` and ``u_bank_t1_b0``
+     - 25.2 to 30.9
+     - 65.6 to 67.0
+   * - ``band_west``
+     - middle band, between ``u_bank_t0_b1`` and ``u_bank_t1_b1``
+     - 93.1 to 98.7
+     - 65.3 to 67.0
+   * - ``band_east``
+     - middle band, between ``u_bank_t0_b2`` and ``u_bank_t1_b2``
+     - 165.0 to 170.7
+     - 65.3 to 67.0
+   * - ``band_edge_east``
+     - middle band, between ``u_bank_t0_b3`` and ``u_bank_t1_b3``
+     - 233.1 to 238.6
+     - 65.6 to 66.7
+   * - ``centre_west``
+     - centre column, middle band
+     - 119.0 to 124.6
+     - 59.7 to 60.8
+   * - ``centre_east``
+     - centre column, middle band
+     - 139.1 to 144.7
+     - 59.4 to 60.8
+   * - ``centre_north``
+     - centre column, below the charge and scale memories
+     - 129.2 to 134.6
+     - 79.7 to 80.7
+   * - ``centre_south``
+     - centre column, south
+     - 129.2 to 134.5
+     - 31.9 to 32.9
+   * - ``control_west``
+     - control port and output formatter, south edge
+     - 119.0 to 124.7
+     - 7.6 to 8.9
+   * - ``control_east``
+     - control port and output formatter, south edge
+     - 139.3 to 144.7
+     - 7.8 to 8.9
+
+Every spare input is tied low by a tie cell of its own cluster, which drives at most 12 inputs, and every spare output is left open. The gates and tie cells are under dont_touch, so no repair step sizes or removes them, and placement repair warns that their tie cells drive many pins. The flops are not under dont_touch, because the clock tree builder stops on a register under dont_touch when it moves the clock pin to a leaf net. Their D is tied low and their CLK was joined to core_clk before the clock tree was built. Each spare flop therefore has a leaf of the core_clk tree and the same insertion delay as the other registers. In this build 11 leaf buffers drive spare flops alone. The spare flops are not scan flops and lie on no chain, so the scan description and ``make flowcheck`` leave every ``spare_*`` flop out. The sign-off structure and equivalence checks accept the spares without an ``[[allow]]`` entry.
+
+To use spares in a metal-only change, take the cells from the cluster nearest the logic that changes. Release each one with ``unset_dont_touch``, disconnect the inputs that you need from the tie net and connect them and the output to the new nets. Leave unused inputs on the tie net. For a new register bit, connect D and QN of a spare flop and keep its clock as it is. QN drives the complement of the stored bit. Then destroy the wires of every touched net and route those nets again, so that the cells and the base layers stay as they are.
+
 Power
 -----
 

@@ -23,6 +23,9 @@ buffer_ports -buffer_cell $port_buffer
 # Build the scan enable tree and keep repair off it
 source flow/scan_enable_tree.tcl
 
+# Add the spare cells for metal-only changes
+source flow/spares.tcl
+
 estimate_parasitics -placement
 write_stage $place_dir/global
 report_stage global $reports

@@ -20,13 +20,15 @@ foreach {layer share} $routing_adjustments {
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 # Repair on the global routes, then route the changed nets again
+# Hold is padded past the margin by an allowance, because the global routes read the hold of
+# the port inputs up to 7 ps better than the extracted wires do.
 estimate_parasitics -global_routing
 report_stage global_route $reports
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 read_flow_constraints
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -hold_missed_only
 read_constraints
 detailed_placement
 check_placement -verbose

@@ -108,6 +108,43 @@ set scan_enable_levels {
     BUFx6f_ASAP7_75t_L 24
 }
 
+# Spares
+# Each cluster gets the mix at its point (x and y in um), in rows spare_cluster_width wide, and a
+# tie cell for every spare_tie_inputs inputs or fewer.
+set spare_clusters {
+    lanes_west_south   62  24
+    lanes_west_middle  62  65
+    lanes_west_north   62 100
+    lanes_east_south  202  24
+    lanes_east_middle 202  65
+    lanes_east_north  202 100
+    band_edge_west     28  66
+    band_west          96  66
+    band_east         168  66
+    band_edge_east    236  66
+    centre_west       122  60
+    centre_east       142  60
+    centre_north      132  80
+    centre_south      132  32
+    control_west      122   8
+    control_east      142   8
+}
+set spare_mix {
+    INVx1_ASAP7_75t_L 3
+    INVx2_ASAP7_75t_L 2
+    BUFx2_ASAP7_75t_L 3
+    NAND2x1_ASAP7_75t_L 3
+    NOR2x1_ASAP7_75t_L 3
+    AOI21x1_ASAP7_75t_L 2
+    OAI21x1_ASAP7_75t_L 2
+    AOI22x1_ASAP7_75t_L 1
+    OAI22x1_ASAP7_75t_L 1
+    DFFHQNx1_ASAP7_75t_L 2
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_inputs 12
+set spare_cluster_width 5.4
+
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -129,6 +166,7 @@ set lowest_routing_layer M2
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_setup_margin 0
 set route_slack_floor -20
+set route_hold_allowance 3
 set detail_route_iterations 64
 
 # ECO

@@ -309,10 +309,13 @@ def main():
     asynchronous = sorted(name for name, master in flops.items() if master.startswith("DFFASR"))
     first_stages = sorted(name for name, master in flops.items()
                           if not master.startswith(("SDF", "DFFASR")) and fnmatch.fnmatchcase(name, scan_chains.SYNCHRONIZER_FIRST_STAGE))
-    plain = sorted(name for name, master in flops.items() if not master.startswith(("SDF", "DFFASR")) and name not in first_stages)
+    spares = sorted(name for name in flops if fnmatch.fnmatchcase(name, scan_chains.SPARE))
+    plain = sorted(name for name, master in flops.items()
+                   if not master.startswith(("SDF", "DFFASR")) and name not in first_stages and name not in spares)
     check.item(scan and not plain, f"scan: {len(scan)} scan flops, {len(plain)} plain flops without asynchronous controls {plain[:5] if plain else ''}")
     print(f"note  scan: flops with asynchronous controls kept out: {', '.join(asynchronous)}")
     print(f"note  scan: synchronizer first stages kept out: {', '.join(first_stages)}")
+    print(f"note  scan: {len(spares)} spare flops kept out")
 
     # Scan chains: each non-excluded flop on exactly one chain of its own domain
     chains, faults = scan_chains.trace({name: master for name, (master, _) in placed.components.items()}, placed.nets)
@@ -320,7 +323,8 @@ def main():
     check.item(not faults, f"scan: {len(chains)} chains traced from scan_in to scan_out, lengths {lengths} {faults[:3] if faults else ''}")
     core_lengths = lengths[:scan_chains.CFG_CHAIN]
     check.item(max(core_lengths) - min(core_lengths) <= 1, f"scan: core_clk chains balanced, {min(core_lengths)} to {max(core_lengths)} flops")
-    check.item(len(scan) / max(1, len(flops)) >= 0.99, f"scan: scan flop share {100 * len(scan) / max(1, len(flops)):.2f}%")
+    working = len(flops) - len(spares)
+    check.item(len(scan) / max(1, working) >= 0.99, f"scan: scan flop share {100 * len(scan) / max(1, working):.2f}% of the flops in use")
 
     # Scan enable: every SE pin hangs on scan_en through buffers and inverter pairs only
     driven = {}

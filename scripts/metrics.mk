@@ -21,11 +21,17 @@ FLOORPLAN_TOLERANCE_PCT := 2
 CLOCK_MAX_LATENCY_PS := 350
 CLOCK_MAX_SKEW_PS := 80
 IDLE_MAX_PCT := 15
+# Cell census of the final layout: cells, hold cells, hold cells before scan inputs, ECO changes
+CENSUS_MAX_CELLS := 44000
+CENSUS_MAX_HOLD := 2500
+CENSUS_MAX_HOLD_SCAN_IN := 400
+CENSUS_MAX_ECO := 50
 
 # SPEF for the clock run: the final stage's own extraction, else none and an estimate from placement
 CLOCK_SPEF ?= $(if $(filter final,$(METRICS_STAGE)),$(BUILD)/final/$(DESIGN).spef)
 POWER_DIR ?= $(METRICS_DIR)/power
 SCAN_DESCRIPTION ?= $(BUILD)/$(METRICS_STAGE)/$(DESIGN).scan
+ECO_REPORT ?= $(BUILD)/eco/reports/eco.rpt
 SCAN_MACROS := $(wildcard tb/macros/*.sv)
 SCAN_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
@@ -39,11 +45,14 @@ CLOCK_LATENCY = CLOCK_MAX_LATENCY_PS=$(CLOCK_MAX_LATENCY_PS) CLOCK_MAX_SKEW_PS=$
 IDLE_POWER = python3 scripts/idle_power.py --max-pct $(IDLE_MAX_PCT)
 SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(METRICS_NETLIST) --models $(SCAN_MODELS) \
 	--macros $(SCAN_MACROS) --simulator "$(SCAN_SIM)"
+CELL_CENSUS = python3 scripts/cell_census.py --max-cells $(CENSUS_MAX_CELLS) --max-hold $(CENSUS_MAX_HOLD) \
+	--max-hold-scan-in $(CENSUS_MAX_HOLD_SCAN_IN) --max-eco $(CENSUS_MAX_ECO)
 FAULT = python3 scripts/metrics_faults.py
 
-.PHONY: metrics gated-share slvt-share utilization clock-latency idle-power scan-shift metrics-selftest
+.PHONY: metrics gated-share slvt-share utilization clock-latency idle-power scan-shift cell-census metrics-selftest \
+	cell-census-selftest
 
-METRICS_STEPS := gated-share slvt-share utilization clock-latency idle-power scan-shift
+METRICS_STEPS := gated-share slvt-share utilization clock-latency idle-power scan-shift cell-census
 
 # Every measurement runs, and the summary counts the misses
 metrics:
@@ -80,6 +89,9 @@ idle-power:
 scan-shift:
 	$(SCAN_SHIFT) --scan $(SCAN_DESCRIPTION) --out $(METRICS_DIR)/scan/$(METRICS_STAGE)
 
+cell-census:
+	$(CELL_CENSUS) $(METRICS_DEF) --eco-report $(ECO_REPORT) $(LEF_ARGS)
+
 # $(call expect_fail,NAME,COMMAND,PATTERN): the command must fail and print the pattern
 SELFTEST_DIR := $(METRICS_DIR)/selftest
 expect_fail = if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
@@ -90,7 +102,7 @@ expect_fail = if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
 
 # Plant one fault in a copy of each good input and expect the measurement to fail on it
 # The idle-power fault needs the reports of a run of idle-power in POWER_DIR.
-metrics-selftest:
+metrics-selftest: cell-census-selftest
 	@mkdir -p $(SELFTEST_DIR)
 	$(FAULT) ungate $(METRICS_NETLIST) --out $(SELFTEST_DIR)/ungated.v
 	@$(call expect_fail,gated-share,$(GATED_SHARE) $(SELFTEST_DIR)/ungated.v $(LEF_ARGS),^gated-share: FAIL)
@@ -107,3 +119,19 @@ metrics-selftest:
 	@$(call expect_fail,scan-shift,$(SCAN_SHIFT) --scan $(SELFTEST_DIR)/bad.scan --out $(SELFTEST_DIR)/scan,SCAN chain +3 .* wrong)
 	@grep -E 'SCAN chain 15 .* wrong' $(SELFTEST_DIR)/scan-shift.log
 	@echo "metrics-selftest: every measurement failed on its bad input"
+
+# Chain three hold buffers in front of a scan input, and drop a line of the ECO report
+# The good layout may miss the census limits itself, so the planted cells are judged against its own figures.
+cell-census-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(CELL_CENSUS) $(METRICS_DEF) --eco-report $(ECO_REPORT) $(LEF_ARGS) > $(SELFTEST_DIR)/census.log; \
+		test $$? -le 1 || { cat $(SELFTEST_DIR)/census.log; exit 1; }
+	@$(CELL_CENSUS) $(METRICS_DEF) --eco-report $(ECO_REPORT) --baseline $(SELFTEST_DIR)/census.log $(LEF_ARGS) \
+		> $(SELFTEST_DIR)/census_baseline.log || { cat $(SELFTEST_DIR)/census_baseline.log; exit 1; }
+	@tail -1 $(SELFTEST_DIR)/census_baseline.log
+	$(FAULT) hold-chain $(METRICS_DEF) --out $(SELFTEST_DIR)/hold_chain.def
+	@$(call expect_fail,cell-census,$(CELL_CENSUS) $(SELFTEST_DIR)/hold_chain.def --eco-report $(ECO_REPORT) \
+		--baseline $(SELFTEST_DIR)/census.log $(LEF_ARGS),^cell-census: FAIL.*hold_buffers_scan_in [0-9]+ over)
+	$(FAULT) eco-line $(ECO_REPORT) --out $(SELFTEST_DIR)/eco.rpt
+	@$(call expect_fail,cell-census-eco,$(CELL_CENSUS) $(METRICS_DEF) --eco-report $(SELFTEST_DIR)/eco.rpt $(LEF_ARGS),^cell-census: cannot run: .*cells moved)
+	@echo "cell-census-selftest: the census failed on both bad inputs"

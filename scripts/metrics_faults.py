@@ -120,9 +120,48 @@ def scan_description(source, target):
     print(f"metrics_faults: chain 3 lengthened and chain 15 inverted in {target}")
 
 
+def hold_chain(source, target, count):
+    """Put a chain of hold buffers in front of the scan input of the first scan flop."""
+    text = open(source).read()
+    components = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
+    flop = re.search(r"^\s*- (\S+) SDF\S+ .*?\( (-?\d+) (-?\d+) \) (\S+) ;", components.group(2), re.M)
+    if not flop:
+        sys.exit(f"metrics_faults: no placed scan flop in {source}")
+    name, x, y, orient = flop.groups()
+    nets = re.search(r"^NETS (\d+) ;\n", text, re.M)
+    pin = text.find(f" ( {name} SI )", nets.end())
+    if pin < 0:
+        sys.exit(f"metrics_faults: scan input of {name} is on no net in {source}")
+
+    # Cut the scan input off its net and feed it through the chain
+    buffers = [f"hold_planted_{index}" for index in range(count)]
+    added_nets = []
+    for index, buffer in enumerate(buffers):
+        load = f"( {buffers[index + 1]} A )" if index + 1 < count else f"( {name} SI )"
+        added_nets.append(f"    - hold_planted_net_{index} ( {buffer} Y ) {load} + USE SIGNAL ;\n")
+    text = text[:pin] + f" ( {buffers[0]} A )" + text[pin + len(f" ( {name} SI )"):]
+    added_cells = "".join(f"    - {buffer} BUFx2_ASAP7_75t_L + PLACED ( {x} {y} ) {orient} ;\n" for buffer in buffers)
+    text = text.replace("END COMPONENTS", added_cells + "END COMPONENTS", 1)
+    text = text.replace("END NETS", "".join(added_nets) + "END NETS", 1)
+    text = re.sub(r"(?m)^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) + count} ;", text, 1)
+    text = re.sub(r"(?m)^NETS (\d+) ;", lambda match: f"NETS {int(match.group(1)) + count} ;", text, 1)
+    open(target, "w").write(text)
+    print(f"metrics_faults: {count} hold buffers chained in front of {name}/SI in {target}")
+
+
+def drop_eco_line(source, target, label):
+    """Leave one count line out of an ECO report."""
+    lines = open(source).readlines()
+    kept = [line for line in lines if not line.startswith(label + " ")]
+    if len(kept) != len(lines) - 1:
+        sys.exit(f"metrics_faults: no single line '{label}' in {source}")
+    open(target, "w").writelines(kept)
+    print(f"metrics_faults: '{label}' left out of {target}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["ungate", "slvt", "drop-macros", "slow-tree", "busy-idle", "scan"])
+    parser.add_argument("fault", choices=["ungate", "slvt", "drop-macros", "slow-tree", "busy-idle", "scan", "hold-chain", "eco-line"])
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", nargs="+")
@@ -138,6 +177,10 @@ def main():
         slow_tree(args.inputs[0], args.out, args.lef, "core_clk")
     elif args.fault == "busy-idle":
         busy_idle(args.inputs[0], args.inputs[1], args.out)
+    elif args.fault == "hold-chain":
+        hold_chain(args.inputs[0], args.out, 3)
+    elif args.fault == "eco-line":
+        drop_eco_line(args.inputs[0], args.out, "cells moved")
     else:
         scan_description(args.inputs[0], args.out)
 

@@ -12,6 +12,8 @@ DOMAINS = ("core_clk", "cfg_clk")
 # Reset synchronizers and the two asynchronously cleared port registers
 ASYNCHRONOUS = re.compile(r"^DFFASR")
 SYNCHRONIZER_FIRST_STAGE = "*_sync.first_stage*"
+# Spare flops wait unconnected for a metal-only change
+SPARE = "spare_*"
 
 
 def unescape(name):
@@ -144,7 +146,8 @@ def trace(components, nets):
     for name, master in sorted(components.items()):
         if not is_flop(master):
             continue
-        excluded = ASYNCHRONOUS.match(master) or fnmatch.fnmatchcase(name, SYNCHRONIZER_FIRST_STAGE)
+        excluded = ASYNCHRONOUS.match(master) or fnmatch.fnmatchcase(name, SYNCHRONIZER_FIRST_STAGE) \
+            or fnmatch.fnmatchcase(name, SPARE)
         if excluded:
             if name in on_chain:
                 faults.append(f"{name} is excluded from scan but on chain {on_chain[name]}")
