@@ -120,9 +120,9 @@ There is one Liberty view for each mode and corner. Each view was written in a s
 
 ``scan_mode`` is a static pin in both modes. Every view holds it by case analysis, so no view has an arc on it, and that is expected. Tie it to 0 in functional operation and to 1 for test, and set the same case analysis in your own constraints. ``scan_en`` is held at 0 in the functional views and has no arc there. The shift views leave it free, because it switches between shift and capture cycles, so they carry its setup and hold arcs to both clocks. The scan flops check their scan input whatever ``scan_en`` is, so ``scan_in`` and ``scan_out`` have the same arcs in both views. Use the shift views when you time the chains at 10 ns.
 
-``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps. The functional views reproduce the figures of run r10.
+``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps. The functional views reproduce the figures of run r13.
 
-.. list-table:: Worst difference between view and extracted block, ps (run r10 layout and views)
+.. list-table:: Worst difference between view and extracted block, ps (run r13 layout and views)
    :header-rows: 1
 
    * - View
@@ -131,35 +131,35 @@ There is one Liberty view for each mode and corner. Each view was written in a s
      - Clock to output
      - Insertion
    * - func SS
-     - 1.85
-     - 0.24
-     - -0.57
+     - 1.91
+     - 0.37
      - -0.70
+     - -0.71
    * - func TT
-     - 1.75
-     - 0.28
-     - -0.41
-     - -0.68
-   * - func FF
-     - 1.70
-     - 0.22
-     - 0.38
-     - -0.56
-   * - shift SS
-     - 1.85
-     - 0.24
+     - 1.81
+     - 0.41
+     - -0.59
      - -0.57
-     - -0.69
-   * - shift TT
-     - 1.75
-     - 0.28
-     - -0.41
-     - -0.68
-   * - shift FF
-     - 1.70
-     - 0.22
-     - 0.38
+   * - func FF
+     - 1.84
+     - 0.30
      - -0.56
+     - -0.37
+   * - shift SS
+     - 1.91
+     - 0.37
+     - -0.70
+     - -0.72
+   * - shift TT
+     - 1.81
+     - 0.41
+     - -0.59
+     - -0.63
+   * - shift FF
+     - 1.84
+     - 0.30
+     - -0.56
+     - -0.50
 
 Each view has 6,568 items. ``make views-selftest`` shows the check failing on a functional view with one clock-to-output arc 20 ps slower, on a shift view with a ``scan_in`` setup 20 ps longer and on one with a ``scan_out`` clock-to-output 20 ps slower. The view writer itself fails on a view without clock arcs, and on a shift view in which ``scan_en`` has no setup or hold arc.
 
@@ -168,9 +168,9 @@ Clocks
 
 core_clk runs at 889 ps in functional mode and cfg_clk at 4 ns. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
 
-The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 234.9 ps on average and 259.6 ps at most (run r10, ``make clock-latency``).
+The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 223.3 ps on average and 244.6 ps at most (run r13, ``make clock-latency``).
 
-.. list-table:: Clock insertion in the views, ps (run r10 layout and views)
+.. list-table:: Clock insertion in the views, ps (run r13 layout and views)
    :header-rows: 1
 
    * - Corner
@@ -179,29 +179,29 @@ The views carry the engine's own clock insertion as clock tree arcs on the clock
      - cfg_clk earliest
      - cfg_clk latest
    * - SS
-     - 158.0
-     - 235.4
-     - 68.5
-     - 74.1
+     - 147.3
+     - 216.3
+     - 68.6
+     - 74.3
    * - TT
-     - 121.2
-     - 177.2
-     - 52.2
-     - 56.7
+     - 112.8
+     - 164.6
+     - 52.0
+     - 56.8
    * - FF
-     - 100.8
-     - 144.3
-     - 43.0
-     - 47.2
+     - 93.7
+     - 136.1
+     - 42.6
+     - 47.5
 
-The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period. Timed from the functional views alone, two abutted engines have at least +481.0 ps of setup and +153.5 ps of hold slack at SS, and +656.1 ps and +75.8 ps at FF, on all 267 links (run r10, ``make abut``).
+The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period. Timed from the functional views alone, two abutted engines have at least +431.0 ps of setup and +130.0 ps of hold slack at SS, and +640.1 ps and +62.3 ps at FF, on all 267 links (run r13, ``make abut``).
 
 Resets and row-level rules
 --------------------------
 
 Each domain has its own active-low reset, asserted asynchronously and released inside the engine. Hold ``core_rst_n`` low for at least 8 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk cycles. A core reset clears the forward path of the factor stream and both factor buffers, so reset the core of every engine of a row together with the row scheduler. A cfg reset alone leaves the core and its registers as they are.
 
-In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 397.0 ps for ``core_rst_n`` and 194.9 ps for ``cfg_rst_n`` at SS (run r10 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
+In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 450.8 ps for ``core_rst_n`` and 191.4 ps for ``cfg_rst_n`` at SS (run r13 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
 
 The row scheduler sends each offset as 263 beats with the header last and at least 16 cycles between the six scale beats. It counts the ``res_free`` credits of all eight engines of its row before it loads a buffer again. An engine that has no pair for an offset must still be sent a release-only descriptor, or the row never gets its credit.
 
@@ -210,9 +210,11 @@ Scan
 
 There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_clk. Shift with ``scan_en`` and ``scan_mode`` at 1. Every scan flop stores its scan input and drives its inverted output, so each chain inverts at every flop. The scan description gives, for each chain, its scan input and output, its length, the inversion from ``scan_in`` to each flop and from each flop to ``scan_out``, and the order of the flops. The reset synchronizers and the two asynchronously cleared port registers, ``chg_ready`` and ``ctl_ack``, are not on a chain.
 
-``scan_en`` is buffered inside the engine to every scan flop and every clock gate, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
+The chains are stitched once the clock tree is built. Each core_clk chain takes the flops of whole leaves of the tree in a stripe of the die, about 649 flops, and visits the leaves from the latest to the earliest clock arrival. A shift path therefore stays on one leaf or goes to a leaf that is clocked no later, and the chains need few hold cells (68 in run r13). The order changes with every layout, so take it from the scan description of the release and never from an earlier one.
 
-.. list-table:: Scan pins in the shift views, ps (run r10 layout and views)
+``scan_en`` reaches every scan flop and every clock gate through a buffer tree of six levels inside the engine: a buffer at the pin, one in the middle of the core, and then 2, 12, 70 and 420 buffers, each leaf buffer driving at most 24 pins. Its insertion delay is about 300 ps at SS, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
+
+.. list-table:: Scan pins in the shift views, ps (run r13 layout and views)
    :header-rows: 1
 
    * - Arc
@@ -220,43 +222,43 @@ There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_
      - TT
      - FF
    * - ``scan_en`` setup to core_clk
-     - 1109.7
-     - 757.6
-     - 586.5
+     - 251.9
+     - 189.9
+     - 155.0
    * - ``scan_en`` hold to core_clk
-     - 137.1
-     - 110.3
-     - 91.7
+     - 32.8
+     - 28.3
+     - 23.5
    * - ``scan_en`` setup to cfg_clk
-     - 709.8
-     - 507.6
-     - 418.7
+     - 270.0
+     - 206.8
+     - 170.5
    * - ``scan_en`` hold to cfg_clk
-     - -179.7
-     - -137.7
-     - -113.2
+     - -130.5
+     - -100.0
+     - -85.6
    * - ``scan_in`` setup, chains 0 to 14
-     - -42.5
-     - -42.7
-     - -42.0
+     - 14.5
+     - -7.9
+     - -17.9
    * - ``scan_in`` hold, chains 0 to 14
-     - 137.8
-     - 111.6
-     - 95.4
+     - 156.7
+     - 115.7
+     - 95.2
    * - ``scan_in[15]`` setup and hold
-     - 38.3 and 13.3
-     - 21.5 and 13.8
-     - 15.1 and 13.3
+     - 21.0 and 36.7
+     - 9.5 and 28.1
+     - 2.4 and 26.6
    * - ``scan_out`` clock to output, chains 0 to 14, earliest and latest
-     - 292.8 and 383.7
-     - 217.5 and 281.1
-     - 173.0 and 222.0
+     - 288.9 and 396.1
+     - 214.8 and 286.5
+     - 172.6 and 224.7
    * - ``scan_out[15]`` clock to output, earliest and latest
-     - 281.5 and 291.2
-     - 199.3 and 206.1
-     - 151.4 and 157.4
+     - 250.9 and 257.2
+     - 178.5 and 183.2
+     - 136.9 and 140.4
 
-If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time by 77.7 ps at FF before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
+If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time by 77.4 ps at FF before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
 
 Spare cells
 -----------
@@ -308,7 +310,7 @@ The layout holds 416 spare cells for a metal-only change, in 16 clusters of 26. 
 
 Every instance name begins with ``spare_``, followed by the cluster, the kind of cell and a number within the cluster, for example ``spare_lanes_west_south_nand2x1_0``. The tie cells are named like the other spares (``spare_lanes_west_south_tielox1_0``), and their nets ``spare_<cluster>_low_<n>``. A script therefore finds all of them with ``get_cells spare_*``, and ``make cell-census`` counts them by master.
 
-The clusters below are the bounding boxes of their cells in the final DEF of this build, in um from the south-west corner of the die.
+The clusters below are the bounding boxes of their cells in the final DEF of run r13, in um from the south-west corner of the die.
 
 .. list-table:: Spare clusters as built
    :header-rows: 1
@@ -319,43 +321,43 @@ The clusters below are the bounding boxes of their cells in the final DEF of thi
      - y
    * - ``lanes_west_south``
      - lanes 0 to 7, south
-     - 59.1 to 65.1
-     - 23.8 to 24.8
+     - 59.2 to 64.9
+     - 23.5 to 24.8
    * - ``lanes_west_middle``
      - lanes 0 to 7, middle band
      - 59.2 to 65.1
      - 64.5 to 65.9
    * - ``lanes_west_north``
      - lanes 0 to 7, north
-     - 59.1 to 64.8
+     - 59.1 to 64.9
      - 99.4 to 100.7
    * - ``lanes_east_south``
      - lanes 8 to 15, south
-     - 199.3 to 204.6
+     - 199.4 to 204.6
      - 23.8 to 24.8
    * - ``lanes_east_middle``
      - lanes 8 to 15, middle band
-     - 199.1 to 204.6
-     - 64.8 to 65.9
+     - 199.0 to 205.2
+     - 64.8 to 66.1
    * - ``lanes_east_north``
      - lanes 8 to 15, north
-     - 198.9 to 204.7
-     - 99.4 to 100.7
+     - 198.9 to 204.6
+     - 99.6 to 100.7
    * - ``band_edge_west``
      - middle band, between ``u_bank_t0_b0`` and ``u_bank_t1_b0``
-     - 25.2 to 30.9
+     - 25.2 to 31.3
      - 65.6 to 67.0
    * - ``band_west``
      - middle band, between ``u_bank_t0_b1`` and ``u_bank_t1_b1``
-     - 93.1 to 98.7
-     - 65.3 to 67.0
+     - 93.1 to 98.8
+     - 65.1 to 67.8
    * - ``band_east``
      - middle band, between ``u_bank_t0_b2`` and ``u_bank_t1_b2``
      - 165.0 to 170.7
-     - 65.3 to 67.0
+     - 65.3 to 67.2
    * - ``band_edge_east``
      - middle band, between ``u_bank_t0_b3`` and ``u_bank_t1_b3``
-     - 233.1 to 238.6
+     - 233.0 to 238.6
      - 65.6 to 66.7
    * - ``centre_west``
      - centre column, middle band
@@ -382,11 +384,11 @@ The clusters below are the bounding boxes of their cells in the final DEF of thi
      - 139.3 to 144.7
      - 7.8 to 8.9
 
-Every spare input is tied low by a tie cell of its own cluster, which drives at most 12 inputs, and every spare output is left open. The gates and tie cells are under dont_touch, so no repair step sizes or removes them, and placement repair warns that their tie cells drive many pins. The flops are not under dont_touch, because the clock tree builder stops on a register under dont_touch when it moves the clock pin to a leaf net. Their D is tied low and their CLK was joined to core_clk before the clock tree was built. Each spare flop therefore has a leaf of the core_clk tree and the same insertion delay as the other registers. In this build 11 leaf buffers drive spare flops alone. The spare flops are not scan flops and lie on no chain, so the scan description and ``make flowcheck`` leave every ``spare_*`` flop out. The sign-off structure and equivalence checks accept the spares without an ``[[allow]]`` entry.
+Every spare input is tied low by a tie cell of its own cluster, which drives at most 12 inputs, and every spare output is left open. The gates and tie cells are under dont_touch, so no repair step sizes or removes them, and placement repair warns that their tie cells drive many pins. The flops are not under dont_touch, because the clock tree builder stops on a register under dont_touch when it moves the clock pin to a leaf net. Their D is tied low and their CLK was joined to core_clk before the clock tree was built. Each spare flop therefore has a leaf of the core_clk tree and the same insertion delay as the other registers. In run r13, 9 leaf buffers drive spare flops alone. The spare flops are not scan flops and lie on no chain, so the scan description and ``make flowcheck`` leave every ``spare_*`` flop out. The sign-off structure and equivalence checks accept the spares without an ``[[allow]]`` entry.
 
 To use spares in a metal-only change, take the cells from the cluster nearest the logic that changes. Release each one with ``unset_dont_touch``, disconnect the inputs that you need from the tie net and connect them and the output to the new nets. Leave unused inputs on the tie net. For a new register bit, connect D and QN of a spare flop and keep its clock as it is. QN drives the complement of the stored bit. Then destroy the wires of every touched net and route those nets again, so that the cells and the base layers stay as they are.
 
 Power
 -----
 
-With the M9 supply pins held ideal and 3 mW for each active memory, the static drop inside the macro is 1.94% of the supply on the sustained workload (run r10, an estimate). The drop in your grid adds to it, so the levels above have 1.06% of the 3% limit left. The workload draws 86.3 mW, of which 61.7 mW is the memories' estimate and 24.6 mW the standard cells. With clocks running and no traffic the standard cells draw 2.25 mW, 9.2% of their power on the workload (run r10, ``make idle-power``).
+With the M9 supply pins held ideal and 3 mW for each active memory, the static drop inside the macro is 1.94% of the supply on the sustained workload (run r13, an estimate). The drop in your grid adds to it, so the levels above have 1.06% of the 3% limit left. The workload draws 86.3 mW, of which 61.7 mW is the memories' estimate and 24.6 mW the standard cells. With clocks running and no traffic the standard cells draw 2.25 mW, 9.2% of their power on the workload (run r10, ``make idle-power``).

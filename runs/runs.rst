@@ -126,3 +126,23 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r10
      - ``r11_release.rst``
+   * - r12
+     - 1e0b69e to 9772301
+     - ECO stage, each stage rerun per change
+     - +28.7 (ECO stage)
+     - 0
+     - +5.1 (FF, ECO stage)
+     - 0
+     - 0
+     - 457 hold cells, 41,882 cells
+     - ``r12_hold_at_cause.rst``
+   * - r13
+     - c738f93
+     - whole sign-off, PASS, and the own checks
+     - +40.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 709 hold cells, 42,421 cells with 416 spares, 60.0%
+     - ``r13_release_candidate.rst``

@@ -11,22 +11,22 @@ bilby_m2l,bench_rank24_pair_cycles,192
 bilby_m2l,bench_rank28_pair_cycles,224
 bilby_m2l,bench_workload_end_ns,6773.73
 bilby_m2l,bench_workload_start_ns,1311.72
-bilby_m2l,cell_area_um2,7580.67
+bilby_m2l,cell_area_um2,7114.57
 bilby_m2l,core_area_um2,33963.2
 bilby_m2l,die_area_um2,34813.9
 bilby_m2l,excepted_endpoints,2262
 bilby_m2l,exceptions,20
-bilby_m2l,hold_slack_ns,0.006193
+bilby_m2l,hold_slack_ns,0.00614
 bilby_m2l,max_delays_ns,14.889
 bilby_m2l,pair_cycles_times_lanes,4096
 bilby_m2l,period_ns,0.889
-bilby_m2l,power_mw,86.3071
+bilby_m2l,power_mw,86.0025
 bilby_m2l,rank12_cycles_times_lanes,1536
 bilby_m2l,rank16_cycles_times_lanes,2048
 bilby_m2l,rank20_cycles_times_lanes,2560
 bilby_m2l,rank24_cycles_times_lanes,3072
 bilby_m2l,rank28_cycles_times_lanes,3584
-bilby_m2l,setup_slack_ns,0.022904
+bilby_m2l,setup_slack_ns,0.040549
 bilby_m2l,synth_cells,36052
 bilby_m2l,timed_endpoints,45006
-bilby_m2l,wire_length_um,486101
+bilby_m2l,wire_length_um,490853

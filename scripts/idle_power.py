@@ -34,6 +34,7 @@ def main():
     parser.add_argument("workload_report")
     parser.add_argument("idle_report")
     parser.add_argument("--max-pct", type=float, default=15.0)
+    parser.add_argument("--max-workload-mw", type=float, default=None)
     args = parser.parse_args()
 
     try:
@@ -55,6 +56,11 @@ def main():
     print(f"FIGURE idle_power_pct {share:.2f}")
     verdict = "PASS" if share <= args.max_pct else "FAIL"
     print(f"idle-power: {verdict}, idle standard-cell power is {share:.2f}% of the workload's, limit at most {args.max_pct:g}%")
+    if args.max_workload_mw is not None:
+        within = workload <= args.max_workload_mw
+        print(f"idle-power: {'PASS' if within else 'FAIL'}, workload standard-cell power {workload:.2f} mW, limit at most {args.max_workload_mw:g} mW")
+        if not within:
+            verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
 
 

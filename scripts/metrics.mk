@@ -21,6 +21,8 @@ FLOORPLAN_TOLERANCE_PCT := 2
 CLOCK_MAX_LATENCY_PS := 350
 CLOCK_MAX_SKEW_PS := 80
 IDLE_MAX_PCT := 15
+# Standard-cell power of the workload in release 1.1, at most that of release 1.0
+WORKLOAD_MAX_MW := 24.59
 # Cell census of the final layout: cells, hold cells, hold cells before scan inputs, ECO changes
 CENSUS_MAX_CELLS := 44000
 CENSUS_MAX_HOLD := 2500
@@ -42,7 +44,7 @@ SLVT_SHARE = python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT)
 UTILIZATION = python3 scripts/utilization.py
 CLOCK_LATENCY = CLOCK_MAX_LATENCY_PS=$(CLOCK_MAX_LATENCY_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
 	openroad -threads $(METRICS_THREADS) -no_splash -exit scripts/clock_latency.tcl
-IDLE_POWER = python3 scripts/idle_power.py --max-pct $(IDLE_MAX_PCT)
+IDLE_POWER = python3 scripts/idle_power.py --max-pct $(IDLE_MAX_PCT) --max-workload-mw $(WORKLOAD_MAX_MW)
 SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(METRICS_NETLIST) --models $(SCAN_MODELS) \
 	--macros $(SCAN_MACROS) --simulator "$(SCAN_SIM)"
 CELL_CENSUS = python3 scripts/cell_census.py --max-cells $(CENSUS_MAX_CELLS) --max-hold $(CENSUS_MAX_HOLD) \
@@ -115,6 +117,8 @@ metrics-selftest: cell-census-selftest
 	@$(call expect_fail,clock-latency,CLOCK_DEF=$(SELFTEST_DIR)/slow_tree.def $(CLOCK_LATENCY),^clock-latency: FAIL)
 	$(FAULT) busy-idle $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json --out $(SELFTEST_DIR)/busy_idle.json
 	@$(call expect_fail,idle-power,$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(SELFTEST_DIR)/busy_idle.json,^idle-power: FAIL)
+	$(FAULT) hot-workload $(POWER_DIR)/workload/report.json --out $(SELFTEST_DIR)/hot_workload.json
+	@$(call expect_fail,workload-power,$(IDLE_POWER) $(SELFTEST_DIR)/hot_workload.json $(POWER_DIR)/idle/report.json,^idle-power: FAIL.*workload standard-cell power)
 	$(FAULT) scan $(SCAN_DESCRIPTION) --out $(SELFTEST_DIR)/bad.scan
 	@$(call expect_fail,scan-shift,$(SCAN_SHIFT) --scan $(SELFTEST_DIR)/bad.scan --out $(SELFTEST_DIR)/scan,SCAN chain +3 .* wrong)
 	@grep -E 'SCAN chain 15 .* wrong' $(SELFTEST_DIR)/scan-shift.log

@@ -101,6 +101,14 @@ def busy_idle(workload, idle, target):
     print(f"metrics_faults: {target} carries the workload's power")
 
 
+def hot_workload(workload, target, extra_mw):
+    """A workload report whose standard cells draw more power."""
+    report = json.load(open(workload))
+    report["checks"]["power"]["figures"]["power_mw"]["value"] += extra_mw
+    json.dump(report, open(target, "w"), indent=1)
+    print(f"metrics_faults: {target} draws {extra_mw} mW more in its standard cells")
+
+
 def scan_description(source, target):
     """Lengthen chain 3 by one flop and flip the output inversion of chain 15."""
     lines = open(source).read().splitlines(keepends=True)
@@ -161,7 +169,7 @@ def drop_eco_line(source, target, label):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["ungate", "slvt", "drop-macros", "slow-tree", "busy-idle", "scan", "hold-chain", "eco-line"])
+    parser.add_argument("fault", choices=["ungate", "slvt", "drop-macros", "slow-tree", "busy-idle", "hot-workload", "scan", "hold-chain", "eco-line"])
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", nargs="+")
@@ -177,6 +185,8 @@ def main():
         slow_tree(args.inputs[0], args.out, args.lef, "core_clk")
     elif args.fault == "busy-idle":
         busy_idle(args.inputs[0], args.inputs[1], args.out)
+    elif args.fault == "hot-workload":
+        hot_workload(args.inputs[0], args.out, 1.0)
     elif args.fault == "hold-chain":
         hold_chain(args.inputs[0], args.out, 3)
     elif args.fault == "eco-line":

@@ -4,39 +4,51 @@ BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run r10: the factor banks of buffer 0 along the north edge and of buffer 1 along the south edge, the lanes in the middle band, the charge and scale memories in the centre column, the factor stream pins on the west and east edges.
+The picture is the routed design of run r13: the factor banks of buffer 0 along the north edge and of buffer 1 along the south edge, the lanes in the middle band, the charge and scale memories in the centre column, the factor stream pins on the west and east edges.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block, built from commit efe7e13. In run r11 a clean clone of that commit, with an empty build folder and HOME, rebuilt every stage with `make signoff`, which gave SIGNOFF PASS with 28 checks in func and shift at SS, TT and FF and passed all twelve own checks in 26 minutes, and `signoff run --release` on the same build gave SIGNOFF PASS too. Its figures equal those of run r10 (commit 4d21719, recorded with `--record`). The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory. `signoff/pending` is empty, so nothing stands open against the sign-off.
+Release 1.1 keeps the RTL, the reference model, the test cases and the testbench of release 1.0 and changes the layout only. Its hold cells sit at their cause: the scan chains are stitched again on the clock tree, leaf by leaf from later to earlier clock arrival, and hold repair pads only the ends that miss. The scan enable is a designed buffer tree, 416 spare cells are placed for a metal-only change, and the ECO stage times the routed block on the sign-off extraction and changes only what misses. Run r13 (commit c738f93) gave SIGNOFF PASS with 28 checks in func and shift at SS, TT and FF, and all twelve own checks of `make signoff` passed. The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory. `tb/pending` is empty, so nothing stands open against the sign-off.
+
+| Release | Commit | What changed |
+|---|---|---|
+| 1.0 | efe7e13 | sliced V passes: 8 cycles a pair per unit of rank at ranks 12 to 32, views for func and shift, M9 supply pins |
+| 1.1 | RELEASE_PENDING | layout only: scan chains on the clock tree, hold padding only at misses, a designed scan enable tree, 416 spare cells, ECO on the sign-off extraction |
+
+The spare cells are the only cells of the layout that serve no function. `doc/integration.rst` gives their mix, their places and how a metal-only change uses them.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks, release bars too | r11 |
-| Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | r10, bench `workload` |
-| Cycles per pair at rank 12 | 1,536 / LANES = 96 | 96 | r10, bench `ranks` |
-| Cycles per pair at rank 16 | 2,048 / LANES = 128 | 128 | r10, bench `ranks` |
-| Cycles per pair at rank 20 | 2,560 / LANES = 160 | 160 | r10, bench `ranks` |
-| Cycles per pair at rank 24 | 3,072 / LANES = 192 | 192 | r10, bench `ranks` |
-| Cycles per pair at rank 28 | 3,584 / LANES = 224 | 224 | r10, bench `ranks` |
-| Lanes | 8 to 16 | 16 | r10, bench `workload` |
-| Die | 264.222 x 131.760 um, the outline of the RTL freeze | 34,814 um2 | r10 |
-| Setup slack, func at SS | 0 ps at least | +22.9 ps (estimate through memories) | r10 |
-| Hold slack, func at FF | 0 ps at least | +6.2 ps | r10 |
-| Insertion delay and skew of core_clk at SS | 350 ps and 80 ps | 259.6 ps and 38.0 ps | r10, `make clock-latency` |
-| Idle standard-cell power | 15% of the workload's | 9.2% (2.25 mW) | r10, `make idle-power` |
-| Flops behind clock gates | 85% | 98.0% (9,623 of 9,816) | r10, `make gated-share` |
-| SLVT share of cells | 35% | 5.6% | r10, `make slvt-share` |
-| Static IR drop | 3% per rail | 1.94% (estimate) | r10 |
-| Utilization at the floorplan | about 55% at the frozen outline | 56.0% | r10, `make utilization` |
-| Liberty against extracted timing, func and shift | 10 ps | 1.85 ps at worst (setup) | r10, `make views-check` |
-| Two abutted engines from the views | no negative slack at SS and FF | setup +481.0 ps, hold +75.8 ps at worst | r10, `make abut` |
-| Scan chains that shift | 16 of 16 | 16 of 16 (9,808 flops) | r10, `make scan-shift` |
-| Synthesized cells | about 32,000 (ceiling 64,000) | 36,052 | r10 |
-| Coverage, lines and branches | 90% | 100% and 100% | r10 |
-| Mutants caught | 85% overall, 70% in control | 29 of 30, 19 of 20 | r10 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r13 |
+| Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | r13, bench `workload` |
+| Cycles per pair at rank 12 | 1,536 / LANES = 96 | 96 | r13, bench `ranks` |
+| Cycles per pair at rank 16 | 2,048 / LANES = 128 | 128 | r13, bench `ranks` |
+| Cycles per pair at rank 20 | 2,560 / LANES = 160 | 160 | r13, bench `ranks` |
+| Cycles per pair at rank 24 | 3,072 / LANES = 192 | 192 | r13, bench `ranks` |
+| Cycles per pair at rank 28 | 3,584 / LANES = 224 | 224 | r13, bench `ranks` |
+| Lanes | 8 to 16 | 16 | r13, bench `workload` |
+| Die | 264.222 x 131.760 um, the outline of the RTL freeze | 34,814 um2 | r13 |
+| Utilization | 53% at the RTL freeze, the outline then fixed | 53.3% at the freeze (r05); 56.0% at the floorplan and 60.0% routed after the sliced V passes | r13, `make utilization` |
+| Setup slack, func at SS | 0 ps at least | +40.5 ps (estimate through memories) | r13 |
+| Hold slack, func at FF | the flow's 5 ps margin | +6.1 ps | r13 |
+| Hold cells | 2,500 at most, 400 before scan inputs | 709, 68 before scan inputs (7,293 and 4,106 in release 1.0) | r13, `make cell-census` |
+| Routed standard cells, spares included | 44,000 | 42,421 (48,374 in release 1.0) | r13, `make cell-census` |
+| Cells changed by the ECO stage | 50 | 44 (1,849 in release 1.0) | r13, `make cell-census` |
+| Spare cells | about 1% of the cells | 416 | r13, `make cell-census` |
+| Standard-cell power of the workload | 24.59 mW, that of release 1.0 | 24.28 mW | r13, `make idle-power` |
+| Insertion delay and skew of core_clk at SS | 350 ps and 80 ps | 244.6 ps and 36.3 ps | r13, `make clock-latency` |
+| Idle standard-cell power | 15% of the workload's | 10.2% (2.48 mW) | r13, `make idle-power` |
+| Flops behind clock gates | 85% | 97.7% (9,623 of 9,848, spares included) | r13, `make gated-share` |
+| SLVT share of cells | 35% | 7.3% | r13, `make slvt-share` |
+| Static IR drop | 3% per rail | 1.94% (estimate) | r13 |
+| Liberty against extracted timing, func and shift | 10 ps | 1.91 ps at worst (setup) | r13, `make views-check` |
+| Two abutted engines from the views | no negative slack at SS and FF | setup +431.0 ps, hold +62.3 ps at worst | r13, `make abut` |
+| Scan chains that shift | 16 of 16 | 16 of 16 (9,808 flops) | r13, `make scan-shift` |
+| Synthesized cells | about 32,000 (ceiling 64,000) | 36,052 | r13 |
+| Coverage, lines and branches | 90% | 100% and 100% | r13 |
+| Mutants caught | 85% overall, 70% in control | 29 of 30, 19 of 20 | r13 |
 
 Below rank 9 the next pair's weighting binds the interval instead of the MAC array (76 to 87 cycles at ranks 1 to 8), and a rank that is not a multiple of 4 takes as long as the next multiple of 4. The specification gives the interval and the pairs per offset that hide a load for every rank, and the bench `ranks` checks every rank against it.
 
@@ -44,7 +56,7 @@ Below rank 9 the next pair's weighting binds the interval instead of the MAC arr
 
 The test command is `make ci`. It runs the reference model's self-test, the lane-count check, the sign-off command on the testbench, coverage and mutants, the flow through placement, the equivalence check of the placed netlist, the floorplan check with its self-test and the early sign-off run, and closes with a count of passed and failed steps. It takes about 5 minutes on 8 cores.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, runs the whole sign-off (about 15 minutes on 8 cores, after about 2 minutes of layout) and then the project's own checks of what the sign-off command leaves out: scan shift, clock latency, idle power, gated flops, SLVT share, utilization, the four-state reset check, the views against extracted timing and the abutted pair. `make handoff` collects GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, SDC for each mode and the scan description in `build/handoff/`, with the commit in `COMMIT.txt`, and fails if any view is missing or empty. After routing, the ECO stage (`flow/eco.tcl`) times the routed block on extracted wires and repairs only what misses a margin or a limit, and reports what it changed in `build/eco/reports/eco.rpt`. Each layout stage keeps a database under `build/` and reruns only when the content of its inputs changes.
+`make signoff` rebuilds every stage from a clean checkout to GDS, runs the whole sign-off (about 15 minutes on 8 cores, after about 5 minutes of layout) and then the project's own checks of what the sign-off command leaves out: scan shift, clock latency, idle and workload power, gated flops, SLVT share, utilization, the cell census (routed cells, hold cells, spares and ECO changes), the four-state reset check, the views against extracted timing and the abutted pair. `make handoff` collects GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, SDC for each mode and the scan description in `build/handoff/`, with the commit in `COMMIT.txt`, and fails if any view is missing or empty. After routing, the ECO stage (`flow/eco.tcl`) times the routed block on wires extracted as the sign-off extracts them (`flow/extract.tcl`), repairs only the ends and nets that miss a margin or a limit, and lists those ends and every change in `build/eco/reports/eco.rpt`. Each layout stage keeps a database under `build/` and reruns only when the content of its inputs changes.
 
 The project needs the installed sign-off command `signoff`, which judges every check of the release, and the tools named in `tools/README.rst` (synthesis, place and route, simulation and equivalence), with OpenROAD, Yosys, Verilator and KLayout. `.ci/run` installs the system packages that it uses.
 
@@ -61,8 +73,11 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - Ranks 1 to 8 take 76 to 87 cycles a pair, more than 8 cycles per unit of rank, because the one scale macro's read slots bind the next pair's weighting. No lock goal covers these ranks.
 - Only 16 lanes elaborate. The sliced V passes are built on four groups of four lanes.
 - The memories are the platform's fakeram7 macros with a typical-only Liberty view and no layout, so their timing, power and drop are estimates, and LVS takes them as black boxes.
-- Hold at FF has 6.2 ps of margin in the block alone; a top timed flat may read a few ps less.
+- Hold at FF has 6.1 ps of margin in the block alone; a top timed flat may read a few ps less. The ECO stage aims at 6 ps, because the sign-off timer read up to 0.4 ps less than the flow's timer on the same wires.
+- Most of the 709 hold cells (478 that drive data pins) sit behind the data input ports and the memory inputs. The input budgets start at the mean clock arrival, while the registers that take the ports are clocked 20 to 35 ps later behind their clock gates (run r12). Clocking those registers early was not tried.
+- The routing stage pads hold 3 ps past the margin, because its global routes read the port inputs' hold up to 7 ps better than the extraction. The ECO stage still changes 44 cells, close to its limit of 50.
 - The sign-off RTL check settles 802 of 32,070 compare points by random cycles, not by proof.
+- The spare flops are plain flops on the core_clk tree and on no scan chain, so a register bit added from them is not scanned.
 - Two mutants survive, both judged equivalent by reasoning (runs r05 and r10).
 - `scan_mode` must not change while a reset is asserted, since the reset bypass can then pulse the asynchronous clears of `chg_ready` and `ctl_ack`.
 
@@ -78,5 +93,5 @@ The project needs the installed sign-off command `signoff`, which judges every c
 | `flow/` | one layout script per stage, with the settings of every stage in `flow/settings.tcl` |
 | `tools/` | command lines of the tools, the synthesis script and the tool notes |
 | `scripts/` | the project's own checks and measurements |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | the table of runs, their records and the recorded sign-off figures |
