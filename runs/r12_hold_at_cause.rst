@@ -95,4 +95,6 @@ Ends under the margin before repair, at the clock tree stage of commit 5eb3a8f (
 
 A whole sign-off of commit 9772301 (``signoff run signoff/bilby_m2l.toml -j 8``, 15 minutes) passed every check but the record, whose cell area had fallen from 7,580.7 to 7,075.6 um2. It read hold at FF at +4.7 ps, which led to the ECO target of 6 ps. The sign-off of the release is recorded in r13.
 
-Not tried: clocking the port-input registers ahead of the mean, which would move their hold cost to the paths behind them (the charge queue feeds the charge memory, whose inputs need the 40 ps lead), and a cost model that weighs the distance between leaves against their arrival when the chain order is chosen.
+Trial, not adopted: the clock gates of the port-input registers (the four west gates of the factor loader and the three entry gates of the charge queue) were moved to earlier tree nets, so that their input registers came 25 ps ahead of the register mean at SS, on commit 6800d40 in a build folder of its own. Before repair, data ends under the margin fell from 489 to 310, and the ECO stage changed 11 cells instead of 44. But the hold cells after the ECO stage rose from 709 to 1,363, most of them behind the moved registers, whose outputs now launch early into the forward path and the staging slices, and setup at SS fell from +39.9 to +23.4 ps in the ECO stage's timing. The port inputs therefore keep their delay cells. The script of the trial was not committed.
+
+Not tried: a cost model that weighs the distance between leaves against their arrival when the chain order is chosen.

@@ -74,7 +74,7 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - Only 16 lanes elaborate. The sliced V passes are built on four groups of four lanes.
 - The memories are the platform's fakeram7 macros with a typical-only Liberty view and no layout, so their timing, power and drop are estimates, and LVS takes them as black boxes.
 - Hold at FF has 6.1 ps of margin in the block alone; a top timed flat may read a few ps less. The ECO stage aims at 6 ps, because the sign-off timer read up to 0.4 ps less than the flow's timer on the same wires.
-- Most of the 709 hold cells (478 that drive data pins) sit behind the data input ports and the memory inputs. The input budgets start at the mean clock arrival, while the registers that take the ports are clocked 20 to 35 ps later behind their clock gates (run r12). Clocking those registers early was not tried.
+- Most of the 709 hold cells (478 that drive data pins) sit behind the data input ports and the memory inputs. The input budgets start at the mean clock arrival, while the registers that take the ports are clocked 20 to 35 ps later behind their clock gates (run r12). Clocking their gates 25 ps ahead of the mean cut the ECO stage to 11 cells but raised the hold cells to 1,363, behind the registers that then launched early, so it was not adopted (run r12).
 - The routing stage pads hold 3 ps past the margin, because its global routes read the port inputs' hold up to 7 ps better than the extraction. The ECO stage still changes 44 cells, close to its limit of 50.
 - The sign-off RTL check settles 802 of 32,070 compare points by random cycles, not by proof.
 - The spare flops are plain flops on the core_clk tree and on no scan chain, so a register bit added from them is not scanned.
