@@ -146,3 +146,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - 709 hold cells, 42,421 cells with 416 spares, 60.0%
      - ``r13_release_candidate.rst``
+   * - r14
+     - 6800d40, clean clone
+     - make signoff and --release, PASS
+     - +40.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - as r13
+     - ``r14_release.rst``

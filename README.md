@@ -8,12 +8,12 @@ The picture is the routed design of run r13: the factor banks of buffer 0 along 
 
 ## Release 1.1
 
-Release 1.1 keeps the RTL, the reference model, the test cases and the testbench of release 1.0 and changes the layout only. Its hold cells sit at their cause: the scan chains are stitched again on the clock tree, leaf by leaf from later to earlier clock arrival, and hold repair pads only the ends that miss. The scan enable is a designed buffer tree, 416 spare cells are placed for a metal-only change, and the ECO stage times the routed block on the sign-off extraction and changes only what misses. Run r13 (commit c738f93) gave SIGNOFF PASS with 28 checks in func and shift at SS, TT and FF, and all twelve own checks of `make signoff` passed. The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory. `tb/pending` is empty, so nothing stands open against the sign-off.
+Release 1.1 keeps the RTL, the reference model, the test cases and the testbench of release 1.0 and changes the layout only. Its hold cells sit at their cause: the scan chains are stitched again on the clock tree, leaf by leaf from later to earlier clock arrival, and hold repair pads only the ends that miss. The scan enable is a designed buffer tree, 416 spare cells are placed for a metal-only change, and the ECO stage times the routed block on the sign-off extraction and changes only what misses. It is built from commit 6800d40. In run r14 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, rebuilt every stage with `make signoff`, which gave SIGNOFF PASS with 29 checks in func and shift at SS, TT and FF and passed all twelve own checks in 36 minutes, and `signoff run --release` on the same build gave SIGNOFF PASS too. Its figures equal those of run r13 (commit c738f93, the same layout, recorded with `--record`). The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory. `tb/pending` is empty, so nothing stands open against the sign-off.
 
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | efe7e13 | sliced V passes: 8 cycles a pair per unit of rank at ranks 12 to 32, views for func and shift, M9 supply pins |
-| 1.1 | RELEASE_PENDING | layout only: scan chains on the clock tree, hold padding only at misses, a designed scan enable tree, 416 spare cells, ECO on the sign-off extraction |
+| 1.1 | 6800d40 | layout only: scan chains on the clock tree, hold padding only at misses, a designed scan enable tree, 416 spare cells, ECO on the sign-off extraction |
 
 The spare cells are the only cells of the layout that serve no function. `doc/integration.rst` gives their mix, their places and how a metal-only change uses them.
 
@@ -21,7 +21,7 @@ The spare cells are the only cells of the layout that serve no function. `doc/in
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks | r13 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars too | r14 |
 | Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | r13, bench `workload` |
 | Cycles per pair at rank 12 | 1,536 / LANES = 96 | 96 | r13, bench `ranks` |
 | Cycles per pair at rank 16 | 2,048 / LANES = 128 | 128 | r13, bench `ranks` |
