@@ -177,7 +177,27 @@ Every output comes from a register through buffers only. A transfer on a valid/r
 Factor stream
 -------------
 
-The factor stream has no backpressure. A beat is present in every core_clk cycle in which ``fac_in_valid`` is high. It leaves on the ``fac_out`` ports exactly three cycles later, with the same valid, beat, tag and data, whatever the engine does with it. While ``fac_out_valid`` is low, the other ``fac_out`` ports hold an unspecified value. Beats that arrive while the core is in reset are not forwarded, and the forward path is empty when the core reset ends.
+The factor stream has no backpressure. A beat is present in every core_clk cycle in which ``fac_in_valid`` is high. It leaves on the ``fac_out`` ports exactly three cycles later, with the same valid, beat, tag and data, whatever the engine does with it, unless forwarding is turned off (see Forward-off control below). While ``fac_out_valid`` is low, the other ``fac_out`` ports hold an unspecified value. Beats that arrive while the core is in reset are not forwarded, and the forward path is empty when the core reset ends.
+
+The forward path has three register stages, west, centre and east. A beat that is on ``fac_in`` in cycle ``t`` is in the west stage in cycle ``t + 1``, in the centre stage in cycle ``t + 2`` and in the east stage, which drives ``fac_out``, in cycle ``t + 3``. The engine loads its buffers from the west and centre stages.
+
+Forward-off control
+~~~~~~~~~~~~~~~~~~~
+
+The east-most engine of a row forwards every beat to no neighbour. Setting CONTROL.FWD_OFF (added in release 1.2) stops its east stage, to save the power of that stage and of the ``fac_out`` drivers. While FWD_OFF is 1, the east stage takes no beat: ``fac_out_valid`` is low, and ``fac_out_beat``, ``fac_out_tag`` and ``fac_out_data`` hold the last beat that left. The west and centre stages run as before, so loading, errors, counters, pairs and results are the same as with FWD_OFF at 0. With FWD_OFF at 0 the forward path is that of release 1.1. While ``scan_mode`` is 1, FWD_OFF has no effect, so test patterns see the forward path of release 1.1.
+
+The east stage decides on each beat in the cycle in which the beat is in the centre stage, by the value of FWD_OFF in that cycle. A write to CONTROL that is carried out in core_clk cycle ``k`` changes FWD_OFF from cycle ``k + 1``. So, for a write carried out in cycle ``k``:
+
+- Beats that arrived on ``fac_in`` up to cycle ``k - 2`` follow the old value. A beat that is in the east stage in cycle ``k + 1`` still leaves then.
+- Beats that arrived from cycle ``k - 1`` on follow the new value.
+- When FWD_OFF is set, the last beat leaves in cycle ``k + 1`` at the latest, and ``fac_out_valid`` is low from cycle ``k + 2``. When it is cleared, the first beat that leaves again is the one that arrived in cycle ``k - 1`` or later, in cycle ``k + 2`` at the earliest.
+- A write of the value that FWD_OFF already holds changes nothing.
+
+Cycle ``k`` lies after ``ctl_req`` rises and before ``ctl_ack`` rises. Every beat that arrives before ``ctl_req`` rises therefore follows the old value, every beat that arrives after ``ctl_ack`` rises follows the new one, and in between the beats switch from the old to the new value once, in order of arrival.
+
+The east neighbour of an engine sees the stream stop or start between two beats. If FWD_OFF is set in the middle of a load, the neighbour receives a load cut before its header. If it is cleared in the middle of a load, the neighbour receives the rest of the load, which its header closes as a short load (buffer rule 4, ERROR.SHORT0 or SHORT1).
+
+FWD_OFF is for the east-most engine of a row only. On any other engine it cuts the stream to every engine east of it. A load cut before its header leaves those engines' buffer FILLING for ever, and no error bit is set. Their descriptors for that buffer wait at the head of the queue (buffer rule 5), no ``res_free`` pulse comes for it, and the row hangs until it is reset. In each of those engines TABLE0 or TABLE1 shows the buffer in state 1 (FILLING) with a beat count below 263 that no longer changes, STATUS shows the same state and a nonzero descriptor count with bit 4 low once the pairs ahead have finished, and ERROR stays as it was. A row reset, the core reset of every engine in the row, ends the hang and clears FWD_OFF.
 
 .. list-table:: Beat format
    :header-rows: 1
@@ -364,6 +384,10 @@ Register map
      - CLEAR
      - write
      - bit 0 clears PAIRS, bit 1 clears BEATS, bit 2 clears DROPS; reads 0
+   * - 0x005
+     - CONTROL
+     - read and write
+     - added in release 1.2: bit 0 FWD_OFF, 1 stops the east stage of the forward path (see Forward-off control); bits 31..1 read 0 and ignore writes
    * - 0x008
      - PAIRS
      - read
@@ -391,6 +415,7 @@ Where a control access and the engine meet on one register in the same core_clk 
 
 - ERROR: a write of 1 and a new error on the same bit leave the bit set.
 - Counters: a clear and an event in the same cycle leave the counter at 0, and that event is not counted.
+- CONTROL: the engine never changes it. A write carried out in cycle ``k`` decides on the beat that is in the centre stage in cycle ``k + 1`` and on every later one, while the beat in the centre stage in cycle ``k`` follows the old value. A read returns FWD_OFF as it stands in the cycle in which the access is carried out.
 - The offset table is read-only to the control port. A read returns the entry as it stands in the core_clk cycle in which the access is carried out, so it shows the state before or after a loader update of that cycle, never a mix of the two.
 
 Resets
@@ -402,7 +427,7 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 - From the moment ``core_rst_n`` falls, ``chg_ready`` is low, and ``res_valid``, ``res_free`` and ``fac_out_valid`` are low from the next rising edge of core_clk.
-- The forward path, both factor buffers (to FREE), the staging register, the charge queue, the sequencer, the result FIFO, ERROR, SCRATCH and the counters are cleared. Beats, charges and results in flight are lost.
+- The forward path, both factor buffers (to FREE), the staging register, the charge queue, the sequencer, the result FIFO, ERROR, SCRATCH, CONTROL and the counters are cleared, so beats are forwarded again after a core reset. Beats, charges and results in flight are lost.
 - A control request is held until the core reset has ended and is then carried out on the cleared registers and acknowledged. A request whose access had been done before the reset is done again.
 - Because the forward path and the buffer states are cleared, the core of an engine is reset only together with its row scheduler and the other engines of its row.
 - ``chg_ready`` may rise from the third core_clk cycle after ``core_rst_n`` rises. A beat offered in the first cycle after the reset ends waits for it.
@@ -411,7 +436,7 @@ Config reset alone
 ~~~~~~~~~~~~~~~~~~
 
 - From the moment ``cfg_rst_n`` falls, ``ctl_ack`` is low. The cfg side forgets the request in progress.
-- The register file, the counters and all core logic are unchanged.
+- The register file (CONTROL included), the counters and all core logic are unchanged.
 - A write in progress when ``cfg_rst_n`` falls is carried out at most once: it may or may not have taken effect. You repeat it after the reset.
 - A request raised in the first cfg_clk cycle after the reset ends is carried out normally, once the acknowledge of any earlier request has fallen on the core side. The cfg side takes no request before the fifth rising edge of cfg_clk after ``cfg_rst_n`` rises, so ``ctl_ack`` rises no earlier than the eighth.
 
