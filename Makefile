@@ -8,7 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 export BUILD_DIR := $(BUILD)
 
-RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 LIB_FILES := $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files $$macro_lib_files]' | tclsh)
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
@@ -47,8 +48,8 @@ endef
 
 # Synthesis
 synth:
-	$(call stage,synth,$(RTL_FILES) $(wildcard design.json) tools/synth.tcl constraints/$(DESIGN)_func.sdc,Synthesis,$(BUILD)/synth/$(DESIGN).v,\
-		test -n "$(RTL_FILES)" || { echo "synth: design.json lists no RTL files"; exit 1; }; \
+	$(call stage,synth,$(RTL_FILES) $(wildcard $(DESIGN_JSON)) tools/synth.tcl constraints/$(DESIGN)_func.sdc,Synthesis,$(BUILD)/synth/$(DESIGN).v,\
+		test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }; \
 		RTL_FILES="$(RTL_FILES)" $(SYNTH) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
 		$(call check_log,$(BUILD)/synth/synth.log,$(SYNTH_MISSES)); \
 		python3 tools/unit_cells.py $(BUILD)/synth/cells_by_module.rpt | tee $(BUILD)/synth/cells_by_unit.rpt)
@@ -226,3 +227,25 @@ ci:
 	test $$failed -eq 0
 
 include flow/views.mk
+
+# Release 1.2: the forward-off control, as one patch on the RTL, model and bench of release 1.1
+ECO1 := $(BUILD)/eco1
+ECO1_SRC := $(ECO1)/src
+ECO1_PATCH := eco/release_1_2.patch
+ECO1_COPIED := design.json $(shell find rtl tb model tests -type f 2>/dev/null)
+
+.PHONY: eco1-src eco1-synth
+
+eco1-src: $(ECO1_SRC)/design.json
+
+# Copy the sources of release 1.1 and apply the patch to the copy
+$(ECO1_SRC)/design.json: $(ECO1_PATCH) $(ECO1_COPIED) scripts/patched_design.py
+	rm -rf $(ECO1_SRC)
+	@mkdir -p $(ECO1_SRC)
+	cp -r rtl tb model tests design.json $(ECO1_SRC)/
+	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_PATCH)
+	python3 scripts/patched_design.py $(ECO1_SRC)
+
+# Synthesize the patched RTL into its own folder
+eco1-synth: eco1-src
+	$(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN_JSON=$(ECO1_SRC)/design.json synth
