@@ -1,10 +1,12 @@
 # Testbench runs in the simulators
 
+# BENCH_ROOT holds rtl/ and tb/: the project, or a patched copy of them
+BENCH_ROOT     ?= .
 BENCH_TOP      := bilby_m2l_tb
-BENCH_DIR      := build/tb
-BENCH_SOURCES  := $(wildcard rtl/*.sv) $(wildcard tb/macros/*.sv) $(wildcard tb/cells/*.sv) \
-                  tb/bilby_m2l_tb.sv
-BENCH_HEADERS  := $(wildcard tb/*.svh)
+BENCH_DIR      ?= build/tb
+BENCH_SOURCES  := $(wildcard $(BENCH_ROOT)/rtl/*.sv) $(wildcard $(BENCH_ROOT)/tb/macros/*.sv) \
+                  $(wildcard $(BENCH_ROOT)/tb/cells/*.sv) $(BENCH_ROOT)/tb/bilby_m2l_tb.sv
+BENCH_HEADERS  := $(wildcard $(BENCH_ROOT)/tb/*.svh)
 # A run is TEST or TEST.SEED
 BENCH_RUNS     := workload idle ranks random random.2 random.3 review control errors resets xcheck
 BENCH_PERIOD   := 0.889
@@ -20,7 +22,7 @@ POPPY          ?= poppy
 $(BENCH_DIR)/obj/$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_HEADERS)
 	mkdir -p $(BENCH_DIR)
 	$(VERILATOR) --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  -Wno-ZERODLY --timescale 1ns/1ps --top-module $(BENCH_TOP) -Itb -Mdir $(BENCH_DIR)/obj \
+	  -Wno-ZERODLY --timescale 1ns/1ps --top-module $(BENCH_TOP) -I$(BENCH_ROOT)/tb -Mdir $(BENCH_DIR)/obj \
 	  -o $(BENCH_TOP) $(BENCH_SOURCES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || (tail -40 $(BENCH_DIR)/build.log; exit 1)
 
@@ -44,7 +46,7 @@ bench-verilator: bench-build
 # Four-state runs
 $(BENCH_DIR)/poppy.f: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' +incdir+tb --timescale 1ns/1ps $(BENCH_SOURCES) > $@
+	printf '%s\n' +incdir+$(BENCH_ROOT)/tb --timescale 1ns/1ps $(BENCH_SOURCES) > $@
 
 bench-poppy: $(BENCH_DIR)/poppy.f
 	@mkdir -p $(BENCH_DIR)/poppy; status=0; \
