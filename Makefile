@@ -15,6 +15,13 @@ SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
 .DEFAULT_GOAL := all
 
+# Routed layout that the scan description, the views and the hand-off are taken from, with
+# the stage that makes it and the targets that finish it
+LAYOUT_DIR ?= $(BUILD)/final
+LAYOUT_STAMP ?= $(LAYOUT_DIR)/inputs.sha256
+LAYOUT_STAGE ?= final
+LAYOUT_TARGETS ?= gds scandef
+
 include tools/tools.mk
 include tools/bench.mk
 include scripts/metrics.mk
@@ -116,13 +123,13 @@ gds: final
 		|| { tail -5 $(BUILD)/gds/gds.log; exit 1; }; tail -2 $(BUILD)/gds/gds.log)
 
 # Scan description for chip integration, traced in the final DEF
-scandef: final
-	python3 scripts/scan_chains.py $(BUILD)/final/$(DESIGN).def --description $(BUILD)/final/$(DESIGN).scan
+scandef: $(LAYOUT_STAGE)
+	python3 scripts/scan_chains.py $(LAYOUT_DIR)/$(DESIGN).def --description $(LAYOUT_DIR)/$(DESIGN).scan
 
-# Cut chain 0 in a copy of the final DEF and expect the trace to fail
-scandef-selftest: final
+# Cut chain 0 in a copy of the routed DEF and expect the trace to fail
+scandef-selftest: $(LAYOUT_STAGE)
 	@mkdir -p $(BUILD)/flowcheck
-	python3 scripts/scan_chains.py $(BUILD)/final/$(DESIGN).def --break-chain $(BUILD)/flowcheck/cut_chain.def
+	python3 scripts/scan_chains.py $(LAYOUT_DIR)/$(DESIGN).def --break-chain $(BUILD)/flowcheck/cut_chain.def
 	@if python3 scripts/scan_chains.py $(BUILD)/flowcheck/cut_chain.def > $(BUILD)/flowcheck/cut_chain.log 2>&1; then \
 		cat $(BUILD)/flowcheck/cut_chain.log; echo "scandef-selftest: the cut chain was not caught"; exit 1; fi
 	@grep -m1 MISS $(BUILD)/flowcheck/cut_chain.log
@@ -172,23 +179,35 @@ signoff-function:
 signoff-early: place
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-# Every stage, the project's own checks of the layout, then the whole sign-off
-# Every stage, the whole sign-off run, then the project's own checks of what it leaves out
+# Own checks of what the sign-off command leaves out, for each level
 SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest xcheck xcheck-bad \
-	views views-check abut views-selftest handoff
-signoff: eco gds scandef
-	@mkdir -p $(BUILD)/own; status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	views views-check abut views-selftest views-handoff
+ECO1_OWN := scandef-selftest metrics metrics-selftest xcheck xcheck-bad \
+	views views-check abut views-selftest views-handoff
+
+# $(call signoff_level,CONFIG,STEPS,LOG FOLDER,VARIABLES): the whole sign-off of one level, then its own checks
+signoff_level = mkdir -p $(3); status=0; \
+	signoff run $(1) -j $(SIGNOFF_JOBS) || status=1; \
 	passed=0; failed=0; \
-	for step in $(SIGNOFF_OWN); do \
-		if $(MAKE) --no-print-directory $$step > $(BUILD)/own/$$step.log 2>&1; then \
+	for step in $(2); do \
+		if $(MAKE) --no-print-directory $(4) $$step > $(3)/$$step.log 2>&1; then \
 			passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 		else \
-			failed=$$((failed + 1)); status=1; echo "signoff: $$step FAILED, see $(BUILD)/own/$$step.log"; \
+			failed=$$((failed + 1)); status=1; echo "signoff: $$step FAILED, see $(3)/$$step.log"; \
 		fi; \
 	done; \
-	grep -h '^FIGURE' $(BUILD)/own/*.log | sort -u; \
-	echo "$$passed passed, $$failed failed"; \
+	grep -h '^FIGURE' $(3)/*.log | sort -u; \
+	echo "signoff: $(1) and $$passed own checks passed, $$failed failed"; \
+	test $$status -eq 0
+
+# Release 1.1 from every stage, then the ECO of release 1.2 on its layout, each signed off with its own checks
+signoff: eco gds scandef
+	@status=0; \
+	echo "signoff: release 1.1"; \
+	{ $(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OWN),$(BUILD)/own,HANDOFF=$(BUILD)/handoff_1.1); } || status=1; \
+	echo "signoff: release 1.2"; \
+	$(MAKE) --no-print-directory $(ECO1_VARS) eco1-gds scandef || status=1; \
+	{ $(call signoff_level,$(ECO1_CONFIG),$(ECO1_OWN),$(ECO1)/own,$(ECO1_VARS)); } || status=1; \
 	exit $$status
 
 # Reference model self-test and the generated cases against their generator
@@ -212,7 +231,7 @@ lanes-check:
 	@echo "lanes-check: 16 elaborates, 8 and 12 stop"
 
 # Continuous integration: every step runs, and the summary counts the misses
-CI_STEPS := model-test lanes-check signoff-function place equiv flowcheck flowcheck-selftest signoff-early
+CI_STEPS := model-test lanes-check signoff-function eco1-function place equiv flowcheck flowcheck-selftest signoff-early
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -234,7 +253,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/release_1_2.patch
 ECO1_COPIED := design.json $(shell find rtl tb model tests -type f 2>/dev/null)
 
-.PHONY: eco1-src eco1-synth
+.PHONY: eco1-src eco1-synth eco1-function handoff
 
 eco1-src: $(ECO1_SRC)/design.json
 
@@ -249,3 +268,19 @@ $(ECO1_SRC)/design.json: $(ECO1_PATCH) $(ECO1_COPIED) scripts/patched_design.py
 # Synthesize the patched RTL into its own folder
 eco1-synth: eco1-src
 	$(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN_JSON=$(ECO1_SRC)/design.json synth
+
+# Sign-off configuration of release 1.2, and the variables that point the own checks at its layout
+ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+ECO1_VARS = SIGNOFF_CONFIG=$(ECO1_CONFIG) LAYOUT_DIR=$(ECO1)/final LAYOUT_STAGE=eco1 LAYOUT_TARGETS="eco1-gds scandef" \
+	VIEWS_DIR=$(ECO1)/views HANDOFF=$(BUILD)/handoff METRICS_DIR=$(ECO1)/metrics \
+	METRICS_NETLIST=$(ECO1)/final/$(DESIGN).v METRICS_DEF=$(ECO1)/final/$(DESIGN).def \
+	CLOCK_SPEF=$(ECO1)/final/$(DESIGN).spef SCAN_DESCRIPTION=$(ECO1)/final/$(DESIGN).scan \
+	FWD_OFF_RUN=workload_fwd_off BENCH_ROOT=$(ECO1_SRC) BENCH_DIR=$(ECO1)/tb
+
+# Views of release 1.2 for chip integration
+handoff: eco1-src
+	$(MAKE) --no-print-directory $(ECO1_VARS) views-handoff
+
+# Bench, coverage and mutants of the patched RTL
+eco1-function: eco1-src
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_function

@@ -1,6 +1,6 @@
 # BILBY-M2L hand-off views
 
-# The routed design comes from 'make final', which these targets don't run.
+# The routed design comes from the layout stage in LAYOUT_DIR, which these targets don't run.
 VIEWS_DIR := $(BUILD)/views
 VIEWS_SOURCE := $(VIEWS_DIR)/source
 VIEWS_MODES := func shift
@@ -16,31 +16,31 @@ VIEWS_SHIFT_SDC := constraints/$(DESIGN)_views_shift.sdc constraints/$(DESIGN)_s
 VIEWS_INPUTS := $(VIEWS_SOURCE)/$(DESIGN).odb flow/settings.tcl scripts/views_common.tcl
 VIEWS_REPORTED := ^(FIGURE|MISS|Error|views:|compare_views:.*(PASS|FAIL|untimed)|abut_pair:.*(PASS|FAIL)|supply_pins:)
 
-.PHONY: views abut views-check views-selftest views-supply handoff
+.PHONY: views abut views-check views-selftest views-supply views-handoff
 
 # Run one session at a time, each on its own share of threads
-.NOTPARALLEL: views abut views-check views-selftest views-supply handoff
-views abut views-check views-selftest views-supply handoff $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
+.NOTPARALLEL: views abut views-check views-selftest views-supply views-handoff
+views abut views-check views-selftest views-supply views-handoff $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
 
 views: $(VIEWS_LEF) $(VIEWS_LIBS)
 
 # Copy the routed design before each run, because the layout flow may rewrite build/final meanwhile
-$(VIEWS_SOURCE)/$(DESIGN).odb: $(BUILD)/final/$(DESIGN).odb $(BUILD)/final/$(DESIGN).spef
+$(VIEWS_SOURCE)/$(DESIGN).odb: $(LAYOUT_DIR)/$(DESIGN).odb $(LAYOUT_DIR)/$(DESIGN).spef
 	@mkdir -p $(VIEWS_SOURCE)
-	@stamp=$$(cat $(BUILD)/final/inputs.sha256 2>/dev/null); \
-	test -n "$$stamp" || { echo "views: $(BUILD)/final is incomplete, run make final"; exit 1; }; \
+	@stamp=$$(cat $(LAYOUT_STAMP) 2>/dev/null); \
+	test -n "$$stamp" || { echo "views: $(LAYOUT_DIR) is incomplete, run make $(LAYOUT_STAGE)"; exit 1; }; \
 	for kind in odb spef; do \
-		cp $(BUILD)/final/$(DESIGN).$$kind $(VIEWS_SOURCE)/$(DESIGN).$$kind.part || exit 1; \
+		cp $(LAYOUT_DIR)/$(DESIGN).$$kind $(VIEWS_SOURCE)/$(DESIGN).$$kind.part || exit 1; \
 	done; \
-	if [ "$$(cat $(BUILD)/final/inputs.sha256 2>/dev/null)" != "$$stamp" ] \
-		|| ! cmp -s $(BUILD)/final/$(DESIGN).odb $(VIEWS_SOURCE)/$(DESIGN).odb.part \
-		|| ! cmp -s $(BUILD)/final/$(DESIGN).spef $(VIEWS_SOURCE)/$(DESIGN).spef.part; then \
-		rm -f $(VIEWS_SOURCE)/*.part; echo "views: $(BUILD)/final changed while it was copied, run again"; exit 1; \
+	if [ "$$(cat $(LAYOUT_STAMP) 2>/dev/null)" != "$$stamp" ] \
+		|| ! cmp -s $(LAYOUT_DIR)/$(DESIGN).odb $(VIEWS_SOURCE)/$(DESIGN).odb.part \
+		|| ! cmp -s $(LAYOUT_DIR)/$(DESIGN).spef $(VIEWS_SOURCE)/$(DESIGN).spef.part; then \
+		rm -f $(VIEWS_SOURCE)/*.part; echo "views: $(LAYOUT_DIR) changed while it was copied, run again"; exit 1; \
 	fi; \
 	mv $(VIEWS_SOURCE)/$(DESIGN).spef.part $(VIEWS_SOURCE)/$(DESIGN).spef; \
 	mv $(VIEWS_SOURCE)/$(DESIGN).odb.part $(VIEWS_SOURCE)/$(DESIGN).odb; \
 	(cd $(VIEWS_SOURCE) && sha256sum $(DESIGN).odb $(DESIGN).spef) > $(VIEWS_SOURCE)/source.sha256; \
-	echo "views: copied the routed design of $(BUILD)/final"
+	echo "views: copied the routed design of $(LAYOUT_DIR)"
 
 # $(call views_run,MODE,CORNER,OUTPUTS,ENVIRONMENT): one view, removed again on any failure
 views_run = mkdir -p $(VIEWS_DIR); log=$(VIEWS_DIR)/views_$(1)_$(2).log; \
@@ -174,16 +174,16 @@ views-selftest: $(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_LEF) \
 		$(VIEWS_SELFTEST)/covered_pins.log,^MISS .*blockage)
 
 # Hand-off views for chip integration, all from the views and the final layout of one build
-HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := $(addprefix $(BUILD)/final/$(DESIGN).,gds v spef scan) $(VIEWS_LEF) $(VIEWS_LIBS) \
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_FILES := $(addprefix $(LAYOUT_DIR)/$(DESIGN).,gds v spef scan) $(VIEWS_LEF) $(VIEWS_LIBS) \
 	constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 
-handoff: gds scandef views
+views-handoff: $(LAYOUT_TARGETS) views
 	@for file in $(HANDOFF_FILES); do \
 		test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
-	@(cd $(BUILD)/final && sha256sum $(DESIGN).odb $(DESIGN).spef) | cmp -s - $(VIEWS_SOURCE)/source.sha256 \
-		|| { echo "handoff: the views were not written from the layout in $(BUILD)/final, run make views"; exit 1; }
+	@(cd $(LAYOUT_DIR) && sha256sum $(DESIGN).odb $(DESIGN).spef) | cmp -s - $(VIEWS_SOURCE)/source.sha256 \
+		|| { echo "handoff: the views were not written from the layout in $(LAYOUT_DIR), run make views"; exit 1; }
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
 	cp $(HANDOFF_FILES) $(HANDOFF)/
@@ -193,7 +193,7 @@ handoff: gds scandef views
 		if [ -z "$$changes" ]; then echo "tree clean"; \
 		else echo "tree modified, $$(echo "$$changes" | wc -l) paths changed or untracked"; fi; \
 		echo "build $(BUILD)"; \
-		echo "layout inputs $$(cat $(BUILD)/final/inputs.sha256)"; \
+		echo "layout $(LAYOUT_DIR), inputs $$(cat $(LAYOUT_STAMP))"; \
 	} > $(HANDOFF)/COMMIT.txt
 	@cat $(HANDOFF)/COMMIT.txt
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS

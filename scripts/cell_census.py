@@ -11,12 +11,14 @@ import design_files
 
 LEFT_OUT = ("FILLER*", "TAPCELL*", "fakeram*")
 SPARE = "spare_*"
+TIE = "TIE*"
 ECO_LINES = ("cells inserted", "cells resized", "cells removed", "cells moved")
 LIMITS = (
     ("routed_cells", "max_cells"),
     ("hold_buffers", "max_hold"),
     ("hold_buffers_scan_in", "max_hold_scan_in"),
     ("eco_changed_cells", "max_eco"),
+    ("spares_used", "max_spares_used"),
 )
 
 
@@ -120,6 +122,7 @@ def main():
     parser.add_argument("--max-hold", type=int, default=2500)
     parser.add_argument("--max-hold-scan-in", type=int, default=400)
     parser.add_argument("--max-eco", type=int, default=50)
+    parser.add_argument("--max-spares-used", type=int, default=40)
     parser.add_argument("--baseline", help="census log whose figures replace the limits, so that any growth fails")
     args = parser.parse_args()
     hold_patterns = args.hold_pattern or ["hold*", "eco_hold*"]
@@ -193,6 +196,19 @@ def main():
                 if owner not in reaches:
                     stack.append((owner, False))
     scan_in = sum(1 for name in hold if reaches[name])
+
+    # A spare is in use once a signal net other than a tie net or its own clock joins it to another pin
+    spare_names = {name for name in routed if fnmatch.fnmatchcase(name, SPARE)}
+    ties = {name for name in spare_names if fnmatch.fnmatchcase(components[name], TIE)}
+    used = set()
+    for terms in nets.values():
+        if len(terms) < 2:
+            continue
+        if any(owner in ties for owner, _ in terms):
+            if any(owner not in spare_names for owner, _ in terms):
+                used |= {owner for owner, _ in terms if owner in ties}
+            continue
+        used |= {owner for owner, pin in terms if owner in spare_names and pin != "CLK"}
     eco_changed = sum(eco.values())
 
     # Report
@@ -205,12 +221,15 @@ def main():
         print(f"    {master:<26} {count:6d}")
     for label in ECO_LINES:
         print(f"  ECO {label:<18} {eco[label]:6d}")
+    for name in sorted(used):
+        print(f"  spare in use: {name} ({components[name]})")
     figures = {
         "routed_cells": len(routed),
         "hold_buffers": len(hold),
         "hold_buffers_scan_in": scan_in,
         "spare_cells": sum(spares.values()),
         "eco_changed_cells": eco_changed,
+        "spares_used": len(used),
     }
     for name, value in figures.items():
         print(f"FIGURE {name} {value}")

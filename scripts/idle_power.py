@@ -35,20 +35,31 @@ def main():
     parser.add_argument("idle_report")
     parser.add_argument("--max-pct", type=float, default=15.0)
     parser.add_argument("--max-workload-mw", type=float, default=None)
+    parser.add_argument("--fwd-off-report", help="report.json of the workload run with FWD_OFF at 1")
+    parser.add_argument("--min-saving-mw", type=float, default=None,
+                        help="least cell power that FWD_OFF at 1 must save against the workload")
     args = parser.parse_args()
+    if (args.fwd_off_report is None) != (args.min_saving_mw is None):
+        print("idle-power: cannot run: --fwd-off-report and --min-saving-mw go together")
+        return 2
 
     try:
         workload, workload_inputs = cell_power(args.workload_report)
         idle, idle_inputs = cell_power(args.idle_report)
+        others = [(args.idle_report, idle_inputs)]
+        if args.fwd_off_report:
+            fwd_off, fwd_off_inputs = cell_power(args.fwd_off_report)
+            others.append((args.fwd_off_report, fwd_off_inputs))
     except ValueError as error:
         print(f"idle-power: cannot run: {error}")
         return 2
 
-    # Both runs must have read the same layout, constraints and sources
-    differ = sorted(name for name in set(workload_inputs) & set(idle_inputs) if workload_inputs[name] != idle_inputs[name])
-    if differ or not workload_inputs or set(workload_inputs) != set(idle_inputs):
-        print(f"idle-power: cannot run: the two reports come from different inputs {differ[:5]}")
-        return 2
+    # Every run must have read the same layout, constraints and sources
+    for path, inputs in others:
+        differ = sorted(name for name in set(workload_inputs) & set(inputs) if workload_inputs[name] != inputs[name])
+        if differ or not workload_inputs or set(workload_inputs) != set(inputs):
+            print(f"idle-power: cannot run: {path} and the workload come from different inputs {differ[:5]}")
+            return 2
 
     share = 100.0 * idle / workload
     print(f"FIGURE workload_cell_power_mw {workload:.4f}")
@@ -60,6 +71,15 @@ def main():
         within = workload <= args.max_workload_mw
         print(f"idle-power: {'PASS' if within else 'FAIL'}, workload standard-cell power {workload:.2f} mW, limit at most {args.max_workload_mw:g} mW")
         if not within:
+            verdict = "FAIL"
+    if args.fwd_off_report:
+        saving = workload - fwd_off
+        print(f"FIGURE fwd_off_cell_power_mw {fwd_off:.4f}")
+        print(f"FIGURE fwd_off_saving_mw {saving:.4f}")
+        enough = saving >= args.min_saving_mw
+        print(f"idle-power: {'PASS' if enough else 'FAIL'}, FWD_OFF at 1 saves {saving:.3f} mW of standard-cell power "
+              f"({workload:.3f} against {fwd_off:.3f} mW), limit at least {args.min_saving_mw:g} mW")
+        if not enough:
             verdict = "FAIL"
     return 0 if verdict == "PASS" else 1
 

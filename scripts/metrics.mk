@@ -28,6 +28,10 @@ CENSUS_MAX_CELLS := 44000
 CENSUS_MAX_HOLD := 2500
 CENSUS_MAX_HOLD_SCAN_IN := 400
 CENSUS_MAX_ECO := 50
+CENSUS_MAX_SPARES_USED := 40
+# Bench run with FWD_OFF at 1, for a level that has one, and the power it must save
+FWD_OFF_RUN ?=
+FWD_OFF_MIN_SAVING_MW := 0.40
 
 # SPEF for the clock run: the final stage's own extraction, else none and an estimate from placement
 CLOCK_SPEF ?= $(if $(filter final,$(METRICS_STAGE)),$(BUILD)/final/$(DESIGN).spef)
@@ -48,7 +52,7 @@ IDLE_POWER = python3 scripts/idle_power.py --max-pct $(IDLE_MAX_PCT) --max-workl
 SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(METRICS_NETLIST) --models $(SCAN_MODELS) \
 	--macros $(SCAN_MACROS) --simulator "$(SCAN_SIM)"
 CELL_CENSUS = python3 scripts/cell_census.py --max-cells $(CENSUS_MAX_CELLS) --max-hold $(CENSUS_MAX_HOLD) \
-	--max-hold-scan-in $(CENSUS_MAX_HOLD_SCAN_IN) --max-eco $(CENSUS_MAX_ECO)
+	--max-hold-scan-in $(CENSUS_MAX_HOLD_SCAN_IN) --max-eco $(CENSUS_MAX_ECO) --max-spares-used $(CENSUS_MAX_SPARES_USED)
 FAULT = python3 scripts/metrics_faults.py
 
 .PHONY: metrics gated-share slvt-share utilization clock-latency idle-power scan-shift cell-census metrics-selftest \
@@ -81,12 +85,15 @@ utilization:
 clock-latency:
 	CLOCK_DEF=$(METRICS_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_LATENCY)
 
-# The sign-off power check on the workload and on the idle run
+# The sign-off power check on the workload and on the idle run, and with FWD_OFF at 1 where the level has it
+FWD_OFF_ARGS = $(if $(FWD_OFF_RUN),--fwd-off-report $(POWER_DIR)/$(FWD_OFF_RUN)/report.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW))
+
 idle-power:
 	@mkdir -p $(POWER_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(METRICS_THREADS) --only power --out $(POWER_DIR)/workload
 	signoff run $(SIGNOFF_CONFIG) -j $(METRICS_THREADS) --only power -D workload=idle --out $(POWER_DIR)/idle
-	$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json
+	$(if $(FWD_OFF_RUN),signoff run $(SIGNOFF_CONFIG) -j $(METRICS_THREADS) --only power -D workload=$(FWD_OFF_RUN) --out $(POWER_DIR)/$(FWD_OFF_RUN))
+	$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json $(FWD_OFF_ARGS)
 
 scan-shift:
 	$(SCAN_SHIFT) --scan $(SCAN_DESCRIPTION) --out $(METRICS_DIR)/scan/$(METRICS_STAGE)
@@ -119,12 +126,15 @@ metrics-selftest: cell-census-selftest
 	@$(call expect_fail,idle-power,$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(SELFTEST_DIR)/busy_idle.json,^idle-power: FAIL)
 	$(FAULT) hot-workload $(POWER_DIR)/workload/report.json --out $(SELFTEST_DIR)/hot_workload.json
 	@$(call expect_fail,workload-power,$(IDLE_POWER) $(SELFTEST_DIR)/hot_workload.json $(POWER_DIR)/idle/report.json,^idle-power: FAIL.*workload standard-cell power)
+	$(if $(FWD_OFF_RUN),$(FAULT) hot-workload $(POWER_DIR)/$(FWD_OFF_RUN)/report.json --out $(SELFTEST_DIR)/hot_fwd_off.json)
+	$(if $(FWD_OFF_RUN),@$(call expect_fail,fwd-off-power,$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json \
+		--fwd-off-report $(SELFTEST_DIR)/hot_fwd_off.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW),^idle-power: FAIL.*FWD_OFF at 1 saves))
 	$(FAULT) scan $(SCAN_DESCRIPTION) --out $(SELFTEST_DIR)/bad.scan
 	@$(call expect_fail,scan-shift,$(SCAN_SHIFT) --scan $(SELFTEST_DIR)/bad.scan --out $(SELFTEST_DIR)/scan,SCAN chain +3 .* wrong)
 	@grep -E 'SCAN chain 15 .* wrong' $(SELFTEST_DIR)/scan-shift.log
 	@echo "metrics-selftest: every measurement failed on its bad input"
 
-# Chain three hold buffers in front of a scan input, and drop a line of the ECO report
+# Chain three hold buffers in front of a scan input, join spare outputs, and drop a line of the ECO report
 # The good layout may miss the census limits itself, so the planted cells are judged against its own figures.
 cell-census-selftest:
 	@mkdir -p $(SELFTEST_DIR)
@@ -136,6 +146,9 @@ cell-census-selftest:
 	$(FAULT) hold-chain $(METRICS_DEF) --out $(SELFTEST_DIR)/hold_chain.def
 	@$(call expect_fail,cell-census,$(CELL_CENSUS) $(SELFTEST_DIR)/hold_chain.def --eco-report $(ECO_REPORT) \
 		--baseline $(SELFTEST_DIR)/census.log $(LEF_ARGS),^cell-census: FAIL.*hold_buffers_scan_in [0-9]+ over)
+	$(FAULT) use-spares $(METRICS_DEF) --out $(SELFTEST_DIR)/use_spares.def
+	@$(call expect_fail,cell-census-spares,$(CELL_CENSUS) $(SELFTEST_DIR)/use_spares.def --eco-report $(ECO_REPORT) \
+		--baseline $(SELFTEST_DIR)/census.log $(LEF_ARGS),^cell-census: FAIL.*spares_used [0-9]+ over)
 	$(FAULT) eco-line $(ECO_REPORT) --out $(SELFTEST_DIR)/eco.rpt
 	@$(call expect_fail,cell-census-eco,$(CELL_CENSUS) $(METRICS_DEF) --eco-report $(SELFTEST_DIR)/eco.rpt $(LEF_ARGS),^cell-census: cannot run: .*cells moved)
-	@echo "cell-census-selftest: the census failed on both bad inputs"
+	@echo "cell-census-selftest: the census failed on every bad input"

@@ -157,6 +157,21 @@ def hold_chain(source, target, count):
     print(f"metrics_faults: {count} hold buffers chained in front of {name}/SI in {target}")
 
 
+def use_spares(source, target, count):
+    """Join the outputs of spare gates in pairs, so that COUNT spares look used."""
+    text = open(source).read()
+    gates = re.findall(r"(?m)^\s*- (spare_\S+) (?:INV|BUF|NAND2|NOR2)\S* ", text)
+    if len(gates) < count:
+        sys.exit(f"metrics_faults: only {len(gates)} spare gates in {source}")
+    pairs = [gates[index:index + 2] for index in range(0, count, 2)]
+    added = "".join(f"    - spare_planted_net_{index} ( {first} Y ) ( {second} Y ) + USE SIGNAL ;\n"
+                    for index, (first, second) in enumerate(pairs))
+    text = text.replace("END NETS", added + "END NETS", 1)
+    text = re.sub(r"(?m)^NETS (\d+) ;", lambda match: f"NETS {int(match.group(1)) + len(pairs)} ;", text, 1)
+    open(target, "w").write(text)
+    print(f"metrics_faults: {2 * len(pairs)} spare outputs joined in pairs in {target}")
+
+
 def drop_eco_line(source, target, label):
     """Leave one count line out of an ECO report."""
     lines = open(source).readlines()
@@ -169,7 +184,7 @@ def drop_eco_line(source, target, label):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["ungate", "slvt", "drop-macros", "slow-tree", "busy-idle", "hot-workload", "scan", "hold-chain", "eco-line"])
+    parser.add_argument("fault", choices=["ungate", "slvt", "drop-macros", "slow-tree", "busy-idle", "hot-workload", "scan", "hold-chain", "eco-line", "use-spares"])
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", nargs="+")
@@ -189,6 +204,8 @@ def main():
         hot_workload(args.inputs[0], args.out, 1.0)
     elif args.fault == "hold-chain":
         hold_chain(args.inputs[0], args.out, 3)
+    elif args.fault == "use-spares":
+        use_spares(args.inputs[0], args.out, 42)
     elif args.fault == "eco-line":
         drop_eco_line(args.inputs[0], args.out, "cells moved")
     else:
