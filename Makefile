@@ -275,7 +275,7 @@ ECO1_VARS = SIGNOFF_CONFIG=$(ECO1_CONFIG) LAYOUT_DIR=$(ECO1)/final LAYOUT_STAGE=
 	VIEWS_DIR=$(ECO1)/views HANDOFF=$(BUILD)/handoff METRICS_DIR=$(ECO1)/metrics \
 	METRICS_NETLIST=$(ECO1)/final/$(DESIGN).v METRICS_DEF=$(ECO1)/final/$(DESIGN).def \
 	CLOCK_SPEF=$(ECO1)/final/$(DESIGN).spef SCAN_DESCRIPTION=$(ECO1)/final/$(DESIGN).scan \
-	FWD_OFF_RUN=workload_fwd_off BENCH_ROOT=$(ECO1_SRC) BENCH_DIR=$(ECO1)/tb
+	FWD_OFF_RUN=workload_fwd_off BENCH_ROOT=$(ECO1_SRC) BENCH_DIR=$(ECO1)/tb BENCH_RUNS="$(BENCH_RUNS) workload_fwd_off"
 
 # Views of release 1.2 for chip integration
 handoff: eco1-src

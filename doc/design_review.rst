@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases (S1 to S3). The change after RTL freeze, which brings every rank to 8 cycles per unit of rank, was reviewed the same way before its RTL was written (C1 to C5). The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases (S1 to S3). The change after RTL freeze, which brings every rank to 8 cycles per unit of rank, was reviewed the same way before its RTL was written (C1 to C5), and so was the forward-off control of release 1.2 (E1 to E3). The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -122,3 +122,18 @@ The block plan was reviewed against the requirements before any design work, by 
      - medium
      - m2l_reset_sync builds the bypass from an instantiated OA22 and an inverter on scan_mode, kept from optimization, and the scan stage edits no logic.
      - sign-off crossings, equiv and rtl checks, and the scan stage, which stops if a clock gate's test enable is off scan_en or a reset bypass is built as OA222
+   * - E1
+     - The first plan for FWD_OFF stopped the centre stage. The bank writes take their tag, address and data from the centre stage while the west stage decides the write, so with FWD_OFF at 1 the next load would write all 256 bank beats to the last centre address, the buffer would still become READY with no error, and its pairs would compute on old factors.
+     - high
+     - Only the east stage stops: ``east_valid`` and the enables of the four east slice gates are ``centre_valid`` and not FWD_OFF. The saving is then the east stage and its output drivers, about 0.51 mW in the release 1.1 workload, against a goal of 0.40 mW.
+     - bench ``review``: FWD_OFF set while idle, a load of each buffer with two pairs on it, bit-exact, with BEATS and ERROR unchanged; bench ``workload_fwd_off``: the sustained workload with FWD_OFF at 1, bit-exact, whose activity gives the power saving. A design that stops the centre stage fails both, and ``control`` and ``resets`` too.
+   * - E2
+     - FWD_OFF on an engine that is not the east-most cuts the stream. An east neighbour's buffer stays FILLING without a header, no error bit is set, its descriptors wait, ``res_free`` never pulses and the row scheduler waits for ever. The plan had claimed that the neighbour sees this under the existing buffer rules.
+     - medium
+     - The interface specification states that FWD_OFF is for the east-most engine only, that elsewhere it hangs the row until a row reset, how that shows in TABLE0, TABLE1 and STATUS, and what ``fac_out`` carries when FWD_OFF changes in mid-load.
+     - bench ``review``: eight loads on a continuous stream, FWD_OFF set in mid-load in four (a load cut before its header) and cleared in four (a short load closed by its header), with ``fac_out`` checked as the neighbour sees it: old value before ``ctl_req`` rises, new value after ``ctl_ack`` rises, one switch point in arrival order, no beat repeated or reordered, and the pins held while off
+   * - E3
+     - The planned test with two engines cannot run in the sign-off bench, which takes the design once, as dut, in at most twelve runs, eleven of which were in use.
+     - low
+     - The bench checks ``fac_out`` itself, as the east neighbour would. The workload with FWD_OFF at 1 is the twelfth run, and the directed cases join the runs ``control``, ``resets`` and ``review``.
+     - the patched bench: twelve runs, passing on the patched RTL and on the netlist of the ECO in the sign-off of level ``bilby_m2l_eco1``

@@ -210,6 +210,8 @@ Scan
 
 There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_clk. Shift with ``scan_en`` and ``scan_mode`` at 1. Every scan flop stores its scan input and drives its inverted output, so each chain inverts at every flop. The scan description gives, for each chain, its scan input and output, its length, the inversion from ``scan_in`` to each flop and from each flop to ``scan_out``, and the order of the flops. The reset synchronizers and the two asynchronously cleared port registers, ``chg_ready`` and ``ctl_ack``, are not on a chain.
 
+The CONTROL register of release 1.2 (FWD_OFF) is not on a chain either. It was made from a spare flop, a plain DFFHQNx1 on the core_clk tree, so test patterns can neither load nor observe it. While ``scan_mode`` is 1 the forward gating that it drives is forced off, so the east stage and the ``fac_out`` ports behave as in release 1.1 during shift and capture. Its value still reaches the control port's read data: a capture into bit 0 of the held read data, with the held address at 0x005, takes FWD_OFF, which your pattern generator must treat as unknown. Faults in the decode, write and read logic of CONTROL, and in the gating that ``scan_mode`` masks, are therefore not covered by scan patterns. Because its D logic sees the registers that shift, FWD_OFF may hold either value after a scan test. Apply a core reset, which clears it, before functional use.
+
 The chains are stitched once the clock tree is built. Each core_clk chain takes the flops of whole leaves of the tree in a stripe of the die, about 649 flops, and visits the leaves from the latest to the earliest clock arrival. A shift path therefore stays on one leaf or goes to a leaf that is clocked no later, and the chains need few hold cells (68 in run r13). The order changes with every layout, so take it from the scan description of the release and never from an earlier one.
 
 ``scan_en`` reaches every scan flop and every clock gate through a buffer tree of six levels inside the engine: a buffer at the pin, one in the middle of the core, and then 2, 12, 70 and 420 buffers, each leaf buffer driving at most 24 pins. Its insertion delay is about 300 ps at SS, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
