@@ -205,7 +205,12 @@ signoff: eco gds scandef
 	@status=0; \
 	echo "signoff: release 1.1"; \
 	{ $(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OWN),$(BUILD)/own,HANDOFF=$(BUILD)/handoff_1.1); } || status=1; \
-	echo "signoff: release 1.2"; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	exit $$status
+
+# The ECO of release 1.2 on the layout of release 1.1, signed off with its own checks
+signoff-eco1:
+	@echo "signoff: release 1.2"; status=0; \
 	$(MAKE) --no-print-directory $(ECO1_VARS) eco1-gds scandef || status=1; \
 	{ $(call signoff_level,$(ECO1_CONFIG),$(ECO1_OWN),$(ECO1)/own,$(ECO1_VARS)); } || status=1; \
 	exit $$status
@@ -253,7 +258,7 @@ ECO1_SRC := $(ECO1)/src
 ECO1_PATCH := eco/release_1_2.patch
 ECO1_COPIED := design.json $(shell find rtl tb model tests -type f 2>/dev/null)
 
-.PHONY: eco1-src eco1-synth eco1-function handoff
+.PHONY: eco1-src eco1-synth eco1-function handoff signoff-eco1
 
 eco1-src: $(ECO1_SRC)/design.json
 
@@ -268,6 +273,8 @@ $(ECO1_SRC)/design.json: $(ECO1_PATCH) $(ECO1_COPIED) scripts/patched_design.py
 # Synthesize the patched RTL into its own folder
 eco1-synth: eco1-src
 	$(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN_JSON=$(ECO1_SRC)/design.json synth
+
+include flow/eco1.mk
 
 # Sign-off configuration of release 1.2, and the variables that point the own checks at its layout
 ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
