@@ -6,7 +6,9 @@ BILBY-M2L is delivered as one hard macro that you place 64 times, in eight rows 
 Deliverables
 ------------
 
-``make handoff`` collects the views of one build into ``build/handoff/`` and builds any that are missing first. It stops if a file is missing or empty, or if the timing views and the abstract were not written from the final layout of that build.
+``make handoff`` collects the views of release 1.2 into ``build/handoff/`` and builds any that are missing first. They are written from the layout of the ECO in ``build/eco1/final``, which is release 1.1's routed layout with 14 spare cells wired for the CONTROL register. It stops if a file is missing or empty, or if the timing views and the abstract were not written from that layout.
+
+Release 1.2 changes no cell, pin, blockage or supply shape, and only the wiring of 44 nets inside the macro, so the abstract is that of release 1.1. The figures on this page are those of release 1.1 (run r13) where a table says so. On the layout of release 1.2 (run r15) the views lie within 2.18 ps of the extracted block, the insertion delay of core_clk at SS is 225.9 ps on average and 248.2 ps at most, and two abutted engines have at least +427.3 ps of setup and +130.6 ps of hold slack at SS, and +636.5 ps and +63.1 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +389,8 @@ The clusters below are the bounding boxes of their cells in the final DEF of run
      - 7.8 to 8.9
 
 Every spare input is tied low by a tie cell of its own cluster, which drives at most 12 inputs, and every spare output is left open. The gates and tie cells are under dont_touch, so no repair step sizes or removes them, and placement repair warns that their tie cells drive many pins. The flops are not under dont_touch, because the clock tree builder stops on a register under dont_touch when it moves the clock pin to a leaf net. Their D is tied low and their CLK was joined to core_clk before the clock tree was built. Each spare flop therefore has a leaf of the core_clk tree and the same insertion delay as the other registers. In run r13, 9 leaf buffers drive spare flops alone. The spare flops are not scan flops and lie on no chain, so the scan description and ``make flowcheck`` leave every ``spare_*`` flop out. The sign-off structure and equivalence checks accept the spares without an ``[[allow]]`` entry.
+
+Release 1.2 uses 14 of the spares for the CONTROL register: the flop ``spare_control_east_dffhqnx1_0``, ten gates of the ``control_east`` cluster and one of ``control_west`` for the decode, the write, the reset and the read of bit 0, and an OAI21 and a NOR2 of ``band_edge_east`` beside the east stage for the gate enables and ``east_valid``. The other 402 spares are free, with every ``control_east`` NAND2 and NOR2 and both of its OAI21 in use. ``build/eco1/final/reports/eco1.rpt`` lists each spare used and each net changed.
 
 To use spares in a metal-only change, take the cells from the cluster nearest the logic that changes. Release each one with ``unset_dont_touch``, disconnect the inputs that you need from the tie net and connect them and the output to the new nets. Leave unused inputs on the tie net. For a new register bit, connect D and QN of a spare flop and keep its clock as it is. QN drives the complement of the stored bit. Then destroy the wires of every touched net and route those nets again, so that the cells and the base layers stay as they are.
 

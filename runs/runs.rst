@@ -156,3 +156,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r13
      - ``r14_release.rst``
+   * - r15
+     - 2c9a8ca
+     - ECO of release 1.2 on the spares, sign-off of level bilby_m2l_eco1, PASS but record
+     - +40.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 42,421 (14 spares in use)
+     - ``r15_forward_off_eco.rst``
