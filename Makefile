@@ -182,7 +182,7 @@ signoff-early: place
 # Own checks of what the sign-off command leaves out, for each level
 SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest xcheck xcheck-bad \
 	views views-check abut views-selftest views-handoff
-ECO1_OWN := scandef-selftest metrics metrics-selftest xcheck xcheck-bad \
+ECO1_OWN := eco1-selftest scandef-selftest metrics metrics-selftest xcheck xcheck-bad \
 	views views-check abut views-selftest views-handoff
 
 # $(call signoff_level,CONFIG,STEPS,LOG FOLDER,VARIABLES): the whole sign-off of one level, then its own checks
