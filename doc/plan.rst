@@ -470,7 +470,7 @@ There are two modes. In func, ``scan_en`` and ``scan_mode`` are 0. In shift, bot
 Clock tree
 ~~~~~~~~~~
 
-core_clk enters at the middle of the south edge and rises to a root buffer in the centre column. From there the tree feeds the two bank-pair columns on each side and the centre column. Clock gates sit at the leaves, beside the registers that they gate, so that no gate adds delay high in the tree. The ten macro clock pins are sinks of the register tree, about 40 ps ahead of the registers, which gives the macros' 50 ps input hold with few delay cells. The targets at SS are 350 ps of insertion delay and 80 ps of skew. At least 85% of flops sit behind a clock gate: every data register of the lanes, the forward path, the buffers and the register file is gated by its own enable.
+core_clk enters at the middle of the south edge and rises to a root buffer in the centre column. From there the tree feeds the two bank-pair columns on each side and the centre column. Clock gates sit at the leaves, beside the registers that they gate, so that no gate adds delay high in the tree. The ten macro clock pins are sinks of the register tree, about 40 ps ahead of the registers, which gives the macros' 50 ps input hold with few delay cells. The targets at SS are 350 ps of insertion delay and 80 ps of skew. At least 85% of flops sit behind a clock gate: every data register of the lanes, the forward path, the buffers and the register file is gated by its own enable. The CONTROL register of release 1.2 is the exception: it was added in metal only, on a spare flop that has an ungated leaf of its own.
 
 Floorplan
 ---------

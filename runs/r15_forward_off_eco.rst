@@ -106,4 +106,6 @@ The record failed because ``runs/signoff.csv`` held no figures of the new level 
 
 The clock figures of release 1.2 come from the OpenROAD extraction that the ECO stage writes, and those of release 1.1 from the final stage's extraction, so part of their 3.6 ps difference is the extractor's. The saving of 0.61 mW is more than the plan's estimate of 0.51 mW for the east stage and the output drivers. The scan shift of all 16 chains, the gated share (97.72%), the SLVT share, utilization, the cell census and the four-state reset check, which now reads CONTROL as 0 after reset, passed as in release 1.1.
 
+``make eco1-equiv``, the project's own equivalence check of the ECO's netlist against the patched RTL, ended inconclusive (exit 2) with the message that no relation between the registers was found without a named reset. It named suspects in the scale memory's read logic, which the change does not touch, and the same check passes on release 1.1's routed netlist against its RTL in 10 seconds. With the reset named in a job written by hand it ran out of its budget after 38 minutes. It stays out of the own checks, and the sign-off's equiv check (9,817 registers proved) and rtl check pass.
+
 Not checked: the spare flop is not scanned, so the logic of CONTROL is outside the scan patterns, and no own check simulates a scan capture through it.

@@ -90,6 +90,8 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - The sign-off RTL check settles 802 of 32,070 compare points by random cycles, not by proof.
 - The spare flops are plain flops on the core_clk tree and on no scan chain. CONTROL of release 1.2 is one of them, so scan patterns can neither load nor observe FWD_OFF, its decode, write and read logic is not covered by them, and a capture into bit 0 of the held read data with the held address at 0x005 takes an unknown value. Its forward gating is forced off while `scan_mode` is 1.
 - FWD_OFF set on an engine that is not the east-most of its row hangs the row until a row reset, with no error bit (interface specification, Forward-off control).
+- The router moved 7 nets besides the 37 of the release 1.2 change, among them one leaf net of the core_clk tree and one of the scan enable tree (run r15). The clock tree's cells, places and sinks are unchanged.
+- `make eco1-equiv`, the equivalence check of the ECO's netlist against the patched RTL with the project's equivalence tool, ends inconclusive (exit 2): it finds no relation between the registers without a named reset, and with the reset named it ran out of its budget after 38 minutes. It is not among the own checks. The sign-off equiv and rtl checks pass on the same netlist, and the ECO stage's own comparison with the synthesized netlist proves 7,904 points, the seven changed ones among them, on every value of their cones, and compares the 4,786 points with more than 22 inputs on 2,048 random values.
 - The bench sees the cycle in which a CONTROL write is carried out only at the pins, so it accepts the switch of the forward path at any point between `ctl_req` rising and `ctl_ack` rising, and in its cases the switch fell at nearly the same point every time.
 - Two mutants survive, both judged equivalent by reasoning (runs r05 and r10).
 - `scan_mode` must not change while a reset is asserted, since the reset bypass can then pulse the asynchronous clears of `chg_ready` and `ctl_ack`.
