@@ -166,3 +166,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - 42,421 (14 spares in use)
      - ``r15_forward_off_eco.rst``
+   * - r16
+     - 5168f3e, clean clone
+     - make signoff on both levels and --release on both, PASS
+     - +40.5
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - as r15
+     - ``r16_release.rst``

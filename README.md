@@ -10,6 +10,8 @@ The picture is the routed design of run r13: the factor banks of buffer 0 along 
 
 Release 1.2 adds the control register CONTROL at 0x005. Its bit FWD_OFF stops the east stage of the factor forward path, for the east-most engine of a row, whose `fac_out` ports lead to no neighbour. The change is metal-only. `eco/release_1_2.patch` changes the RTL and the bench of release 1.1 in a copy under `build/eco1/src`, the patched RTL is synthesized again, and the ECO stage (`flow/eco1.tcl`, with `scripts/spare_eco.py`) maps the changed logic onto 14 of the 416 spare cells of release 1.1 and routes only the touched nets of its routed database again. No cell is added, removed, moved or resized, and the level `bilby_m2l_eco1` (`signoff/bilby_m2l_eco1.toml`) signs the result off with a frozen table on the layout of release 1.1. With FWD_OFF at 1 the workload's standard-cell power is 0.61 mW lower (run r15). The interface specification describes the register, the cycle from which it takes effect, and why it must be set on the east-most engine of a row only. The RTL, bench and layout scripts of release 1.1 are unchanged, so `make` still rebuilds release 1.1 and its sign-off before the ECO is applied.
 
+Release 1.2 is built from commit 5168f3e. In run r16 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, ran `make signoff` in 51 minutes: release 1.1 gave SIGNOFF PASS with 29 checks and passed its twelve own checks, and the ECO of release 1.2 gave SIGNOFF PASS with 30 checks, its frozen table and goals among them, and passed its eleven own checks. `signoff run --release` then passed on both configurations, and `make handoff` delivered the views of release 1.2. Every figure equals those of runs r13 and r15.
+
 ## Release 1.1
 
 Release 1.1 keeps the RTL, the reference model, the test cases and the testbench of release 1.0 and changes the layout only. Its hold cells sit at their cause: the scan chains are stitched again on the clock tree, leaf by leaf from later to earlier clock arrival, and hold repair pads only the ends that miss. The scan enable is a designed buffer tree, 416 spare cells are placed for a metal-only change, and the ECO stage times the routed block on the sign-off extraction and changes only what misses. It is built from commit 6800d40. In run r14 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, rebuilt every stage with `make signoff`, which gave SIGNOFF PASS with 29 checks in func and shift at SS, TT and FF and passed all twelve own checks in 36 minutes, and `signoff run --release` on the same build gave SIGNOFF PASS too. Its figures equal those of run r13 (commit c738f93, the same layout, recorded with `--record`). The figures marked as estimates rest on the memories' typical-only timing views and on 3 mW for each active memory. `tb/pending` is empty, so nothing stands open against the sign-off.
@@ -18,15 +20,15 @@ Release 1.1 keeps the RTL, the reference model, the test cases and the testbench
 |---|---|---|
 | 1.0 | efe7e13 | sliced V passes: 8 cycles a pair per unit of rank at ranks 12 to 32, views for func and shift, M9 supply pins |
 | 1.1 | 6800d40 | layout only: scan chains on the clock tree, hold padding only at misses, a designed scan enable tree, 416 spare cells, ECO on the sign-off extraction |
-| 1.2 | see run r16 | CONTROL.FWD_OFF, as a metal-only change on 14 spare cells of release 1.1 |
+| 1.2 | 5168f3e | CONTROL.FWD_OFF, as a metal-only change on 14 spare cells of release 1.1 |
 
-The spare cells are the only cells of the layout that serve no function. `doc/integration.rst` gives their mix, their places and how a metal-only change uses them.
+The 402 spare cells that release 1.2 leaves free are the only cells of the layout that serve no function. `doc/integration.rst` gives their mix, their places, the 14 that release 1.2 uses and how a metal-only change uses them.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks, release bars too | r14 |
+| Sign-off, every mode and corner | SIGNOFF PASS | SIGNOFF PASS, 29 checks for release 1.1 and 30 for release 1.2, release bars too | r16 |
 | Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | r13, bench `workload` |
 | Cycles per pair at rank 12 | 1,536 / LANES = 96 | 96 | r13, bench `ranks` |
 | Cycles per pair at rank 16 | 2,048 / LANES = 128 | 128 | r13, bench `ranks` |
