@@ -30,7 +30,7 @@ include scripts/metrics.mk
 COMMON_SETTINGS := Libraries|Cells kept out of the netlist|Checkpoints
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds scandef scandef-selftest equiv equiv-synth \
-	flowcheck flowcheck-selftest clean ci signoff signoff-function signoff-early model-test lanes-check
+	flowcheck flowcheck-selftest clean ci signoff handoff signoff-function signoff-early model-test lanes-check
 
 all: place
 
@@ -182,8 +182,6 @@ signoff-early: place
 # Own checks of what the sign-off command leaves out, for each level
 SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest xcheck xcheck-bad \
 	views views-check abut views-selftest views-handoff
-ECO1_OWN := eco1-selftest scandef-selftest metrics metrics-selftest xcheck xcheck-bad \
-	views views-check abut views-selftest views-handoff
 
 # $(call signoff_level,CONFIG,STEPS,LOG FOLDER,VARIABLES): the whole sign-off of one level, then its own checks
 signoff_level = mkdir -p $(3); status=0; \
@@ -200,20 +198,12 @@ signoff_level = mkdir -p $(3); status=0; \
 	echo "signoff: $(1) and $$passed own checks passed, $$failed failed"; \
 	test $$status -eq 0
 
-# Release 1.1 from every stage, then the ECO of release 1.2 on its layout, each signed off with its own checks
+# The layout from every stage, signed off with its own checks
 signoff: eco gds scandef
-	@status=0; \
-	echo "signoff: release 1.1"; \
-	{ $(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OWN),$(BUILD)/own,HANDOFF=$(BUILD)/handoff_1.1); } || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	exit $$status
+	@$(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OWN),$(BUILD)/own,)
 
-# The ECO of release 1.2 on the layout of release 1.1, signed off with its own checks
-signoff-eco1:
-	@echo "signoff: release 1.2"; status=0; \
-	$(MAKE) --no-print-directory $(ECO1_VARS) eco1-gds scandef || status=1; \
-	{ $(call signoff_level,$(ECO1_CONFIG),$(ECO1_OWN),$(ECO1)/own,$(ECO1_VARS)); } || status=1; \
-	exit $$status
+# Views of the layout for chip integration
+handoff: views-handoff
 
 # Reference model self-test and the generated cases against their generator
 model-test:
@@ -236,7 +226,7 @@ lanes-check:
 	@echo "lanes-check: 16 elaborates, 8 and 12 stop"
 
 # Continuous integration: every step runs, and the summary counts the misses
-CI_STEPS := model-test lanes-check signoff-function eco1-function place equiv flowcheck flowcheck-selftest signoff-early
+CI_STEPS := model-test lanes-check signoff-function place equiv flowcheck flowcheck-selftest signoff-early
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -251,43 +241,3 @@ ci:
 	test $$failed -eq 0
 
 include flow/views.mk
-
-# Release 1.2: the forward-off control, as one patch on the RTL, model and bench of release 1.1
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCH := eco/release_1_2.patch
-ECO1_COPIED := design.json $(shell find rtl tb model tests -type f 2>/dev/null)
-
-.PHONY: eco1-src eco1-synth eco1-function handoff signoff-eco1
-
-eco1-src: $(ECO1_SRC)/design.json
-
-# Copy the sources of release 1.1 and apply the patch to the copy
-$(ECO1_SRC)/design.json: $(ECO1_PATCH) $(ECO1_COPIED) scripts/patched_design.py
-	rm -rf $(ECO1_SRC)
-	@mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model tests design.json $(ECO1_SRC)/
-	patch -p1 -s -d $(ECO1_SRC) < $(ECO1_PATCH)
-	python3 scripts/patched_design.py $(ECO1_SRC)
-
-# Synthesize the patched RTL into its own folder
-eco1-synth: eco1-src
-	$(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN_JSON=$(ECO1_SRC)/design.json synth
-
-include flow/eco1.mk
-
-# Sign-off configuration of release 1.2, and the variables that point the own checks at its layout
-ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
-ECO1_VARS = SIGNOFF_CONFIG=$(ECO1_CONFIG) LAYOUT_DIR=$(ECO1)/final LAYOUT_STAGE=eco1 LAYOUT_TARGETS="eco1-gds scandef" \
-	VIEWS_DIR=$(ECO1)/views HANDOFF=$(BUILD)/handoff METRICS_DIR=$(ECO1)/metrics \
-	METRICS_NETLIST=$(ECO1)/final/$(DESIGN).v METRICS_DEF=$(ECO1)/final/$(DESIGN).def \
-	CLOCK_SPEF=$(ECO1)/final/$(DESIGN).spef SCAN_DESCRIPTION=$(ECO1)/final/$(DESIGN).scan \
-	FWD_OFF_RUN=workload_fwd_off BENCH_ROOT=$(ECO1_SRC) BENCH_DIR=$(ECO1)/tb BENCH_RUNS="$(BENCH_RUNS) workload_fwd_off"
-
-# Views of release 1.2 for chip integration
-handoff: eco1-src
-	$(MAKE) --no-print-directory $(ECO1_VARS) views-handoff
-
-# Bench, coverage and mutants of the patched RTL
-eco1-function: eco1-src
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/eco1_function

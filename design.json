@@ -67,7 +67,8 @@
       "+test=control",
       "+test=errors",
       "+test=resets",
-      "+test=xcheck"
+      "+test=xcheck",
+      "+test=workload_fwd_off"
     ]
   },
   "spec": "doc/plan.rst",

@@ -175,14 +175,6 @@ set detail_route_iterations 64
 set eco_dir $build_dir/eco
 set eco_hold_target 6
 
-# Release 1.2 spare change
-# The change of release 1.2 is mapped onto the spares of the routed release 1.1, and no more
-# than this many nets may be routed again.
-set eco1_dir $build_dir/eco1
-set eco1_final_dir $eco1_dir/final
-set eco1_synth_netlist $eco1_dir/synth/$design.v
-set eco1_rerouted_limit 200
-
 # Final
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 set rcx_rules $platform_dir/rcx_patterns.rules

@@ -112,11 +112,14 @@ module bilby_m2l #(
   logic             evt_beat_written;
   logic             evt_beat_dropped;
   logic [5:0]       loader_err_set;
+  logic             fwd_off;
 
   m2l_factor_loader u_factor_loader (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_en          (test_en),
+    .scan_mode        (scan_mode),
+    .fwd_off          (fwd_off),
     .phase            (phase),
     .fac_in_valid     (fac_in_valid),
     .fac_in_beat      (fac_in_beat),
@@ -521,7 +524,8 @@ module bilby_m2l #(
     .err_set          ({err_frame, loader_err_set}),
     .evt_pair_done    (evt_pair_done),
     .evt_beat_written (evt_beat_written),
-    .evt_beat_dropped (evt_beat_dropped)
+    .evt_beat_dropped (evt_beat_dropped),
+    .fwd_off          (fwd_off)
   );
 
 endmodule

@@ -24,7 +24,8 @@ module m2l_control_port #(
   input  logic [6:0]       err_set,
   input  logic             evt_pair_done,
   input  logic             evt_beat_written,
-  input  logic             evt_beat_dropped
+  input  logic             evt_beat_dropped,
+  output logic             fwd_off
 );
 
   localparam logic [31:0] IDENTITY = 32'h4D32_4C00 + 32'(LANES);
@@ -33,6 +34,7 @@ module m2l_control_port #(
   localparam logic [11:0] ADDRESS_ERROR = 12'h002;
   localparam logic [11:0] ADDRESS_SCRATCH = 12'h003;
   localparam logic [11:0] ADDRESS_CLEAR = 12'h004;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h005;
   localparam logic [11:0] ADDRESS_PAIRS = 12'h008;
   localparam logic [11:0] ADDRESS_BEATS = 12'h009;
   localparam logic [11:0] ADDRESS_DROPS = 12'h00A;
@@ -212,6 +214,18 @@ module m2l_control_port #(
     else
       scratch <= hold_wdata;
 
+  // Control register, added in release 1.2: FWD_OFF in bit 0
+  // A plain register on core_clk with a synchronous reset, with no clock gate of its own
+  logic control_write;
+
+  assign control_write = write_access && hold_address == ADDRESS_CONTROL;
+
+  always_ff @(posedge core_clk)
+    if (!core_rst_n)
+      fwd_off <= 1'b0;
+    else if (control_write)
+      fwd_off <= hold_wdata[0];
+
   // Event counters, a clear wins over an event
   logic [2:0]       counter_clear;
   logic [2:0]       counter_event;
@@ -253,6 +267,7 @@ module m2l_control_port #(
       ADDRESS_STATUS: read_value = status;
       ADDRESS_ERROR: read_value = {25'd0, error};
       ADDRESS_SCRATCH: read_value = scratch;
+      ADDRESS_CONTROL: read_value = {31'd0, fwd_off};
       ADDRESS_PAIRS: read_value = counter[0];
       ADDRESS_BEATS: read_value = counter[1];
       ADDRESS_DROPS: read_value = counter[2];

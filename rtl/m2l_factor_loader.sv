@@ -4,6 +4,8 @@ module m2l_factor_loader (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             test_en,
+  input  logic             scan_mode,
+  input  logic             fwd_off,
   input  logic             phase,
   input  logic             fac_in_valid,
   input  logic [8:0]       fac_in_beat,
@@ -71,6 +73,11 @@ module m2l_factor_loader (
   logic [2:0]   staging_index;
   logic [255:0] staging_data;
 
+  // The east stage takes a beat unless forwarding is off, which scan mode overrides
+  logic east_take;
+
+  assign east_take = centre_valid && !(fwd_off && !scan_mode);
+
   // Forward valid bits
   always_ff @(posedge clk)
     if (!rst_n) begin
@@ -80,7 +87,7 @@ module m2l_factor_loader (
     end else begin
       west_valid <= fac_in_valid;
       centre_valid <= west_valid;
-      east_valid <= centre_valid;
+      east_valid <= east_take;
     end
 
   // Forward stages, each slice on its own gate
@@ -110,7 +117,7 @@ module m2l_factor_loader (
 
     m2l_clock_gate u_east_gate (
       .clk     (clk),
-      .en      (centre_valid),
+      .en      (east_take),
       .rst_n   (rst_n),
       .test_en (test_en),
       .gclk    (east_clock)

@@ -29,8 +29,8 @@ CENSUS_MAX_HOLD := 2500
 CENSUS_MAX_HOLD_SCAN_IN := 400
 CENSUS_MAX_ECO := 50
 CENSUS_MAX_SPARES_USED := 40
-# Bench run with FWD_OFF at 1, for a level that has one, and the power it must save
-FWD_OFF_RUN ?=
+# Bench run with FWD_OFF at 1, and the power it must save
+FWD_OFF_RUN ?= workload_fwd_off
 FWD_OFF_MIN_SAVING_MW := 0.40
 
 # SPEF for the clock run: the final stage's own extraction, else none and an estimate from placement

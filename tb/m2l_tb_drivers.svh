@@ -361,6 +361,7 @@ localparam logic [11:0] REG_STATUS = 12'h001;
 localparam logic [11:0] REG_ERROR = 12'h002;
 localparam logic [11:0] REG_SCRATCH = 12'h003;
 localparam logic [11:0] REG_CLEAR = 12'h004;
+localparam logic [11:0] REG_CONTROL = 12'h005;
 localparam logic [11:0] REG_PAIRS = 12'h008;
 localparam logic [11:0] REG_BEATS = 12'h009;
 localparam logic [11:0] REG_DROPS = 12'h00A;

@@ -357,6 +357,9 @@ task automatic finish_test();
     if (free_seen[t] != free_expected[t])
       fail("interface specification, Factor buffers rule 7", $sformatf("res_free[%0d]: %0d pulses, %0d expected", t,
                                                  free_seen[t], free_expected[t]));
+  if (fwd_window != 0 || fwd_held != 0)
+    $display("forward-off: %0d writes to CONTROL, %0d beats held back, %0d switch points seen", fwd_window,
+             fwd_held, fwd_switch_count);
   $display("summary: %0d pairs checked, %0d result beats, %0d forwarded beats checked, %0d failures",
            pairs_taken, results_taken, fwd_checked, fail_count);
   if (fail_count == 0) $display("BENCH PASS");
@@ -375,6 +378,7 @@ end
 function automatic longint test_limit_ns(string name);
   case (name)
     "workload": return 40000;
+    "workload_fwd_off": return 40000;
     "idle":     return 20000;
     "ranks":    return 300000;
     "random":   return 200000;
@@ -391,6 +395,7 @@ task automatic run_test(string name);
   watchdog_ns = test_limit_ns(name);
   case (name)
     "workload": test_workload();
+    "workload_fwd_off": test_workload_fwd_off();
     "idle":     test_idle();
     "ranks":    test_ranks();
     "random":   test_random();
@@ -410,14 +415,10 @@ endtask
 //--------------------------------------------------------------------------
 // workload: sustained rank-32 traffic
 
-task automatic test_workload();
-  logic [31:0] id;
-  int offsets, first, last, worst, best, sum, gap;
-  power_on_reset();
-  ctl_read(REG_ID, id);
-  if (id !== ID_VALUE) fail("interface specification, Register map", $sformatf("ID reads %h", id));
-  $display("FIGURE lanes %0d", id[7:0]);
-
+// Run fourteen rank-32 offsets with two pairs each, and measure the steady
+// state from the fourth pair to the last
+task automatic workload_traffic(string what, output int worst, output realtime start_ns, output realtime end_ns);
+  int offsets, best, sum, gap;
   m2l_lib::load_case("rank32");
   offsets = 14;
   seq_clear();
@@ -426,11 +427,8 @@ task automatic test_workload();
     seq_pair(m2l_lib::copy_pair(case_pair_of(s % m2l_lib::case_offsets, 0)));
     seq_pair(m2l_lib::copy_pair(case_pair_of(s % m2l_lib::case_offsets, 1)));
   end
-  seq_run(1'b0, 20000, "workload");
+  seq_run(1'b0, 20000, what);
 
-  // Steady state from the fourth pair to the last
-  first = seq_pairs[3];
-  last = seq_pairs[seq_pairs.size() - 1];
   worst = 0;
   best = 1 << 30;
   sum = 0;
@@ -445,10 +443,66 @@ task automatic test_workload();
   end
   $display("pair intervals over %0d pairs: min %0d max %0d mean %0.2f", seq_pairs.size() - 4, best,
            worst, real'(sum) / (seq_pairs.size() - 4));
+  start_ns = m2l_lib::pr_done_time[seq_pairs[3]];
+  end_ns = m2l_lib::pr_done_time[seq_pairs[seq_pairs.size() - 1]];
+endtask
+
+task automatic test_workload();
+  logic [31:0] id;
+  int worst;
+  realtime start_ns, end_ns;
+  power_on_reset();
+  ctl_read(REG_ID, id);
+  if (id !== ID_VALUE) fail("interface specification, Register map", $sformatf("ID reads %h", id));
+  $display("FIGURE lanes %0d", id[7:0]);
+
+  workload_traffic("workload", worst, start_ns, end_ns);
   $display("FIGURE pair_cycles %0d", worst);
   $display("FIGURE cycles %0d", worst);
-  $display("FIGURE workload_start_ns %0.3f", m2l_lib::pr_done_time[first]);
-  $display("FIGURE workload_end_ns %0.3f", m2l_lib::pr_done_time[last]);
+  $display("FIGURE workload_start_ns %0.3f", start_ns);
+  $display("FIGURE workload_end_ns %0.3f", end_ns);
+endtask
+
+//--------------------------------------------------------------------------
+// workload_fwd_off: the same traffic with the east stage stopped
+
+bit count_out_valid = 1'b0;
+longint out_valid_edges = 0;
+
+always @(posedge core_clk)
+  if (count_out_valid && fac_out_valid !== 1'b0) out_valid_edges++;
+
+task automatic test_workload_fwd_off();
+  logic [31:0] id;
+  int worst;
+  realtime start_ns, end_ns;
+  longint left_before, held_before;
+  power_on_reset();
+  ctl_read(REG_ID, id);
+  if (id !== ID_VALUE) fail("interface specification, Register map", $sformatf("ID reads %h", id));
+
+  // Stop the east stage before any traffic
+  ctl_write(REG_CONTROL, 32'h1);
+  expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "interface specification, Register map (CONTROL)",
+             "FWD_OFF before the workload");
+  left_before = fwd_checked;
+  held_before = fwd_held;
+  count_out_valid = 1'b1;
+
+  workload_traffic("workload with FWD_OFF at 1", worst, start_ns, end_ns);
+  count_out_valid = 1'b0;
+  $display("fac_out_valid high at %0d edges, %0d beats held back, %0d forwarded", out_valid_edges,
+           fwd_held - held_before, fwd_checked - left_before);
+  if (out_valid_edges != 0)
+    fail("interface specification, Forward-off control",
+         $sformatf("fac_out_valid high at %0d edges of the workload with FWD_OFF at 1", out_valid_edges));
+  if (fwd_held - held_before != 14 * m2l_lib::NBEATS || fwd_checked != left_before)
+    fail("interface specification, Forward-off control",
+         $sformatf("%0d beats held back and %0d forwarded, %0d and none expected", fwd_held - held_before,
+                   fwd_checked - left_before, 14 * m2l_lib::NBEATS));
+  $display("FIGURE fwd_off_pair_cycles %0d", worst);
+  $display("FIGURE workload_fwd_off_start_ns %0.3f", start_ns);
+  $display("FIGURE workload_fwd_off_end_ns %0.3f", end_ns);
 endtask
 
 //--------------------------------------------------------------------------
@@ -763,6 +817,12 @@ task automatic test_review();
   review_verdict("C4", failures_before);
   review_mixed_ranks();
   review_verdict("rank changes", failures_before);
+
+  // Forward-off control
+  review_loads_forward_off();
+  review_verdict("E1", failures_before);
+  review_switch_in_load();
+  review_verdict("E2", failures_before);
 endtask
 
 // Report the failures of one directed case and start counting the next
@@ -957,6 +1017,252 @@ task automatic review_mixed_ranks();
 endtask
 
 //--------------------------------------------------------------------------
+// Forward-off control as the east neighbour sees it
+
+typedef struct packed {
+  longint       cycle;
+  logic [8:0]   beat;
+  logic         tag;
+  logic [255:0] data;
+} stream_beat_t;
+
+bit watch_stream = 1'b0;
+stream_beat_t west_seen [$];
+stream_beat_t east_seen [$];
+longint watch_req_cycle = -1;
+longint watch_ack_cycle = -1;
+
+// Record arrivals, departures and the edges that first see ctl_req and ctl_ack of a write to CONTROL
+always @(posedge core_clk) begin
+  if (watch_stream && core_rst_n === 1'b1) begin
+    if (fac_in_valid === 1'b1) west_seen.push_back('{cycle, fac_in_beat, fac_in_tag, fac_in_data});
+    if (fac_out_valid === 1'b1) east_seen.push_back('{cycle, fac_out_beat, fac_out_tag, fac_out_data});
+    if (watch_req_cycle < 0 && ctl_req === 1'b1 && ctl_we === 1'b1 && ctl_addr === REG_CONTROL)
+      watch_req_cycle = cycle;
+    if (watch_req_cycle >= 0 && watch_ack_cycle < 0 && ctl_ack === 1'b1) watch_ack_cycle = cycle;
+  end
+end
+
+function automatic void watch_start();
+  west_seen.delete();
+  east_seen.delete();
+  watch_req_cycle = -1;
+  watch_ack_cycle = -1;
+  watch_stream = 1'b1;
+endfunction
+
+// Match every beat that left to the beat that arrived three cycles before;
+// left[n] tells whether arrival n left. Returns 0 on a mismatch.
+function automatic bit match_departures(string what, output bit left [$]);
+  int n;
+  bit good;
+  left.delete();
+  foreach (west_seen[k]) left.push_back(1'b0);
+  n = 0;
+  good = 1'b1;
+  foreach (east_seen[k]) begin
+    while (n < west_seen.size() && west_seen[n].cycle < east_seen[k].cycle - 3) n++;
+    if (n >= west_seen.size() || west_seen[n].cycle != east_seen[k].cycle - 3) begin
+      fail("interface specification, Factor stream",
+           $sformatf("%s: beat %0d left at cycle %0d with no beat arriving 3 cycles before", what,
+                     east_seen[k].beat, east_seen[k].cycle));
+      good = 1'b0;
+      continue;
+    end
+    if (east_seen[k].beat !== west_seen[n].beat || east_seen[k].tag !== west_seen[n].tag ||
+        east_seen[k].data !== west_seen[n].data) begin
+      fail("interface specification, Factor stream",
+           $sformatf("%s: beat %0d left 3 cycles after beat %0d arrived", what, east_seen[k].beat,
+                     west_seen[n].beat));
+      good = 1'b0;
+    end
+    left[n] = 1'b1;
+    n++;
+  end
+  return good;
+endfunction
+
+// Check that every beat since watch_start left three cycles after it arrived
+function automatic void check_all_forwarded(string what);
+  bit left [$];
+  int missing;
+  void'(match_departures(what, left));
+  missing = 0;
+  foreach (left[n]) if (!left[n]) missing++;
+  $display("%s: %0d beats arrived, %0d left, each 3 cycles after it arrived", what, west_seen.size(),
+           east_seen.size());
+  if (missing != 0 || west_seen.size() == 0)
+    fail("interface specification, Factor stream",
+         $sformatf("%s: %0d of %0d beats not forwarded with FWD_OFF at 0", what, missing, west_seen.size()));
+endfunction
+
+// Check a continuous stream across one write of FWD_OFF against the take-effect
+// rule, and the load that the east neighbour receives
+function automatic void check_switch_view(bit new_off, string what);
+  bit left [$];
+  int switches, switch_at, req_at, ack_at, headers;
+  if (watch_req_cycle < 0 || watch_ack_cycle < 0) begin
+    fail("testbench", $sformatf("%s: write to CONTROL not seen during the load", what));
+    return;
+  end
+  void'(match_departures(what, left));
+
+  // Check that the stream covers the transfer without a gap
+  for (int n = 1; n < west_seen.size(); n++)
+    if (west_seen[n].cycle != west_seen[n - 1].cycle + 1)
+      fail("testbench", $sformatf("%s: gap in the stream at cycle %0d", what, west_seen[n].cycle));
+  if (west_seen.size() == 0 || west_seen[0].cycle >= watch_req_cycle - 2 ||
+      west_seen[west_seen.size() - 1].cycle <= watch_ack_cycle + 2)
+    fail("testbench", $sformatf("%s: the stream does not span the control transfer", what));
+
+  switches = 0;
+  switch_at = -1;
+  req_at = -1;
+  ack_at = -1;
+  foreach (left[n]) begin
+    if (req_at < 0 && west_seen[n].cycle >= watch_req_cycle) req_at = n;
+    if (ack_at < 0 && west_seen[n].cycle >= watch_ack_cycle) ack_at = n;
+    if (west_seen[n].cycle < watch_req_cycle && left[n] != new_off)
+      fail("interface specification, Forward-off control",
+           $sformatf("%s: beat %0d arrived %0d cycles before ctl_req rose and did not follow the old FWD_OFF",
+                     what, west_seen[n].beat, watch_req_cycle - west_seen[n].cycle));
+    if (west_seen[n].cycle >= watch_ack_cycle && left[n] == new_off)
+      fail("interface specification, Forward-off control",
+           $sformatf("%s: beat %0d arrived %0d cycles after ctl_ack rose and did not follow the new FWD_OFF",
+                     what, west_seen[n].beat, west_seen[n].cycle - watch_ack_cycle));
+    if (n > 0 && left[n] != left[n - 1]) begin
+      switches++;
+      if (switch_at < 0) switch_at = n;
+    end
+  end
+  $display("%s: %0d beats, ctl_req seen at beat %0d, ctl_ack at beat %0d, switch at beat %0d, %0d beats left",
+           what, west_seen.size(), req_at, ack_at, switch_at, east_seen.size());
+  if (switches != 1)
+    fail("interface specification, Forward-off control",
+         $sformatf("%s: the stream switched %0d times, once expected", what, switches));
+
+  // Check the load that the east neighbour receives
+  headers = 0;
+  foreach (east_seen[k]) if (east_seen[k].beat == 9'd262) headers++;
+  if (new_off) begin
+    if (east_seen.size() == 0 || headers != 0 || left[0] != 1'b1)
+      fail("interface specification, Forward-off control",
+           $sformatf("%s: the neighbour got %0d beats with %0d headers, a load cut before its header expected",
+                     what, east_seen.size(), headers));
+  end else begin
+    if (east_seen.size() == 0 || east_seen.size() >= m2l_lib::NBEATS ||
+        east_seen[east_seen.size() - 1].beat != 9'd262 || headers != 1)
+      fail("interface specification, Forward-off control",
+           $sformatf("%s: the neighbour got %0d beats with %0d headers, a short load closed by its header expected",
+                     what, east_seen.size(), headers));
+  end
+endfunction
+
+// Load entry e into buffer tag and write FWD_OFF after the given number of beats
+task automatic switch_in_load(int e, bit tag, bit value, int after, string what);
+  watch_start();
+  fork
+    load_now(e, tag);
+    begin
+      while (west_seen.size() < after) @(negedge core_clk);
+      ctl_write(REG_CONTROL, 32'(value));
+    end
+  join
+  core_cycles(4);
+  watch_stream = 1'b0;
+  check_switch_view(value, what);
+endtask
+
+// E1: both buffers loaded with FWD_OFF at 1, and pairs on them bit-exact,
+// since the bank writes take their beats from the west and centre stages
+task automatic review_loads_forward_off();
+  logic [31:0] beats_before, errors_before;
+  longint held_before, left_before;
+  int loads;
+  $display("E1: FWD_OFF set while idle, a load of each buffer with two pairs on each, bit-exact, then cleared while idle");
+  ctl_write(REG_CONTROL, 32'h1);
+  expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "interface specification, Register map (CONTROL)", "FWD_OFF set while idle");
+  ctl_read(REG_BEATS, beats_before);
+  ctl_read(REG_ERROR, errors_before);
+  held_before = fwd_held;
+  left_before = fwd_checked;
+
+  // Rewrite the value that FWD_OFF holds in mid-load, which changes nothing
+  seq_clear();
+  m2l_lib::load_case("rank32");
+  seq_case(2);
+  m2l_lib::load_case("rank16");
+  seq_case(2);
+  seq_queue(1'b0);
+  start_loader();
+  while (!stream_busy) @(negedge core_clk);
+  core_cycles(100);
+  ctl_write(REG_CONTROL, 32'h1);
+  wait_done(20000, "E1 loads with FWD_OFF at 1");
+  loads = seq_entry.size();
+  expect_reg(REG_BEATS, beats_before + loads * m2l_lib::NBEATS, 32'hFFFF_FFFF,
+             "interface specification, Forward-off control", "BEATS after loads with FWD_OFF at 1");
+  expect_reg(REG_ERROR, errors_before, 32'hFFFF_FFFF, "interface specification, Forward-off control",
+             "ERROR after loads with FWD_OFF at 1");
+  $display("E1: %0d loads, %0d beats held back, %0d forwarded", loads, fwd_held - held_before,
+           fwd_checked - left_before);
+  if (fwd_held - held_before != loads * m2l_lib::NBEATS || fwd_checked != left_before)
+    fail("interface specification, Forward-off control",
+         $sformatf("E1: %0d beats held back and %0d forwarded, %0d and none expected", fwd_held - held_before,
+                   fwd_checked - left_before, loads * m2l_lib::NBEATS));
+
+  // Clear while idle, then write 0 again in mid-load
+  ctl_write(REG_CONTROL, 32'h0);
+  expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "interface specification, Register map (CONTROL)", "FWD_OFF cleared while idle");
+  watch_start();
+  seq_clear();
+  seq_case(1);
+  seq_queue(1'b1);
+  start_loader();
+  while (!stream_busy) @(negedge core_clk);
+  core_cycles(100);
+  ctl_write(REG_CONTROL, 32'h0);
+  wait_done(20000, "E1 loads after FWD_OFF was cleared");
+  watch_stream = 1'b0;
+  check_all_forwarded("E1 loads after FWD_OFF was cleared");
+endtask
+
+// E2: FWD_OFF set and cleared in mid-load, at eight phases of the transfer
+task automatic review_switch_in_load();
+  int o, p;
+  bit tag, value;
+  string action;
+  $display("E2: FWD_OFF set and cleared in mid-load on a continuous stream, with a last-use pair on each load, bit-exact");
+  m2l_lib::load_case("rank32");
+  for (int point = 0; point < 8; point++) begin
+    o = point % m2l_lib::case_offsets;
+    tag = point[1];
+    value = !point[0];
+    action = value ? "set" : "cleared";
+    switch_in_load(m2l_lib::case_base_entry + o, tag, value, 40 + 3 * point,
+                   $sformatf("E2 %s in a load of buffer %0d", action, tag));
+    p = m2l_lib::copy_pair(case_pair_of(o, point));
+    m2l_lib::pr_tag[p] = tag;
+    m2l_lib::pr_last[p] = 1'b1;
+    queue_job(p);
+    wait_done(5000, $sformatf("E2 pair on load %0d", point));
+  end
+
+  // Check the latency again after the last clear
+  watch_start();
+  o = 0;
+  load_now(m2l_lib::case_base_entry + o, 1'b0);
+  core_cycles(4);
+  watch_stream = 1'b0;
+  check_all_forwarded("E2 load after FWD_OFF was cleared");
+  p = m2l_lib::copy_pair(case_pair_of(o, 0));
+  m2l_lib::pr_tag[p] = 1'b0;
+  m2l_lib::pr_last[p] = 1'b1;
+  queue_job(p);
+  wait_done(5000, "E2 pair after FWD_OFF was cleared");
+endtask
+
+//--------------------------------------------------------------------------
 // control: the register map
 
 task automatic test_control();
@@ -999,8 +1305,9 @@ task automatic test_control();
 
   // Writes to read-only and unmapped addresses
   read_only = '{REG_ID, REG_STATUS, REG_PAIRS, REG_BEATS, REG_DROPS, REG_TABLE0, REG_TABLE1,
-                REG_SHIFT0, REG_SHIFT1, 12'h005, 12'h006, 12'h007, 12'h00B, 12'h00C, 12'h00F,
-                12'h014, 12'h01F, 12'h103, 12'h802, 12'h204, 12'hFFF};
+                REG_SHIFT0, REG_SHIFT1, 12'h006, 12'h007, 12'h00B, 12'h00C, 12'h00F,
+                12'h014, 12'h01F, 12'h103, 12'h802, 12'h204, 12'hFFF, 12'h00D, 12'h015, 12'h105,
+                12'h805};
   foreach (read_only[n]) ctl_write(read_only[n], 32'hFFFF_FFFF);
   ctl_write(REG_ERROR, 32'hFFFF_FFFF);
   ctl_write(REG_CLEAR, 32'hFFFF_FFFF);
@@ -1008,6 +1315,7 @@ task automatic test_control();
     expect_reg(probes[n], (probes[n] == REG_ID) ? ID_VALUE : (probes[n] == REG_SCRATCH) ? scratch : 32'h0,
                32'hFFFF_FFFF, "interface specification, Register map", "after writes to read-only and unmapped addresses");
   $display("read-only and unmapped writes checked");
+  check_control_register();
 
   // Offset table while a load fills and after it
   a = m2l_lib::new_random_offset(7);
@@ -1168,6 +1476,72 @@ task automatic test_control();
   queue_job(p);
   wait_done(5000, "last use of buffer 0");
   expect_reg(REG_STATUS, 32'h0, 32'h1FFF, "interface specification, Register map", "STATUS at the end");
+
+  forward_off_in_scan_mode();
+endtask
+
+// CONTROL: FWD_OFF in bit 0, bits 31..1 read 0 and ignore writes
+task automatic check_control_register();
+  logic [31:0] value;
+  logic [11:0] aliases [$];
+  string rule;
+  rule = "interface specification, Register map (CONTROL)";
+  aliases = '{12'h00D, 12'h015, 12'h025, 12'h045, 12'h085, 12'h105, 12'h205, 12'h405, 12'h805};
+  expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, rule, "after reset");
+  ctl_write(REG_CONTROL, 32'h1);
+  expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, rule, "after writing 1");
+  ctl_write(REG_CONTROL, 32'h1);
+  expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, rule, "after writing 1 again");
+  ctl_write(REG_CONTROL, 32'h0);
+  expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, rule, "after writing 0");
+  ctl_write(REG_CONTROL, 32'hFFFF_FFFF);
+  expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, rule, "after writing all ones");
+  foreach (aliases[n])
+    expect_reg(aliases[n], 32'h0, 32'hFFFF_FFFF, "interface specification, Register map",
+               "unmapped address with FWD_OFF at 1");
+  ctl_write(REG_CONTROL, 32'hFFFF_FFFE);
+  expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, rule, "after writing all ones but bit 0");
+
+  // Each upper bit alone, with bit 0 alternating
+  for (int n = 1; n < 32; n++) begin
+    value = (32'h1 << n) | 32'(n % 2);
+    ctl_write(REG_CONTROL, value);
+    expect_reg(REG_CONTROL, 32'(n % 2), 32'hFFFF_FFFF, rule, $sformatf("after writing %h", value));
+  end
+  ctl_write(REG_CONTROL, 32'h0);
+  expect_reg(REG_SCRATCH, 32'h3C5A_96E1, 32'hFFFF_FFFF, rule, "SCRATCH after writes to CONTROL");
+  $display("CONTROL checked");
+endtask
+
+// FWD_OFF with scan_mode at 1. Keep scan_en at 0 so that the engine runs
+// as in func mode, and assert no reset, which scan_mode would pass straight through.
+task automatic forward_off_in_scan_mode();
+  longint held_before, left_before;
+  $display("FWD_OFF at 1 with scan_mode at 1 and scan_en at 0: every beat forwarded, pairs bit-exact");
+  ctl_write(REG_CONTROL, 32'h1);
+  core_cycles(4);
+  scan_mode = 1'b1;
+  left_before = fwd_checked;
+  held_before = fwd_held;
+  watch_start();
+  make_sequence(2, 1, 0);
+  seq_run(1'b0, 10000, "loads in scan mode with FWD_OFF at 1");
+  watch_stream = 1'b0;
+  check_all_forwarded("loads in scan mode with FWD_OFF at 1");
+  if (fwd_held != held_before)
+    fail("interface specification, Forward-off control", "beats held back while scan_mode was 1");
+
+  // Return to func mode, where the east stage stops again
+  scan_mode = 1'b0;
+  make_sequence(2, 1, 0);
+  seq_run(1'b1, 10000, "loads after scan mode with FWD_OFF at 1");
+  $display("scan mode: %0d beats forwarded with scan_mode at 1, %0d held back after it", fwd_checked - left_before,
+           fwd_held - held_before);
+  if (fwd_held - held_before != 2 * m2l_lib::NBEATS)
+    fail("interface specification, Forward-off control",
+         $sformatf("%0d beats held back after scan mode, %0d expected", fwd_held - held_before,
+                   2 * m2l_lib::NBEATS));
+  ctl_write(REG_CONTROL, 32'h0);
 endtask
 
 // Clear BEATS with ctl_req held for 80 cfg cycles after ctl_ack, while a
@@ -1440,7 +1814,7 @@ endtask
 // Registers after a core reset
 task automatic expect_core_cleared(string what);
   logic [11:0] regs [$];
-  regs = '{REG_STATUS, REG_ERROR, REG_SCRATCH, REG_PAIRS, REG_BEATS, REG_DROPS, REG_TABLE0, REG_TABLE1,
+  regs = '{REG_STATUS, REG_ERROR, REG_SCRATCH, REG_CONTROL, REG_PAIRS, REG_BEATS, REG_DROPS, REG_TABLE0, REG_TABLE1,
            REG_SHIFT0, REG_SHIFT1};
   foreach (regs[n]) expect_reg(regs[n], 0, 32'hFFFF_FFFF, "interface specification, Core reset alone", what);
   expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "interface specification, Core reset alone", what);
@@ -1588,6 +1962,105 @@ function automatic int core_phase_eighth();
   return (eighth < 0) ? 0 : (eighth > 7) ? 7 : eighth;
 endfunction
 
+// Traffic with FWD_OFF at 1 across a cfg reset alone, which keeps it
+task automatic forward_off_cfg_reset();
+  logic [31:0] data;
+  longint left_before, held_before;
+  $display("cfg reset alone in mid-load with FWD_OFF at 1 at %0.1f ns", $realtime);
+  ctl_write(REG_CONTROL, 32'h1);
+  left_before = fwd_checked;
+  held_before = fwd_held;
+  make_sequence(2, 2, 0);
+  seq_queue(1'b0);
+  start_loader();
+  while (!stream_busy) @(negedge core_clk);
+  core_cycles(60);
+  cfg_reset_now(8);
+  wait_done(15000, "traffic with FWD_OFF at 1 across a cfg reset");
+  expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "interface specification, Config reset alone",
+             "CONTROL after a cfg reset in mid-load");
+  if (fwd_checked != left_before || fwd_held - held_before != 2 * m2l_lib::NBEATS)
+    fail("interface specification, Config reset alone",
+         $sformatf("with FWD_OFF at 1 across a cfg reset: %0d beats forwarded and %0d held back, none and %0d expected",
+                   fwd_checked - left_before, fwd_held - held_before, 2 * m2l_lib::NBEATS));
+
+  // Cut a write of 0 with a cfg reset in mid-load, then read which value holds
+  make_sequence(1, 1, 0);
+  seq_queue(1'b1);
+  start_loader();
+  while (!stream_busy) @(negedge core_clk);
+  core_cycles(30);
+  fork
+    ctl_write(REG_CONTROL, 32'h0);
+    begin
+      while (ctl_req !== 1'b1) @(negedge cfg_clk);
+      cfg_cycles(2);
+      cfg_rst_n = 1'b0;
+      ctl_req = 1'b0;
+      cfg_cycles(8);
+      cfg_rst_n = 1'b1;
+    end
+  join
+  ctl_bounded = 1'b0;
+  ctl_read(REG_CONTROL, data);
+  ctl_bounded = 1'b1;
+  $display("write of 0 to CONTROL cut by a cfg reset: CONTROL reads %h", data);
+  if (data !== 32'h0 && data !== 32'h1)
+    fail("interface specification, Config reset alone", $sformatf("CONTROL reads %h after a cut write", data));
+  wait_done(15000, "traffic across a cut write of CONTROL");
+endtask
+
+// Core reset alone in mid-load with FWD_OFF at 1, and a read of CONTROL
+// raised in the first cycle after it
+task automatic forward_off_core_reset();
+  logic [31:0] data;
+  longint left_before;
+  int loads_before;
+
+  // Raise a write of CONTROL in core reset, to be carried out when it ends
+  core_rst_n = 1'b0;
+  ctl_bounded = 1'b0;
+  fork
+    ctl_write(REG_CONTROL, 32'h1);
+    begin
+      core_cycles(40);
+      core_rst_n = 1'b1;
+    end
+  join
+  ctl_bounded = 1'b1;
+  expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "interface specification, Core reset alone",
+             "write of CONTROL held through core reset");
+
+  make_sequence(3, 2, 32);
+  seq_queue(1'b0);
+  start_loader();
+  loads_before = stream_load_count;
+  while (stream_load_count == loads_before) @(negedge core_clk);
+  while (!stream_busy) @(negedge core_clk);
+  core_cycles(90);
+  $display("core reset alone in mid-load with FWD_OFF at 1 at %0.1f ns", $realtime);
+  core_rst_n = 1'b0;
+  flush_traffic();
+  while (!loader_done) @(negedge core_clk);
+  core_cycles(8);
+  core_rst_n = 1'b1;
+  ctl_immediate = 1'b1;
+  ctl_read(REG_CONTROL, data);
+  traffic_abort = 1'b0;
+  if (data !== 32'h0)
+    fail("interface specification, Core reset alone", $sformatf("CONTROL reads %h in the first access after a core reset", data));
+
+  // Check that beats are forwarded again
+  left_before = fwd_checked;
+  make_sequence(2, 2, 0);
+  seq_run(1'b0, 15000, "restart after a core reset with FWD_OFF at 1");
+  $display("after the core reset: %0d beats forwarded", fwd_checked - left_before);
+  if (fwd_checked - left_before != 2 * m2l_lib::NBEATS)
+    fail("interface specification, Core reset alone",
+         $sformatf("%0d beats forwarded after a core reset with FWD_OFF at 1, %0d expected",
+                   fwd_checked - left_before, 2 * m2l_lib::NBEATS));
+endtask
+
 // Write SCRATCH with ctl_req high before cfg_rst_n rises, and count the
 // rising edges of cfg_clk from the release until ctl_ack is high. The release
 // comes offset eighths of a core period after a core_clk edge, always in the
@@ -1692,6 +2165,7 @@ task automatic test_resets();
 
   // Registers after a core reset
   ctl_write(REG_SCRATCH, 32'h0F0F_F0F0);
+  ctl_write(REG_CONTROL, 32'h1);
   core_cycles(3);
   core_reset_now(8);
   expect_core_cleared("after a core reset of 8 cycles");
@@ -1740,9 +2214,12 @@ task automatic test_resets();
 
   // Minimum lengths, alone and together
   ctl_write(REG_SCRATCH, 32'hABCD_0001);
+  ctl_write(REG_CONTROL, 32'h1);
   cfg_reset_now(8);
   expect_reg(REG_SCRATCH, 32'hABCD_0001, 32'hFFFF_FFFF, "interface specification, Config reset alone",
              "SCRATCH after a cfg reset of 8 cycles");
+  expect_reg(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "interface specification, Config reset alone",
+             "CONTROL after a cfg reset of 8 cycles");
   expect_reg(REG_PAIRS, 6, 32'hFFFF_FFFF, "interface specification, Config reset alone", "PAIRS after a cfg reset");
   fork
     core_reset_now(8);
@@ -1751,6 +2228,10 @@ task automatic test_resets();
   expect_core_cleared("after both resets of 8 cycles");
   make_sequence(2, 2, 0);
   seq_run(1'b0, 10000, "traffic after both resets");
+
+  // FWD_OFF across a cfg reset alone, then a core reset alone
+  forward_off_cfg_reset();
+  forward_off_core_reset();
 
   // Each reset in each core cycle of one control transfer
   t_req = $realtime;
@@ -1810,6 +2291,7 @@ task automatic test_xcheck();
   core_cycles(50);
   ctl_read(REG_ID, id);
   if (id !== ID_VALUE) fail("interface specification, Register map", $sformatf("ID reads %h", id));
+  expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "design review R7, outputs known after reset", "CONTROL after reset");
   make_sequence(2, 1, 0);
   seq_run(1'b0, 10000, "xcheck traffic");
   core_cycles(200);
