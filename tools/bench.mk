@@ -8,7 +8,7 @@ BENCH_SOURCES  := $(wildcard $(BENCH_ROOT)/rtl/*.sv) $(wildcard $(BENCH_ROOT)/tb
                   $(wildcard $(BENCH_ROOT)/tb/cells/*.sv) $(BENCH_ROOT)/tb/bilby_m2l_tb.sv
 BENCH_HEADERS  := $(wildcard $(BENCH_ROOT)/tb/*.svh)
 # A run is TEST or TEST.SEED
-BENCH_RUNS     ?= workload idle ranks random random.2 random.3 review control errors resets xcheck
+BENCH_RUNS     ?= workload idle ranks random random.2 random.3 review control errors resets xcheck workload_fwd_off
 BENCH_PERIOD   := 0.889
 BENCH_THREADS  := 4
 BENCH_SEED     := 1
