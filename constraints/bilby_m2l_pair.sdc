@@ -1,6 +1,9 @@
 # BILBY-M2L abutted pair
 
-set core_period 889
+# The caller sets core_period in ps for the grade that it times.
+if {![info exists core_period]} {
+    error "bilby_m2l_pair.sdc: set core_period before reading it"
+}
 set cfg_period 4000
 
 # Clocks

@@ -6,6 +6,8 @@ VIEWS_SOURCE := $(VIEWS_DIR)/source
 VIEWS_MODES := func shift
 VIEWS_CORNERS := SS TT FF
 VIEWS_PAIR_CORNERS := SS FF
+# core_clk periods in ps of the two grades, 1.125 GHz and 1.25 GHz, at which the pair is timed
+VIEWS_PAIR_PERIODS := 889 800
 VIEWS_THREADS := 4
 VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN).lef
 VIEWS_NAMES := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
@@ -82,8 +84,8 @@ compare_view = VIEWS_SIDE=view VIEWS_MODE=$(1) VIEWS_CORNER=$(2) VIEWS_LIB=$(str
 	VIEWS_TABLE=$(VIEWS_DIR)/check/$(DESIGN)_$(1)_$(2).block VIEWS_REPORT=$(strip $(4)) \
 	$(PNR) scripts/compare_views.tcl > $(5) 2>&1 && ! grep -E '$(PNR_MISSES)' $(5)
 
-# $(call abut_pair,CORNER,VIEW,FOLDER,LOG)
-abut_pair = VIEWS_CORNER=$(1) VIEWS_LIB=$(strip $(2)) VIEWS_WORK=$(strip $(3)) $(PNR) scripts/abut_pair.tcl > $(4) 2>&1 \
+# $(call abut_pair,CORNER,VIEW,FOLDER,LOG,PERIOD)
+abut_pair = PAIR_PERIOD_PS=$(5) VIEWS_CORNER=$(1) VIEWS_LIB=$(strip $(2)) VIEWS_WORK=$(strip $(3)) $(PNR) scripts/abut_pair.tcl > $(4) 2>&1 \
 	&& ! grep -E '$(PNR_MISSES)' $(4)
 
 # Supply pins of the abstract, against the power grid's settings
@@ -108,17 +110,19 @@ views-check: views-supply $(VIEWS_LIBS) $(VIEWS_TABLES)
 	echo "views-check: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Two engines abutted west to east, timed from the functional views alone
+# Two engines abutted west to east, timed from the functional views alone at each grade's period
 abut: $(foreach corner,$(VIEWS_PAIR_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corner).lib)
 	@mkdir -p $(VIEWS_DIR)/pair; passed=0; failed=0; \
-	for corner in $(VIEWS_PAIR_CORNERS); do \
-		log=$(VIEWS_DIR)/pair/pair_$$corner.log; \
-		if $(call abut_pair,$$corner,$(VIEWS_DIR)/$(DESIGN)_func_$$corner.lib,$(VIEWS_DIR)/pair,$$log); then \
-			passed=$$((passed + 1)); \
-		else \
-			failed=$$((failed + 1)); \
-		fi; \
-		grep -E '$(VIEWS_REPORTED)|^abut_pair: worst' $$log || tail -20 $$log; \
+	for period in $(VIEWS_PAIR_PERIODS); do \
+		for corner in $(VIEWS_PAIR_CORNERS); do \
+			log=$(VIEWS_DIR)/pair/pair_$${period}ps_$$corner.log; \
+			if $(call abut_pair,$$corner,$(VIEWS_DIR)/$(DESIGN)_func_$$corner.lib,$(VIEWS_DIR)/pair,$$log,$$period); then \
+				passed=$$((passed + 1)); \
+			else \
+				failed=$$((failed + 1)); \
+			fi; \
+			grep -E '$(VIEWS_REPORTED)|^abut_pair: worst' $$log || tail -20 $$log; \
+		done; \
 	done; \
 	echo "abut: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -162,9 +166,9 @@ views-selftest: $(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_LEF) \
 		$(VIEWS_SELFTEST)/slow_scan_out_shift_SS.rpt,$(VIEWS_SELFTEST)/slow_scan_out_shift_SS.log),\
 		$(VIEWS_SELFTEST)/slow_scan_out_shift_SS.log,^MISS .*scan_out\[12\])
 	python3 scripts/perturb_view.py $(VIEWS_DIR)/$(DESIGN)_func_SS.lib $(VIEWS_SELFTEST)/late_setup_func_SS.lib \
-		--pin 'fac_in_data[5]' --timing-type setup_rising --add 889
+		--pin 'fac_in_data[5]' --timing-type setup_rising --add 800
 	@$(call expect_miss,late_setup_func_SS,$(call abut_pair,SS,$(VIEWS_SELFTEST)/late_setup_func_SS.lib,$(VIEWS_SELFTEST),\
-		$(VIEWS_SELFTEST)/late_setup_func_SS.log),\
+		$(VIEWS_SELFTEST)/late_setup_func_SS.log,800),\
 		$(VIEWS_SELFTEST)/late_setup_func_SS.log,^MISS setup: .*u_east/fac_in_data\[5\])
 	python3 scripts/check_supply_pins.py --move-pin VDD 3 0.08 $(VIEWS_LEF) $(VIEWS_SELFTEST)/moved_pin.lef
 	@$(call expect_miss,moved_pin,$(SUPPLY_CHECK) $(VIEWS_SELFTEST)/moved_pin.lef > $(VIEWS_SELFTEST)/moved_pin.log 2>&1,\
@@ -175,8 +179,9 @@ views-selftest: $(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_LEF) \
 
 # Hand-off views for chip integration, all from the views and the final layout of one build
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_FILES := $(addprefix $(LAYOUT_DIR)/$(DESIGN).,gds v spef scan) $(VIEWS_LEF) $(VIEWS_LIBS) \
-	constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+HANDOFF_SDC := $(foreach grade,$(DESIGN) $(DESIGN)_1250,constraints/$(grade)_func.sdc constraints/$(grade)_shift.sdc) \
+	constraints/$(DESIGN)_func.tcl
+HANDOFF_FILES := $(addprefix $(LAYOUT_DIR)/$(DESIGN).,gds v spef scan) $(VIEWS_LEF) $(VIEWS_LIBS) $(HANDOFF_SDC)
 
 views-handoff: $(LAYOUT_TARGETS) views
 	@for file in $(HANDOFF_FILES); do \

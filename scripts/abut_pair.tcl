@@ -6,7 +6,10 @@ source scripts/views_common.tcl
 set corner [require_env VIEWS_CORNER]
 set lib [require_file [require_env VIEWS_LIB]]
 set work [require_env VIEWS_WORK]
-puts "abut_pair: $corner from $lib"
+# core_clk period of the grade that the pair is timed at, in ps
+set core_period [require_env PAIR_PERIOD_PS]
+set grade ${core_period}ps_$corner
+puts "abut_pair: $corner at $core_period ps from $lib"
 
 # Link two engines west to east
 file mkdir $work
@@ -38,7 +41,7 @@ foreach {check delay} {setup max hold min} {
         dict set timed $end [get_property $path slack]
         dict set slacks $end $check [get_property $path slack]
     }
-    puts "FIGURE pair_${corner}_${check}_links_timed [dict size $timed]"
+    puts "FIGURE pair_${grade}_${check}_links_timed [dict size $timed]"
     if {[dict size $timed] != $links} {
         lappend failures "$check: [expr {$links - [dict size $timed]}] of $links links are untimed"
     }
@@ -47,7 +50,7 @@ foreach {check delay} {setup max hold min} {
     }
     set worst [lindex $paths 0]
     set slack [get_property $worst slack]
-    puts [format "FIGURE pair_%s_%s_slack_ps %.1f" $corner $check $slack]
+    puts [format "FIGURE pair_%s_%s_slack_ps %.1f" $grade $check $slack]
     puts [format "abut_pair: worst %s slack %.1f ps at %s" $check $slack [get_full_name [get_property $worst endpoint]]]
     set negative 0
     dict for {end end_slack} $timed {
@@ -59,11 +62,11 @@ foreach {check delay} {setup max hold min} {
         lappend failures [format "%s: %d links with negative slack, worst %.1f ps at %s" $check $negative $slack [get_full_name [get_property $worst endpoint]]]
     }
     report_checks -to $ends -path_delay $delay -format full_clock_expanded -fields {slew cap} -digits 1 \
-        > $work/pair_${corner}_$check.rpt
+        > $work/pair_${grade}_$check.rpt
 }
 
 # Write the slack of every link
-set file [open $work/pair_${corner}_links.rpt w]
+set file [open $work/pair_${grade}_links.rpt w]
 puts $file [format "%-28s %10s %10s" link "setup ps" "hold ps"]
 foreach end [lsort -dictionary [dict keys $slacks]] {
     set row [list $end]
@@ -73,13 +76,13 @@ foreach end [lsort -dictionary [dict keys $slacks]] {
     puts $file [format "%-28s %10s %10s" {*}$row]
 }
 close $file
-puts "abut_pair: wrote $work/pair_${corner}_links.rpt"
+puts "abut_pair: wrote $work/pair_${grade}_links.rpt"
 
 foreach failure $failures {
     puts "MISS $failure"
 }
 if {[llength $failures]} {
-    puts "abut_pair: $corner FAIL"
+    puts "abut_pair: $corner at $core_period ps FAIL"
     exit 1
 }
-puts "abut_pair: $corner PASS, every link meets setup and hold"
+puts "abut_pair: $corner at $core_period ps PASS, every link meets setup and hold"

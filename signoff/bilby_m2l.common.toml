@@ -52,15 +52,6 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
 
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/bilby_m2l_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bilby_m2l_shift.sdc"]
-
 # Bench run for the power check, which -D workload=idle turns to the idle run
 [vars]
 workload = "workload"

@@ -1,4 +1,4 @@
-# BILBY-M2L sign-off configuration
+# BILBY-M2L sign-off configuration, 1.125 GHz grade (core_clk at 889 ps)
 
 include = ["signoff/bilby_m2l.limits.toml", "signoff/bilby_m2l.common.toml"]
 design = "design.json"
@@ -7,3 +7,12 @@ design = "design.json"
 synth = "build/synth/bilby_m2l.v"
 def = "build/final/bilby_m2l.def"
 gds = "build/final/bilby_m2l.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bilby_m2l_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bilby_m2l_shift.sdc"]

@@ -1,0 +1,25 @@
+# BILBY-M2L sign-off configuration, 1.25 GHz grade (core_clk at 800 ps)
+# The same RTL, bench, netlist and layout as level bilby_m2l. Its design file runs every bench
+# run at 0.800 ns, so that power, idle share, drop and gate-level activity are taken at this clock.
+
+include = ["signoff/bilby_m2l_1250.limits.toml", "signoff/bilby_m2l.common.toml"]
+design = "design_1250.json"
+
+# At 1.25 GHz every current of the array rises by about 1.13, so the block keeps its static
+# drop to 1.8% per rail and leaves the array its share of the 3%.
+[limits]
+ir_drop_pct = 1.8
+
+[files]
+synth = "build/synth/bilby_m2l.v"
+def = "build/final/bilby_m2l.def"
+gds = "build/final/bilby_m2l.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/bilby_m2l_1250_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bilby_m2l_1250_shift.sdc"]
