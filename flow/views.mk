@@ -18,11 +18,11 @@ VIEWS_SHIFT_SDC := constraints/$(DESIGN)_views_shift.sdc constraints/$(DESIGN)_s
 VIEWS_INPUTS := $(VIEWS_SOURCE)/$(DESIGN).odb flow/settings.tcl scripts/views_common.tcl
 VIEWS_REPORTED := ^(FIGURE|MISS|Error|views:|compare_views:.*(PASS|FAIL|untimed)|abut_pair:.*(PASS|FAIL)|supply_pins:)
 
-.PHONY: views abut views-check views-selftest views-supply views-handoff
+.PHONY: views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest
 
 # Run one session at a time, each on its own share of threads
-.NOTPARALLEL: views abut views-check views-selftest views-supply views-handoff
-views abut views-check views-selftest views-supply views-handoff $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
+.NOTPARALLEL: views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest
+views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
 
 views: $(VIEWS_LEF) $(VIEWS_LIBS)
 
@@ -129,9 +129,9 @@ abut: $(foreach corner,$(VIEWS_PAIR_CORNERS),$(VIEWS_DIR)/$(DESIGN)_func_$(corne
 
 # $(call expect_miss,NAME,COMMAND,LOG,PATTERN): the command must fail and its log show the pattern
 VIEWS_SELFTEST := $(VIEWS_DIR)/selftest
-expect_miss = if $(2); then tail -20 $(3); echo "views-selftest: $(1) was not caught"; exit 1; fi; \
-	grep -E '$(4)' $(3) || { tail -20 $(3); echo "views-selftest: $(1) failed for another reason"; exit 1; }; \
-	echo "views-selftest: $(1) was caught"
+expect_miss = if $(2); then tail -20 $(3); echo "$@: $(1) was not caught"; exit 1; fi; \
+	grep -E '$(4)' $(3) || { tail -20 $(3); echo "$@: $(1) failed for another reason"; exit 1; }; \
+	echo "$@: $(1) was caught"
 
 # Make each check fail once on a bad input: a functional view of a block whose clocks are
 # held still and a shift view with scan_en held, perturbed copies of the slow views (a
@@ -176,6 +176,28 @@ views-selftest: $(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_LEF) \
 	python3 scripts/check_supply_pins.py --cover-pins $(VIEWS_LEF) $(VIEWS_SELFTEST)/covered_pins.lef
 	@$(call expect_miss,covered_pins,$(SUPPLY_CHECK) $(VIEWS_SELFTEST)/covered_pins.lef > $(VIEWS_SELFTEST)/covered_pins.log 2>&1,\
 		$(VIEWS_SELFTEST)/covered_pins.log,^MISS .*blockage)
+
+# Pins and outline of the abstract, against the pin plan of release 1.2
+PINS_PLAN := constraints/$(DESIGN)_pins.csv
+PINS_CHECK = python3 scripts/pin_table.py $(PINS_PLAN)
+PINS_SELFTEST := $(VIEWS_DIR)/pins
+
+pins-check: $(VIEWS_LEF)
+	$(PINS_CHECK) $(VIEWS_LEF)
+
+# Make the check fail once on abstracts with a factor output on the east edge and a charge
+# input on the north edge moved east by 0.048 um, and with the VDD straps moved by one M9 track
+pins-selftest: $(VIEWS_LEF)
+	@mkdir -p $(PINS_SELFTEST)
+	python3 scripts/pin_table.py --move-pin 'fac_out_data[0]' 0.048 $(VIEWS_LEF) $(PINS_SELFTEST)/moved_fac_out.lef
+	@$(call expect_miss,moved_fac_out,$(PINS_CHECK) $(PINS_SELFTEST)/moved_fac_out.lef > $(PINS_SELFTEST)/moved_fac_out.log 2>&1,\
+		$(PINS_SELFTEST)/moved_fac_out.log,^MISS fac_out_data\[0\] moved)
+	python3 scripts/pin_table.py --move-pin 'chg_data[0]' 0.048 $(VIEWS_LEF) $(PINS_SELFTEST)/moved_chg_in.lef
+	@$(call expect_miss,moved_chg_in,$(PINS_CHECK) $(PINS_SELFTEST)/moved_chg_in.lef > $(PINS_SELFTEST)/moved_chg_in.log 2>&1,\
+		$(PINS_SELFTEST)/moved_chg_in.log,^MISS chg_data\[0\] moved)
+	python3 scripts/pin_table.py --move-pin VDD 0.08 $(VIEWS_LEF) $(PINS_SELFTEST)/moved_vdd.lef
+	@$(call expect_miss,moved_vdd,$(PINS_CHECK) $(PINS_SELFTEST)/moved_vdd.lef > $(PINS_SELFTEST)/moved_vdd.log 2>&1,\
+		$(PINS_SELFTEST)/moved_vdd.log,^MISS VDD moved)
 
 # Hand-off views for chip integration, all from the views and the final layout of one build
 HANDOFF ?= $(BUILD)/handoff

@@ -106,7 +106,7 @@ The project needs the installed sign-off command `signoff`, which judges every c
 | `tb/` | self-checking testbench, memory models and the clock-gate cell model for simulation |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated test cases, and sequential cell models for the scan shift simulation |
-| `constraints/` | one SDC for each mode, and those of the views and the abutted pair |
+| `constraints/` | one SDC for each mode, those of the views and the abutted pair, and the pin plan of release 1.2 that the abstract must keep |
 | `flow/` | one layout script per stage, with the settings of every stage in `flow/settings.tcl` |
 | `tools/` | command lines of the tools, the synthesis script and the tool notes |
 | `scripts/` | the project's own checks and measurements |
