@@ -11,7 +11,7 @@ export BUILD_DIR := $(BUILD)
 DESIGN_JSON ?= design.json
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 LIB_FILES := $(shell echo 'source flow/settings.tcl; puts [concat $$lib_files $$macro_lib_files]' | tclsh)
-SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+SDC_FILES := constraints/$(DESIGN)_1250_func.sdc constraints/$(DESIGN)_func.tcl constraints/$(DESIGN)_shift.sdc
 
 .DEFAULT_GOAL := all
 
@@ -30,7 +30,7 @@ include scripts/metrics.mk
 COMMON_SETTINGS := Libraries|Cells kept out of the netlist|Checkpoints
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds scandef scandef-selftest equiv equiv-synth \
-	flowcheck flowcheck-selftest clean ci signoff handoff signoff-function signoff-early model-test lanes-check
+	flowcheck flowcheck-selftest clean ci signoff handoff signoff-function signoff-early model-test lanes-check timing-ends
 
 all: place
 
@@ -55,7 +55,7 @@ endef
 
 # Synthesis
 synth:
-	$(call stage,synth,$(RTL_FILES) $(wildcard $(DESIGN_JSON)) tools/synth.tcl constraints/$(DESIGN)_func.sdc,Synthesis,$(BUILD)/synth/$(DESIGN).v,\
+	$(call stage,synth,$(RTL_FILES) $(wildcard $(DESIGN_JSON)) tools/synth.tcl $(SDC_FILES),Synthesis,$(BUILD)/synth/$(DESIGN).v,\
 		test -n "$(RTL_FILES)" || { echo "synth: $(DESIGN_JSON) lists no RTL files"; exit 1; }; \
 		RTL_FILES="$(RTL_FILES)" $(SYNTH) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }; \
 		$(call check_log,$(BUILD)/synth/synth.log,$(SYNTH_MISSES)); \
@@ -167,43 +167,59 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/scan $(BUILD)/pdn $(BUILD)/place $(BUILD)/equiv $(BUILD)/flowcheck \
 		$(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/gds $(BUILD)/libraries
 
-# Sign-off configuration
+# Sign-off configurations of the two grades, on the one layout
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG_1250 := signoff/$(DESIGN)_1250.toml
 SIGNOFF_JOBS ?= 8
 
-# Testbench, coverage and mutants on the RTL
+# Testbench, coverage and mutants on the RTL, and lock, design and bench of the 1.25 GHz grade
 signoff-function:
+	python3 scripts/grade_design.py --check
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG_1250) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/function_1250
 
-# Constraints and taps of the placed design in every mode and corner
+# Constraints and taps of the placed design in every mode and corner, at 800 ps
 signoff-early: place
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG_1250) -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN).def --out $(BUILD)/signoff/early
 
-# Own checks of what the sign-off command leaves out, for each level
-SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest xcheck xcheck-bad \
-	views views-check abut views-selftest views-handoff
+# Own checks of what the sign-off command leaves out, run once on the layout; metrics and abut
+# measure at both grades where the figure depends on the clock
+SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest ir-drop-1250 \
+	xcheck xcheck-bad views views-check abut views-selftest pins-check pins-selftest views-handoff
 
-# $(call signoff_level,CONFIG,STEPS,LOG FOLDER,VARIABLES): the whole sign-off of one level, then its own checks
-signoff_level = mkdir -p $(3); status=0; \
-	signoff run $(1) -j $(SIGNOFF_JOBS) || status=1; \
+# The layout from every stage, signed off at both grades, then the own checks
+signoff: eco gds scandef
+	@mkdir -p $(BUILD)/own; status=0; \
+	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250); do \
+		signoff run $$config -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
 	passed=0; failed=0; \
-	for step in $(2); do \
-		if $(MAKE) --no-print-directory $(4) $$step > $(3)/$$step.log 2>&1; then \
+	for step in $(SIGNOFF_OWN); do \
+		if $(MAKE) --no-print-directory $$step > $(BUILD)/own/$$step.log 2>&1; then \
 			passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 		else \
-			failed=$$((failed + 1)); status=1; echo "signoff: $$step FAILED, see $(3)/$$step.log"; \
+			failed=$$((failed + 1)); status=1; echo "signoff: $$step FAILED, see $(BUILD)/own/$$step.log"; \
 		fi; \
 	done; \
-	grep -h '^FIGURE' $(3)/*.log | sort -u; \
-	echo "signoff: $(1) and $$passed own checks passed, $$failed failed"; \
+	grep -h '^FIGURE' $(BUILD)/own/*.log | sort -u; \
+	echo "signoff: both levels and $$passed own checks passed, $$failed failed"; \
 	test $$status -eq 0
-
-# The layout from every stage, signed off with its own checks
-signoff: eco gds scandef
-	@$(call signoff_level,$(SIGNOFF_CONFIG),$(SIGNOFF_OWN),$(BUILD)/own,)
 
 # Views of the layout for chip integration
 handoff: views-handoff
+
+# Setup ends of a routed layout under a slack bound, sorted into path classes
+ENDS_ODB ?= $(BUILD)/final/$(DESIGN).odb
+ENDS_SPEF ?= $(BUILD)/final/$(DESIGN).spef
+ENDS_SDC ?= constraints/$(DESIGN)_1250_func.sdc
+ENDS_DIR ?= $(BUILD)/ends
+ENDS_BOUND_PS ?= 0
+timing-ends:
+	@mkdir -p $(ENDS_DIR)
+	ENDS_ODB=$(ENDS_ODB) ENDS_SPEF=$(ENDS_SPEF) ENDS_SDC=$(ENDS_SDC) ENDS_OUT=$(ENDS_DIR)/ends.tsv ENDS_BOUND_PS=$(ENDS_BOUND_PS) \
+		$(PNR) scripts/timing_ends.tcl > $(ENDS_DIR)/ends.log 2>&1 || { tail -20 $(ENDS_DIR)/ends.log; exit 1; }
+	@grep -E '^(timing_ends|tns|wns)' $(ENDS_DIR)/ends.log
+	python3 scripts/path_classes.py $(ENDS_DIR)/ends.tsv | tee $(ENDS_DIR)/classes.rpt
 
 # Reference model self-test and the generated cases against their generator
 model-test:

@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 # again after each extraction, because the port budgets follow the clock arrivals. The wires are
 # extracted as at sign-off, since the router's own extraction reads the clock paths up to 2.3 ps early.
 proc measure {spef} {
-    global route_setup_margin eco_hold_target design
+    global eco_setup_target eco_hold_target design
     set def [file rootname $spef].def
     write_def $def
     exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(EXTRACTOR) flow/extract.tcl >& [file rootname $spef].log
@@ -29,7 +29,7 @@ proc measure {spef} {
     file delete $spef $def
     set result [dict create]
     foreach check {setup hold} delay {max min} constraints {read_constraints read_flow_constraints} \
-        margin [list $route_setup_margin $eco_hold_target] {
+        margin [list $eco_setup_target $eco_hold_target] {
         $constraints
         foreach corner {slow fast} {
             set worst [lindex [find_timing_paths -path_delay $delay -corner $corner -sort_by_slack -group_path_count 1] 0]
@@ -121,7 +121,7 @@ set electrical [expr {[dict get $before slew] + [dict get $before capacitance] +
 set setup_misses [misses_of $before setup]
 set hold_misses [misses_of $before hold]
 puts [format "ECO: before, setup worst %.1f ps with %d endpoints under %s ps, hold worst %.1f ps with %d under %s ps, %d slew, %d capacitance and %d fanout violations" \
-    [worst_of $before setup] $setup_misses $route_setup_margin [worst_of $before hold] $hold_misses $eco_hold_target \
+    [worst_of $before setup] $setup_misses $eco_setup_target [worst_of $before hold] $hold_misses $eco_hold_target \
     [dict get $before slew] [dict get $before capacitance] [dict get $before fanout]]
 
 set inserted {}
@@ -143,7 +143,7 @@ if {$electrical == 0 && $setup_misses == 0 && $hold_misses == 0} {
         read_constraints
     }
     if {$setup_misses > 0} {
-        repair_timing -setup -setup_margin $route_setup_margin
+        repair_timing -setup -setup_margin $eco_setup_target
     }
     # Pad only the ends under the margin, since the repair otherwise also pads ends that meet it narrowly
     if {$hold_misses > 0} {
@@ -272,7 +272,7 @@ if {[llength $failures]} {
 # A repair may trade some slack of one check for the other, but a slack that falls must
 # stay at or above the flow's margin.
 if {$after ne ""} {
-    foreach check {setup hold} margin [list $route_setup_margin $eco_hold_target] {
+    foreach check {setup hold} margin [list $eco_setup_target $eco_hold_target] {
         if {[worst_of $after $check] < [worst_of $before $check] && [worst_of $after $check] < $margin} {
             lappend failures [format "%s worst slack fell from %.1f to %.1f ps" $check [worst_of $before $check] [worst_of $after $check]]
         }
@@ -291,7 +291,7 @@ if {[llength $failures]} {
 set file [open $reports/eco.rpt w]
 puts $file "result: $outcome"
 puts $file [format "%-34s %10s %10s" "" before after]
-foreach check {setup hold} margin [list $route_setup_margin $eco_hold_target] {
+foreach check {setup hold} margin [list $eco_setup_target $eco_hold_target] {
     foreach corner {slow fast} {
         set values [dict get $before $check $corner]
         if {$after eq ""} {
@@ -334,7 +334,7 @@ puts [format "ECO: %d cells inserted, %d resized, %d removed, %d moved, %d nets 
     [llength $inserted] [llength $resized] [llength $removed] [llength $moved] [llength $rerouted] $markers]
 if {$after ne ""} {
     puts [format "ECO: after, setup worst %.1f ps with %d endpoints under %s ps, hold worst %.1f ps with %d under %s ps, %d slew, %d capacitance and %d fanout violations" \
-        [worst_of $after setup] [misses_of $after setup] $route_setup_margin [worst_of $after hold] [misses_of $after hold] $eco_hold_target \
+        [worst_of $after setup] [misses_of $after setup] $eco_setup_target [worst_of $after hold] [misses_of $after hold] $eco_hold_target \
         [dict get $after slew] [dict get $after capacitance] [dict get $after fanout]]
 }
 puts "ECO: $outcome"

@@ -56,7 +56,9 @@ set route_dir $build_dir/route
 set final_dir $build_dir/final
 
 # Synthesis
-set synth_sdc constraints/bilby_m2l_func.sdc
+# The layout is built for the 1.25 GHz grade (core_clk at 800 ps) from synthesis on; it then
+# also meets the 889 ps of the 1.125 GHz grade. Every stage reads these constraints.
+set synth_sdc constraints/bilby_m2l_1250_func.sdc
 set top_parameters {LANES 16}
 
 # Floorplan
@@ -164,7 +166,10 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # because the router's M1 patches beside the cells' V0 cuts break V0.M1.AUX.3.
 set lowest_routing_layer M2
 set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-set route_setup_margin 0
+# Routing repairs setup to a margin past zero, as it does hold, because at 800 ps many ends
+# close near zero in groups of 16 lanes and the router's extraction gives vias no resistance,
+# while the ECO stage on the sign-off extraction may change at most 50 cells.
+set route_setup_margin 10
 set route_slack_floor -20
 set route_hold_allowance 3
 set detail_route_iterations 64
@@ -174,6 +179,7 @@ set detail_route_iterations 64
 # FF up to 0.4 ps lower than this stage does on the same extraction.
 set eco_dir $build_dir/eco
 set eco_hold_target 6
+set eco_setup_target 0
 
 # Final
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,61 @@
+# Setup ends under a slack bound
+
+source flow/settings.tcl
+source flow/common.tcl
+foreach name {ENDS_ODB ENDS_SPEF ENDS_SDC ENDS_OUT} {
+    if {![info exists ::env($name)]} {
+        error "timing_ends: set $name"
+    }
+}
+set bound [expr {[info exists ::env(ENDS_BOUND_PS)] ? $::env(ENDS_BOUND_PS) : 0}]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib [concat $lib_files $macro_lib_files] {
+    read_liberty $lib
+}
+read_db $::env(ENDS_ODB)
+read_spef $::env(ENDS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ENDS_SDC)
+set_propagated_clock [all_clocks]
+
+set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $bound]
+set file [open $::env(ENDS_OUT) w]
+puts $file "slack_ps\tstart\tend\tlaunch\tcapture\tdepth\tdata_ps\twire_ps"
+set count 0
+foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set launch [get_name [get_property $path startpoint_clock]]
+    set capture [get_name [get_property $path endpoint_clock]]
+    # Count cell arcs as depth and the rest as wire
+    set depth 0
+    set wire 0.0
+    set data 0.0
+    set previous ""
+    set previous_arrival ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous_arrival ne ""} {
+            set step [expr {$arrival - $previous_arrival}]
+            set data [expr {$data + $step}]
+            if {[get_property $pin direction] eq "output" || [get_property $pin is_port] && [get_property $pin direction] eq "input"} {
+                incr depth
+            } else {
+                set wire [expr {$wire + $step}]
+            }
+        }
+        set previous_arrival $arrival
+    }
+    puts $file [format "%.1f\t%s\t%s\t%s\t%s\t%d\t%.1f\t%.1f" [get_property $path slack] $start $end $launch $capture $depth $data $wire]
+    incr count
+}
+close $file
+puts "timing_ends: $count ends with setup slack under $bound ps written to $::env(ENDS_OUT)"
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
