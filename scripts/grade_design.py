@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Design description of the 1.25 GHz grade, written from design.json
-
-Level bilby_m2l_1250 names the same RTL, bench and cases as level bilby_m2l, with core_clk at
-0.800 ns and every bench run clocked at that period (+period_ns), so that the activity of the
-power, idle-share, drop and gate-level runs is taken at 1.25 GHz. This script writes
-design_1250.json from design.json; --check compares the committed file with what it would write.
-"""
+"""Design file of the 1.25 GHz grade"""
 
 import argparse
 import json
@@ -31,7 +25,7 @@ def graded(design):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser(description="Write design_1250.json from design.json with core_clk and every bench run at 0.800 ns")
     parser.add_argument("--source", default="design.json")
     parser.add_argument("--out", default="design_1250.json")
     parser.add_argument("--check", action="store_true", help="fail unless --out equals what would be written")
