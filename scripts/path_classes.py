@@ -14,7 +14,7 @@ CLASSES = [
     ("accumulation loop", r"u_mac_array\.(a_first|lanes)", r"u_lane\.acc_q"),
     ("bank read to the lanes", r"u_bank|u_macro", r"u_lane\."),
     ("drain and reduction", r"u_mac_array\.(d_last|d_stage|lanes\[\d+\]\.u_lane\.drain)", r"u_scale_unit\.sum|u_output_formatter"),
-    ("scale multiplier", r"u_scale_unit\.(factor|s_shift)", r"u_scale_unit\.(partial|product)"),
+    ("scale unit", r"u_scale_unit\.", r"u_scale_unit\."),
     ("charge queue to its memory", r"u_charge_queue", r"u_charge_queue"),
     ("clock-gate enables", r".", r"u_cell/ENA|/SE$"),
     ("port paths", r"^[a-z_]+(\[\d+\])?$", r"."),
@@ -42,7 +42,7 @@ def main():
         if name is None:
             unknown.append(row)
             continue
-        entry = classes.setdefault(name, {"ends": 0, "worst": 0.0, "depth": 0})
+        entry = classes.setdefault(name, {"ends": 0, "worst": float("inf"), "depth": 0})
         entry["ends"] += 1
         entry["worst"] = min(entry["worst"], float(row["slack_ps"]))
         entry["depth"] += int(row["depth"])

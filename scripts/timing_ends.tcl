@@ -29,8 +29,10 @@ set count 0
 foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
-    set launch [get_name [get_property $path startpoint_clock]]
-    set capture [get_name [get_property $path endpoint_clock]]
+    set launch [get_property $path startpoint_clock]
+    set launch [expr {$launch eq "" ? "none" : [get_name $launch]}]
+    set capture [get_property $path endpoint_clock]
+    set capture [expr {$capture eq "" ? "none" : [get_name $capture]}]
     # Count cell arcs as depth and the rest as wire
     set depth 0
     set wire 0.0
@@ -39,6 +41,9 @@ foreach path $paths {
     set previous_arrival ""
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
+        if {$pin eq ""} {
+            continue
+        }
         set arrival [get_property $point arrival]
         if {$previous_arrival ne ""} {
             set step [expr {$arrival - $previous_arrival}]
