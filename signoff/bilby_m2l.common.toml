@@ -51,13 +51,3 @@ model = ["tb/macros/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/macros/fakeram7_128x64.sv"]
-
-# Bench run for the power check, which -D workload=idle turns to the idle run
-[vars]
-workload = "workload"
-
-# Power from the steady-state window of that run
-[power]
-workload = "test=$workload"
-from_ns = "${workload}_start_ns"
-to_ns = "${workload}_end_ns"

@@ -16,3 +16,13 @@ sdc = ["constraints/bilby_m2l_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bilby_m2l_shift.sdc"]
+
+# Bench run for the power check, which -D workload=idle turns to the idle run
+[vars]
+workload = "workload"
+
+# Power from the steady-state window of that run
+[power]
+workload = "test=$workload"
+from_ns = "${workload}_start_ns"
+to_ns = "${workload}_end_ns"

@@ -23,3 +23,13 @@ sdc = ["constraints/bilby_m2l_1250_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bilby_m2l_1250_shift.sdc"]
+
+# Bench run for the power check at 800 ps, which -D workload=idle turns to the idle run
+[vars]
+workload = "workload"
+
+# Power from the steady-state window of that run
+[power]
+workload = "test=$workload,period_ns=0.800"
+from_ns = "${workload}_start_ns"
+to_ns = "${workload}_end_ns"
