@@ -34,9 +34,13 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Join the macros' M4 supply pins to the M5 straps
+# Join the macros' M4 supply pins to M5 straps at twice the core's density, then to M6
+# The charge and scale memories draw a bank's current over a quarter of its area, and with
+# the core's straps alone their supply pins dropped 14 to 15 mV at 1.25 GHz.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 

@@ -85,6 +85,7 @@ set synchronizer_first_stage {*_sync.first_stage*}
 # Power grid
 set rail_width 0.018
 set strap_pitch 5.4
+set macro_strap_pitch 2.7
 set riser_width 0.544
 set riser_spacing 0.544
 set mesh_width 1.6
