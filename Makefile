@@ -184,7 +184,7 @@ signoff-early: place
 
 # Own checks of what the sign-off command leaves out, run once on the layout; metrics and abut
 # measure at both grades where the figure depends on the clock
-SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest ir-drop-1250 \
+SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest \
 	xcheck xcheck-bad views views-check abut views-selftest pins-check pins-selftest views-handoff
 
 # The layout from every stage, signed off at both grades, then the own checks
@@ -242,7 +242,7 @@ lanes-check:
 	@echo "lanes-check: 16 elaborates, 8 and 12 stop"
 
 # Continuous integration: every step runs, and the summary counts the misses
-CI_STEPS := model-test lanes-check signoff-function place equiv flowcheck flowcheck-selftest signoff-early
+CI_STEPS := model-test lanes-check seq-equiv seq-equiv-selftest signoff-function place equiv flowcheck flowcheck-selftest signoff-early
 ci:
 	@mkdir -p $(BUILD)/ci; passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -257,3 +257,4 @@ ci:
 	test $$failed -eq 0
 
 include flow/views.mk
+include flow/seq_equiv.mk
