@@ -10,11 +10,14 @@ import sys
 import design_files
 
 LEFT_OUT = ("FILLER*", "TAPCELL*", "fakeram*")
+FILLER = "FILLER*"
+PLACED = ("PLACED", "FIXED", "COVER")
 SPARE = "spare_*"
 TIE = "TIE*"
 ECO_LINES = ("cells inserted", "cells resized", "cells removed", "cells moved")
 LIMITS = (
     ("routed_cells", "max_cells"),
+    ("standard_cell_area_um2", "max_area_um2"),
     ("hold_buffers", "max_hold"),
     ("hold_buffers_scan_in", "max_hold_scan_in"),
     ("eco_changed_cells", "max_eco"),
@@ -43,8 +46,9 @@ def statements(lines, path, end):
 
 
 def read_def(path):
-    """Components as {name: master} and nets as {name: [(owner, pin)]}, read line by line."""
+    """Components as {name: master}, the placed ones, and nets as {name: [(owner, pin)]}, read line by line."""
     components = {}
+    placed = set()
     nets = {}
     declared = {}
     with open(path) as file:
@@ -64,6 +68,8 @@ def read_def(path):
                         if len(statement) < 3 or statement[2] == "+":
                             raise design_files.ReadError(f"{path}:{at}: component {name} has no master")
                         components[name] = statement[2]
+                        if any(before == "+" and word in PLACED for before, word in zip(statement, statement[1:])):
+                            placed.add(name)
                     else:
                         nets[name] = connections(statement[2:], path, at, name)
     for section, found in (("COMPONENTS", components), ("NETS", nets)):
@@ -71,7 +77,7 @@ def read_def(path):
             raise design_files.ReadError(f"{path}: no {section} section")
         if len(found) != declared[section]:
             raise design_files.ReadError(f"{path}: {section} says {declared[section]}, read {len(found)}")
-    return components, nets
+    return components, placed, nets
 
 
 def connections(words, path, number, net):
@@ -112,17 +118,42 @@ def read_eco(path):
     return counts
 
 
+def spare_plan(clusters, mix, tie, tie_inputs, cells):
+    """Masters and counts that each cluster must hold, tie cells taken one per tie_inputs inputs as placed."""
+    if len(clusters) % 3 or len(mix) % 2:
+        raise design_files.ReadError("spare clusters come as name x y, and the mix as master count")
+    plan = collections.Counter()
+    load = tie_inputs
+    for master, count in zip(mix[::2], mix[1::2]):
+        if master not in cells or not count.isdigit():
+            raise design_files.ReadError(f"cannot read the spare mix at '{master} {count}'")
+        inputs = sum(1 for pin, direction in cells[master]["pins"].items() if direction == "INPUT" and pin != "CLK")
+        for _ in range(int(count)):
+            if load + inputs > tie_inputs:
+                plan[tie] += 1
+                load = 0
+            plan[master] += 1
+            load += inputs
+    return clusters[::3], plan
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--eco-report", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--hold-pattern", action="append", help="name pattern of hold repair cells, repeatable")
-    parser.add_argument("--max-cells", type=int, default=44000)
+    parser.add_argument("--max-cells", type=int, default=46000)
+    parser.add_argument("--max-area-um2", type=float, default=7826.0)
     parser.add_argument("--max-hold", type=int, default=2500)
     parser.add_argument("--max-hold-scan-in", type=int, default=400)
     parser.add_argument("--max-eco", type=int, default=50)
     parser.add_argument("--max-spares-used", type=int, default=40)
+    parser.add_argument("--spare-cells", type=int, required=True, help="spares that must be placed, tie cells included")
+    parser.add_argument("--spare-clusters", nargs="+", required=True, help="name x y of each cluster")
+    parser.add_argument("--spare-mix", nargs="+", required=True, help="master and count of each cluster's spares")
+    parser.add_argument("--spare-tie", required=True)
+    parser.add_argument("--spare-tie-inputs", type=int, required=True)
     parser.add_argument("--baseline", help="census log whose figures replace the limits, so that any growth fails")
     args = parser.parse_args()
     hold_patterns = args.hold_pattern or ["hold*", "eco_hold*"]
@@ -131,8 +162,9 @@ def main():
     print(f"cell-census: reading {args.def_file} and {args.eco_report}")
     try:
         cells, _ = design_files.read_lefs(args.lef)
-        components, nets = read_def(args.def_file)
+        components, placed, nets = read_def(args.def_file)
         eco = read_eco(args.eco_report)
+        cluster_names, plan = spare_plan(args.spare_clusters, args.spare_mix, args.spare_tie, args.spare_tie_inputs, cells)
     except (OSError, design_files.ReadError) as error:
         design_files.fail("cell-census", error)
     print(f"cell-census: {len(components)} components and {len(nets)} nets")
@@ -144,6 +176,29 @@ def main():
     routed = [name for name, master in components.items() if not any(fnmatch.fnmatchcase(master, pattern) for pattern in LEFT_OUT)]
     hold = {name for name in routed if any(fnmatch.fnmatchcase(name, pattern) for pattern in hold_patterns)}
     spares = collections.Counter(components[name] for name in routed if fnmatch.fnmatchcase(name, SPARE))
+
+    # Add up the standard-cell area as the place stage reports it, taps and spares in, fill and macros out
+    area = sum(cells[master]["width"] * cells[master]["height"] for master in components.values()
+               if cells[master]["class"] != "BLOCK" and not fnmatch.fnmatchcase(master, FILLER))
+
+    # Sort the placed spares into their clusters, which spares.tcl names spare_<cluster>_<kind>_<index>
+    clustered = {cluster: collections.Counter() for cluster in cluster_names}
+    spare_misses = []
+    for name in sorted(name for name in routed if fnmatch.fnmatchcase(name, SPARE)):
+        owners = [cluster for cluster in cluster_names if name.startswith(f"spare_{cluster}_")]
+        if not owners:
+            spare_misses.append(f"{name} is in no cluster")
+        elif name not in placed:
+            spare_misses.append(f"{name} is not placed")
+        else:
+            clustered[max(owners, key=len)][components[name]] += 1
+    for cluster, found in clustered.items():
+        short = [f"{plan[master] - found[master]} {master}" for master in plan if found[master] < plan[master]]
+        extra = [f"{found[master] - plan[master]} {master}" for master in found if found[master] > plan[master]]
+        if short:
+            spare_misses.append(f"cluster {cluster} lacks {', '.join(short)}")
+        if extra:
+            spare_misses.append(f"cluster {cluster} has {', '.join(extra)} over its mix")
 
     # Find what each hold cell drives
     loads = {}
@@ -223,8 +278,11 @@ def main():
         print(f"  ECO {label:<18} {eco[label]:6d}")
     for name in sorted(used):
         print(f"  spare in use: {name} ({components[name]})")
+    print(f"  spare clusters {len(cluster_names)}, each of {sum(plan.values())} cells "
+          f"({sum(count for master, count in plan.items() if master != args.spare_tie)} spares and {plan[args.spare_tie]} tie cells)")
     figures = {
         "routed_cells": len(routed),
+        "standard_cell_area_um2": round(area, 1),
         "hold_buffers": len(hold),
         "hold_buffers_scan_in": scan_in,
         "spare_cells": sum(spares.values()),
@@ -238,16 +296,20 @@ def main():
     limits = {figure: getattr(args, option) for figure, option in LIMITS}
     if args.baseline:
         try:
-            earlier = dict(re.findall(r"(?m)^FIGURE (\w+) (\d+)$", open(args.baseline).read()))
+            earlier = dict(re.findall(r"(?m)^FIGURE (\w+) ([\d.]+)$", open(args.baseline).read()))
         except OSError as error:
             design_files.fail("cell-census", error)
         missing = [figure for figure in limits if figure not in earlier]
         if missing:
             design_files.fail("cell-census", f"{args.baseline} has no figure {missing[0]}")
-        limits = {figure: int(earlier[figure]) for figure in limits}
+        limits = {figure: float(earlier[figure]) for figure in limits}
         print(f"cell-census: limits are the figures of {args.baseline}")
-    misses = [f"{figure} {figures[figure]} over {limit}" for figure, limit in limits.items() if figures[figure] > limit]
-    summary = ", ".join(f"{figure} {figures[figure]} (limit {limit})" for figure, limit in limits.items())
+    misses = [f"{figure} {figures[figure]} over {limit:g}" for figure, limit in limits.items() if figures[figure] > limit]
+    if figures["spare_cells"] != args.spare_cells:
+        misses.append(f"spare_cells {figures['spare_cells']}, exactly {args.spare_cells} wanted")
+    misses += spare_misses
+    summary = ", ".join(f"{figure} {figures[figure]} (limit {limit:g})" for figure, limit in limits.items())
+    summary += f", spare_cells {figures['spare_cells']} (exactly {args.spare_cells}) with every cluster full"
     if misses:
         print(f"cell-census: FAIL, {'; '.join(misses)}")
         return 1

@@ -14,28 +14,44 @@ METRICS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef 
 # Limits of the specification, the SLVT one as the flow settings give it
 GATED_MIN_PCT := 85
 SLVT_MAX_PCT := $(shell echo 'source flow/settings.tcl; puts [expr {100 * $$slvt_share_limit}]' | tclsh)
-# The outline is fixed since the RTL freeze, and the specification expects about 55% at the
-# floorplan with the cells of the sliced V passes.
-FLOORPLAN_UTILIZATION_PCT := 55
-FLOORPLAN_TOLERANCE_PCT := 2
+# The outline is fixed, so the floorplan only has to leave room to route. Beyond 65% the placer's
+# density target cannot be met around the macros' halos, and the release 1.2 layout reads about
+# 59.5% at placement.
+FLOORPLAN_MAX_UTILIZATION_PCT := 65
 CLOCK_MAX_LATENCY_PS := 350
 CLOCK_MAX_SKEW_PS := 80
 IDLE_MAX_PCT := 15
-# Standard-cell power of the workload in release 1.1, at most that of release 1.0
-WORKLOAD_MAX_MW := 24.59
-# Cell census of the final layout: cells, hold cells, hold cells before scan inputs, ECO changes
-CENSUS_MAX_CELLS := 44000
+
+# Cost budget of release 2.0: cells with the spares, standard-cell area, hold cells, ECO changes
+CENSUS_MAX_CELLS := 46000
+CENSUS_MAX_AREA_UM2 := 7826
 CENSUS_MAX_HOLD := 2500
 CENSUS_MAX_HOLD_SCAN_IN := 400
 CENSUS_MAX_ECO := 50
 CENSUS_MAX_SPARES_USED := 40
-# Bench run with FWD_OFF at 1, and the power it must save
+CENSUS_SPARE_CELLS := 416
+SPARE_ARGS := $(shell echo 'source flow/settings.tcl; puts "--spare-clusters [join $$spare_clusters] --spare-mix [join $$spare_mix] \
+	--spare-tie $$spare_tie --spare-tie-inputs $$spare_tie_inputs"' | tclsh)
+
+# Clock grades, named by the core_clk period in ps, with the configuration and workload ceiling of each
+POWER_GRADES ?= 889 800
+POWER_CONFIG_889 ?= signoff/$(DESIGN).toml
+POWER_CONFIG_800 ?= signoff/$(DESIGN)_1250.toml
+WORKLOAD_MAX_MW_889 := 26.7
+WORKLOAD_MAX_MW_800 := 29.7
+
+# Bench run with FWD_OFF at 1, and the power it must save at each grade
 FWD_OFF_RUN ?= workload_fwd_off
 FWD_OFF_MIN_SAVING_MW := 0.40
+
+# Static drop of every rail at 1.25 GHz, tighter than the 3% of the locked limits
+IR_DROP_MAX_PCT_1250 := 1.8
+IR_REPORT_1250 ?= $(BUILD)/signoff/$(DESIGN)_1250/report.json
 
 # SPEF for the clock run: the final stage's own extraction, else none and an estimate from placement
 CLOCK_SPEF ?= $(if $(filter final,$(METRICS_STAGE)),$(BUILD)/final/$(DESIGN).spef)
 POWER_DIR ?= $(METRICS_DIR)/power
+FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
 SCAN_DESCRIPTION ?= $(BUILD)/$(METRICS_STAGE)/$(DESIGN).scan
 ECO_REPORT ?= $(BUILD)/eco/reports/eco.rpt
 SCAN_MACROS := $(wildcard tb/macros/*.sv)
@@ -48,17 +64,23 @@ SLVT_SHARE = python3 scripts/slvt_share.py --max-pct $(SLVT_MAX_PCT)
 UTILIZATION = python3 scripts/utilization.py
 CLOCK_LATENCY = CLOCK_MAX_LATENCY_PS=$(CLOCK_MAX_LATENCY_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
 	openroad -threads $(METRICS_THREADS) -no_splash -exit scripts/clock_latency.tcl
-IDLE_POWER = python3 scripts/idle_power.py --max-pct $(IDLE_MAX_PCT) --max-workload-mw $(WORKLOAD_MAX_MW)
+IDLE_POWER = python3 scripts/idle_power.py --max-pct $(IDLE_MAX_PCT)
+IR_DROP = python3 scripts/ir_drop.py --max-pct $(IR_DROP_MAX_PCT_1250) --grade 800 --level $(DESIGN)_1250
 SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(METRICS_NETLIST) --models $(SCAN_MODELS) \
 	--macros $(SCAN_MACROS) --simulator "$(SCAN_SIM)"
-CELL_CENSUS = python3 scripts/cell_census.py --max-cells $(CENSUS_MAX_CELLS) --max-hold $(CENSUS_MAX_HOLD) \
-	--max-hold-scan-in $(CENSUS_MAX_HOLD_SCAN_IN) --max-eco $(CENSUS_MAX_ECO) --max-spares-used $(CENSUS_MAX_SPARES_USED)
+CELL_CENSUS = python3 scripts/cell_census.py --max-cells $(CENSUS_MAX_CELLS) --max-area-um2 $(CENSUS_MAX_AREA_UM2) \
+	--max-hold $(CENSUS_MAX_HOLD) --max-hold-scan-in $(CENSUS_MAX_HOLD_SCAN_IN) --max-eco $(CENSUS_MAX_ECO) \
+	--max-spares-used $(CENSUS_MAX_SPARES_USED) --spare-cells $(CENSUS_SPARE_CELLS) $(SPARE_ARGS)
 FAULT = python3 scripts/metrics_faults.py
 
-.PHONY: metrics gated-share slvt-share utilization clock-latency idle-power scan-shift cell-census metrics-selftest \
-	cell-census-selftest
+POWER_STEPS := $(addprefix idle-power-,$(POWER_GRADES))
+POWER_SELFTESTS := $(addprefix idle-power-selftest-,$(POWER_GRADES))
 
-METRICS_STEPS := gated-share slvt-share utilization clock-latency idle-power scan-shift cell-census
+.PHONY: metrics gated-share slvt-share utilization clock-latency idle-power $(POWER_STEPS) scan-shift cell-census \
+	ir-drop-1250 metrics-selftest cell-census-selftest ir-drop-1250-selftest $(POWER_SELFTESTS)
+
+# The clock-independent steps run once, the power step once for each grade
+METRICS_STEPS ?= gated-share slvt-share utilization clock-latency $(POWER_STEPS) scan-shift cell-census ir-drop-1250
 
 # Every measurement runs, and the summary counts the misses
 metrics:
@@ -79,27 +101,37 @@ slvt-share:
 	$(SLVT_SHARE) $(METRICS_DEF) $(LEF_ARGS)
 
 utilization:
-	$(UTILIZATION) $(BUILD)/floorplan/$(DESIGN).def --figure floorplan_utilization_pct --target-pct $(FLOORPLAN_UTILIZATION_PCT) --tolerance-pct $(FLOORPLAN_TOLERANCE_PCT) $(LEF_ARGS)
+	$(UTILIZATION) $(FLOORPLAN_DEF) --figure floorplan_utilization_pct --max-pct $(FLOORPLAN_MAX_UTILIZATION_PCT) $(LEF_ARGS)
 	$(UTILIZATION) $(METRICS_DEF) $(LEF_ARGS)
 
 clock-latency:
 	CLOCK_DEF=$(METRICS_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_LATENCY)
 
-# The sign-off power check on the workload and on the idle run, and with FWD_OFF at 1 where the level has it
-FWD_OFF_ARGS = $(if $(FWD_OFF_RUN),--fwd-off-report $(POWER_DIR)/$(FWD_OFF_RUN)/report.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW))
+# The sign-off power check on the workload, the idle run and the run with FWD_OFF at 1, at each grade
+GRADE_CHECK = test -n "$(POWER_CONFIG_$*)" -a -n "$(WORKLOAD_MAX_MW_$*)" || \
+	{ echo "idle-power-$*: cannot run: no POWER_CONFIG_$* or WORKLOAD_MAX_MW_$*"; exit 2; }
+GRADE_POWER = $(IDLE_POWER) --grade $* --max-workload-mw $(WORKLOAD_MAX_MW_$*)
+FWD_OFF_ARGS = $(if $(FWD_OFF_RUN),--fwd-off-report $(POWER_DIR)/$*/$(FWD_OFF_RUN)/report.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW))
 
-idle-power:
-	@mkdir -p $(POWER_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(METRICS_THREADS) --only power --out $(POWER_DIR)/workload
-	signoff run $(SIGNOFF_CONFIG) -j $(METRICS_THREADS) --only power -D workload=idle --out $(POWER_DIR)/idle
-	$(if $(FWD_OFF_RUN),signoff run $(SIGNOFF_CONFIG) -j $(METRICS_THREADS) --only power -D workload=$(FWD_OFF_RUN) --out $(POWER_DIR)/$(FWD_OFF_RUN))
-	$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json $(FWD_OFF_ARGS)
+idle-power: $(POWER_STEPS)
+
+$(POWER_STEPS): idle-power-%:
+	@$(GRADE_CHECK)
+	@mkdir -p $(POWER_DIR)/$*
+	signoff run $(POWER_CONFIG_$*) -j $(METRICS_THREADS) --only power --out $(POWER_DIR)/$*/workload
+	signoff run $(POWER_CONFIG_$*) -j $(METRICS_THREADS) --only power -D workload=idle --out $(POWER_DIR)/$*/idle
+	$(if $(FWD_OFF_RUN),signoff run $(POWER_CONFIG_$*) -j $(METRICS_THREADS) --only power -D workload=$(FWD_OFF_RUN) --out $(POWER_DIR)/$*/$(FWD_OFF_RUN))
+	$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(POWER_DIR)/$*/idle/report.json $(FWD_OFF_ARGS)
 
 scan-shift:
 	$(SCAN_SHIFT) --scan $(SCAN_DESCRIPTION) --out $(METRICS_DIR)/scan/$(METRICS_STAGE)
 
 cell-census:
 	$(CELL_CENSUS) $(METRICS_DEF) --eco-report $(ECO_REPORT) $(LEF_ARGS)
+
+# Drop figures of the sign-off run of level $(DESIGN)_1250
+ir-drop-1250:
+	$(IR_DROP) $(IR_REPORT_1250)
 
 # $(call expect_fail,NAME,COMMAND,PATTERN): the command must fail and print the pattern
 SELFTEST_DIR := $(METRICS_DIR)/selftest
@@ -110,31 +142,58 @@ expect_fail = if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
 	echo "metrics-selftest: $(1) failed on its bad input, as it must"
 
 # Plant one fault in a copy of each good input and expect the measurement to fail on it
-# The idle-power fault needs the reports of a run of idle-power in POWER_DIR.
-metrics-selftest: cell-census-selftest
+# The power faults need the reports of a run of each idle-power step in POWER_DIR.
+metrics-selftest: cell-census-selftest ir-drop-1250-selftest $(POWER_SELFTESTS)
 	@mkdir -p $(SELFTEST_DIR)
 	$(FAULT) ungate $(METRICS_NETLIST) --out $(SELFTEST_DIR)/ungated.v
 	@$(call expect_fail,gated-share,$(GATED_SHARE) $(SELFTEST_DIR)/ungated.v $(LEF_ARGS),^gated-share: FAIL)
 	$(FAULT) slvt $(METRICS_DEF) --out $(SELFTEST_DIR)/slvt.def
 	@$(call expect_fail,slvt-share,$(SLVT_SHARE) $(SELFTEST_DIR)/slvt.def $(LEF_ARGS),^slvt-share: FAIL)
-	$(FAULT) drop-macros $(BUILD)/floorplan/$(DESIGN).def --out $(SELFTEST_DIR)/dropped_macros.def
-	@$(call expect_fail,utilization,$(UTILIZATION) $(SELFTEST_DIR)/dropped_macros.def \
-		--target-pct $(FLOORPLAN_UTILIZATION_PCT) --tolerance-pct $(FLOORPLAN_TOLERANCE_PCT) $(LEF_ARGS),^utilization: FAIL)
+	$(FAULT) double-cells $(FLOORPLAN_DEF) --out $(SELFTEST_DIR)/double_cells.def
+	@$(call expect_fail,utilization,$(UTILIZATION) $(SELFTEST_DIR)/double_cells.def \
+		--max-pct $(FLOORPLAN_MAX_UTILIZATION_PCT) $(LEF_ARGS),^utilization: FAIL)
 	$(FAULT) slow-tree $(METRICS_DEF) --out $(SELFTEST_DIR)/slow_tree.def $(LEF_ARGS)
 	@$(call expect_fail,clock-latency,CLOCK_DEF=$(SELFTEST_DIR)/slow_tree.def $(CLOCK_LATENCY),^clock-latency: FAIL)
-	$(FAULT) busy-idle $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json --out $(SELFTEST_DIR)/busy_idle.json
-	@$(call expect_fail,idle-power,$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(SELFTEST_DIR)/busy_idle.json,^idle-power: FAIL)
-	$(FAULT) hot-workload $(POWER_DIR)/workload/report.json --out $(SELFTEST_DIR)/hot_workload.json
-	@$(call expect_fail,workload-power,$(IDLE_POWER) $(SELFTEST_DIR)/hot_workload.json $(POWER_DIR)/idle/report.json,^idle-power: FAIL.*workload standard-cell power)
-	$(if $(FWD_OFF_RUN),$(FAULT) hot-workload $(POWER_DIR)/$(FWD_OFF_RUN)/report.json --out $(SELFTEST_DIR)/hot_fwd_off.json)
-	$(if $(FWD_OFF_RUN),@$(call expect_fail,fwd-off-power,$(IDLE_POWER) $(POWER_DIR)/workload/report.json $(POWER_DIR)/idle/report.json \
-		--fwd-off-report $(SELFTEST_DIR)/hot_fwd_off.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW),^idle-power: FAIL.*FWD_OFF at 1 saves))
 	$(FAULT) scan $(SCAN_DESCRIPTION) --out $(SELFTEST_DIR)/bad.scan
 	@$(call expect_fail,scan-shift,$(SCAN_SHIFT) --scan $(SELFTEST_DIR)/bad.scan --out $(SELFTEST_DIR)/scan,SCAN chain +3 .* wrong)
 	@grep -E 'SCAN chain 15 .* wrong' $(SELFTEST_DIR)/scan-shift.log
 	@echo "metrics-selftest: every measurement failed on its bad input"
 
-# Chain three hold buffers in front of a scan input, join spare outputs, and drop a line of the ECO report
+# Make the idle run as busy as the workload, add the grade's whole ceiling to the workload's cells,
+# and add 1 mW to the run with FWD_OFF at 1
+$(POWER_SELFTESTS): idle-power-selftest-%:
+	@$(GRADE_CHECK)
+	@mkdir -p $(SELFTEST_DIR)/$*
+	$(FAULT) busy-idle $(POWER_DIR)/$*/workload/report.json $(POWER_DIR)/$*/idle/report.json --out $(SELFTEST_DIR)/$*/busy_idle.json
+	@$(call expect_fail,$*/idle-power,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(SELFTEST_DIR)/$*/busy_idle.json,^idle-power-$*: FAIL.*idle standard-cell power)
+	$(FAULT) hot-workload $(POWER_DIR)/$*/workload/report.json --value $(WORKLOAD_MAX_MW_$*) --out $(SELFTEST_DIR)/$*/hot_workload.json
+	@$(call expect_fail,$*/workload-power,$(GRADE_POWER) $(SELFTEST_DIR)/$*/hot_workload.json $(POWER_DIR)/$*/idle/report.json,^idle-power-$*: FAIL.*workload standard-cell power)
+	$(if $(FWD_OFF_RUN),$(FAULT) hot-workload $(POWER_DIR)/$*/$(FWD_OFF_RUN)/report.json --value 1 --out $(SELFTEST_DIR)/$*/hot_fwd_off.json)
+	$(if $(FWD_OFF_RUN),@$(call expect_fail,$*/fwd-off-power,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(POWER_DIR)/$*/idle/report.json \
+		--fwd-off-report $(SELFTEST_DIR)/$*/hot_fwd_off.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW),^idle-power-$*: FAIL.*FWD_OFF at 1 saves))
+	@echo "idle-power-selftest-$*: every power fault failed at the $* ps grade"
+
+# Set every rail's drop to 1.7% and to 1.9% in copies of a report, leave the ir check out of a third,
+# and name the other level in a fourth
+# Any sign-off report with the ir check serves, that of level $(DESIGN) when the other is not there yet.
+IR_SELFTEST_REPORT ?= $(firstword $(wildcard $(IR_REPORT_1250) $(BUILD)/signoff/$(DESIGN)/report.json) $(IR_REPORT_1250))
+
+ir-drop-1250-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	$(FAULT) ir-drop $(IR_SELFTEST_REPORT) --value 1.7 --level $(DESIGN)_1250 --out $(SELFTEST_DIR)/ir_low.json
+	@$(IR_DROP) $(SELFTEST_DIR)/ir_low.json > $(SELFTEST_DIR)/ir-drop-low.log 2>&1 || \
+		{ cat $(SELFTEST_DIR)/ir-drop-low.log; echo "ir-drop-1250-selftest: a drop of 1.7% did not pass"; exit 1; }
+	@tail -1 $(SELFTEST_DIR)/ir-drop-low.log
+	$(FAULT) ir-drop $(IR_SELFTEST_REPORT) --value 1.9 --level $(DESIGN)_1250 --out $(SELFTEST_DIR)/ir_high.json
+	@$(call expect_fail,ir-drop-high,$(IR_DROP) $(SELFTEST_DIR)/ir_high.json,^ir-drop-800: FAIL.*over $(IR_DROP_MAX_PCT_1250)%)
+	$(FAULT) no-ir $(IR_SELFTEST_REPORT) --level $(DESIGN)_1250 --out $(SELFTEST_DIR)/ir_missing.json
+	@$(call expect_fail,ir-drop-missing,$(IR_DROP) $(SELFTEST_DIR)/ir_missing.json,^ir-drop-800: cannot run: .*no ir check)
+	$(FAULT) ir-drop $(IR_SELFTEST_REPORT) --value 1.7 --level $(DESIGN) --out $(SELFTEST_DIR)/ir_other_level.json
+	@$(call expect_fail,ir-drop-other-level,$(IR_DROP) $(SELFTEST_DIR)/ir_other_level.json,^ir-drop-800: cannot run: .*not of $(DESIGN)_1250)
+	@echo "ir-drop-1250-selftest: the drop check failed on every bad input"
+
+# Chain three hold buffers in front of a scan input, join spare outputs, swap the scan flops for their
+# largest drive, delete a spare, and drop a line of the ECO report
 # The good layout may miss the census limits itself, so the planted cells are judged against its own figures.
 cell-census-selftest:
 	@mkdir -p $(SELFTEST_DIR)
@@ -149,6 +208,12 @@ cell-census-selftest:
 	$(FAULT) use-spares $(METRICS_DEF) --out $(SELFTEST_DIR)/use_spares.def
 	@$(call expect_fail,cell-census-spares,$(CELL_CENSUS) $(SELFTEST_DIR)/use_spares.def --eco-report $(ECO_REPORT) \
 		--baseline $(SELFTEST_DIR)/census.log $(LEF_ARGS),^cell-census: FAIL.*spares_used [0-9]+ over)
+	$(FAULT) upsize-flops $(METRICS_DEF) --out $(SELFTEST_DIR)/upsized_flops.def
+	@$(call expect_fail,cell-census-area,$(CELL_CENSUS) $(SELFTEST_DIR)/upsized_flops.def --eco-report $(ECO_REPORT) \
+		--baseline $(SELFTEST_DIR)/census.log $(LEF_ARGS),^cell-census: FAIL.*standard_cell_area_um2 [0-9.]+ over)
+	$(FAULT) drop-spare $(METRICS_DEF) --out $(SELFTEST_DIR)/missing_spare.def
+	@$(call expect_fail,cell-census-missing-spare,$(CELL_CENSUS) $(SELFTEST_DIR)/missing_spare.def --eco-report $(ECO_REPORT) \
+		--baseline $(SELFTEST_DIR)/census.log $(LEF_ARGS),^cell-census: FAIL.*spare_cells [0-9]+. exactly $(CENSUS_SPARE_CELLS) wanted.*cluster \w+ lacks 1 )
 	$(FAULT) eco-line $(ECO_REPORT) --out $(SELFTEST_DIR)/eco.rpt
 	@$(call expect_fail,cell-census-eco,$(CELL_CENSUS) $(METRICS_DEF) --eco-report $(SELFTEST_DIR)/eco.rpt $(LEF_ARGS),^cell-census: cannot run: .*cells moved)
 	@echo "cell-census-selftest: the census failed on every bad input"

@@ -40,18 +40,20 @@ def slvt(source, target):
     print(f"metrics_faults: {(turned + 1) // 2} of {turned} LVT cells turned SLVT in {target}")
 
 
-def drop_macros(source, target, master, count):
-    """Leave some instances of a macro out of the components."""
+def double_cells(source, target):
+    """Place a second copy of every standard cell other than a tap, as a netlist twice the size would."""
     text = open(source).read()
-    pattern = re.compile(rf"(?m)^\s*- \S+ {master} [^;]*;\n")
-    found = pattern.findall(text)
-    if len(found) < count:
-        sys.exit(f"metrics_faults: {len(found)} {master} in {source}, {count} needed")
-    for entry in found[:count]:
-        text = text.replace(entry, "", 1)
-    text = re.sub(r"(?m)^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - count} ;", text)
+    section = re.search(r"(?ms)^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", text)
+    if not section:
+        sys.exit(f"metrics_faults: no COMPONENTS section in {source}")
+    copies = [re.sub(r"^(\s*- )(\S+)", r"\1\2_copy", entry) for entry in
+              re.findall(r"(?m)^\s*- \S+ (?!TAPCELL)\w+_ASAP7_75t_\w+ [^;]*;\n", section.group(2))]
+    if not copies:
+        sys.exit(f"metrics_faults: no standard cells in {source}")
+    count = int(section.group(1)) + len(copies)
+    text = text[:section.start()] + f"COMPONENTS {count} ;\n" + section.group(2) + "".join(copies) + text[section.end(2):]
     open(target, "w").write(text)
-    print(f"metrics_faults: {count} {master} left out of {target}")
+    print(f"metrics_faults: {len(copies)} standard cells placed twice in {target}")
 
 
 def slow_tree(source, target, lefs, clock):
@@ -102,7 +104,7 @@ def busy_idle(workload, idle, target):
 
 
 def hot_workload(workload, target, extra_mw):
-    """A workload report whose standard cells draw more power."""
+    """A power report whose standard cells draw more power."""
     report = json.load(open(workload))
     report["checks"]["power"]["figures"]["power_mw"]["value"] += extra_mw
     json.dump(report, open(target, "w"), indent=1)
@@ -157,6 +159,54 @@ def hold_chain(source, target, count):
     print(f"metrics_faults: {count} hold buffers chained in front of {name}/SI in {target}")
 
 
+def upsize_flops(source, target):
+    """Swap every scan flop of drive 1 to 3 for the drive 4 cell of the same threshold voltage."""
+    text, count = re.subn(r"(?m)^(\s*- \S+ SDF[HL])x[123](_ASAP7_75t_\w+ )", r"\1x4\2", open(source).read())
+    if count == 0:
+        sys.exit(f"metrics_faults: no scan flop below drive 4 in {source}")
+    open(target, "w").write(text)
+    print(f"metrics_faults: {count} scan flops swapped for drive 4 in {target}")
+
+
+def drop_spare(source, target):
+    """Delete the first NAND2 spare from the components and its pins from the nets."""
+    text = open(source).read()
+    entry = re.search(r"(?m)^\s*- (spare_\S+) NAND2\S* [^;]*;\n", text)
+    if not entry:
+        sys.exit(f"metrics_faults: no NAND2 spare in {source}")
+    name = entry.group(1)
+    text = text[:entry.start()] + text[entry.end():]
+    text = re.sub(r"(?m)^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - 1} ;", text, 1)
+    text, pins = re.subn(rf" \( {re.escape(name)} \S+ \)", "", text)
+    open(target, "w").write(text)
+    print(f"metrics_faults: spare {name} and {pins} of its pins deleted in {target}")
+
+
+def set_drop(source, target, percent, level):
+    """Give every rail of the ir check, and its figure, the same static drop, in a report of the level."""
+    report = json.load(open(source))
+    report["name"] = level
+    check = report["checks"]["ir"]
+    rails = [item for item in check["items"] if item["name"].startswith("drop/")]
+    if not rails:
+        sys.exit(f"metrics_faults: no drop/ items in the ir check of {source}")
+    for item in rails:
+        item["text"] = re.sub(r"^\s*[\d.]+ %", f"{percent:.4f} %", item["text"])
+    check["figures"]["ir_drop_pct"]["value"] = percent
+    json.dump(report, open(target, "w"), indent=1)
+    print(f"metrics_faults: {len(rails)} rails at {percent}% in {target}")
+
+
+def drop_ir(source, target, level):
+    """Leave the ir check out of a report of the level."""
+    report = json.load(open(source))
+    report["name"] = level
+    if report["checks"].pop("ir", None) is None:
+        sys.exit(f"metrics_faults: no ir check in {source}")
+    json.dump(report, open(target, "w"), indent=1)
+    print(f"metrics_faults: ir check left out of {target}")
+
+
 def use_spares(source, target, count):
     """Join the outputs of spare gates in pairs, so that COUNT spares look used."""
     text = open(source).read()
@@ -184,28 +234,43 @@ def drop_eco_line(source, target, label):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["ungate", "slvt", "drop-macros", "slow-tree", "busy-idle", "hot-workload", "scan", "hold-chain", "eco-line", "use-spares"])
+    parser.add_argument("fault", choices=["ungate", "slvt", "double-cells", "slow-tree", "busy-idle", "hot-workload", "scan", "hold-chain",
+                                          "eco-line", "use-spares", "upsize-flops", "drop-spare", "ir-drop", "no-ir"])
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--value", type=float, help="mW added by hot-workload, or the drop in percent set by ir-drop")
+    parser.add_argument("--level", help="sign-off level named in the reports of ir-drop and no-ir")
     args = parser.parse_args()
 
     if args.fault == "ungate":
         ungate(args.inputs[0], args.out, "u_mac_array.")
     elif args.fault == "slvt":
         slvt(args.inputs[0], args.out)
-    elif args.fault == "drop-macros":
-        drop_macros(args.inputs[0], args.out, "fakeram7_64x256", 2)
+    elif args.fault == "double-cells":
+        double_cells(args.inputs[0], args.out)
     elif args.fault == "slow-tree":
         slow_tree(args.inputs[0], args.out, args.lef, "core_clk")
     elif args.fault == "busy-idle":
         busy_idle(args.inputs[0], args.inputs[1], args.out)
     elif args.fault == "hot-workload":
-        hot_workload(args.inputs[0], args.out, 1.0)
+        hot_workload(args.inputs[0], args.out, 1.0 if args.value is None else args.value)
     elif args.fault == "hold-chain":
         hold_chain(args.inputs[0], args.out, 3)
     elif args.fault == "use-spares":
         use_spares(args.inputs[0], args.out, 42)
+    elif args.fault == "upsize-flops":
+        upsize_flops(args.inputs[0], args.out)
+    elif args.fault == "drop-spare":
+        drop_spare(args.inputs[0], args.out)
+    elif args.fault == "ir-drop":
+        if args.value is None or args.level is None:
+            sys.exit("metrics_faults: ir-drop needs --value and --level")
+        set_drop(args.inputs[0], args.out, args.value, args.level)
+    elif args.fault == "no-ir":
+        if args.level is None:
+            sys.exit("metrics_faults: no-ir needs --level")
+        drop_ir(args.inputs[0], args.out, args.level)
     elif args.fault == "eco-line":
         drop_eco_line(args.inputs[0], args.out, "cells moved")
     else:

@@ -11,8 +11,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--target-pct", type=float, help="expected utilization")
-    parser.add_argument("--tolerance-pct", type=float, default=1.0)
+    parser.add_argument("--max-pct", type=float, help="highest utilization that leaves room to route")
     parser.add_argument("--figure", default="utilization_pct", help="name of the printed figure")
     args = parser.parse_args()
 
@@ -45,12 +44,11 @@ def main():
     share = 100.0 * used / core
     print(f"FIGURE {args.figure} {share:.2f}")
     print(f"FIGURE core_area_um2 {core:.1f}")
-    if args.target_pct is None:
+    if args.max_pct is None:
         print(f"utilization: {share:.2f}% (cells, taps and macros over the core), no limit at this stage")
         return 0
-    verdict = "PASS" if abs(share - args.target_pct) <= args.tolerance_pct else "FAIL"
-    print(f"utilization: {verdict}, {share:.2f}% (cells, taps and macros over the core), "
-          f"limit {args.target_pct:g} +- {args.tolerance_pct:g}%")
+    verdict = "PASS" if share <= args.max_pct else "FAIL"
+    print(f"utilization: {verdict}, {share:.2f}% (cells, taps and macros over the core), limit at most {args.max_pct:g}%")
     return 0 if verdict == "PASS" else 1
 
 
