@@ -30,7 +30,7 @@ include scripts/metrics.mk
 COMMON_SETTINGS := Libraries|Cells kept out of the netlist|Checkpoints
 
 .PHONY: all synth floorplan scan pdn place cts route eco final gds scandef scandef-selftest equiv equiv-synth \
-	flowcheck flowcheck-selftest clean ci signoff handoff signoff-function signoff-early model-test lanes-check timing-ends
+	flowcheck flowcheck-selftest clean ci signoff signoff-own handoff signoff-function signoff-early model-test lanes-check timing-ends
 
 all: place
 
@@ -189,11 +189,16 @@ SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-sel
 
 # The layout from every stage, signed off at both grades, then the own checks
 signoff: eco gds scandef
-	@mkdir -p $(BUILD)/own; status=0; \
+	@status=0; \
 	for config in $(SIGNOFF_CONFIG) $(SIGNOFF_CONFIG_1250); do \
 		signoff run $$config -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
-	passed=0; failed=0; \
+	$(MAKE) --no-print-directory signoff-own || status=1; \
+	test $$status -eq 0
+
+# The own checks alone, on the layout and the sign-off reports of both levels
+signoff-own:
+	@mkdir -p $(BUILD)/own; status=0; passed=0; failed=0; \
 	for step in $(SIGNOFF_OWN); do \
 		if $(MAKE) --no-print-directory $$step > $(BUILD)/own/$$step.log 2>&1; then \
 			passed=$$((passed + 1)); echo "signoff: $$step passed"; \
@@ -202,7 +207,7 @@ signoff: eco gds scandef
 		fi; \
 	done; \
 	grep -h '^FIGURE' $(BUILD)/own/*.log | sort -u; \
-	echo "signoff: both levels and $$passed own checks passed, $$failed failed"; \
+	echo "signoff: $$passed own checks passed, $$failed failed"; \
 	test $$status -eq 0
 
 # Views of the layout for chip integration
