@@ -67,37 +67,3 @@ bilby_m2l_1250,setup_slack_ns,0.030996
 bilby_m2l_1250,synth_cells,36605
 bilby_m2l_1250,timed_endpoints,45010
 bilby_m2l_1250,wire_length_um,503739
-bilby_m2l_eco1,bench_cycles,256
-bilby_m2l_eco1,bench_fwd_off_pair_cycles,256
-bilby_m2l_eco1,bench_idle_end_ns,4104.9
-bilby_m2l_eco1,bench_idle_start_ns,104.902
-bilby_m2l_eco1,bench_lanes,16
-bilby_m2l_eco1,bench_pair_cycles,256
-bilby_m2l_eco1,bench_rank12_pair_cycles,96
-bilby_m2l_eco1,bench_rank16_pair_cycles,128
-bilby_m2l_eco1,bench_rank20_pair_cycles,160
-bilby_m2l_eco1,bench_rank24_pair_cycles,192
-bilby_m2l_eco1,bench_rank28_pair_cycles,224
-bilby_m2l_eco1,bench_workload_end_ns,6773.73
-bilby_m2l_eco1,bench_workload_fwd_off_end_ns,6846.63
-bilby_m2l_eco1,bench_workload_fwd_off_start_ns,1384.62
-bilby_m2l_eco1,bench_workload_start_ns,1311.72
-bilby_m2l_eco1,cell_area_um2,7114.57
-bilby_m2l_eco1,core_area_um2,33963.2
-bilby_m2l_eco1,die_area_um2,34813.9
-bilby_m2l_eco1,excepted_endpoints,2272
-bilby_m2l_eco1,exceptions,20
-bilby_m2l_eco1,hold_slack_ns,0.00614
-bilby_m2l_eco1,max_delays_ns,14.889
-bilby_m2l_eco1,pair_cycles_times_lanes,4096
-bilby_m2l_eco1,period_ns,0.889
-bilby_m2l_eco1,power_mw,86.0034
-bilby_m2l_eco1,rank12_cycles_times_lanes,1536
-bilby_m2l_eco1,rank16_cycles_times_lanes,2048
-bilby_m2l_eco1,rank20_cycles_times_lanes,2560
-bilby_m2l_eco1,rank24_cycles_times_lanes,3072
-bilby_m2l_eco1,rank28_cycles_times_lanes,3584
-bilby_m2l_eco1,setup_slack_ns,0.040551
-bilby_m2l_eco1,synth_cells,35535
-bilby_m2l_eco1,timed_endpoints,45010
-bilby_m2l_eco1,wire_length_um,491286
