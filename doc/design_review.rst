@@ -137,3 +137,44 @@ The block plan was reviewed against the requirements before any design work, by 
      - low
      - The bench checks ``fac_out`` itself, as the east neighbour would. The workload with FWD_OFF at 1 is the twelfth run, and the directed cases join the runs ``control``, ``resets`` and ``review``.
      - the patched bench: twelve runs, passing on the patched RTL and on the netlist of the ECO in the sign-off of level ``bilby_m2l_eco1``
+
+Release 2.0
+-----------
+
+The plan of release 2.0, the 1.25 GHz speed grade on one layout signed off at both clocks, was reviewed by reading and arithmetic before its layout was built. Its findings are numbered S1 to S5 within this release, apart from the rows S1 to S3 of the second review of the block plan above.
+
+.. list-table:: Findings of release 2.0
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Both levels named one design file whose bench runs carry no ``+period_ns``, so the bench clocked at its default of 889 ps, and the 1.25 GHz level would take power, idle share, drop and gate-level activity at 1.125 GHz (release 1.2's layout would read 24.28 mW there against a true 26.98 mW).
+     - high
+     - Level ``bilby_m2l_1250`` names ``design_1250.json``, which ``scripts/grade_design.py`` writes from ``design.json`` with core_clk at 0.800 ns and every one of the twelve runs at ``+period_ns=0.800``. Its power run names the workload at that period, and CI checks that the file is current.
+     - sign-off of ``bilby_m2l_1250``: power ``period/core_clk`` item (the workload runs core_clk at 0.8 ns, the mode signs off at 0.8 ns), workload window 1,190 to 6,105.2 ns, 6,144 cycles of 0.800 ns; ``make idle-power`` at both grades
+   * - S2
+     - The bench and the rtl check cannot show that a retimed module behaves as in release 1.2. An east enable computed a cycle ahead from FWD_OFF lets one more beat leave than the take-effect rule allows, and a counter with a registered carry can misread after a CLEAR in a cycle that no run reaches.
+     - medium
+     - Each RTL module that differs from release 1.2 is proved cycle-equivalent at its ports by a sequential equivalence run of ``make signoff``, and an undecided proof fails it. No module changed for timing in release 2.0, because synthesis against the 800 ps constraints closed every path class (run r17).
+     - own check ``seq-equiv`` (no module differs from commit 917c6e5), and ``seq-equiv-selftest`` with a planted one-cycle shift that must fail
+   * - S3
+     - The plan's cost budget fails release 1.1's ceilings of 24.59 mW and 44,000 routed cells, which ``make signoff`` still checked.
+     - medium
+     - The budget of release 2.0 replaces them: workload power at most 29.7 mW at 1.25 GHz and 26.7 mW at 1.125 GHz, standard-cell area at most 7,826 um2, at most 46,000 routed cells with the spares. The floorplan check bounds utilization from the fixed outline.
+     - ``make cell-census`` and ``make idle-power`` with those limits, and the README's table with release 1.2's figures beside them
+   * - S4
+     - The integration notes gave the block 1.94% of the 3% drop and the array 1.06%. At 1.25 GHz every current rises about 1.13 times, so the array's share reads about 1.2%, and a block at 2.2% brings the total over 3%.
+     - medium
+     - The block holds its static drop to 1.8% per rail at 1.25 GHz with 3.34 mW a memory. The sign-off command refuses a tighter ``ir_drop_pct`` than the locked file's, so the own check ``ir-drop-1250`` holds the sign-off figure of ``bilby_m2l_1250`` to 1.8% (listed in ``tb/pending``). The integration notes give both shares at both clocks.
+     - sign-off ``ir`` of ``bilby_m2l_1250`` and own check ``ir-drop-1250`` (run r18: 2.15% before the memories' straps, 1.71% after)
+   * - S5
+     - At 800 ps many ends close near zero in groups of 16 lanes, and routing repaired setup on an extraction that gives vias no resistance, so a few ends under zero on the sign-off extraction would take the ECO stage past its 50 cells.
+     - low
+     - Routing repairs setup to 10 ps past zero, as it pads hold, and the ECO stage aims at zero.
+     - ``make cell-census`` (ECO changes at most 50) and the ECO report's setup ends (none under zero in runs r17 and r18)
+

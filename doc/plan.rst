@@ -3,7 +3,7 @@ BILBY-M2L specification
 
 BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics. One engine turns the 64 Chebyshev-node equivalent charges of a source cell into the 64 local-expansion contributions of a target cell, for one interaction offset at a time. The accelerator places 64 engines in eight rows of eight. The engines of a row share one factor stream, which enters each engine on its west edge and leaves on its east edge into the next engine.
 
-The engine is hardened once as an ASAP7 macro for 1.125 GHz (889 ps) at the SS corner. This document is the plan of the block: what it computes, its schedule, memories, floorplan and clocking. The ports, registers and the behaviour that you can observe at them are in the interface specification (``doc/interface.rst``).
+The engine is hardened once as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and the same layout is signed off at 1.125 GHz (889 ps) as well. This document is the plan of the block: what it computes, its schedule, memories, floorplan and clocking. The ports, registers and the behaviour that you can observe at them are in the interface specification (``doc/interface.rst``).
 
 Computation
 -----------
@@ -449,7 +449,7 @@ Clocks, resets and modes
      - Setup and hold uncertainty
      - Domain
    * - core_clk
-     - 889 ps
+     - 800 ps (1.25 GHz), 889 ps (1.125 GHz)
      - 10 ns
      - 27 ps and 8 ps
      - everything except the cfg side of the control bridge
@@ -470,12 +470,12 @@ There are two modes. In func, ``scan_en`` and ``scan_mode`` are 0. In shift, bot
 Clock tree
 ~~~~~~~~~~
 
-core_clk enters at the middle of the south edge and rises to a root buffer in the centre column. From there the tree feeds the two bank-pair columns on each side and the centre column. Clock gates sit at the leaves, beside the registers that they gate, so that no gate adds delay high in the tree. The ten macro clock pins are sinks of the register tree, about 40 ps ahead of the registers, which gives the macros' 50 ps input hold with few delay cells. The targets at SS are 350 ps of insertion delay and 80 ps of skew. At least 85% of flops sit behind a clock gate: every data register of the lanes, the forward path, the buffers and the register file is gated by its own enable. The CONTROL register of release 1.2 is the exception: it was added in metal only, on a spare flop that has an ungated leaf of its own.
+core_clk enters at the middle of the south edge and rises to a root buffer in the centre column. From there the tree feeds the two bank-pair columns on each side and the centre column. Clock gates sit at the leaves, beside the registers that they gate, so that no gate adds delay high in the tree. The ten macro clock pins are sinks of the register tree, about 40 ps ahead of the registers, which gives the macros' 50 ps input hold with few delay cells. The targets at SS are 350 ps of insertion delay and 80 ps of skew. At least 85% of flops sit behind a clock gate: every data register of the lanes, the forward path, the buffers and the register file is gated by its own enable. The CONTROL register is the exception. It is a single flop whose load enable is the write decode, and it sits on an ungated leaf like the other single-flop control registers.
 
 Floorplan
 ---------
 
-The die is fixed at the outline of the RTL freeze, 264.222 x 131.760 um, with a core of 262.062 x 129.600 um inside a margin of 1.08 um. That outline was sized for 53% utilization, counting standard cells and macros over the core, with the first build's 4,840 um2 of cells and 13,161 um2 of macros. The sliced V passes add about 900 um2 of cells, which puts the floorplan at about 55%. From west to east:
+The die is fixed at the outline of the RTL freeze, 264.222 x 131.760 um, with a core of 262.062 x 129.600 um inside a margin of 1.08 um. That outline was sized for 53% utilization, counting standard cells and macros over the core, with the first build's 4,840 um2 of cells and 13,161 um2 of macros. The sliced V passes add about 900 um2 of cells, and synthesis for 800 ps adds faster adders and more SLVT cells, which puts the floorplan at 59.5% and the routed layout at 60.1%. The outline stays fixed, so the utilization follows the cell area and is bounded by the placer's density, not by a target. From west to east:
 
 .. list-table:: Floorplan, west to east
    :header-rows: 1
@@ -521,7 +521,7 @@ The die is fixed at the outline of the RTL freeze, 264.222 x 131.760 um, with a 
      -
      -
 
-Each pair of banks faces a shared logic column with its pin edge, and the south banks are mirrored in y so that their read data lies next to the middle band. Banks sit flush with the north and south core edges, so that no short rows are left beside them. Signals route on M1 to M7 and may cross the macros on M5 to M7. ``fac_in`` and ``fac_out`` pins lie on M4 and M6 at identical offsets, so that abutted engines connect straight across. North and south pins use M5 and M7. The grid has M1 and M2 rails, M5 and M6 straps to the macros' M4 supply pins, and M8 and M9 meshes, whose M9 straps are the block's supply pins. The static drop must stay within 3% per rail, with 3 mW for each active macro.
+Each pair of banks faces a shared logic column with its pin edge, and the south banks are mirrored in y so that their read data lies next to the middle band. Banks sit flush with the north and south core edges, so that no short rows are left beside them. Signals route on M1 to M7 and may cross the macros on M5 to M7. ``fac_in`` and ``fac_out`` pins lie on M4 and M6 at identical offsets, so that abutted engines connect straight across. North and south pins use M5 and M7. The grid has M1 and M2 rails, M5 and M6 straps to the macros' M4 supply pins, and M8 and M9 meshes, whose M9 straps are the block's supply pins. Over every memory the macro grid lays its own M5 straps at 2.7 um, twice the core's density, joined to the M4 pins below and the M6 straps above, because the charge and scale memories draw a bank's current over a quarter of its area (run r18). The static drop must stay within 1.8% per rail at 1.25 GHz, with 3.34 mW for each active macro, so that the array keeps its share of the 3% (the integration notes give both shares), and within 3% at 1.125 GHz with 3 mW.
 
 Budgets
 -------
@@ -532,15 +532,15 @@ Budgets
    * - Budget
      - Figure
    * - Period
-     - 889 ps at SS, 0.63 V, 100 C, with 27 ps setup uncertainty and 5% OCV
+     - 800 ps at SS, 0.63 V, 100 C, with 27 ps setup uncertainty and 5% OCV; the layout also signs off at 889 ps
    * - West input to first register
-     - 45% of 889 ps less 27 ps, about 373 ps
+     - 45% of the period less 27 ps, about 333 ps at 800 ps (373 ps at 889 ps)
    * - Last register to east output
-     - about 373 ps from the mean clock arrival at the registers
+     - about 333 ps at 800 ps from the mean clock arrival at the registers
    * - North ports
-     - 50% of 889 ps less 27 ps, about 417 ps
+     - 50% of the period less 27 ps, about 373 ps at 800 ps
    * - South ports
-     - 55% of 889 ps less 27 ps, about 462 ps
+     - 55% of the period less 27 ps, about 413 ps at 800 ps
    * - Control port
      - 60% of 4 ns less 120 ps, about 2,280 ps
    * - SRAM read
@@ -551,5 +551,17 @@ Budgets
      - at most 15% of the sustained workload's
    * - SLVT cells
      - at most 35% of cells
+   * - Workload standard-cell power
+     - at most 29.7 mW at 1.25 GHz and 26.7 mW at 1.125 GHz, 10% above release 1.2's energy per cycle
+   * - Standard-cell area
+     - at most 7,826 um2, 10% above release 1.2's 7,114.6 um2
+   * - Routed cells
+     - at most 46,000 with the 416 spare cells
+   * - Hold cells
+     - at most 2,500, of which at most 400 before scan inputs
+   * - ECO stage
+     - at most 50 changed cells
+   * - Power saved with FWD_OFF at 1
+     - at least 0.40 mW at each clock
 
 Port budgets count from the mean clock arrival at the registers, because the accelerator balances its clock tree at the engines, so the port registers must sit near that mean.
