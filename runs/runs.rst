@@ -176,3 +176,33 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r15
      - ``r16_release.rst``
+   * - r17
+     - 04293ae
+     - release 1.2 timed at 800 ps and sorted into path classes; first layout built for 800 ps
+     - -49.0 (release 1.2 at 800), +23.4 (new, flow extraction)
+     - -8,866, then 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 43,095, 7,222.1 um2, 60.0%
+     - ``r17_timing_at_800.rst``
+   * - r18
+     - 1e8846a
+     - first sign-off at both grades, drop 2.15% at 1.25 GHz; memories' M5 straps
+     - +31.0 (800), +96.7 (889, before the straps)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 43,664 after the straps, 60.1%
+     - ``r18_drop_at_1250.rst``
+   * - r19
+     - d6c7e66
+     - whole sign-off of both levels recorded, PASS, and the 16 own checks
+     - +31.0 (800), +82.6 (889)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 43,664, 822 hold cells, 7,263.5 um2, 60.1%
+     - ``r19_release_2_0_signoff.rst``
