@@ -6,9 +6,30 @@ BILBY-M2L is delivered as one hard macro that you place 64 times, in eight rows 
 Deliverables
 ------------
 
-``make handoff`` collects the views of release 1.2 into ``build/handoff/`` and builds any that are missing first. They are written from the layout of the ECO in ``build/eco1/final``, which is release 1.1's routed layout with 14 spare cells wired for the CONTROL register. It stops if a file is missing or empty, or if the timing views and the abstract were not written from that layout.
+Release 2.0 is a new implementation of the engine from RTL for 1.25 GHz. It keeps the outline, the pin places and layers and the M9 supply straps of release 1.2, so it drops into the array's floorplan unchanged. The one layout is signed off at two clock grades, and you choose the grade by the constraints that you time it with.
 
-Release 1.2 changes no cell, pin, blockage or supply shape, and only the wiring of 44 nets inside the macro, so the abstract is that of release 1.1. The figures on this page are those of release 1.1 (run r13) where a table says so. On the layout of release 1.2 (run r15) the views lie within 2.18 ps of the extracted block, the insertion delay of core_clk at SS is 225.9 ps on average and 248.2 ps at most, and two abutted engines have at least +427.3 ps of setup and +130.6 ps of hold slack at SS, and +636.5 ps and +63.1 ps at FF.
+.. list-table:: Sign-off of release 2.0 (run r19)
+   :header-rows: 1
+
+   * - Level
+     - core_clk
+     - Setup slack, func at SS
+     - Hold slack, func at FF
+     - Result
+   * - ``bilby_m2l_1250``
+     - 800 ps (1.25 GHz)
+     - +31.0 ps
+     - +6.0 ps
+     - SIGNOFF PASS, 28 checks
+   * - ``bilby_m2l``
+     - 889 ps (1.125 GHz)
+     - +82.6 ps
+     - +6.0 ps
+     - SIGNOFF PASS, 28 checks
+
+``make handoff`` collects the views of release 2.0 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views and the abstract were not written from that layout. The figures on this page are those of run r19 (commit d6c7e66, with the layout inputs of commit e885f9c).
+
+The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r19).
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +55,14 @@ Release 1.2 changes no cell, pin, blockage or supply shape, and only the wiring 
    * - Parasitics
      - ``bilby_m2l.spef``
      - extraction of the final layout
-   * - Constraints
+   * - Constraints at 1.125 GHz (core_clk 889 ps)
      - ``bilby_m2l_func.sdc``, ``bilby_m2l_shift.sdc``
+     - ``constraints/``
+   * - Constraints at 1.25 GHz (core_clk 800 ps)
+     - ``bilby_m2l_1250_func.sdc``, ``bilby_m2l_1250_shift.sdc``
+     - ``constraints/``
+   * - Functional constraints common to both grades
+     - ``bilby_m2l_func.tcl``
      - ``constraints/``
    * - Scan description
      - ``bilby_m2l.scan``
@@ -46,6 +73,8 @@ Release 1.2 changes no cell, pin, blockage or supply shape, and only the wiring 
    * - Checksums
      - ``SHA256SUMS``
      - ``flow/views.mk``
+
+Each functional SDC sets the core_clk period and sources ``bilby_m2l_func.tcl`` from its own folder. Scan shifts at 10 ns at both grades, so ``bilby_m2l_1250_shift.sdc`` only sources ``bilby_m2l_shift.sdc`` in the same way. Keep the five constraint files together in one folder. The block's constraints also source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that sets each port delay from the mean clock arrival at the block's registers (``at_mean_arrival``). That file is not part of the hand-off, so a tool without it cannot read the SDC as delivered. Read the port budgets from the interface specification and set them against your own clock arrivals instead.
 
 The memories are the platform's fakeram7 macros. Their Liberty has a typical corner only, so every figure that rests on it, the memory read and hold times among them, is an estimate.
 
@@ -59,7 +88,7 @@ Every ``fac_in`` pin on the west edge has its ``fac_out`` twin on the east edge 
 Supply connection
 -----------------
 
-The supply pins are the engine's top straps on M9, which is the kit's top routing layer and runs north to south. They are placed by the power grid script from the grid settings, and are the same in every build of this floorplan (run r10 layout and abstract).
+The supply pins are the engine's top straps on M9, which is the kit's top routing layer and runs north to south. They are placed by the power grid script from the grid settings, and are the same in every build of this floorplan (abstract of run r19).
 
 .. list-table:: Supply pins, in um from the south-west corner
    :header-rows: 1
@@ -92,7 +121,9 @@ Place M9 straps of your own exactly over the engine's straps, at the same x posi
 
 The strap positions repeat with each engine and not at one pitch along the row. The engine is 264.222 um wide, which is not a multiple of 16.2 um, so in a row of eight abutted engines the first VSS strap of engine k (k = 0 to 7) lies 264.222 k + 4.33 um from the row's west edge, and the first VSS strap of an engine lies 21.222 um east of the last VSS strap of its western neighbour. A row that is flipped north to south keeps the same strap positions and ends.
 
-In the abstract the M9 blockage leaves 1 um free on each side of every strap over the full height of the engine, which is the kit's M9 spacing for a 1.6 um wide wire on a long run. Your straps can therefore enter across the north and south edges and run on over the pins. Abstracts written before this change blocked M9 over the whole outline, the pins included, so that no M9 strap could legally reach them. ``flow/views.tcl`` now opens the blockage along the pins, after it has checked that no other M9 shape of the engine lies there.
+In the abstract the M9 blockage leaves 1 um free on each side of every strap over the full height of the engine, which is the kit's M9 spacing for a 1.6 um wide wire on a long run. Your straps can therefore enter across the north and south edges and run on over the pins. ``flow/views.tcl`` opens the blockage along the pins only after it has checked that no other M9 shape of the engine lies there.
+
+The abstract blocks M1 to M8 over the whole outline, and the threshold-voltage implant layers of the cells in the layout. Release 2.0 uses RVT cells where release 1.2 used none, so its abstract also blocks RVTN and RVTP, which your technology LEF must define. Its pins and supply straps are those of release 1.2.
 
 ``make views-supply``, which ``make views-check`` runs first, holds the written abstract to this description. Both nets must have shapes on M9 only, at the width, pitch and offsets of the grid settings over the core's full height, and no M9 blockage may come within 1 um of a strap. ``make views-selftest`` shows the check failing on an abstract with one VDD strap moved by one M9 track (0.08 um) and on one with M9 blocked over the whole outline.
 
@@ -111,7 +142,7 @@ There is one Liberty view for each mode and corner. Each view was written in a s
      - Use for
    * - func
      - ``bilby_m2l_func_SS.lib``, ``_TT``, ``_FF``
-     - core_clk 889 ps, cfg_clk 4 ns
+     - written with core_clk at 889 ps and cfg_clk at 4 ns, used for both grades
      - ``scan_en`` = 0, ``scan_mode`` = 0
      - functional timing of the accelerator
    * - shift
@@ -122,9 +153,11 @@ There is one Liberty view for each mode and corner. Each view was written in a s
 
 ``scan_mode`` is a static pin in both modes. Every view holds it by case analysis, so no view has an arc on it, and that is expected. Tie it to 0 in functional operation and to 1 for test, and set the same case analysis in your own constraints. ``scan_en`` is held at 0 in the functional views and has no arc there. The shift views leave it free, because it switches between shift and capture cycles, so they carry its setup and hold arcs to both clocks. The scan flops check their scan input whatever ``scan_en`` is, so ``scan_in`` and ``scan_out`` have the same arcs in both views. Use the shift views when you time the chains at 10 ns.
 
-``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps. The functional views reproduce the figures of run r13.
+The functional views serve both grades, because their arcs do not depend on the period. Time them with your own core_clk period, 800 ps or 889 ps, and with the port budgets of the grade's SDC.
 
-.. list-table:: Worst difference between view and extracted block, ps (run r13 layout and views)
+``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps.
+
+.. list-table:: Worst difference between view and extracted block, ps (run r19 layout and views)
    :header-rows: 1
 
    * - View
@@ -133,46 +166,46 @@ There is one Liberty view for each mode and corner. Each view was written in a s
      - Clock to output
      - Insertion
    * - func SS
-     - 1.91
-     - 0.37
-     - -0.70
-     - -0.71
-   * - func TT
-     - 1.81
-     - 0.41
-     - -0.59
-     - -0.57
-   * - func FF
-     - 1.84
-     - 0.30
-     - -0.56
-     - -0.37
-   * - shift SS
-     - 1.91
-     - 0.37
-     - -0.70
+     - 2.83
+     - 0.43
      - -0.72
+     - -0.72
+   * - func TT
+     - 2.65
+     - 0.43
+     - -0.60
+     - -0.73
+   * - func FF
+     - 2.70
+     - 0.32
+     - -0.54
+     - -0.58
+   * - shift SS
+     - 2.83
+     - 0.43
+     - -0.72
+     - -1.00
    * - shift TT
-     - 1.81
-     - 0.41
-     - -0.59
-     - -0.63
+     - 2.64
+     - 0.43
+     - -0.60
+     - -0.76
    * - shift FF
-     - 1.84
-     - 0.30
-     - -0.56
-     - -0.50
+     - 2.70
+     - 0.32
+     - -0.54
+     - -0.84
 
 Each view has 6,568 items. ``make views-selftest`` shows the check failing on a functional view with one clock-to-output arc 20 ps slower, on a shift view with a ``scan_in`` setup 20 ps longer and on one with a ``scan_out`` clock-to-output 20 ps slower. The view writer itself fails on a view without clock arcs, and on a shift view in which ``scan_en`` has no setup or hold arc.
 
 Clocks
 ------
 
-core_clk runs at 889 ps in functional mode and cfg_clk at 4 ns. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
+In functional mode core_clk runs at 800 ps at the 1.25 GHz grade (level ``bilby_m2l_1250``) and at 889 ps at the 1.125 GHz grade (level ``bilby_m2l``), and cfg_clk runs at 4 ns at both. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
 
-The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 223.3 ps on average and 244.6 ps at most (run r13, ``make clock-latency``).
+The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 227.0 ps on average and 241.0 ps at most, with 31.9 ps of skew, and the clock pins of the memories are reached 14.8 to 53.6 ps ahead of the mean register arrival (run r19, ``make clock-latency``).
 
-.. list-table:: Clock insertion in the views, ps (run r13 layout and views)
+.. list-table:: Clock insertion in the views, ps (run r19 layout and views)
    :header-rows: 1
 
    * - Corner
@@ -181,44 +214,63 @@ The views carry the engine's own clock insertion as clock tree arcs on the clock
      - cfg_clk earliest
      - cfg_clk latest
    * - SS
-     - 147.3
-     - 216.3
-     - 68.6
-     - 74.3
+     - 139.2
+     - 212.9
+     - 94.1
+     - 101.7
    * - TT
-     - 112.8
-     - 164.6
-     - 52.0
-     - 56.8
+     - 108.3
+     - 159.2
+     - 72.1
+     - 79.2
    * - FF
-     - 93.7
-     - 136.1
-     - 42.6
-     - 47.5
+     - 91.6
+     - 132.3
+     - 59.4
+     - 66.5
 
-The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period. Timed from the functional views alone, two abutted engines have at least +431.0 ps of setup and +130.0 ps of hold slack at SS, and +640.1 ps and +62.3 ps at FF, on all 267 links (run r13, ``make abut``).
+The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period, which is 440 ps at 800 ps and 489 ps at 889 ps. ``make abut`` times two abutted engines from the functional views alone at both periods, and every one of the 267 links meets setup and hold.
+
+.. list-table:: Worst slack of two abutted engines over the 267 links, ps (run r19, ``make abut``)
+   :header-rows: 1
+
+   * - core_clk
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+   * - 800 ps
+     - +381.2
+     - +104.6
+     - +546.8
+     - +61.1
+   * - 889 ps
+     - +470.2
+     - +104.6
+     - +635.8
+     - +61.1
 
 Resets and row-level rules
 --------------------------
 
 Each domain has its own active-low reset, asserted asynchronously and released inside the engine. Hold ``core_rst_n`` low for at least 8 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk cycles. A core reset clears the forward path of the factor stream and both factor buffers, so reset the core of every engine of a row together with the row scheduler. A cfg reset alone leaves the core and its registers as they are.
 
-In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 450.8 ps for ``core_rst_n`` and 191.4 ps for ``cfg_rst_n`` at SS (run r13 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
+In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 362.8 ps for ``core_rst_n`` and 240.6 ps for ``cfg_rst_n`` at SS (run r19 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
 
 The row scheduler sends each offset as 263 beats with the header last and at least 16 cycles between the six scale beats. It counts the ``res_free`` credits of all eight engines of its row before it loads a buffer again. An engine that has no pair for an offset must still be sent a release-only descriptor, or the row never gets its credit.
 
 Scan
 ----
 
-There are 16 chains. Chains 0 to 14 are clocked by core_clk and chain 15 by cfg_clk. Shift with ``scan_en`` and ``scan_mode`` at 1. Every scan flop stores its scan input and drives its inverted output, so each chain inverts at every flop. The scan description gives, for each chain, its scan input and output, its length, the inversion from ``scan_in`` to each flop and from each flop to ``scan_out``, and the order of the flops. The reset synchronizers and the two asynchronously cleared port registers, ``chg_ready`` and ``ctl_ack``, are not on a chain.
+There are 16 chains with 9,809 scan flops in all. Chains 0 to 14 are clocked by core_clk and hold 648 or 649 flops each, and chain 15 is clocked by cfg_clk and holds 83 (run r19). Shift with ``scan_en`` and ``scan_mode`` at 1. Every scan flop stores its scan input and drives its inverted output, so each chain inverts at every flop. The scan description gives, for each chain, its scan input and output, its length, the inversion from ``scan_in`` to each flop and from each flop to ``scan_out``, and the order of the flops. The reset synchronizers, the first stages of the control port's request and acknowledge synchronizers, and the two asynchronously cleared port registers, ``chg_ready`` and ``ctl_ack``, are not on a chain. ``make scan-shift`` passes a pattern through all 16 chains (run r19).
 
-The CONTROL register of release 1.2 (FWD_OFF) is not on a chain either. It was made from a spare flop, a plain DFFHQNx1 on the core_clk tree, so test patterns can neither load nor observe it. While ``scan_mode`` is 1 the forward gating that it drives is forced off, so the east stage and the ``fac_out`` ports behave as in release 1.1 during shift and capture. Its value still reaches the control port's read data: a capture into bit 0 of the held read data, with the held address at 0x005, takes FWD_OFF, which your pattern generator must treat as unknown. Faults in the decode, write and read logic of CONTROL, and in the gating that ``scan_mode`` masks, are therefore not covered by scan patterns. Because its D logic sees the registers that shift, FWD_OFF may hold either value after a scan test. Apply a core reset, which clears it, before functional use.
+The CONTROL register (FWD_OFF, address 0x005) is an ordinary scan flop, on chain 12 in run r19, so test patterns load and observe it like any other register. While ``scan_mode`` is 1 the forward gating that it drives is forced off, so shift and capture see the full forward path. CONTROL may hold either value after a scan test. Apply a core reset, which clears it, before functional use.
 
-The chains are stitched once the clock tree is built. Each core_clk chain takes the flops of whole leaves of the tree in a stripe of the die, about 649 flops, and visits the leaves from the latest to the earliest clock arrival. A shift path therefore stays on one leaf or goes to a leaf that is clocked no later, and the chains need few hold cells (68 in run r13). The order changes with every layout, so take it from the scan description of the release and never from an earlier one.
+The chains are stitched once the clock tree is built. Each core_clk chain takes the flops of whole leaves of the tree in a stripe of the die and visits the leaves from the latest to the earliest clock arrival. A shift path therefore stays on one leaf or goes to a leaf that is clocked no later, and few hold cells are needed before scan inputs (70 in run r19). The order changes with every layout, so take it from the scan description of the release and never from an earlier one.
 
 ``scan_en`` reaches every scan flop and every clock gate through a buffer tree of six levels inside the engine: a buffer at the pin, one in the middle of the core, and then 2, 12, 70 and 420 buffers, each leaf buffer driving at most 24 pins. Its insertion delay is about 300 ps at SS, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
 
-.. list-table:: Scan pins in the shift views, ps (run r13 layout and views)
+.. list-table:: Scan pins in the shift views, ps (run r19 layout and views)
    :header-rows: 1
 
    * - Arc
@@ -226,48 +278,48 @@ The chains are stitched once the clock tree is built. Each core_clk chain takes 
      - TT
      - FF
    * - ``scan_en`` setup to core_clk
-     - 251.9
-     - 189.9
-     - 155.0
+     - 249.7
+     - 184.9
+     - 148.5
    * - ``scan_en`` hold to core_clk
-     - 32.8
-     - 28.3
-     - 23.5
+     - 16.5
+     - 15.2
+     - 13.2
    * - ``scan_en`` setup to cfg_clk
-     - 270.0
-     - 206.8
-     - 170.5
+     - 272.3
+     - 203.9
+     - 165.1
    * - ``scan_en`` hold to cfg_clk
-     - -130.5
-     - -100.0
-     - -85.6
+     - -99.3
+     - -75.2
+     - -60.5
    * - ``scan_in`` setup, chains 0 to 14
-     - 14.5
-     - -7.9
-     - -17.9
+     - 4.2
+     - -13.0
+     - -23.4
    * - ``scan_in`` hold, chains 0 to 14
-     - 156.7
-     - 115.7
-     - 95.2
+     - 149.7
+     - 115.5
+     - 96.7
    * - ``scan_in[15]`` setup and hold
-     - 21.0 and 36.7
-     - 9.5 and 28.1
-     - 2.4 and 26.6
+     - 79.6 and 12.9
+     - 42.4 and 12.9
+     - 21.9 and 14.9
    * - ``scan_out`` clock to output, chains 0 to 14, earliest and latest
-     - 288.9 and 396.1
-     - 214.8 and 286.5
-     - 172.6 and 224.7
+     - 297.4 and 389.0
+     - 217.3 and 281.9
+     - 171.8 and 224.0
    * - ``scan_out[15]`` clock to output, earliest and latest
-     - 250.9 and 257.2
-     - 178.5 and 183.2
-     - 136.9 and 140.4
+     - 206.6 and 213.9
+     - 150.1 and 154.5
+     - 116.6 and 120.2
 
-If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time by 77.4 ps at FF before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
+If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time by 75.2 ps at FF before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
 
 Spare cells
 -----------
 
-The layout holds 416 spare cells for a metal-only change, in 16 clusters of 26. Each cluster sits at a point of the Spares section of ``flow/settings.tcl``, and ``flow/spares.tcl`` adds the cells after global placement, so that detailed placement legalizes them with the rest of the logic. Every spare is an LVT cell of drive x1 or x2.
+The layout holds 416 spare cells for a metal-only change, in 16 clusters of 26, and all of them are free in release 2.0 (run r19, ``make cell-census``). Each cluster sits at a point of the Spares section of ``flow/settings.tcl``, and ``flow/spares.tcl`` adds the cells after global placement, so that detailed placement legalizes them with the rest of the logic. Every spare is an LVT cell of drive x1 or x2.
 
 .. list-table:: Spare cells by kind
    :header-rows: 1
@@ -314,7 +366,7 @@ The layout holds 416 spare cells for a metal-only change, in 16 clusters of 26. 
 
 Every instance name begins with ``spare_``, followed by the cluster, the kind of cell and a number within the cluster, for example ``spare_lanes_west_south_nand2x1_0``. The tie cells are named like the other spares (``spare_lanes_west_south_tielox1_0``), and their nets ``spare_<cluster>_low_<n>``. A script therefore finds all of them with ``get_cells spare_*``, and ``make cell-census`` counts them by master.
 
-The clusters below are the bounding boxes of their cells in the final DEF of run r13, in um from the south-west corner of the die.
+The clusters below are the bounding boxes of their cells in the final DEF of run r19, in um from the south-west corner of the die.
 
 .. list-table:: Spare clusters as built
    :header-rows: 1
@@ -325,76 +377,116 @@ The clusters below are the bounding boxes of their cells in the final DEF of run
      - y
    * - ``lanes_west_south``
      - lanes 0 to 7, south
-     - 59.2 to 64.9
-     - 23.5 to 24.8
+     - 58.8 to 64.9
+     - 23.8 to 25.1
    * - ``lanes_west_middle``
      - lanes 0 to 7, middle band
-     - 59.2 to 65.1
-     - 64.5 to 65.9
+     - 59.3 to 64.9
+     - 64.8 to 65.9
    * - ``lanes_west_north``
      - lanes 0 to 7, north
-     - 59.1 to 64.9
-     - 99.4 to 100.7
+     - 59.2 to 64.2
+     - 99.9 to 100.7
    * - ``lanes_east_south``
      - lanes 8 to 15, south
-     - 199.4 to 204.6
-     - 23.8 to 24.8
+     - 199.3 to 204.6
+     - 24.0 to 24.6
    * - ``lanes_east_middle``
      - lanes 8 to 15, middle band
-     - 199.0 to 205.2
+     - 199.3 to 204.7
      - 64.8 to 66.1
    * - ``lanes_east_north``
      - lanes 8 to 15, north
-     - 198.9 to 204.6
-     - 99.6 to 100.7
+     - 199.5 to 205.6
+     - 99.4 to 101.8
    * - ``band_edge_west``
      - middle band, between ``u_bank_t0_b0`` and ``u_bank_t1_b0``
-     - 25.2 to 31.3
+     - 25.0 to 30.7
      - 65.6 to 67.0
    * - ``band_west``
      - middle band, between ``u_bank_t0_b1`` and ``u_bank_t1_b1``
-     - 93.1 to 98.8
-     - 65.1 to 67.8
+     - 93.3 to 99.6
+     - 65.6 to 66.7
    * - ``band_east``
      - middle band, between ``u_bank_t0_b2`` and ``u_bank_t1_b2``
-     - 165.0 to 170.7
-     - 65.3 to 67.2
+     - 165.2 to 170.8
+     - 65.6 to 66.7
    * - ``band_edge_east``
      - middle band, between ``u_bank_t0_b3`` and ``u_bank_t1_b3``
-     - 233.0 to 238.6
-     - 65.6 to 66.7
+     - 233.1 to 239.1
+     - 65.3 to 66.7
    * - ``centre_west``
      - centre column, middle band
-     - 119.0 to 124.6
+     - 119.1 to 124.6
      - 59.7 to 60.8
    * - ``centre_east``
      - centre column, middle band
-     - 139.1 to 144.7
+     - 139.2 to 144.7
      - 59.4 to 60.8
    * - ``centre_north``
      - centre column, below the charge and scale memories
-     - 129.2 to 134.6
-     - 79.7 to 80.7
+     - 129.1 to 134.6
+     - 79.7 to 81.0
    * - ``centre_south``
      - centre column, south
-     - 129.2 to 134.5
-     - 31.9 to 32.9
+     - 128.5 to 133.9
+     - 31.1 to 32.9
    * - ``control_west``
      - control port and output formatter, south edge
-     - 119.0 to 124.7
-     - 7.6 to 8.9
+     - 118.6 to 125.5
+     - 7.6 to 9.2
    * - ``control_east``
      - control port and output formatter, south edge
-     - 139.3 to 144.7
+     - 139.3 to 145.1
      - 7.8 to 8.9
 
-Every spare input is tied low by a tie cell of its own cluster, which drives at most 12 inputs, and every spare output is left open. The gates and tie cells are under dont_touch, so no repair step sizes or removes them, and placement repair warns that their tie cells drive many pins. The flops are not under dont_touch, because the clock tree builder stops on a register under dont_touch when it moves the clock pin to a leaf net. Their D is tied low and their CLK was joined to core_clk before the clock tree was built. Each spare flop therefore has a leaf of the core_clk tree and the same insertion delay as the other registers. In run r13, 9 leaf buffers drive spare flops alone. The spare flops are not scan flops and lie on no chain, so the scan description and ``make flowcheck`` leave every ``spare_*`` flop out. The sign-off structure and equivalence checks accept the spares without an ``[[allow]]`` entry.
-
-Release 1.2 uses 14 of the spares for the CONTROL register: the flop ``spare_control_east_dffhqnx1_0``, ten gates of the ``control_east`` cluster and one of ``control_west`` for the decode, the write, the reset and the read of bit 0, and an OAI21 and a NOR2 of ``band_edge_east`` beside the east stage for the gate enables and ``east_valid``. The other 402 spares are free, with every ``control_east`` NAND2 and NOR2 and both of its OAI21 in use. ``build/eco1/final/reports/eco1.rpt`` lists each spare used and each net changed.
+Every spare input is tied low by a tie cell of its own cluster, which drives at most 12 inputs, and every spare output is left open. The gates and tie cells are under dont_touch, so no repair step sizes or removes them, and placement repair warns that their tie cells drive many pins. The flops are not under dont_touch, because the clock tree builder stops on a register under dont_touch when it moves the clock pin to a leaf net. Their D is tied low and their CLK was joined to core_clk before the clock tree was built. Each spare flop therefore has a leaf of the core_clk tree and the same insertion delay as the other registers. In run r19, 3 leaf buffers drive spare flops alone. The spare flops are not scan flops and lie on no chain, so the scan description and ``make flowcheck`` leave every ``spare_*`` flop out. The sign-off structure and equivalence checks accept the spares without an ``[[allow]]`` entry.
 
 To use spares in a metal-only change, take the cells from the cluster nearest the logic that changes. Release each one with ``unset_dont_touch``, disconnect the inputs that you need from the tie net and connect them and the output to the new nets. Leave unused inputs on the tie net. For a new register bit, connect D and QN of a spare flop and keep its clock as it is. QN drives the complement of the stored bit. Then destroy the wires of every touched net and route those nets again, so that the cells and the base layers stay as they are.
 
 Power
 -----
 
-With the M9 supply pins held ideal and 3 mW for each active memory, the static drop inside the macro is 1.94% of the supply on the sustained workload (run r13, an estimate). The drop in your grid adds to it, so the levels above have 1.06% of the 3% limit left. The workload draws 86.3 mW, of which 61.7 mW is the memories' estimate and 24.6 mW the standard cells. With clocks running and no traffic the standard cells draw 2.25 mW, 9.2% of their power on the workload (run r10, ``make idle-power``).
+The engine draws the power below on the sustained workload at TT (run r19, the sign-off power check and ``make idle-power``). The memories' share is an estimate of 3.34 mW for each active memory at 1.25 GHz and 3 mW at 1.125 GHz.
+
+.. list-table:: Power on the workload at TT, mW (run r19)
+   :header-rows: 1
+
+   * - Part
+     - 1.25 GHz (800 ps)
+     - 1.125 GHz (889 ps)
+   * - Engine
+     - 95.98
+     - 86.46
+   * - Memories, estimate
+     - 68.50
+     - 61.71
+   * - Standard cells
+     - 27.49
+     - 24.75
+   * - Standard cells with clocks running and no traffic
+     - 2.48 (9.0%)
+     - 2.25 (9.1%)
+   * - Standard-cell saving with FWD_OFF at 1
+     - 0.68
+     - 0.61
+
+With the M9 supply pins held ideal, the static drop inside the macro on the workload is 1.71% of the supply on VDD and 1.68% on VSS at 1.25 GHz, worst at the charge memory with 12.0 mV, and 1.54% and 1.52% at 1.125 GHz (run r19, the sign-off drop check, an estimate). The drop in your grid adds to it, and the two together must stay within 3% of the supply. Inside the engine the grid lays its own M5 straps at a 2.7 um pitch over every memory, joined to M4 and M6 (run r18), which took the drop at 1.25 GHz from 2.15% to 1.71%.
+
+.. list-table:: Share of the 3% drop limit
+   :header-rows: 1
+
+   * - Grade
+     - Drop in the engine
+     - Limit of the engine
+     - Left for your grid
+   * - 1.25 GHz (800 ps)
+     - 1.71%
+     - 1.8% (``make ir-drop-1250``)
+     - 1.2%
+   * - 1.125 GHz (889 ps)
+     - 1.54%
+     - 1.94%, as in release 1.2
+     - 1.06%, as in release 1.2
+
+Release 1.2 gave the engine 1.94% and your grid 1.06% at 1.125 GHz. At 1.25 GHz every current of the array rises about 1.13 times, so the share of your grid grows to about 1.2% and the engine is held to 1.8%. At 1.125 GHz the budget of release 1.2 still holds, and the engine stays 0.40% below its share.
