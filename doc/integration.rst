@@ -123,7 +123,7 @@ The strap positions repeat with each engine and not at one pitch along the row. 
 
 In the abstract the M9 blockage leaves 1 um free on each side of every strap over the full height of the engine, which is the kit's M9 spacing for a 1.6 um wide wire on a long run. Your straps can therefore enter across the north and south edges and run on over the pins. ``flow/views.tcl`` opens the blockage along the pins only after it has checked that no other M9 shape of the engine lies there.
 
-The abstract blocks M1 to M8 over the whole outline, and the threshold-voltage implant layers of the cells in the layout. Release 2.0 uses RVT cells where release 1.2 used none, so its abstract also blocks RVTN and RVTP, which your technology LEF must define. Its pins and supply straps are those of release 1.2.
+The abstract blocks M1 to M8 over the whole outline, and the threshold-voltage implant layers of the cells in the layout. Release 2.0 keeps one RVT clock gate, with RVT fillers beside it, where release 1.2 had no RVT cell, so its abstract also blocks RVTN and RVTP, which your technology LEF must define. Its pins and supply straps are those of release 1.2.
 
 ``make views-supply``, which ``make views-check`` runs first, holds the written abstract to this description. Both nets must have shapes on M9 only, at the width, pitch and offsets of the grid settings over the core's full height, and no M9 blockage may come within 1 um of a strap. ``make views-selftest`` shows the check failing on an abstract with one VDD strap moved by one M9 track (0.08 um) and on one with M9 blocked over the whole outline.
 
