@@ -95,6 +95,8 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - `scan_mode` must not change while a reset is asserted, since the reset bypass can then pulse the asynchronous clears of `chg_ready` and `ctl_ack`.
 - Chain-to-chain shift timing between abutted engines is only estimated from the shift views; no check of this project times it.
 - M9 signal routing over the abstract's openings between the supply straps is not checked.
+- The delivered SDC sources the sign-off command's helper `/opt/signoff/sdc.tcl` for its port delays, which a tool without that file cannot read (integration notes, Deliverables).
+- One clock gate of the scale unit stays RVT, so the abstract blocks RVTN and RVTP as well, layers that release 1.2's abstract did not name.
 
 ## Layout of the repository
 
