@@ -82,7 +82,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/bilby_m2l_func.sdc"
+      "constraints/bilby_m2l_1250_func.sdc"
     ]
   },
   "goal": {
