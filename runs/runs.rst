@@ -206,3 +206,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - 43,664, 822 hold cells, 7,263.5 um2, 60.1%
      - ``r19_release_2_0_signoff.rst``
+   * - r20
+     - 305a107, clean clone
+     - make signoff on both levels and --release on both, PASS, hand-off
+     - +31.0 (800), +82.6 (889)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - as r19
+     - ``r20_release.rst``

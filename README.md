@@ -14,14 +14,14 @@ The forward-off control of release 1.2 (CONTROL.FWD_OFF at 0x005) is now part of
 
 Timed at 800 ps, the layout of release 1.2 failed 451 ends by up to 49 ps, in the event counters, the lanes' partial products, the scale unit, the operand broadcast, the drain and the accumulation loop (run r17). Each class was logic depth and threshold in a netlist synthesized for 889 ps. Synthesized and laid out against the 800 ps constraints, the same RTL meets every class with at least +23 ps, so no RTL module changed for timing. `make seq-equiv` confirms that none of the 16 modules differs from release 1.2, and would prove any that did cycle-equivalent at its ports. The static drop at 1.25 GHz first read 2.15% at the charge memory, against 1.8%, and the memories' own M5 straps at twice the core's density brought it to 1.71% (run r18).
 
-Release 2.0 is built from commit @REL@. @RELRUN@
+Release 2.0 is built from commit 305a107. In run r20 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, ran `make signoff` in 70 minutes: both levels gave SIGNOFF PASS with 29 checks, the record among them, and all 16 own checks passed. `signoff run --release` then passed on both configurations, and `make handoff` delivered the views of release 2.0 from a clean tree. Every figure equals those of run r19. Commit d52978e, after it, names the 800 ps SDC in the design files' flow entry, which changes no built file.
 
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | efe7e13 | sliced V passes: 8 cycles a pair per unit of rank at ranks 12 to 32, views for func and shift, M9 supply pins |
 | 1.1 | 6800d40 | layout only: scan chains on the clock tree, hold padding only at misses, a designed scan enable tree, 416 spare cells, ECO on the sign-off extraction |
 | 1.2 | 5168f3e | CONTROL.FWD_OFF, as a metal-only change on 14 spare cells of release 1.1 |
-| 2.0 | @REL@ | 1.25 GHz grade from RTL, FWD_OFF in the RTL and scanned, one layout signed off at 800 and 889 ps |
+| 2.0 | 305a107 | 1.25 GHz grade from RTL, FWD_OFF in the RTL and scanned, one layout signed off at 800 and 889 ps |
 
 Each release rebuilds from its commit with `make signoff`.
 
