@@ -31,7 +31,7 @@ Figures are from run r19 (commit d6c7e66), the layout built for 800 ps from a cl
 
 | Target | Limit | 1.25 GHz (800 ps) | 1.125 GHz (889 ps) | Release 1.2 | Source |
 |---|---|---|---|---|---|
-| Sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 28 checks | SIGNOFF PASS at 889 ps | `signoff run` |
+| Sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record, --release too (r20) | SIGNOFF PASS, 29 checks with the record, --release too (r20) | SIGNOFF PASS at 889 ps | `signoff run` |
 | Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | | 256 | bench `workload` |
 | Cycles per pair at ranks 12, 16, 20, 24, 28 | 8 per unit of rank | 96, 128, 160, 192, 224 | | the same | bench `ranks` |
 | Lanes | 8 to 16 | 16 | | 16 | bench `workload` |
