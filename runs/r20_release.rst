@@ -21,4 +21,4 @@ The whole run, hand-off included, took 103 minutes. The layout's input hash equa
 
 The hand-off holds GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, the scan description, the SDC of both grades and both modes with their common body, ``COMMIT.txt`` and ``SHA256SUMS``.
 
-The commits after 305a107 change documents and records, and the flow SDC that the design files name (commit d52978e), with which synthesis gives the same netlist byte for byte. Not run here: the continuous-integration script, which ran on clean clones of commits d6c7e66 and d52978e (see the closing lines of the table of runs).
+The commits after 305a107 change documents and records, and the flow SDC that the design files name (commit d52978e), with which synthesis gives the same netlist byte for byte. The continuous-integration script passed 10 of 10 steps on clean clones of commits d6c7e66 (6.6 minutes) and d52978e (5.9 minutes) with an empty HOME; it was not part of this run.
