@@ -44,10 +44,6 @@ WORKLOAD_MAX_MW_800 := 29.7
 FWD_OFF_RUN ?= workload_fwd_off
 FWD_OFF_MIN_SAVING_MW := 0.40
 
-# Static drop of every rail at 1.25 GHz, tighter than the 3% of the locked limits
-IR_DROP_MAX_PCT_1250 := 1.8
-IR_REPORT_1250 ?= $(BUILD)/signoff/$(DESIGN)_1250/report.json
-
 # SPEF for the clock run: the final stage's own extraction, else none and an estimate from placement
 CLOCK_SPEF ?= $(if $(filter final,$(METRICS_STAGE)),$(BUILD)/final/$(DESIGN).spef)
 POWER_DIR ?= $(METRICS_DIR)/power
@@ -65,7 +61,6 @@ UTILIZATION = python3 scripts/utilization.py
 CLOCK_LATENCY = CLOCK_MAX_LATENCY_PS=$(CLOCK_MAX_LATENCY_PS) CLOCK_MAX_SKEW_PS=$(CLOCK_MAX_SKEW_PS) \
 	openroad -threads $(METRICS_THREADS) -no_splash -exit scripts/clock_latency.tcl
 IDLE_POWER = python3 scripts/idle_power.py --max-pct $(IDLE_MAX_PCT)
-IR_DROP = python3 scripts/ir_drop.py --max-pct $(IR_DROP_MAX_PCT_1250) --grade 800 --level $(DESIGN)_1250
 SCAN_SHIFT = python3 scripts/scan_shift.py --netlist $(METRICS_NETLIST) --models $(SCAN_MODELS) \
 	--macros $(SCAN_MACROS) --simulator "$(SCAN_SIM)"
 CELL_CENSUS = python3 scripts/cell_census.py --max-cells $(CENSUS_MAX_CELLS) --max-area-um2 $(CENSUS_MAX_AREA_UM2) \
@@ -77,10 +72,10 @@ POWER_STEPS := $(addprefix idle-power-,$(POWER_GRADES))
 POWER_SELFTESTS := $(addprefix idle-power-selftest-,$(POWER_GRADES))
 
 .PHONY: metrics gated-share slvt-share utilization clock-latency idle-power $(POWER_STEPS) scan-shift cell-census \
-	ir-drop-1250 metrics-selftest cell-census-selftest ir-drop-1250-selftest $(POWER_SELFTESTS)
+	metrics-selftest cell-census-selftest $(POWER_SELFTESTS)
 
 # The clock-independent steps run once, the power step once for each grade
-METRICS_STEPS ?= gated-share slvt-share utilization clock-latency $(POWER_STEPS) scan-shift cell-census ir-drop-1250
+METRICS_STEPS ?= gated-share slvt-share utilization clock-latency $(POWER_STEPS) scan-shift cell-census
 
 # Every measurement runs, and the summary counts the misses
 metrics:
@@ -129,10 +124,6 @@ scan-shift:
 cell-census:
 	$(CELL_CENSUS) $(METRICS_DEF) --eco-report $(ECO_REPORT) $(LEF_ARGS)
 
-# Drop figures of the sign-off run of level $(DESIGN)_1250
-ir-drop-1250:
-	$(IR_DROP) $(IR_REPORT_1250)
-
 # $(call expect_fail,NAME,COMMAND,PATTERN): the command must fail and print the pattern
 SELFTEST_DIR := $(METRICS_DIR)/selftest
 expect_fail = if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
@@ -143,7 +134,7 @@ expect_fail = if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
 
 # Plant one fault in a copy of each good input and expect the measurement to fail on it
 # The power faults need the reports of a run of each idle-power step in POWER_DIR.
-metrics-selftest: cell-census-selftest ir-drop-1250-selftest $(POWER_SELFTESTS)
+metrics-selftest: cell-census-selftest $(POWER_SELFTESTS)
 	@mkdir -p $(SELFTEST_DIR)
 	$(FAULT) ungate $(METRICS_NETLIST) --out $(SELFTEST_DIR)/ungated.v
 	@$(call expect_fail,gated-share,$(GATED_SHARE) $(SELFTEST_DIR)/ungated.v $(LEF_ARGS),^gated-share: FAIL)
@@ -172,25 +163,6 @@ $(POWER_SELFTESTS): idle-power-selftest-%:
 	$(if $(FWD_OFF_RUN),@$(call expect_fail,$*/fwd-off-power,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(POWER_DIR)/$*/idle/report.json \
 		--fwd-off-report $(SELFTEST_DIR)/$*/hot_fwd_off.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW),^idle-power-$*: FAIL.*FWD_OFF at 1 saves))
 	@echo "idle-power-selftest-$*: every power fault failed at the $* ps grade"
-
-# Set every rail's drop to 1.7% and to 1.9% in copies of a report, leave the ir check out of a third,
-# and name the other level in a fourth
-# Any sign-off report with the ir check serves, that of level $(DESIGN) when the other is not there yet.
-IR_SELFTEST_REPORT ?= $(firstword $(wildcard $(IR_REPORT_1250) $(BUILD)/signoff/$(DESIGN)/report.json) $(IR_REPORT_1250))
-
-ir-drop-1250-selftest:
-	@mkdir -p $(SELFTEST_DIR)
-	$(FAULT) ir-drop $(IR_SELFTEST_REPORT) --value 1.7 --level $(DESIGN)_1250 --out $(SELFTEST_DIR)/ir_low.json
-	@$(IR_DROP) $(SELFTEST_DIR)/ir_low.json > $(SELFTEST_DIR)/ir-drop-low.log 2>&1 || \
-		{ cat $(SELFTEST_DIR)/ir-drop-low.log; echo "ir-drop-1250-selftest: a drop of 1.7% did not pass"; exit 1; }
-	@tail -1 $(SELFTEST_DIR)/ir-drop-low.log
-	$(FAULT) ir-drop $(IR_SELFTEST_REPORT) --value 1.9 --level $(DESIGN)_1250 --out $(SELFTEST_DIR)/ir_high.json
-	@$(call expect_fail,ir-drop-high,$(IR_DROP) $(SELFTEST_DIR)/ir_high.json,^ir-drop-800: FAIL.*over $(IR_DROP_MAX_PCT_1250)%)
-	$(FAULT) no-ir $(IR_SELFTEST_REPORT) --level $(DESIGN)_1250 --out $(SELFTEST_DIR)/ir_missing.json
-	@$(call expect_fail,ir-drop-missing,$(IR_DROP) $(SELFTEST_DIR)/ir_missing.json,^ir-drop-800: cannot run: .*no ir check)
-	$(FAULT) ir-drop $(IR_SELFTEST_REPORT) --value 1.7 --level $(DESIGN) --out $(SELFTEST_DIR)/ir_other_level.json
-	@$(call expect_fail,ir-drop-other-level,$(IR_DROP) $(SELFTEST_DIR)/ir_other_level.json,^ir-drop-800: cannot run: .*not of $(DESIGN)_1250)
-	@echo "ir-drop-1250-selftest: the drop check failed on every bad input"
 
 # Chain three hold buffers in front of a scan input, join spare outputs, swap the scan flops for their
 # largest drive, delete a spare, and drop a line of the ECO report

@@ -182,31 +182,6 @@ def drop_spare(source, target):
     print(f"metrics_faults: spare {name} and {pins} of its pins deleted in {target}")
 
 
-def set_drop(source, target, percent, level):
-    """Give every rail of the ir check, and its figure, the same static drop, in a report of the level."""
-    report = json.load(open(source))
-    report["name"] = level
-    check = report["checks"]["ir"]
-    rails = [item for item in check["items"] if item["name"].startswith("drop/")]
-    if not rails:
-        sys.exit(f"metrics_faults: no drop/ items in the ir check of {source}")
-    for item in rails:
-        item["text"] = re.sub(r"^\s*[\d.]+ %", f"{percent:.4f} %", item["text"])
-    check["figures"]["ir_drop_pct"]["value"] = percent
-    json.dump(report, open(target, "w"), indent=1)
-    print(f"metrics_faults: {len(rails)} rails at {percent}% in {target}")
-
-
-def drop_ir(source, target, level):
-    """Leave the ir check out of a report of the level."""
-    report = json.load(open(source))
-    report["name"] = level
-    if report["checks"].pop("ir", None) is None:
-        sys.exit(f"metrics_faults: no ir check in {source}")
-    json.dump(report, open(target, "w"), indent=1)
-    print(f"metrics_faults: ir check left out of {target}")
-
-
 def use_spares(source, target, count):
     """Join the outputs of spare gates in pairs, so that COUNT spares look used."""
     text = open(source).read()
@@ -235,12 +210,11 @@ def drop_eco_line(source, target, label):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("fault", choices=["ungate", "slvt", "double-cells", "slow-tree", "busy-idle", "hot-workload", "scan", "hold-chain",
-                                          "eco-line", "use-spares", "upsize-flops", "drop-spare", "ir-drop", "no-ir"])
+                                          "eco-line", "use-spares", "upsize-flops", "drop-spare"])
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", nargs="+")
-    parser.add_argument("--value", type=float, help="mW added by hot-workload, or the drop in percent set by ir-drop")
-    parser.add_argument("--level", help="sign-off level named in the reports of ir-drop and no-ir")
+    parser.add_argument("--value", type=float, help="mW added by hot-workload")
     args = parser.parse_args()
 
     if args.fault == "ungate":
@@ -263,14 +237,6 @@ def main():
         upsize_flops(args.inputs[0], args.out)
     elif args.fault == "drop-spare":
         drop_spare(args.inputs[0], args.out)
-    elif args.fault == "ir-drop":
-        if args.value is None or args.level is None:
-            sys.exit("metrics_faults: ir-drop needs --value and --level")
-        set_drop(args.inputs[0], args.out, args.value, args.level)
-    elif args.fault == "no-ir":
-        if args.level is None:
-            sys.exit("metrics_faults: no-ir needs --level")
-        drop_ir(args.inputs[0], args.out, args.level)
     elif args.fault == "eco-line":
         drop_eco_line(args.inputs[0], args.out, "cells moved")
     else:

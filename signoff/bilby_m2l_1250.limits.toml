@@ -6,8 +6,9 @@ kit = "asap7"
 # Ceiling at twice the planned size of about 32,000 cells
 cells = 64000
 
+# The block's share of the 3% static drop at 1.25 GHz, leaving the array its share
 [limits]
-ir_drop_pct = 3
+ir_drop_pct = 1.8
 
 [routing]
 top_layer = "M7"
@@ -114,11 +115,36 @@ figure = "bench_lanes"
 min = 8
 max = 16
 
-# Pair interval of 8 cycles per unit of rank at the other ranks that are multiples of 4 from 12
+# Pair interval of 8 cycles per unit of rank at ranks 10 to 31
+[[goal]]
+figure = "rank10_cycles_times_lanes"
+value = "bench_rank10_pair_cycles * bench_lanes"
+max = 1280
+
+[[goal]]
+figure = "rank11_cycles_times_lanes"
+value = "bench_rank11_pair_cycles * bench_lanes"
+max = 1408
+
 [[goal]]
 figure = "rank12_cycles_times_lanes"
 value = "bench_rank12_pair_cycles * bench_lanes"
 max = 1536
+
+[[goal]]
+figure = "rank13_cycles_times_lanes"
+value = "bench_rank13_pair_cycles * bench_lanes"
+max = 1664
+
+[[goal]]
+figure = "rank14_cycles_times_lanes"
+value = "bench_rank14_pair_cycles * bench_lanes"
+max = 1792
+
+[[goal]]
+figure = "rank15_cycles_times_lanes"
+value = "bench_rank15_pair_cycles * bench_lanes"
+max = 1920
 
 [[goal]]
 figure = "rank16_cycles_times_lanes"
@@ -126,9 +152,39 @@ value = "bench_rank16_pair_cycles * bench_lanes"
 max = 2048
 
 [[goal]]
+figure = "rank17_cycles_times_lanes"
+value = "bench_rank17_pair_cycles * bench_lanes"
+max = 2176
+
+[[goal]]
+figure = "rank18_cycles_times_lanes"
+value = "bench_rank18_pair_cycles * bench_lanes"
+max = 2304
+
+[[goal]]
+figure = "rank19_cycles_times_lanes"
+value = "bench_rank19_pair_cycles * bench_lanes"
+max = 2432
+
+[[goal]]
 figure = "rank20_cycles_times_lanes"
 value = "bench_rank20_pair_cycles * bench_lanes"
 max = 2560
+
+[[goal]]
+figure = "rank21_cycles_times_lanes"
+value = "bench_rank21_pair_cycles * bench_lanes"
+max = 2688
+
+[[goal]]
+figure = "rank22_cycles_times_lanes"
+value = "bench_rank22_pair_cycles * bench_lanes"
+max = 2816
+
+[[goal]]
+figure = "rank23_cycles_times_lanes"
+value = "bench_rank23_pair_cycles * bench_lanes"
+max = 2944
 
 [[goal]]
 figure = "rank24_cycles_times_lanes"
@@ -136,9 +192,39 @@ value = "bench_rank24_pair_cycles * bench_lanes"
 max = 3072
 
 [[goal]]
+figure = "rank25_cycles_times_lanes"
+value = "bench_rank25_pair_cycles * bench_lanes"
+max = 3200
+
+[[goal]]
+figure = "rank26_cycles_times_lanes"
+value = "bench_rank26_pair_cycles * bench_lanes"
+max = 3328
+
+[[goal]]
+figure = "rank27_cycles_times_lanes"
+value = "bench_rank27_pair_cycles * bench_lanes"
+max = 3456
+
+[[goal]]
 figure = "rank28_cycles_times_lanes"
 value = "bench_rank28_pair_cycles * bench_lanes"
 max = 3584
+
+[[goal]]
+figure = "rank29_cycles_times_lanes"
+value = "bench_rank29_pair_cycles * bench_lanes"
+max = 3712
+
+[[goal]]
+figure = "rank30_cycles_times_lanes"
+value = "bench_rank30_pair_cycles * bench_lanes"
+max = 3840
+
+[[goal]]
+figure = "rank31_cycles_times_lanes"
+value = "bench_rank31_pair_cycles * bench_lanes"
+max = 3968
 
 # Outline fixed at RTL freeze: 264.222 x 131.760 um die
 [[goal]]

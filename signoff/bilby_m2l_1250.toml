@@ -5,11 +5,6 @@
 include = ["signoff/bilby_m2l_1250.limits.toml", "signoff/bilby_m2l.common.toml"]
 design = "design_1250.json"
 
-# At 1.25 GHz every current of the array rises by about 1.13, so the block keeps its static
-# drop to 1.8% per rail and leaves the array its share of the 3%. The sign-off command refuses
-# a tighter ir_drop_pct than the included limits file's 3, so the own check ir-drop-1250 holds
-# this level's figure to 1.8% (tb/pending lists the item).
-
 [files]
 synth = "build/synth/bilby_m2l.v"
 def = "build/final/bilby_m2l.def"
