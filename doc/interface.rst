@@ -222,51 +222,59 @@ A load is normally all 263 beats of one buffer, in any order with the header las
 Bank words
 ~~~~~~~~~~
 
-Bank ``g`` of a buffer feeds lane group ``g``, lanes ``4 g`` to ``4 g + 3``. A bank word holds 16 factors, for the four lanes of the group over four consecutive cycles. Factor slot ``f`` occupies bits ``16 f + 15 .. 16 f``, and slot ``f = 4 c + m`` holds the factor of lane ``4 g + m`` in cycle ``c`` of the word.
+Bank ``g`` of a buffer feeds lane group ``g``, lanes ``4 g`` to ``4 g + 3``. A bank word holds 16 factors, for the four lanes of the group over four consecutive cycles. Factor slot ``f`` occupies bits ``16 f + 15 .. 16 f``, and slot ``f = 4 c + m`` holds the factor of lane ``4 g + m`` in cycle ``c`` of the word. This is the word format of release 3.0, which the FORMAT register reports as 1. Its layout depends on the offset's rank ``r``, which the header of the same load carries, so a row scheduler builds the bank words of an offset from its rank. A row must be loaded in the format of its engines: engines of releases 2.x, which read FORMAT as 0, and engines of release 3.0 cannot share a row.
 
-Words 32 to 63 hold the U-transpose factor, in the same place at every rank. Word ``32 + 8 u + w`` of bank ``g`` holds ``Ut[k][i]`` in slot ``4 c + m``, with ``i = 16 u + 4 g + m`` and ``k = 4 w + c``, for U pass ``u`` = 0..3 and ``w`` = 0..7.
+Words 0 to ``r - 1`` hold the V-transpose factor, in the order of the V passes of the offset's rank (see the table of V passes of a pair in the block plan). A pass whose first rank is ``k0`` and which covers ``R`` ranks (16 for a full pass, 8 for a half pass, 4 for a quarter pass, 2 for an eighth pass and 1 for a sixteenth pass) takes words ``k0`` to ``k0 + R - 1``. Word ``a`` of that range is read in cycles ``t = 4 (a - k0) + c`` of the pass, and slot ``4 c + m`` of bank ``g`` holds ``Vt[k][j]``:
 
-Words 0 to 31 hold the V-transpose factor, in the order of the V passes of the offset's rank (see the table of V passes of a pair in the block plan). A pass that starts at block ``b`` and covers ``B`` blocks (4 for a full pass, 2 for a half pass, 1 for a quarter pass) takes words ``4 b`` to ``4 b + 4 B - 1``. Word ``a`` of that range is read in cycles ``t = 4 (a - 4 b) + c`` of the pass, and slot ``4 c + m`` of bank ``g`` holds ``Vt[k][j]``:
-
-.. list-table:: V words of bank g, pass starting at block b, t = 4 (a - 4 b) + c
+.. list-table:: V words of bank g, pass with first rank k0, t = 4 (a - k0) + c
    :header-rows: 1
 
    * - Shape
      - k
      - j
    * - full
-     - ``4 b + 4 g + m``
+     - ``k0 + 4 g + m``
      - ``t``
    * - half
-     - ``4 b + 4 (g mod 2) + m``
+     - ``k0 + 4 (g mod 2) + m``
      - ``32 floor(g / 2) + t``
    * - quarter
-     - ``4 b + m``
+     - ``k0 + m``
      - ``16 g + t``
+   * - eighth
+     - ``k0`` for ``m`` = 0 and 3, ``k0 + 1`` for ``m`` = 1 and 2
+     - ``16 g + 8 floor(m / 2) + t``
+   * - sixteenth
+     - ``k0``
+     - ``16 g + 4 m + t``
 
 .. list-table:: V passes and their words
    :header-rows: 1
 
    * - Rank
      - Passes (words)
-   * - 1 to 4
-     - quarter (0 to 3)
-   * - 5 to 8
-     - quarter (0 to 3), quarter (4 to 7)
-   * - 9 to 12
-     - half (0 to 7), quarter (8 to 11)
-   * - 13 to 16
-     - half (0 to 7), quarter (8 to 11), quarter (12 to 15)
-   * - 17 to 20
-     - full (0 to 15), quarter (16 to 19)
-   * - 21 to 24
-     - full (0 to 15), half (16 to 23)
-   * - 25 to 28
-     - full (0 to 15), half (16 to 23), quarter (24 to 27)
-   * - 29 to 32
+   * - 1, 2, 3
+     - sixteenth (0); eighth (0 to 1); eighth (0 to 1), sixteenth (2)
+   * - 4 to 7
+     - quarter (0 to 3), then the passes of ``r - 4`` moved up by 4 words
+   * - 8 to 11
+     - quarter (0 to 3), quarter (4 to 7), then the passes of ``r - 8`` moved up by 8 words
+   * - 12 to 15
+     - half (0 to 7), quarter (8 to 11), then the passes of ``r - 12`` moved up by 12 words
+   * - 16 to 19
+     - half (0 to 7), quarter (8 to 11), quarter (12 to 15), then the passes of ``r - 16`` moved up by 16 words
+   * - 20 to 23
+     - full (0 to 15), quarter (16 to 19), then the passes of ``r - 20`` moved up by 20 words
+   * - 24, 26, 27
+     - full (0 to 15), half (16 to 23), then the passes of ``r - 24`` moved up by 24 words
+   * - 25
+     - full (0 to 15), quarter (16 to 19), quarter (20 to 23), sixteenth (24)
+   * - 28 to 31
+     - full (0 to 15), half (16 to 23), quarter (24 to 27), then the passes of ``r - 28`` moved up by 28 words
+   * - 32
      - full (0 to 15), full (16 to 31)
 
-At rank 32 this is the same layout as two full passes over all 64 nodes. Words past the last pass, and factors for rows ``k`` at or above the rank, are never used, and the stream may carry any value there. The layout follows the rank in the header of the same load, so a row scheduler builds the bank words of an offset from its rank.
+Words 32 to ``32 + r - 1`` hold the U-transpose factor, for the four U passes packed back to back. Position ``s = u r + k`` (U pass ``u`` = 0..3, rank ``k`` = 0..r-1) is in word ``32 + floor(s / 4)``, cycle ``c = s mod 4``, and slot ``4 c + m`` of bank ``g`` holds ``Ut[k][i]`` with ``i = 16 u + 4 g + m``. At rank 32 this is the same layout as release 2.0's. Words ``r`` to 31 and ``32 + r`` to 63 are never used, and the stream may carry any value there.
 
 Factor buffers
 --------------
@@ -388,6 +396,10 @@ Register map
      - CONTROL
      - read and write
      - added in release 1.2: bit 0 FWD_OFF, 1 stops the east stage of the forward path (see Forward-off control); bits 31..1 read 0 and ignore writes
+   * - 0x006
+     - FORMAT
+     - read
+     - added in release 3.0: bits 3..0 give the bank word format that the engine reads, 1 for the format of release 3.0 (see Bank words); bits 31..4 read 0. Engines of earlier releases read 0 at this address.
    * - 0x008
      - PAIRS
      - read
@@ -409,7 +421,7 @@ Register map
      - read
      - ``v_shift`` in bits 4..0, ``s_shift`` in bits 12..8, ``o_shift`` in bits 20..16 and rank minus 1 in bits 28..24, of buffer 0 or 1
 
-Every register reads 0 after core reset, except ID. The counters are 32 bits and wrap. Offset code, rank, shifts and beat count keep the values of the last load until the first beat of the next load.
+Every register reads 0 after core reset, except ID and FORMAT. The counters are 32 bits and wrap. Offset code, rank, shifts and beat count keep the values of the last load until the first beat of the next load.
 
 Where a control access and the engine meet on one register in the same core_clk cycle:
 

@@ -51,14 +51,14 @@ Lanes and schedule
 
 The MAC array has 16 lanes in four groups of four. Lane ``4 g + m`` is member ``m`` of group ``g``, and bank ``g`` of the active buffer feeds group ``g``. Each lane has one 16 x 16 multiplier, pipelined ahead of a 40-bit accumulator that adds one product every cycle, and a drain register. The accumulate loop itself is one cycle. Elaboration stops on any other lane count, because the pass shapes below are built on four groups of four lanes.
 
-Ranks are handled in blocks of four, ``4 b`` to ``4 b + 3``, and a pair of rank ``r`` has ``n = ceil(r / 4)`` blocks. Cycles for ranks at or above ``r`` in the last block add nothing to the result, so a rank that is not a multiple of 4 takes as long as the next multiple of 4. This follows from the bank word, which serves four consecutive ``k`` of a lane in the U stage and four ranks of a group in the V stage.
+A pair of rank ``r`` needs ``64 r`` products in its V stage and ``64 r`` in its U stage. With 16 lanes busy in every cycle that is ``4 r`` cycles for each stage and ``8 r`` for the pair, which the schedule below reaches at every rank from 10 to 32. Release 2.0 handled the ranks in blocks of four, so a rank that was not a multiple of 4 took as long as the next one. Release 3.0 splits the leftover ranks over more lanes and packs the U passes back to back, which takes a new bank word format (see Bank word format).
 
 V passes
 ~~~~~~~~
 
-In the V stage each lane owns one rank ``k`` and adds ``Vt[k][j] * wq[j]`` over a slice of the nodes ``j``, one node a cycle. A V pass has one of three shapes. Each group takes its own slice of the nodes, and its operand register is loaded with the ``wq`` value of that slice, so the scale unit drives one 16-bit operand bus to each group.
+In the V stage each lane owns one rank ``k`` and adds ``Vt[k][j] * wq[j]`` over a slice of the nodes ``j``, one node a cycle. A pass of ``R`` ranks takes ``4 R`` cycles, and each of its ranks is split over ``16 / R`` lanes. In the full, half and quarter shapes the four members of a group take four ranks of one node, so the scale unit drives one 16-bit operand to each group. In the eighth and sixteenth shapes, which take the ranks that are left over after the blocks of four, the members of a group work on different nodes in the same cycle, so members 1 to 3 get operands of their own.
 
-.. list-table:: V pass shapes (pass starting at block b, cycle t of the pass)
+.. list-table:: V pass shapes (pass whose first rank is k0, cycle t of the pass)
    :header-rows: 1
 
    * - Shape
@@ -69,269 +69,353 @@ In the V stage each lane owns one rank ``k`` and adds ``Vt[k][j] * wq[j]`` over 
    * - full
      - 16
      - 64
-     - ``4 b + 4 g + m``
+     - ``k0 + 4 g + m``
      - ``t``
    * - half
      - 8
      - 32
-     - ``4 b + 4 (g mod 2) + m``
+     - ``k0 + 4 (g mod 2) + m``
      - ``32 floor(g / 2) + t``
    * - quarter
      - 4
      - 16
-     - ``4 b + m``
+     - ``k0 + m``
      - ``16 g + t``
+   * - eighth
+     - 2
+     - 8
+     - ``k0`` for members 0 and 3, ``k0 + 1`` for members 1 and 2
+     - ``16 g + 8 floor(m / 2) + t``
+   * - sixteenth
+     - 1
+     - 4
+     - ``k0``
+     - ``16 g + 4 m + t``
 
-In a half pass the sum for one rank is split over two groups, and in a quarter pass over all four. The partial sums are added exactly in 40 bits before the narrowing, so ``t[k]`` is the sum of the arithmetic table and the result stays bit-exact with the model. Every shape takes 16 cycles for each block, so the V stage of a pair takes ``16 n`` cycles for every split. The passes of a pair run in this order:
+In every shape but the full one, the sum for one rank is split over several lanes. The partial sums are added exactly in 40 bits before the narrowing, so ``t[k]`` is the sum of the arithmetic table and the result stays bit-exact with the model. The V stage of a pair takes ``4 r`` cycles. Its passes follow the rank: the blocks of four ``4 floor(r / 4)`` take full, half and quarter passes as in release 2.0, and the ``r mod 4`` ranks left take an eighth pass for two of them and a sixteenth pass for one.
 
-.. list-table:: V passes of a pair
+.. list-table:: V passes of a pair, in order
    :header-rows: 1
 
-   * - Blocks n
-     - Ranks
-     - Passes in order
-     - V cycles
+   * - Rank
+     - Passes
      - First rank of the last pass
-   * - 1
-     - 1 to 4
-     - quarter
-     - 16
-     - 0
-   * - 2
-     - 5 to 8
-     - quarter, quarter
-     - 32
-     - 4
-   * - 3
-     - 9 to 12
-     - half, quarter
-     - 48
-     - 8
-   * - 4
-     - 13 to 16
-     - half, quarter, quarter
-     - 64
-     - 12
-   * - 5
-     - 17 to 20
-     - full, quarter
-     - 80
-     - 16
-   * - 6
-     - 21 to 24
-     - full, half
-     - 96
-     - 16
-   * - 7
-     - 25 to 28
-     - full, half, quarter
-     - 112
+   * - 1, 2, 3
+     - sixteenth; eighth; eighth, sixteenth
+     - 0, 0, 2
+   * - 4 to 7
+     - quarter, then as for ``r - 4``
+     - 0, 4, 4, 6
+   * - 8 to 11
+     - quarter, quarter, then as for ``r - 8``
+     - 4, 8, 8, 10
+   * - 12 to 15
+     - half, quarter, then as for ``r - 12``
+     - 8, 12, 12, 14
+   * - 16 to 19
+     - half, quarter, quarter, then as for ``r - 16``
+     - 12, 16, 16, 18
+   * - 20 to 23
+     - full, quarter, then as for ``r - 20``
+     - 16, 20, 20, 22
+   * - 24, 26, 27
+     - full, half, then as for ``r - 24``
+     - 16, 24, 26
+   * - 25
+     - full, quarter, quarter, sixteenth
      - 24
-   * - 8
-     - 29 to 32
+   * - 28 to 31
+     - full, half, quarter, then as for ``r - 28``
+     - 24, 28, 28, 30
+   * - 32
      - full, full
-     - 128
      - 16
 
-Larger passes go first, so that the last pass is short and its ranks are the last that the U stage reads. At rank 16 a single full pass would leave nothing to overlap, because the first U pass reads ``s[0]`` in its first cycle, so ranks 13 to 16 take a half pass and two quarter passes.
+Larger passes go first, so that the last pass is short and its ranks are the last that the U stage reads. A pass is drained one rank a cycle after it ends, so a pass of ``R`` ranks must be followed by a pass of at least ``R`` cycles. That is why rank 25 takes two quarter passes instead of a half pass before its sixteenth pass.
 
 Drain and reduction
 ~~~~~~~~~~~~~~~~~~~
 
-At the end of each pass the accumulators are copied into the drain registers, and the lanes start the next pass in the next cycle. The drain registers form one chain that shifts towards lane 0. After a V pass the scale unit takes one rank a cycle in rank order. It takes the first rank of the pass from the accumulators of lanes 0, 4, 8 and 12 in the cycle in which the drain loads, and each later rank from lanes 1, 5, 9 and 13 as the chain shifts one lane a cycle. Of these four values it adds those that hold a partial sum of the pass's shape (group 0 for a full pass, groups 0 and 2 for a half pass, all four for a quarter pass), exactly in 40 bits, and the next stage adds the narrowing's rounding offset to give ``t[k]``. A pass of ``R`` ranks is drained in ``R`` cycles, which ends before the next pass, of at least 16 cycles, reloads the chain. After a U pass the chain shifts two lanes a cycle into the output formatter.
+At the end of each pass the accumulators are copied into the drain registers, and the lanes start the next pass in the next cycle. The drain registers form one chain that shifts towards lane 0. After a V pass the scale unit takes one rank a cycle in rank order, through two sets of four taps, A and B, one tap of each set in every group.
+
+.. list-table:: Reduction taps of group g
+   :header-rows: 1
+
+   * - Shape
+     - Cycle in which the drain loads
+     - Later cycles
+     - Taps added for a rank
+   * - full, half, quarter
+     - A: accumulator of lane ``4 g``
+     - A: drain register of lane ``4 g + 1``, shifted one lane a cycle
+     - A of group 0 (full), groups 0 and 2 (half), all four (quarter)
+   * - eighth
+     - A and B: accumulators of lanes ``4 g`` and ``4 g + 3``, rank ``k0``
+     - A and B: drain registers of lanes ``4 g + 1`` and ``4 g + 2``, rank ``k0 + 1``
+     - A and B of all four groups
+   * - sixteenth
+     - A and B as for eighth, first half of the rank
+     - A and B as for eighth, second half of the rank
+     - A and B of all four groups in both cycles
+
+The A and B sums are formed in parallel, each of up to four values, and the next stage adds them, together with the first half of a sixteenth pass and the narrowing's rounding offset. A rank of the full, half, quarter and eighth shapes therefore reaches the multiplier in the same cycle as in release 2.0, and the rank of a sixteenth pass one cycle later. A pass of ``R`` ranks is drained in ``R`` cycles (two for a sixteenth pass). After a U pass the chain shifts two lanes a cycle into the output formatter.
 
 Scale unit
 ~~~~~~~~~~
 
-The scale unit owns the one scale multiplier. It narrows and scales each ``t[k]`` as it arrives from the drain, and it weights the charges of the next pair in every cycle that scaling leaves free. Scaling goes first, because the U stage reads ``s[k]`` in a fixed cycle. The multiplier takes one product a cycle through four stages: the operand registers, two 16 x 8 partial products, the rounded sum, and the shift and saturation.
+The scale unit owns the one scale multiplier. It narrows and scales each ``t[k]`` as it arrives from the drain, and it weights the charges of the pairs ahead in every cycle that scaling leaves free. Scaling goes first, because the U stage reads ``s[k]`` in a fixed cycle. The multiplier takes one product a cycle through four stages: the operand registers, two 16 x 8 partial products, the rounded sum, and the shift and saturation.
 
-The singular values of the current pair are fetched ahead into a queue of four, and the weights of the next pair, each with its charge, into a queue of four, both from the scale macro's read slots in even cycles. The singular values have those slots first. A scaled value is written into the ``s`` buffer and, in the same cycle, it can go straight into the operand registers when the U stage reads it then.
+The singular values of the current pair are fetched ahead into a queue of four, and the weights of the pairs ahead, each with its charge, into a queue of four, both from the scale macro's read slots in even cycles. The singular values have those slots first. A scaled value is written into the ``s`` buffer and, in the same cycle, it can go straight into the operand registers when the U stage reads it then.
 
-The weighted charges of the next pair are written into a staging buffer of 64 x 16 bits. When a pair starts, its staging buffer is copied in one cycle into the operand buffer that its V passes read, so the next pair can be weighted while the current one is still in its V stage. This matters below rank 16, where the U stage is shorter than the 64 weightings of a pair.
+Weighted charges pass through three buffers of 64 x 16 bits. The weighting writes the staging buffer. A complete staging buffer is copied in one cycle into the holding buffer as soon as that is empty, and the holding buffer is copied into the operand buffer that the V passes read when its pair starts. The weighting of a pair therefore runs up to two pairs ahead of the MAC array, and starts as soon as the weight reads of the pair before it have been issued. A weighting whose staging buffer is still waiting for the holding buffer stops at its first product. The look-ahead matters at ranks 10 and 11, where the multiplier must do 74 and 75 products in 80 and 88 cycles: weighting only the next pair, as release 2.0 did, leaves its last weighted charge in place about 4 cycles after the next pair should start at rank 10.
 
 Timing of the last V pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Counted from the cycle in which the sequencer issues the last element of the last V pass, the accumulators hold the pass's first rank ``k0`` in cycle 5, its sum is in the reduction register in cycle 6, ``t[k0]`` with its rounding offset in cycle 7, and ``s[k0]`` leaves the multiplier in cycle 10. That is the cycle in which the operand of U cycle 8 is read when the first U pass starts right after the V stage. Rank ``k0 + c`` follows ``c`` cycles later and is read ``c`` cycles later. The U stage can therefore start without a gap whenever the last pass starts at rank 8 or above, and otherwise the first U pass waits ``8 - k0`` cycles: 8 cycles at ranks 1 to 4 and 4 at ranks 5 to 8.
+Counted from the cycle in which the sequencer issues the last element of the last V pass, the accumulators hold the pass's first rank ``k0`` in cycle 5, its A and B sums are in their registers in cycle 6, ``t[k0]`` with its rounding offset in cycle 7, and ``s[k0]`` leaves the multiplier in cycle 10. That is the cycle in which the operand of U cycle 8 is read when the first U pass starts right after the V stage. Rank ``k0 + c`` follows ``c`` cycles later and is read ``c`` cycles later. The rank of a sixteenth pass leaves the multiplier in cycle 11. The U stage can therefore start without a gap when the last pass starts at rank 8 or above (9 for a sixteenth pass), which the pass table gives at every rank from 10, and otherwise the first U pass waits ``8 - k0`` cycles (``9 - k0`` after a sixteenth pass).
 
 U passes
 ~~~~~~~~
 
-In the U stage each lane owns one ``i`` and ``s[k]`` is broadcast to every group, one ``k`` a cycle in increasing order. There are four U passes, each of ``4 n`` cycles, for ``i`` = ``16 u + 4 g + m`` in pass ``u``. A U pass shorter than 8 cycles waits at its end until its drain has left, because the drain takes 8 cycles for the 8 result beats of a pass.
+In the U stage each lane owns one ``i`` and ``s[k]`` is broadcast to every group, one ``k`` a cycle in increasing order. There are four U passes of ``r`` cycles, for ``i`` = ``16 u + 4 g + m`` in pass ``u``. They are packed back to back: position ``s = u r + k`` of the U stage (pass ``u``, rank ``k``) is read in cycle ``s mod 4`` of bank word ``32 + floor(s / 4)``, so a pass boundary can fall inside a word. The lanes restart their accumulators at each pass boundary, as between any two passes, and each pass drains its 16 results in 8 beats over 8 cycles. A U pass shorter than 8 cycles waits at its end until its drain has left.
 
-Pairs run in order: V(p), U(p), V(p+1), U(p+1), and the V stage of the next pair starts in the cycle after the last U pass ends. The operands ``wq`` and ``s`` leave the scale unit through one register stage in each group of lanes, because one 16-bit bus can't reach all multipliers across the die in one cycle.
+Pairs run in order: V(p), U(p), V(p+1), U(p+1), and the V stage of the next pair starts in the cycle after the last U pass ends. A pair of rank 1, whose sixteenth pass drains 9 cycles after it starts, starts at least 4 cycles after the last U pass of the pair before it has ended, so that the U drain has left. The operands ``wq`` and ``s`` leave the scale unit through one register stage in each group of lanes, because one bus can't reach all multipliers across the die in one cycle.
 
 Pair interval
 ~~~~~~~~~~~~~
 
-A pair takes ``16 n`` cycles of V passes and ``16 n`` of U passes, ``32 n`` in all, which is exactly 8 cycles per unit of rank at every rank that is a multiple of 4 from 12 to 32 (256 cycles at rank 32, as the requirements state). Below rank 9 the next pair's weighting binds instead. It starts when the next pair is taken from the queue, in the cycle after the current pair starts, and the next pair can start only when its 64 weighted charges are complete. The weighting needs 32 reads of weights from the scale macro, which has a read slot every other cycle, and shares those slots with the ``ceil(r / 2)`` reads of singular values, which go first. With the queue and multiplier latency this gives 76 to 87 cycles at ranks 1 to 8. The scale multiplier (64 weightings and ``r`` scalings, one product a cycle) and the result port (32 beats a pair, one a cycle) bind less.
+A pair takes ``4 r`` cycles of V passes and ``4 r`` of U passes, exactly 8 cycles per unit of rank at every rank from 10 to 32 (256 cycles at rank 32, as the requirements state). Below rank 10 the one scale multiplier binds. It does 64 weightings and ``r`` scalings for each pair, ``64 + r`` products, which fit in ``8 r`` cycles only from rank 10 (74 in 80; at rank 9, 73 in 72). Even with every product spread over all 17 multipliers of the engine, ``(129 r + 64) / 17`` cycles exceed ``8 r`` at every rank up to 9, and the result port's 32 beats a pair bind below rank 4. So 8 cycles per unit of rank is reachable from rank 10 and not below.
 
-The table gives the steady-state interval between pairs of one offset, with the charges of the next pair queued, ``res_ready`` high and the loads hidden, for every rank. The ranks run of the testbench measures every rank against it.
+Below rank 10 the read slots of the scale macro set the interval. A pair needs 32 reads of weights and ``ceil(r / 2)`` reads of singular values, each in an even cycle, and the weighting of one pair starts as soon as the weight reads of the one before it have been issued. That gives ``2 (32 + ceil(r / 2))`` cycles, 66 to 74 at ranks 1 to 9, which is longer than the MAC array's ``8 r`` plus the wait of the first U pass and the short U passes. The table gives the steady-state interval between pairs of one offset, with the charges of the next pairs queued, ``res_ready`` high and the loads hidden, for every rank. Ranks 1 to 9 are bounded by release 2.0's intervals. The ranks run of the testbench measures every rank against it.
 
 .. list-table:: Pair interval with 16 lanes
    :header-rows: 1
 
    * - Rank
      - MAC cycles
+     - Expected interval
      - Interval at most
      - Bound by
      - Pairs per offset for hidden loads
    * - 1
-     - 32
+     - 8
+     - 66
      - 76
-     - weighting of the next pair
-     - 5
+     - scale macro reads
+     - 6
+
    * - 2
-     - 32
+     - 16
+     - 66
      - 76
-     - weighting of the next pair
-     - 5
+     - scale macro reads
+     - 6
+
    * - 3
-     - 32
+     - 24
+     - 68
      - 80
-     - weighting of the next pair
-     - 5
+     - scale macro reads
+     - 6
+
    * - 4
      - 32
+     - 68
      - 80
-     - weighting of the next pair
-     - 5
+     - scale macro reads
+     - 6
+
    * - 5
-     - 64
+     - 40
+     - 70
      - 84
-     - weighting of the next pair
-     - 5
+     - scale macro reads
+     - 6
+
    * - 6
-     - 64
+     - 48
+     - 70
      - 85
-     - weighting of the next pair
-     - 5
+     - scale macro reads
+     - 6
+
    * - 7
-     - 64
+     - 56
+     - 72
      - 86
-     - weighting of the next pair
-     - 5
+     - scale macro reads
+     - 6
+
    * - 8
      - 64
+     - 72
      - 87
-     - weighting of the next pair
-     - 5
+     - scale macro reads
+     - 6
+
    * - 9
+     - 72
+     - 74
      - 96
-     - 96
-     - MAC array
-     - 4
+     - scale macro reads
+     - 6
+
    * - 10
-     - 96
-     - 96
+     - 80
+     - 80
+     - 80
      - MAC array
-     - 4
+     - 5
+
    * - 11
-     - 96
-     - 96
+     - 88
+     - 88
+     - 88
      - MAC array
-     - 4
+     - 5
+
    * - 12
      - 96
      - 96
+     - 96
      - MAC array
      - 4
+
    * - 13
-     - 128
-     - 128
+     - 104
+     - 104
+     - 104
      - MAC array
-     - 3
+     - 4
+
    * - 14
-     - 128
-     - 128
+     - 112
+     - 112
+     - 112
      - MAC array
-     - 3
+     - 4
+
    * - 15
-     - 128
-     - 128
+     - 120
+     - 120
+     - 120
      - MAC array
-     - 3
+     - 4
+
    * - 16
      - 128
      - 128
+     - 128
      - MAC array
      - 3
+
    * - 17
-     - 160
-     - 160
+     - 136
+     - 136
+     - 136
      - MAC array
      - 3
+
    * - 18
-     - 160
-     - 160
+     - 144
+     - 144
+     - 144
      - MAC array
      - 3
+
    * - 19
-     - 160
-     - 160
+     - 152
+     - 152
+     - 152
      - MAC array
      - 3
+
    * - 20
      - 160
      - 160
+     - 160
      - MAC array
      - 3
+
    * - 21
-     - 192
-     - 192
+     - 168
+     - 168
+     - 168
      - MAC array
      - 3
+
    * - 22
-     - 192
-     - 192
+     - 176
+     - 176
+     - 176
      - MAC array
      - 3
+
    * - 23
-     - 192
-     - 192
+     - 184
+     - 184
+     - 184
      - MAC array
      - 3
+
    * - 24
      - 192
      - 192
+     - 192
      - MAC array
      - 3
+
    * - 25
-     - 224
-     - 224
+     - 200
+     - 200
+     - 200
      - MAC array
      - 2
+
    * - 26
-     - 224
-     - 224
+     - 208
+     - 208
+     - 208
      - MAC array
      - 2
+
    * - 27
-     - 224
-     - 224
+     - 216
+     - 216
+     - 216
      - MAC array
      - 2
+
    * - 28
      - 224
      - 224
+     - 224
      - MAC array
      - 2
+
    * - 29
-     - 256
-     - 256
+     - 232
+     - 232
+     - 232
      - MAC array
      - 2
+
    * - 30
-     - 256
-     - 256
+     - 240
+     - 240
+     - 240
      - MAC array
      - 2
+
    * - 31
-     - 256
-     - 256
+     - 248
+     - 248
+     - 248
      - MAC array
      - 2
+
    * - 32
+     - 256
      - 256
      - 256
      - MAC array
@@ -340,17 +424,18 @@ The table gives the steady-state interval between pairs of one offset, with the 
 Loads
 ~~~~~
 
-One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs that header, and it must end before that pair's V stage. A load is therefore hidden when the offset's ``m`` pairs last at least 290 cycles plus the weighting time, about ``2 (32 + ceil(r / 2)) + 12`` cycles, so ``m`` is the smallest count with ``m`` times the interval at least that sum. The table gives ``m`` for every rank: two at ranks 25 to 32 (at rank 32, 512 cycles against about 398, as the requirements state), three at ranks 13 to 24, four at ranks 9 to 12 and five below. With fewer pairs the engine idles at the start of each offset by about the difference.
+One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs that header, and it must end before that pair's V stage. A load is therefore hidden when the offset's ``m`` pairs last at least 290 cycles plus the weighting time, about ``2 (32 + ceil(r / 2)) + 12`` cycles, so ``m`` is the smallest count with ``m`` times the expected interval at least that sum. The table gives ``m`` for every rank: two at ranks 25 to 32 (at rank 32, 512 cycles against about 398, as the requirements state), three at ranks 16 to 24, four at ranks 12 to 15, five at ranks 10 and 11 and six below. With fewer pairs the engine idles at the start of each offset by about the difference.
 
 Pass rules
 ----------
 
-These rules keep the lanes from stalling inside a pass.
+These rules keep the lanes from stalling inside a pass and the results in order.
 
-1. A pair starts with its weighting only when its descriptor is at the head of the queue, its charges have all arrived and its factor buffer is ready for it (see the buffer rules in the interface specification).
-2. A pair's first V pass starts only when the weighted charges of the pair are complete and the pair before it has ended. Every V pass is followed at once by the next pass of the pair, because its drain is read, one rank a cycle, before the next pass ends.
-3. A U pass starts only when ``s[k]`` will be ready by cycle ``k`` of the pass, and the result FIFO of 24 beats has room for the 8 beats of the pass plus every beat of earlier passes that has not yet been written into it. The drain registers are then empty when the pass ends. This carries ``res_ready`` back to pass boundaries, and holds the U passes of ranks 1 to 4, which end before their drain has left. With 16 beats, the third U pass at rank 12 would wait about 4 cycles for the first pass's beats to leave, which is why the FIFO holds 24.
-4. The buffer of a pair whose descriptor carries the last-use bit is freed when the last bank word of its last U pass has been read.
+1. A pair starts with its weighting only when its descriptor is at the head of the queue, its charges have all arrived, its factor buffer is ready for it (see the buffer rules in the interface specification), the weight reads of the pair before it have been issued and fewer than two pairs are waiting for the MAC array.
+2. A pair's first V pass starts only when the weighted charges of the pair are in the holding buffer and the pair before it has ended. Every V pass is followed at once by the next pass of the pair, because its drain is read, one rank a cycle, before the next pass ends.
+3. A U pass starts only when ``s[k]`` will be ready by cycle ``k`` of the pass, and the result FIFO of 24 beats has room for the 8 beats of the pass plus every beat of earlier passes that has not yet been written into it. The drain registers are then empty when the pass ends. This carries ``res_ready`` back to pass boundaries, and holds the U passes of ranks 1 to 7, which end before their drain has left.
+4. A pair starts only after every result beat of the pair two before it has left the engine, because the output formatter keeps the target IDs of two pairs, by pair parity. Rule 3 keeps this under any ``res_ready`` pattern: the last U pass of pair ``p + 1`` needs room for its 8 beats beyond the 24 beats of the pair's other passes, and the FIFO has that room only when no beat of pair ``p`` is left in it.
+5. The buffer of a pair whose descriptor carries the last-use bit is freed when the last bank word of its U stage has been read.
 
 Memories
 --------
@@ -420,10 +505,10 @@ Units
      - input skid buffer behind the registered ``chg_ready``, charge macro, descriptor FIFO of eight
    * - Scale unit
      - m2l_scale_unit
-     - reduction of the partial sums, one 16 x 16 multiplier, shifter, rounding and saturation, queues of singular values and weights, ``wq`` staging and operand buffers (64 x 16 each), ``s`` buffer (32 x 16), four operand buses
+     - reduction of the partial sums over the A and B taps, one 16 x 16 multiplier, shifter, rounding and saturation, queues of singular values and weights, ``wq`` staging, holding and operand buffers (64 x 16 each), ``s`` buffer (32 x 16), operand buses of four lanes for each group
    * - MAC array
      - m2l_mac_array, m2l_mac_lane
-     - 16 lanes in four groups with operand registers, multiplier, accumulator and drain chain
+     - 16 lanes in four groups with an operand register for each lane, multiplier, accumulator and drain chain
    * - Sequencer
      - m2l_sequencer
      - pair and pass schedule, bank and scale-macro read addresses, buffer use
