@@ -186,7 +186,7 @@ Pair interval
 
 A pair takes ``4 r`` cycles of V passes and ``4 r`` of U passes, exactly 8 cycles per unit of rank at every rank from 10 to 32 (256 cycles at rank 32, as the requirements state). Below rank 10 the one scale multiplier binds. It does 64 weightings and ``r`` scalings for each pair, ``64 + r`` products, which fit in ``8 r`` cycles only from rank 10 (74 in 80; at rank 9, 73 in 72). Even with every product spread over all 17 multipliers of the engine, ``(129 r + 64) / 17`` cycles exceed ``8 r`` at every rank up to 9, and the result port's 32 beats a pair bind below rank 4. So 8 cycles per unit of rank is reachable from rank 10 and not below.
 
-Below rank 10 the read slots of the scale macro set the interval. A pair needs 32 reads of weights and ``ceil(r / 2)`` reads of singular values, each in an even cycle, and the weighting of one pair starts as soon as the weight reads of the one before it have been issued. That gives ``2 (32 + ceil(r / 2))`` cycles, 66 to 74 at ranks 1 to 9, which is longer than the MAC array's ``8 r`` plus the wait of the first U pass and the short U passes. The table gives the steady-state interval between pairs of one offset, with the charges of the next pairs queued, ``res_ready`` high and the loads hidden, for every rank. Ranks 1 to 9 are bounded by release 2.0's intervals. The ranks run of the testbench measures every rank against it.
+Below rank 10 the weighting sets the interval. A pair needs 32 reads of weights and ``ceil(r / 2)`` reads of singular values, each in an even cycle of the scale macro, and the weighting of one pair starts as soon as the weight reads of the one before it have been issued. The weight reads deliver two weights every two cycles, as fast as the multiplier takes them, so each scaling, which takes the multiplier for one cycle, holds the weighting back and makes the weight queue pass over one read slot. A pair therefore takes about ``64 + 2 r`` cycles, which is longer than the MAC array's ``8 r`` plus the wait of the first U pass and the short U passes. The table gives the steady-state interval between pairs of one offset, with the charges of the next pairs queued, ``res_ready`` high and the loads hidden, for every rank. The expected interval below rank 10 is ``64 + 2 r``, and ranks 1 to 9 are bounded by release 2.0's intervals. The ranks run of the testbench measures every rank against it.
 
 .. list-table:: Pair interval with 16 lanes
    :header-rows: 1
@@ -197,68 +197,69 @@ Below rank 10 the read slots of the scale macro set the interval. A pair needs 3
      - Interval at most
      - Bound by
      - Pairs per offset for hidden loads
+
    * - 1
      - 8
      - 66
      - 76
-     - scale macro reads
+     - weighting
      - 6
 
    * - 2
      - 16
-     - 66
+     - 68
      - 76
-     - scale macro reads
+     - weighting
      - 6
 
    * - 3
      - 24
-     - 68
+     - 70
      - 80
-     - scale macro reads
+     - weighting
      - 6
 
    * - 4
      - 32
-     - 68
+     - 72
      - 80
-     - scale macro reads
+     - weighting
      - 6
 
    * - 5
      - 40
-     - 70
+     - 74
      - 84
-     - scale macro reads
+     - weighting
      - 6
 
    * - 6
      - 48
-     - 70
+     - 76
      - 85
-     - scale macro reads
-     - 6
+     - weighting
+     - 5
 
    * - 7
      - 56
-     - 72
+     - 78
      - 86
-     - scale macro reads
-     - 6
+     - weighting
+     - 5
 
    * - 8
      - 64
-     - 72
+     - 80
      - 87
-     - scale macro reads
-     - 6
+     - weighting
+     - 5
 
    * - 9
      - 72
-     - 74
+     - 82
      - 96
-     - scale macro reads
-     - 6
+     - weighting
+     - 5
 
    * - 10
      - 80
@@ -424,7 +425,7 @@ Below rank 10 the read slots of the scale macro set the interval. A pair needs 3
 Loads
 ~~~~~
 
-One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs that header, and it must end before that pair's V stage. A load is therefore hidden when the offset's ``m`` pairs last at least 290 cycles plus the weighting time, about ``2 (32 + ceil(r / 2)) + 12`` cycles, so ``m`` is the smallest count with ``m`` times the expected interval at least that sum. The table gives ``m`` for every rank: two at ranks 25 to 32 (at rank 32, 512 cycles against about 398, as the requirements state), three at ranks 16 to 24, four at ranks 12 to 15, five at ranks 10 and 11 and six below. With fewer pairs the engine idles at the start of each offset by about the difference.
+One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs that header, and it must end before that pair's V stage. A load is therefore hidden when the offset's ``m`` pairs last at least 290 cycles plus the weighting time, about ``2 (32 + ceil(r / 2)) + 12`` cycles, so ``m`` is the smallest count with ``m`` times the expected interval at least that sum. The table gives ``m`` for every rank: two at ranks 25 to 32 (at rank 32, 512 cycles against about 398, as the requirements state), three at ranks 16 to 24, four at ranks 12 to 15, five at ranks 6 to 11 and six below. With fewer pairs the engine idles at the start of each offset by about the difference.
 
 Pass rules
 ----------

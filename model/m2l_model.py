@@ -22,8 +22,9 @@ RESULT_BEATS = 32
 ACC_BITS = 40
 LANES = 16
 
-# V passes of a pair by number of blocks, and the blocks of each shape
-PASS_ORDER = {
+# V passes of a pair, by blocks of four ranks and by ranks left over
+BLOCK_PASSES = {
+    0: (),
     1: ("quarter",),
     2: ("quarter", "quarter"),
     3: ("half", "quarter"),
@@ -33,7 +34,11 @@ PASS_ORDER = {
     7: ("full", "half", "quarter"),
     8: ("full", "full"),
 }
-PASS_BLOCKS = {"full": 4, "half": 2, "quarter": 1}
+LEFTOVER_PASSES = {0: (), 1: ("sixteenth",), 2: ("eighth",), 3: ("eighth", "sixteenth")}
+SHAPE_RANKS = {"full": 16, "half": 8, "quarter": 4, "eighth": 2, "sixteenth": 1}
+
+# A half pass drains 8 ranks but a sixteenth pass lasts only 4 cycles, so rank 25 takes two quarters.
+RANK_25_PASSES = ("full", "quarter", "quarter", "sixteenth")
 
 INT16_MIN = -(1 << 15)
 INT16_MAX = (1 << 15) - 1
@@ -202,46 +207,57 @@ def check_lanes(lanes):
 
 
 def v_passes(rank):
-    """Return (shape, first block, blocks) of every V pass of a pair, in order."""
+    """Return (shape, first rank, ranks) of every V pass of a pair, in order."""
     if not 1 <= rank <= RANK_MAX:
         raise ValueError(f"rank {rank} outside 1..{RANK_MAX}")
+    shapes = RANK_25_PASSES if rank == 25 else BLOCK_PASSES[rank // 4] + LEFTOVER_PASSES[rank % 4]
     passes = []
-    block = 0
-    for shape in PASS_ORDER[(rank + 3) // 4]:
-        passes.append((shape, block, PASS_BLOCKS[shape]))
-        block += PASS_BLOCKS[shape]
+    first = 0
+    for shape in shapes:
+        passes.append((shape, first, SHAPE_RANKS[shape]))
+        first += SHAPE_RANKS[shape]
     return passes
 
 
-def v_slot(shape, block, bank, address, slot):
-    """Return (k, j) of one slot of a V word in the pass of this shape that starts at block."""
+def v_slot(shape, first, bank, address, slot):
+    """Return (k, j) of one slot of a V word in the pass of this shape whose first rank is first."""
     c, m = divmod(slot, 4)
-    t = 4 * (address - 4 * block) + c
+    t = 4 * (address - first) + c
     if shape == "full":
-        return 4 * block + 4 * bank + m, t
+        return first + 4 * bank + m, t
     if shape == "half":
-        return 4 * block + 4 * (bank % 2) + m, 32 * (bank // 2) + t
-    return 4 * block + m, 16 * bank + t
+        return first + 4 * (bank % 2) + m, 32 * (bank // 2) + t
+    if shape == "quarter":
+        return first + m, 16 * bank + t
+    if shape == "eighth":
+        return first + (1 if m in (1, 2) else 0), 16 * bank + 8 * (m // 2) + t
+    return first, 16 * bank + 4 * m + t
+
+
+def u_slot(rank, bank, address, slot):
+    """Return (k, i) of one slot of a packed U word."""
+    c, m = divmod(slot, 4)
+    u, k = divmod(4 * (address - 32) + c, rank)
+    return k, 16 * u + 4 * bank + m
 
 
 def bank_slot(rank, bank, address, slot):
-    """Return (stage, k, column) of one slot of a bank word, or None past the last V pass."""
+    """Return (stage, k, column) of one slot of a bank word, or None for a word that no pass reads."""
     if address >= 32:
-        c, m = divmod(slot, 4)
-        u, w = divmod(address - 32, 8)
-        return "U", 4 * w + c, 16 * u + 4 * bank + m
-    for shape, block, blocks in v_passes(rank):
-        if 4 * block <= address < 4 * (block + blocks):
-            k, j = v_slot(shape, block, bank, address, slot)
+        if address >= 32 + rank:
+            return None
+        k, i = u_slot(rank, bank, address, slot)
+        return "U", k, i
+    for shape, first, ranks in v_passes(rank):
+        if first <= address < first + ranks:
+            k, j = v_slot(shape, first, bank, address, slot)
             return "V", k, j
     return None
 
 
 def filler_slot(bank, address, slot):
-    # Words past the last V pass keep the rank-32 layout of two full passes, so they carry
-    # the offset's own factors, as rows above the rank do.
-    k, j = v_slot("full", 4 * (address // 16), bank, address, slot)
-    return "V", k, j
+    # Unused words repeat the rank-32 layout, so they carry the offset's own rows above the rank.
+    return bank_slot(RANK_MAX, bank, address, slot)
 
 
 def header_word(offset):
@@ -293,14 +309,13 @@ def header_fields(word):
 
 
 def decode_beats(beats, lanes=LANES):
-    """Rebuild an offset from its beats, with 0 in the Vt rows from 4 ceil(rank / 4) up, which no pass carries."""
+    """Rebuild an offset from its beats, with 0 in the Vt and Ut rows from the rank up, which no pass carries."""
     check_lanes(lanes)
     if len(beats) != BEATS:
         raise ValueError(f"{len(beats)} beats, expected {BEATS}")
     header = beats[HEADER_BEAT]
     fields = header_fields(header)
     rank = fields["rank_minus_1"] + 1
-    v_rows = 4 * ((rank + 3) // 4)
     Vt = [[None] * NODES for _ in range(RANK_MAX)]
     Ut = [[None] * NODES for _ in range(RANK_MAX)]
 
@@ -313,16 +328,16 @@ def decode_beats(beats, lanes=LANES):
             if place is None:
                 continue
             stage, k, column = place
-            if stage == "V" and k >= v_rows:
-                raise ValueError(f"Vt[{k}][{column}] is placed at rank {rank}")
+            if k >= rank:
+                raise ValueError(f"{stage}t[{k}][{column}] is placed at rank {rank}")
             matrix = Vt if stage == "V" else Ut
             if matrix[k][column] is not None:
                 raise ValueError(f"{stage}t[{k}][{column}] is placed twice")
             matrix[k][column] = values[slot]
-    for name, matrix, rows in (("Vt", Vt, v_rows), ("Ut", Ut, RANK_MAX)):
-        if any(value is None for row in matrix[:rows] for value in row):
-            raise ValueError(f"{name} rows 0..{rows - 1} are not covered by the bank words")
-    Vt[v_rows:] = [[0] * NODES for _ in range(RANK_MAX - v_rows)]
+    for name, matrix in (("Vt", Vt), ("Ut", Ut)):
+        if any(value is None for row in matrix[:rank] for value in row):
+            raise ValueError(f"{name} rows 0..{rank - 1} are not covered by the bank words")
+        matrix[rank:] = [[0] * NODES for _ in range(RANK_MAX - rank)]
 
     sigma = unpack(beats[SIGMA_BEAT], 16, 16) + unpack(beats[SIGMA_BEAT + 1], 16, 16)
     w = []
@@ -550,14 +565,32 @@ def selftest_checks():
     @check
     def rows_above_rank_ignored():
         rng = random.Random(12)
-        offset = random_offset(rng, 7)
-        q = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
-        before = offset.compute(q)
-        for k in range(7, RANK_MAX):
-            offset.sigma[k] = rng.randint(INT16_MIN, INT16_MAX)
-            offset.Vt[k] = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
-            offset.Ut[k] = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
-        return [] if offset.compute(q) == before else ["rows at or above the rank change the result"]
+        errors = []
+        for rank in (7, 10, 11):
+            offset = random_offset(rng, rank)
+            q = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
+            before = offset.compute(q)
+            beats_before = factor_beats(offset)
+            for k in range(rank, RANK_MAX):
+                offset.sigma[k] = rng.randint(INT16_MIN, INT16_MAX)
+                offset.Vt[k] = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
+                offset.Ut[k] = [rng.randint(INT16_MIN, INT16_MAX) for _ in range(NODES)]
+            if offset.compute(q) != before:
+                errors.append(f"rank {rank}: rows at or above the rank change the result")
+
+            # only unused words and the singular values move
+            beats = factor_beats(offset)
+            unused = {BANK_WORDS * bank + address for bank in range(BANKS)
+                      for address in list(range(rank, 32)) + list(range(32 + rank, BANK_WORDS))}
+            moved = [beat for beat in range(BEATS) if beats[beat] != beats_before[beat]]
+            stray = [beat for beat in moved if beat not in unused and beat not in (SIGMA_BEAT, SIGMA_BEAT + 1)]
+            if stray:
+                errors.append(f"rank {rank}: rows above the rank move beats {stray[:4]}")
+            if not moved:
+                errors.append(f"rank {rank}: unused words do not carry the rows above the rank")
+            if decode_beats(beats).compute(q) != before:
+                errors.append(f"rank {rank}: decoded offset gives another result")
+        return errors
 
     @check
     def bank_words_by_hand():
@@ -567,38 +600,50 @@ def selftest_checks():
 
         # (rank, bank, word, slot, factor), slot 4 c + m
         cases = [
-            # quarter at block 0
+            # quarter from rank 0
             (4, 0, 0, 0, Vt[0][0]), (4, 1, 2, 6, Vt[2][25]), (4, 2, 3, 13, Vt[1][47]),
             (4, 3, 3, 15, Vt[3][63]),
-            # half at block 0, quarter at block 2
+            # half from rank 0, quarter from rank 8
             (12, 0, 0, 0, Vt[0][0]), (12, 1, 0, 1, Vt[5][0]), (12, 3, 5, 6, Vt[6][53]),
             (12, 2, 7, 15, Vt[3][63]), (12, 0, 8, 0, Vt[8][0]), (12, 1, 9, 7, Vt[11][21]),
             (12, 2, 10, 8, Vt[8][42]), (12, 3, 11, 15, Vt[11][63]),
-            # half at block 0, quarters at blocks 2 and 3
+            # half from rank 0, quarters from ranks 8 and 12
             (16, 1, 3, 4, Vt[4][13]), (16, 2, 9, 2, Vt[10][36]), (16, 0, 12, 0, Vt[12][0]),
             (16, 2, 13, 9, Vt[13][38]), (16, 3, 15, 15, Vt[15][63]),
-            # full at block 0, quarter at block 4
+            # full from rank 0, quarter from rank 16
             (20, 1, 0, 0, Vt[4][0]), (20, 2, 6, 9, Vt[9][26]), (20, 3, 15, 15, Vt[15][63]),
             (20, 0, 16, 0, Vt[16][0]), (20, 1, 17, 0, Vt[16][20]), (20, 1, 17, 6, Vt[18][21]),
             (20, 2, 18, 12, Vt[16][43]), (20, 3, 19, 15, Vt[19][63]),
-            # full at block 0, half at block 4
+            # full from rank 0, half from rank 16
             (24, 2, 10, 7, Vt[11][41]), (24, 0, 16, 0, Vt[16][0]), (24, 1, 16, 3, Vt[23][0]),
             (24, 3, 20, 5, Vt[21][49]), (24, 2, 23, 15, Vt[19][63]),
-            # full at block 0, half at block 4, quarter at block 6
+            # full from rank 0, half from rank 16, quarter from rank 24
             (28, 0, 1, 4, Vt[0][5]), (28, 2, 17, 1, Vt[17][36]), (28, 1, 19, 10, Vt[22][14]),
             (28, 0, 24, 0, Vt[24][0]), (28, 1, 25, 4, Vt[24][21]), (28, 2, 26, 11, Vt[27][42]),
             (28, 3, 27, 15, Vt[27][63]),
-            # two full passes, k = 16 v + 4 g + m and j = 4 (a mod 16) + c as before
+            # two full passes, k = 16 v + 4 g + m and j = 4 (a mod 16) + c
             (32, 0, 0, 0, Vt[0][0]), (32, 0, 0, 5, Vt[1][1]), (32, 2, 9, 6, Vt[10][37]),
             (32, 1, 17, 0, Vt[20][4]), (32, 1, 17, 15, Vt[23][7]), (32, 3, 31, 15, Vt[31][63]),
-            # ranks inside a block, rows at and above the rank with their own factors
-            (13, 0, 12, 0, Vt[12][0]), (10, 3, 11, 15, Vt[11][63]), (1, 3, 3, 15, Vt[3][63]),
-            # filler past the last pass in the rank-32 layout
+            # eighth passes, members 0 and 3 on the first rank and members 1 and 2 on the second
+            (10, 1, 8, 12, Vt[8][19]), (10, 1, 8, 15, Vt[8][27]), (10, 2, 9, 6, Vt[9][45]),
+            (3, 0, 1, 11, Vt[0][14]), (26, 3, 25, 5, Vt[25][53]),
+            # sixteenth passes, j = 16 g + 4 m + t
+            (11, 0, 10, 0, Vt[10][0]), (11, 3, 10, 9, Vt[10][54]), (11, 3, 10, 15, Vt[10][63]),
+            (1, 2, 0, 7, Vt[0][45]), (13, 0, 12, 0, Vt[12][0]),
+            # rank 25: quarters from ranks 16 and 20, then a sixteenth
+            (25, 2, 20, 13, Vt[21][35]), (25, 1, 24, 4, Vt[24][17]),
+            # unused V words in the rank-32 layout
             (4, 1, 4, 0, Vt[4][16]), (12, 0, 12, 0, Vt[0][48]), (16, 3, 16, 0, Vt[28][0]),
             (20, 0, 20, 0, Vt[16][16]), (24, 1, 24, 0, Vt[20][32]), (28, 3, 31, 15, Vt[31][63]),
-            # U words at any rank
-            (4, 0, 32, 0, Ut[0][0]), (12, 0, 32, 6, Ut[1][2]), (20, 2, 45, 9, Ut[22][25]),
-            (32, 3, 63, 15, Ut[31][63]),
+            (10, 3, 11, 15, Vt[15][47]), (1, 3, 3, 15, Vt[15][15]), (25, 0, 25, 0, Vt[16][36]),
+            # packed U words, s = u r + k in word 32 + s / 4, cycle s mod 4
+            (4, 0, 32, 0, Ut[0][0]), (12, 0, 32, 6, Ut[1][2]), (20, 2, 45, 9, Ut[14][41]),
+            (32, 3, 63, 15, Ut[31][63]), (3, 1, 32, 13, Ut[0][21]), (10, 0, 41, 3, Ut[6][51]),
+            # U pass 0 ends after cycle 1 of word 34 at rank 10, after cycle 2 at rank 11
+            (10, 1, 34, 5, Ut[9][5]), (10, 1, 34, 10, Ut[0][22]), (10, 1, 34, 15, Ut[1][23]),
+            (11, 2, 34, 8, Ut[10][8]), (11, 2, 34, 12, Ut[0][24]), (11, 3, 42, 15, Ut[10][63]),
+            # unused U words in the rank-32 layout
+            (11, 0, 43, 0, Ut[12][16]),
         ]
         errors = []
         for rank in sorted({case[0] for case in cases}):
@@ -615,35 +660,92 @@ def selftest_checks():
                 errors.append(f"rank {rank}: w[63] misplaced")
             if beats[HEADER_BEAT] != 0x1234 | (rank - 1) << 16 | 1 << 24 | 2 << 32 | 3 << 40:
                 errors.append(f"rank {rank}: header {beats[HEADER_BEAT]:x}")
+
+        # pass lists of the interface table
+        passes = {
+            3: [("eighth", 0, 2), ("sixteenth", 2, 1)],
+            11: [("quarter", 0, 4), ("quarter", 4, 4), ("eighth", 8, 2), ("sixteenth", 10, 1)],
+            25: [("full", 0, 16), ("quarter", 16, 4), ("quarter", 20, 4), ("sixteenth", 24, 1)],
+            27: [("full", 0, 16), ("half", 16, 8), ("eighth", 24, 2), ("sixteenth", 26, 1)],
+        }
+        errors += [f"rank {rank}: passes {v_passes(rank)}" for rank, want in passes.items() if v_passes(rank) != want]
         return errors
 
     @check
     def bank_layout_by_rank():
-        rng = random.Random(14)
-        offset = random_offset(rng, 32)
+        # first rank of the last V pass, ranks 1 to 32
+        last_first = [0, 0, 2, 0, 4, 4, 6, 4, 8, 8, 10, 8, 12, 12, 14, 12,
+                      16, 16, 18, 16, 20, 20, 22, 16, 24, 24, 26, 24, 28, 28, 30, 16]
+        Vt = [[64 * k + j for j in range(NODES)] for k in range(RANK_MAX)]
+        Ut = [[-(64 * k + i) - 1 for i in range(NODES)] for k in range(RANK_MAX)]
         errors = []
-        by_rank = {}
         for rank in range(1, RANK_MAX + 1):
-            offset.rank = rank
-            by_rank[rank] = factor_beats(offset)
+            passes = v_passes(rank)
 
-        # U words at every rank, V words shared within a block
-        for rank in range(1, RANK_MAX + 1):
-            top = 4 * ((rank + 3) // 4)
-            for bank in range(BANKS):
-                u_words = slice(BANK_WORDS * bank + 32, BANK_WORDS * (bank + 1))
-                v_words = slice(BANK_WORDS * bank, BANK_WORDS * bank + 32)
-                if by_rank[rank][u_words] != by_rank[32][u_words]:
-                    errors.append(f"rank {rank}: U words of bank {bank} differ from rank 32")
-                if by_rank[rank][v_words] != by_rank[top][v_words]:
-                    errors.append(f"rank {rank}: V words of bank {bank} differ from rank {top}")
+            # pass order, drain and length
+            if passes[-1][1] != last_first[rank - 1]:
+                errors.append(f"rank {rank}: last pass starts at {passes[-1][1]}")
+            words = [address for _, first, ranks in passes for address in range(first, first + ranks)]
+            if words != list(range(rank)):
+                errors.append(f"rank {rank}: passes take words {words}")
+            for before, after in zip(passes, passes[1:]):
+                if after[2] > before[2] or 4 * after[2] < before[2]:
+                    errors.append(f"rank {rank}: {after[0]} pass follows a {before[0]} pass")
+            if sum(4 * ranks for *_, ranks in passes) != 4 * rank:
+                errors.append(f"rank {rank}: V passes do not take {4 * rank} cycles")
 
-        # passes end to end over words 0 to 4 n - 1
-        for n, shapes in PASS_ORDER.items():
-            words = [address for _, block, blocks in v_passes(4 * n)
-                     for address in range(4 * block, 4 * (block + blocks))]
-            if words != list(range(4 * n)):
-                errors.append(f"{n} blocks: passes {shapes} take words {words}")
+            # read the marked words lane by lane, as the MAC array does
+            offset = Offset(code=0, rank=rank, v_shift=0, s_shift=0, o_shift=0,
+                            w=[0] * NODES, Vt=Vt, sigma=[0] * RANK_MAX, Ut=Ut)
+            beats = factor_beats(offset)
+
+            def factor(bank, address, slot):
+                return unpack(beats[BANK_WORDS * bank + address], 16, SLOTS)[slot]
+
+            seen = set()
+            for shape, first, ranks in passes:
+                for lane in range(LANES):
+                    bank, m = divmod(lane, 4)
+                    marks = [factor(bank, first + t // 4, 4 * (t % 4) + m) for t in range(4 * ranks)]
+                    if len({mark // NODES for mark in marks}) != 1 or min(marks) < 0:
+                        errors.append(f"rank {rank}: lane {lane} of the {shape} pass leaves its V rank")
+                    seen.update(marks)
+                if shape in ("full", "half", "quarter"):
+                    for bank in range(BANKS):
+                        for t in range(4 * ranks):
+                            nodes = {factor(bank, first + t // 4, 4 * (t % 4) + m) % NODES for m in range(4)}
+                            if len(nodes) != 1:
+                                errors.append(f"rank {rank}: group {bank} reads nodes {nodes} in one cycle")
+            if seen != {64 * k + j for k in range(rank) for j in range(NODES)}:
+                errors.append(f"rank {rank}: V passes miss or repeat factors")
+
+            # U passes back to back from word 32, one rank a cycle
+            for u in range(4):
+                for lane in range(LANES):
+                    bank, m = divmod(lane, 4)
+                    marks = []
+                    for k in range(rank):
+                        address, c = divmod(u * rank + k, 4)
+                        marks.append(-factor(bank, 32 + address, 4 * c + m) - 1)
+                    if marks != [64 * k + 16 * u + lane for k in range(rank)]:
+                        errors.append(f"rank {rank}: lane {lane} of U pass {u} reads {marks[:4]}")
+
+        # rank 32 keeps the words of release 2.0
+        beats = factor_beats(Offset(code=0, rank=RANK_MAX, v_shift=0, s_shift=0, o_shift=0,
+                                    w=[0] * NODES, Vt=Vt, sigma=[0] * RANK_MAX, Ut=Ut))
+        for bank in range(BANKS):
+            for address in range(BANK_WORDS):
+                want = []
+                for c in range(4):
+                    for m in range(4):
+                        if address < 32:
+                            want.append(Vt[16 * (address // 16) + 4 * bank + m][4 * (address % 16) + c])
+                        else:
+                            u, w = divmod(address - 32, 8)
+                            want.append(Ut[4 * w + c][16 * u + 4 * bank + m])
+                if beats[BANK_WORDS * bank + address] != pack(want, 16):
+                    errors.append(f"rank 32: bank {bank} word {address} differs from release 2.0")
+
         try:
             factor_beats(offset, lanes=8)
             errors.append("LANES 8 is accepted")
@@ -666,22 +768,30 @@ def selftest_checks():
             if differ:
                 errors.append(f"rank {rank}: decode differs in {', '.join(differ)}")
 
-            # rows up to the end of the last block come back, the rest are 0
-            top = 4 * ((rank + 3) // 4)
-            if decoded.Vt[:top] != offset.Vt[:top] or decoded.Ut != offset.Ut or decoded.sigma != offset.sigma:
-                errors.append(f"rank {rank}: rows below {top} or the singular values differ")
-            if any(value for row in decoded.Vt[top:] for value in row):
-                errors.append(f"rank {rank}: Vt rows from {top} are not 0")
+            # rows below the rank come back, the rest are 0
+            if decoded.Vt[:rank] != offset.Vt[:rank] or decoded.Ut[:rank] != offset.Ut[:rank]:
+                errors.append(f"rank {rank}: factor rows below the rank differ")
+            if decoded.sigma != offset.sigma:
+                errors.append(f"rank {rank}: singular values differ")
+            if any(value for matrix in (decoded.Vt, decoded.Ut) for row in matrix[rank:] for value in row):
+                errors.append(f"rank {rank}: factor rows from the rank up are not 0")
+            if factor_beats(decoded)[:BANK_WORDS * BANKS] == beats[:BANK_WORDS * BANKS] and rank < RANK_MAX:
+                errors.append(f"rank {rank}: unused words survive decoding")
 
-        # the same bank words read with the rank-32 layout
-        offset = random_offset(rng, 12)
-        beats = factor_beats(offset)
-        beats[HEADER_BEAT] |= 31 << HEADER_FIELDS["rank_minus_1"][0]
-        decoded = decode_beats(beats)
-        if decoded.rank != 32 or decoded.Vt[:12] == offset.Vt[:12]:
-            errors.append("rank 12 V words decode the same with the rank-32 layout")
-        if decoded.Ut != offset.Ut:
-            errors.append("rank 12 U words decode differently with the rank-32 layout")
+        # the header rank decides the layout, and ranks 10 and 11 share their V passes up to rank 9
+        for rank, header_rank, same_v in ((12, 32, False), (10, 11, True), (11, 10, True), (13, 14, False)):
+            offset = random_offset(rng, rank)
+            beats = factor_beats(offset)
+            low, width = HEADER_FIELDS["rank_minus_1"]
+            beats[HEADER_BEAT] = beats[HEADER_BEAT] & ~(((1 << width) - 1) << low) | (header_rank - 1) << low
+            decoded = decode_beats(beats)
+            rows = min(rank, header_rank)
+            if decoded.rank != header_rank:
+                errors.append(f"rank {rank} words read back at rank {decoded.rank}")
+            if (decoded.Vt[:rows] == offset.Vt[:rows]) != same_v:
+                errors.append(f"rank {rank} V words read {'differently' if same_v else 'the same'} at rank {header_rank}")
+            if decoded.Ut[:rows] == offset.Ut[:rows]:
+                errors.append(f"rank {rank} U words read the same at rank {header_rank}")
         return errors
 
     @check
