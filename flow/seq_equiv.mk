@@ -1,10 +1,14 @@
-# Sequential equivalence with release 1.2
+# Sequential equivalence with release 2.0
 
 include tools/seq_equiv_tools.mk
 
-# Release 1.2 is the rtl/ tree of this commit
-SEQ_EQUIV_RELEASE := 1.2
-SEQ_EQUIV_COMMIT := 917c6e5
+# Release 2.0 is the rtl/ tree of this commit
+SEQ_EQUIV_RELEASE := 2.0
+SEQ_EQUIV_COMMIT := 305a107
+
+# Modules that release 3.0 changes by design, as the plan names them
+SEQ_EQUIV_REDESIGNED := bilby_m2l,m2l_sequencer,m2l_scale_unit,m2l_mac_array,m2l_control_port
+comma := ,
 SEQ_EQUIV_DIR ?= $(BUILD)/seq_equiv
 SEQ_EQUIV_REFERENCE := $(SEQ_EQUIV_DIR)/reference
 SEQ_EQUIV_SELFTEST := $(SEQ_EQUIV_DIR)/selftest
@@ -36,17 +40,17 @@ seq-equiv-reference:
 	@git archive $(SEQ_EQUIV_COMMIT) rtl design.json | tar -x -C $(SEQ_EQUIV_REFERENCE)
 	@echo "seq-equiv: release $(SEQ_EQUIV_RELEASE) extracted from commit $(SEQ_EQUIV_COMMIT) into $(SEQ_EQUIV_REFERENCE)"
 
-# Every module that differs from release 1.2, compared at its ports
+# Every other module that differs from release 2.0, compared at its ports
 seq-equiv: seq-equiv-reference
-	@$(call seq_equiv_run,$(DESIGN_JSON),$(SEQ_EQUIV_RTL),$(SEQ_EQUIV_DIR)/run,$(SEQ_EQUIV_WALL))
+	@$(call seq_equiv_run,$(DESIGN_JSON),$(SEQ_EQUIV_RTL),$(SEQ_EQUIV_DIR)/run,$(SEQ_EQUIV_WALL)) --redesigned $(SEQ_EQUIV_REDESIGNED)
 
-# $(call seq_equiv_case,NAME,PLANT,WALL SECONDS,RESULT,LINE): plant one change in a copy of
-# release 1.2, run the check on it, and expect the result (passed or failed) and the line.
+# $(call seq_equiv_case,NAME,PLANT,WALL SECONDS,RESULT,LINE[,OPTIONS]): plant one change in a copy of
+# release 2.0, run the check on it, and expect the result (passed or failed) and the line.
 # The copy takes the file list of the release, so that files added since then are not missed.
 seq_equiv_case = \
 	python3 scripts/seq_equiv_plant.py $(2) $(SEQ_EQUIV_REFERENCE)/rtl $(SEQ_EQUIV_SELFTEST)/$(1)/rtl || exit 1; \
 	start=$$(date +%s); \
-	if $(call seq_equiv_run,$(SEQ_EQUIV_REFERENCE)/design.json,$(SEQ_EQUIV_SELFTEST)/$(1)/rtl,$(SEQ_EQUIV_SELFTEST)/$(1)/run,$(3)) \
+	if $(call seq_equiv_run,$(SEQ_EQUIV_REFERENCE)/design.json,$(SEQ_EQUIV_SELFTEST)/$(1)/rtl,$(SEQ_EQUIV_SELFTEST)/$(1)/run,$(3)) $(6) \
 		> $(SEQ_EQUIV_SELFTEST)/$(1).log 2>&1; then result=passed; else result=failed; fi; \
 	seconds=$$(( $$(date +%s) - start )); \
 	grep -v '^FIGURE' $(SEQ_EQUIV_SELFTEST)/$(1).log | sed 's/^/  | /'; \
@@ -57,11 +61,14 @@ seq_equiv_case = \
 	fi
 
 # A one-cycle shift fails, a retimed equal change passes, a shift at parameters other than the
-# defaults fails at the top, and a run out of time fails
+# defaults fails at the top, a run out of time fails, a shift in a module named as redesigned
+# passes, and a module named as redesigned that does not differ fails
 seq-equiv-selftest: seq-equiv-reference
 	@mkdir -p $(SEQ_EQUIV_SELFTEST)
 	@$(call seq_equiv_case,shift,shift,$(SEQ_EQUIV_WALL),failed,^seq-equiv: m2l_control_port: NOT EQUIVALENT)
 	@$(call seq_equiv_case,retime,retime,$(SEQ_EQUIV_WALL),passed,^seq-equiv: m2l_factor_loader: equivalent)
 	@$(call seq_equiv_case,wide,wide,$(SEQ_EQUIV_WALL),failed,^seq-equiv: bilby_m2l: NOT EQUIVALENT)
 	@$(call seq_equiv_case,no-answer,wide,1,failed,^seq-equiv: bilby_m2l: no answer)
+	@$(call seq_equiv_case,redesigned,shift,$(SEQ_EQUIV_WALL),passed,^seq-equiv: m2l_control_port: redesigned,--redesigned m2l_control_port)
+	@$(call seq_equiv_case,stale,shift,$(SEQ_EQUIV_WALL),failed,^seq-equiv: m2l_factor_loader: named as redesigned,--redesigned m2l_control_port$(comma)m2l_factor_loader)
 	@echo "seq-equiv-selftest: every case behaved"

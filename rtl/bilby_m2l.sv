@@ -200,6 +200,7 @@ module bilby_m2l #(
   logic             weigh_tag;
   logic [2:0]       weigh_slot;
   logic             wq_ready;
+  logic             weigh_busy;
   logic             charges_read;
   logic             scale_restart;
   logic             scale_tag;
@@ -208,7 +209,7 @@ module bilby_m2l #(
   logic [4:0]       scale_s_shift;
   logic             op_read;
   logic             op_stage_u;
-  logic [1:0]       op_shape;
+  logic [2:0]       op_shape;
   logic [5:0]       op_index;
   logic [3:0]       bank_rd_en;
   logic             bank_rd_tag;
@@ -219,8 +220,7 @@ module bilby_m2l #(
   logic [1:0]       mac_phase;
   logic             mac_tag;
   logic             mac_stage_u;
-  logic [1:0]       mac_shape;
-  logic [3:0]       mac_groups;
+  logic [2:0]       mac_shape;
   logic             mac_last_pass;
   logic             mac_parity;
   logic [4:0]       fifo_count;
@@ -256,6 +256,7 @@ module bilby_m2l #(
     .weigh_tag     (weigh_tag),
     .weigh_slot    (weigh_slot),
     .wq_ready      (wq_ready),
+    .weigh_busy    (weigh_busy),
     .charges_read  (charges_read),
     .scale_restart (scale_restart),
     .scale_tag     (scale_tag),
@@ -276,7 +277,6 @@ module bilby_m2l #(
     .mac_tag       (mac_tag),
     .mac_stage_u   (mac_stage_u),
     .mac_shape     (mac_shape),
-    .mac_groups    (mac_groups),
     .mac_last_pass (mac_last_pass),
     .mac_parity    (mac_parity),
     .fifo_count    (fifo_count),
@@ -303,11 +303,13 @@ module bilby_m2l #(
   );
 
   // Scale unit
-  logic [3:0][15:0] operand;
+  logic [15:0][15:0] operand;
   logic             v_drain_load;
-  logic [1:0]       v_drain_shape;
+  logic [2:0]       v_drain_shape;
   logic [3:0][39:0] acc_taps;
+  logic [3:0][39:0] acc_taps_b;
   logic [3:0][39:0] drain_taps;
+  logic [3:0][39:0] drain_taps_b;
   logic             drain_take;
   logic [39:0]      drain_head0;
   logic [39:0]      drain_head1;
@@ -321,6 +323,7 @@ module bilby_m2l #(
     .weigh_tag     (weigh_tag),
     .weigh_slot    (weigh_slot),
     .wq_ready      (wq_ready),
+    .weigh_busy    (weigh_busy),
     .charges_read  (charges_read),
     .scale_restart (scale_restart),
     .scale_tag     (scale_tag),
@@ -330,7 +333,9 @@ module bilby_m2l #(
     .v_drain_load  (v_drain_load),
     .v_drain_shape (v_drain_shape),
     .acc_taps      (acc_taps),
+    .acc_taps_b    (acc_taps_b),
     .drain_taps    (drain_taps),
+    .drain_taps_b  (drain_taps_b),
     .drain_take    (drain_take),
     .op_read       (op_read),
     .op_stage_u    (op_stage_u),
@@ -452,7 +457,6 @@ module bilby_m2l #(
     .mac_tag        (mac_tag),
     .mac_stage_u    (mac_stage_u),
     .mac_shape      (mac_shape),
-    .mac_groups     (mac_groups),
     .mac_last_pass  (mac_last_pass),
     .mac_parity     (mac_parity),
     .operand        (operand),
@@ -461,7 +465,9 @@ module bilby_m2l #(
     .drain_head0    (drain_head0),
     .drain_head1    (drain_head1),
     .acc_taps       (acc_taps),
+    .acc_taps_b     (acc_taps_b),
     .drain_taps     (drain_taps),
+    .drain_taps_b   (drain_taps_b),
     .v_drain_load   (v_drain_load),
     .v_drain_shape  (v_drain_shape),
     .drain_u_load      (drain_u_load),

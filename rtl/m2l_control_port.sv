@@ -29,12 +29,14 @@ module m2l_control_port #(
 );
 
   localparam logic [31:0] IDENTITY = 32'h4D32_4C00 + 32'(LANES);
+  localparam logic [31:0] WORD_FORMAT = 32'd1;
   localparam logic [11:0] ADDRESS_ID = 12'h000;
   localparam logic [11:0] ADDRESS_STATUS = 12'h001;
   localparam logic [11:0] ADDRESS_ERROR = 12'h002;
   localparam logic [11:0] ADDRESS_SCRATCH = 12'h003;
   localparam logic [11:0] ADDRESS_CLEAR = 12'h004;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h005;
+  localparam logic [11:0] ADDRESS_FORMAT = 12'h006;
   localparam logic [11:0] ADDRESS_PAIRS = 12'h008;
   localparam logic [11:0] ADDRESS_BEATS = 12'h009;
   localparam logic [11:0] ADDRESS_DROPS = 12'h00A;
@@ -268,6 +270,7 @@ module m2l_control_port #(
       ADDRESS_ERROR: read_value = {25'd0, error};
       ADDRESS_SCRATCH: read_value = scratch;
       ADDRESS_CONTROL: read_value = {31'd0, fwd_off};
+      ADDRESS_FORMAT: read_value = WORD_FORMAT;
       ADDRESS_PAIRS: read_value = counter[0];
       ADDRESS_BEATS: read_value = counter[1];
       ADDRESS_DROPS: read_value = counter[2];

@@ -12,13 +12,12 @@ module m2l_mac_array (
   input  logic [1:0]               mac_phase,
   input  logic                     mac_tag,
   input  logic                     mac_stage_u,
-  input  logic [1:0]               mac_shape,
-  input  logic [3:0]               mac_groups,
+  input  logic [2:0]               mac_shape,
   input  logic                     mac_last_pass,
   input  logic                     mac_parity,
 
   // Operands
-  input  logic [3:0][15:0]         operand,
+  input  logic [15:0][15:0]        operand,
   input  logic [1:0][3:0][255:0]   bank_rd_data,
 
   // Drain
@@ -26,9 +25,11 @@ module m2l_mac_array (
   output logic [39:0]              drain_head0,
   output logic [39:0]              drain_head1,
   output logic [3:0][39:0]         acc_taps,
+  output logic [3:0][39:0]         acc_taps_b,
   output logic [3:0][39:0]         drain_taps,
+  output logic [3:0][39:0]         drain_taps_b,
   output logic                     v_drain_load,
-  output logic [1:0]               v_drain_shape,
+  output logic [2:0]               v_drain_shape,
   output logic                     drain_u_load,
   output logic                     drain_load_parity,
   output logic                     drain_u_valid,
@@ -44,36 +45,33 @@ module m2l_mac_array (
   logic                     select_clk;
   logic [3:0][2*PH-1:0]     select_q;
   logic [2*PH-1:0]          select_next;
-  logic [3:0][15:0]         operand_q;
+  logic [15:0][15:0]        operand_q;
   logic [3:0]               operand_clk;
 
   logic                     f_valid;
   logic                     f_first;
   logic                     f_last;
-  logic [3:0]               f_groups;
   logic                     f_stage_u;
-  logic [1:0]               f_shape;
+  logic [2:0]               f_shape;
   logic                     f_last_pass;
   logic                     f_parity;
   logic                     m_valid;
   logic                     m_first;
   logic                     m_last;
-  logic [3:0]               m_groups;
   logic                     m_stage_u;
-  logic [1:0]               m_shape;
+  logic [2:0]               m_shape;
   logic                     m_last_pass;
   logic                     m_parity;
   logic                     a_valid;
   logic                     a_first;
   logic                     a_last;
-  logic [3:0]               a_groups;
   logic                     a_stage_u;
-  logic [1:0]               a_shape;
+  logic [2:0]               a_shape;
   logic                     a_last_pass;
   logic                     a_parity;
   logic                     d_last;
   logic                     d_stage_u;
-  logic [1:0]               d_shape;
+  logic [2:0]               d_shape;
   logic                     d_last_pass;
   logic                     d_parity;
 
@@ -110,19 +108,16 @@ module m2l_mac_array (
 
   always_ff @(posedge clk) begin
     f_first <= mac_first;
-    f_groups <= mac_groups;
     f_stage_u <= mac_stage_u;
     f_shape <= mac_shape;
     f_last_pass <= mac_last_pass;
     f_parity <= mac_parity;
     m_first <= f_first;
-    m_groups <= f_groups;
     m_stage_u <= f_stage_u;
     m_shape <= f_shape;
     m_last_pass <= f_last_pass;
     m_parity <= f_parity;
     a_first <= m_first;
-    a_groups <= m_groups;
     a_stage_u <= m_stage_u;
     a_shape <= m_shape;
     a_last_pass <= m_last_pass;
@@ -153,22 +148,30 @@ module m2l_mac_array (
     end
   end
 
-  // Operand register of each group
+  // Operand registers of each group, one for each lane
+  // The eighth and sixteenth shapes take a second tap set from lanes 3 and
+  // 2 of each group.
   for (genvar group = 0; group < 4; group++) begin : groups
     m2l_clock_gate u_operand_gate (
       .clk     (clk),
-      .en      (f_valid & f_groups[group]),
+      .en      (f_valid),
       .rst_n   (rst_n),
       .test_en (test_en),
       .gclk    (operand_clk[group])
     );
 
+    logic [LB-1:0][15:0] values;
+
     always_ff @(posedge operand_clk[group]) begin
-      operand_q[group] <= operand[group];
+      values <= operand[LB * group +: LB];
     end
 
+    assign operand_q[LB * group +: LB] = values;
+
     assign acc_taps[group] = acc[LB * group];
+    assign acc_taps_b[group] = acc[LB * group + 3];
     assign drain_taps[group] = drain[LB * group + 1];
+    assign drain_taps_b[group] = drain[LB * group + 2];
   end
 
   // Lanes
@@ -194,10 +197,10 @@ module m2l_mac_array (
       .test_en       (test_en),
       .factor_slots  (factor_slots),
       .factor_select (select_q[GROUP]),
-      .factor_load   (f_valid & f_groups[GROUP]),
-      .operand       (operand_q[GROUP]),
-      .product_load  (m_valid & m_groups[GROUP]),
-      .acc_load      (a_valid & a_groups[GROUP]),
+      .factor_load   (f_valid),
+      .operand       (operand_q[lane]),
+      .product_load  (m_valid),
+      .acc_load      (a_valid),
       .acc_first     (a_first),
       .drain_load    (d_last),
       .drain_shift   (drain_shift),

@@ -11,6 +11,7 @@ module m2l_scale_unit (
   input  logic             weigh_tag,
   input  logic [2:0]       weigh_slot,
   output logic             wq_ready,
+  output logic             weigh_busy,
   output logic             charges_read,
 
   // Scaling of the current pair
@@ -20,17 +21,19 @@ module m2l_scale_unit (
   input  logic [4:0]       scale_v_shift,
   input  logic [4:0]       scale_s_shift,
   input  logic             v_drain_load,
-  input  logic [1:0]       v_drain_shape,
+  input  logic [2:0]       v_drain_shape,
   input  logic [3:0][39:0] acc_taps,
+  input  logic [3:0][39:0] acc_taps_b,
   input  logic [3:0][39:0] drain_taps,
+  input  logic [3:0][39:0] drain_taps_b,
   output logic             drain_take,
 
   // Operand reads for the lane groups
   input  logic             op_read,
   input  logic             op_stage_u,
-  input  logic [1:0]       op_shape,
+  input  logic [2:0]       op_shape,
   input  logic [5:0]       op_index,
-  output logic [3:0][15:0] operand,
+  output logic [15:0][15:0] operand,
 
   // Scale memory and charge queue, read in even cycles
   output logic             scale_rd_en,
@@ -42,8 +45,11 @@ module m2l_scale_unit (
   input  logic [63:0]      chg_rd_data
 );
 
-  localparam logic [1:0] SHAPE_HALF = 2'd1;
-  localparam logic [1:0] SHAPE_FULL = 2'd2;
+  localparam logic [2:0] SHAPE_QUARTER = 3'd0;
+  localparam logic [2:0] SHAPE_HALF = 3'd1;
+  localparam logic [2:0] SHAPE_FULL = 3'd2;
+  localparam logic [2:0] SHAPE_EIGHTH = 3'd3;
+  localparam logic [2:0] SHAPE_SIXTEENTH = 3'd4;
 
   // Rounding offset
   // Adding 2^(shift-1) - 1, and one more for a value that is not negative,
@@ -80,11 +86,13 @@ module m2l_scale_unit (
   endfunction
 
   // Ranks of a V pass shape
-  function automatic logic [4:0] shape_ranks(input logic [1:0] shape);
+  function automatic logic [4:0] shape_ranks(input logic [2:0] shape);
     case (shape)
-      SHAPE_FULL: shape_ranks = 5'd16;
-      SHAPE_HALF: shape_ranks = 5'd8;
-      default:    shape_ranks = 5'd4;
+      SHAPE_FULL:    shape_ranks = 5'd16;
+      SHAPE_HALF:    shape_ranks = 5'd8;
+      SHAPE_QUARTER: shape_ranks = 5'd4;
+      SHAPE_EIGHTH:  shape_ranks = 5'd2;
+      default:       shape_ranks = 5'd1;
     endcase
   endfunction
 
@@ -120,19 +128,30 @@ module m2l_scale_unit (
 
   logic [5:0]           scale_index;
   logic [4:0]           items_left;
-  logic [5:0]           rank_left;
   logic [4:0]           new_items;
+  logic                 split;
   logic [4:0]           items_available;
   logic                 take;
-  logic [1:0]           take_shape;
+  logic [2:0]           take_shape;
   logic                 shape_clk;
-  logic [1:0]           drain_shape;
-  logic [3:0][39:0]     taps;
-  logic [39:0]          tap_sum;
+  logic [2:0]           drain_shape;
+  logic [3:0][39:0]     taps_a;
+  logic [3:0][39:0]     taps_b;
+  logic [39:0]          tap_sum_a;
+  logic [39:0]          tap_sum_b;
 
   logic                 sum_valid;
   logic                 sum_clk;
-  logic [39:0]          sum;
+  logic [39:0]          sum_a;
+  logic [39:0]          sum_b;
+  logic                 sum_split;
+  logic                 t_join;
+  logic [39:0]          partial;
+  logic [39:0]          partial_in;
+  logic [39:0]          bias;
+  logic [39:0]          t_total;
+  logic [39:0]          t_plain;
+  logic [39:0]          t_plus;
   logic [15:0]          sum_sigma;
   logic [5:0]           sum_index;
   logic                 t_valid;
@@ -142,7 +161,7 @@ module m2l_scale_unit (
   logic [5:0]           t_index;
 
   logic                 weigh_issue;
-  logic [5:0]           weigh_element;
+  logic [6:0]           weigh_element;
   logic                 element_valid;
   logic                 factor_clk;
   logic [15:0]          factor_a;
@@ -173,15 +192,24 @@ module m2l_scale_unit (
 
   logic [63:0]          stage_clk;
   logic [63:0][15:0]    wq_stage;
+  logic                 hold_clk;
+  logic [63:0][15:0]    wq_hold;
   logic                 copy_clk;
   logic [63:0][15:0]    wq_buffer;
   logic [31:0]          s_clk;
   logic [31:0][15:0]    s_buffer;
-  logic [6:0]           weigh_count;
+  logic [6:0]           stage_count;
+  logic                 stage_copy;
+  logic                 stage_parity;
+  logic                 hold_valid;
   logic [5:0]           s_count;
   logic                 bypass;
   logic [15:0]          s_value;
   logic                 operand_clk;
+  logic [3:0][15:0]     group_value;
+  logic [3:0][15:0]     member1_value;
+  logic [3:0][15:0]     member2_value;
+  logic [3:0][15:0]     member3_value;
 
   // Rounding masks of the pair's shifts
   m2l_clock_gate u_mask_gate (
@@ -310,7 +338,7 @@ module m2l_scale_unit (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_en     (test_en),
-    .flush       (weigh_start),
+    .flush       (1'b0),
     .push        (arrive_weight),
     .push_first  ({chg_rd_data[32*arrive_high +: 16], scale_rd_data[15:0]}),
     .push_second ({chg_rd_data[32*arrive_high + 16 +: 16], scale_rd_data[31:16]}),
@@ -321,21 +349,37 @@ module m2l_scale_unit (
 
   // Take one rank a cycle from the drain
   // The first rank of a pass comes straight from the accumulators in the
-  // cycle in which the drain loads, the others from the second lane of each
-  // group as the drain shifts.
-  assign rank_left = {1'b0, scale_rank_m1} + 6'd1 - scale_index;
-  assign new_items = (rank_left > 6'(shape_ranks(v_drain_shape))) ? shape_ranks(v_drain_shape) : 5'(rank_left);
+  // cycle in which the drain loads, the others from the drain registers as
+  // the drain shifts. A sixteenth pass gives half its rank in each of those
+  // two cycles, so its rank is taken in the second.
+  assign split = v_drain_load && v_drain_shape == SHAPE_SIXTEENTH;
+  assign new_items = shape_ranks(v_drain_shape);
   assign items_available = v_drain_load ? new_items : items_left;
-  assign take = items_available != '0;
+  assign take = items_available != '0 && !split;
   assign take_shape = v_drain_load ? v_drain_shape : drain_shape;
-  assign taps = v_drain_load ? acc_taps : drain_taps;
+  assign taps_a = v_drain_load ? acc_taps : drain_taps;
+  assign taps_b = v_drain_load ? acc_taps_b : drain_taps_b;
   assign drain_take = take && !v_drain_load;
 
+  // Add the partial sums of each tap set
   always_comb begin
     case (take_shape)
-      SHAPE_FULL: tap_sum = taps[0];
-      SHAPE_HALF: tap_sum = taps[0] + taps[2];
-      default:    tap_sum = taps[0] + taps[1] + taps[2] + taps[3];
+      SHAPE_FULL: begin
+        tap_sum_a = taps_a[0];
+        tap_sum_b = '0;
+      end
+      SHAPE_HALF: begin
+        tap_sum_a = taps_a[0] + taps_a[2];
+        tap_sum_b = '0;
+      end
+      SHAPE_QUARTER: begin
+        tap_sum_a = taps_a[0] + taps_a[1] + taps_a[2] + taps_a[3];
+        tap_sum_b = '0;
+      end
+      default: begin
+        tap_sum_a = taps_a[0] + taps_a[1] + taps_a[2] + taps_a[3];
+        tap_sum_b = taps_b[0] + taps_b[1] + taps_b[2] + taps_b[3];
+      end
     endcase
   end
 
@@ -344,6 +388,8 @@ module m2l_scale_unit (
       items_left <= '0;
       scale_index <= '0;
       sum_valid <= 1'b0;
+      sum_split <= 1'b0;
+      t_join <= 1'b0;
       t_valid <= 1'b0;
     end
     else begin
@@ -355,6 +401,8 @@ module m2l_scale_unit (
         scale_index <= scale_index + 6'd1;
       end
       sum_valid <= take;
+      sum_split <= split;
+      t_join <= sum_split;
       t_valid <= sum_valid;
     end
   end
@@ -373,43 +421,58 @@ module m2l_scale_unit (
 
   m2l_clock_gate u_sum_gate (
     .clk     (clk),
-    .en      (take),
+    .en      (take | split),
     .rst_n   (rst_n),
     .test_en (test_en),
     .gclk    (sum_clk)
   );
 
   always_ff @(posedge sum_clk) begin
-    sum <= tap_sum;
+    sum_a <= tap_sum_a;
+    sum_b <= tap_sum_b;
     sum_sigma <= sigma_head;
     sum_index <= scale_index;
   end
 
-  // Add the rounding offset of the narrowing
+  // Join the two sums, the first half of a sixteenth pass and the rounding offset
+  // The offset takes one more for a total that is not negative, so both
+  // biased sums are formed and the total's sign picks one.
+  assign partial_in = t_join ? partial : '0;
+  assign bias = v_shift_zero ? '1 : {10'd0, v_mask};
+  assign t_total = sum_a + sum_b + partial_in;
+  assign t_plain = sum_a + sum_b + partial_in + bias;
+  assign t_plus = sum_a + sum_b + partial_in + bias + 40'd1;
+
   m2l_clock_gate u_t_gate (
     .clk     (clk),
-    .en      (sum_valid),
+    .en      (sum_valid | sum_split),
     .rst_n   (rst_n),
     .test_en (test_en),
     .gclk    (t_clk)
   );
 
   always_ff @(posedge t_clk) begin
-    t_biased <= sum + (v_shift_zero ? '1 : {10'd0, v_mask}) + {39'd0, !sum[39] || v_shift_zero};
-    t_sigma <= sum_sigma;
-    t_index <= sum_index;
+    if (sum_split) begin
+      partial <= t_total;
+    end
+    else begin
+      t_biased <= (t_total[39] && !v_shift_zero) ? t_plain : t_plus;
+      t_sigma <= sum_sigma;
+      t_index <= sum_index;
+    end
   end
 
   // Multiplier operands: a scaling when t is ready, else a weighting
-  assign weigh_issue = !t_valid && weight_count != '0;
+  // A weighting whose staging buffer still waits for the holding buffer stops
+  assign weigh_issue = !t_valid && weight_count != '0 && (weigh_element[6] == stage_parity || !hold_valid);
   assign element_valid = t_valid || weigh_issue;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || weigh_start) begin
+    if (!rst_n) begin
       weigh_element <= '0;
     end
     else if (weigh_issue) begin
-      weigh_element <= weigh_element + 6'd1;
+      weigh_element <= weigh_element + 7'd1;
     end
   end
 
@@ -431,7 +494,7 @@ module m2l_scale_unit (
     else begin
       factor_a <= weight_head[15:0];
       factor_b <= weight_head[31:16];
-      p1_index <= weigh_element;
+      p1_index <= weigh_element[5:0];
       p1_shift <= 5'd15;
     end
     p1_scale <= t_valid;
@@ -512,7 +575,43 @@ module m2l_scale_unit (
     assign wq_stage[entry] = value;
   end
 
-  // Copy the staging buffer into the operand buffer as the pair starts
+  // Move a complete staging buffer into the holding buffer once that is free
+  assign stage_copy = stage_count == 7'd64 && (!hold_valid || scale_restart);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_count <= '0;
+      stage_parity <= 1'b0;
+      hold_valid <= 1'b0;
+    end
+    else begin
+      stage_count <= (stage_copy ? 7'd0 : stage_count) + {6'd0, p3_valid && !p3_scale};
+      if (stage_copy) begin
+        stage_parity <= ~stage_parity;
+        hold_valid <= 1'b1;
+      end
+      else if (scale_restart) begin
+        hold_valid <= 1'b0;
+      end
+    end
+  end
+
+  m2l_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (stage_copy),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    wq_hold <= wq_stage;
+  end
+
+  assign wq_ready = hold_valid;
+  assign weigh_busy = weigh_active;
+
+  // Copy the holding buffer into the operand buffer as the pair starts
   m2l_clock_gate u_copy_gate (
     .clk     (clk),
     .en      (scale_restart),
@@ -522,7 +621,7 @@ module m2l_scale_unit (
   );
 
   always_ff @(posedge copy_clk) begin
-    wq_buffer <= wq_stage;
+    wq_buffer <= wq_hold;
   end
 
   for (genvar entry = 0; entry < 32; entry++) begin : s_entries
@@ -543,22 +642,29 @@ module m2l_scale_unit (
     assign s_buffer[entry] = value;
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || weigh_start) begin
-      weigh_count <= '0;
-    end
-    else if (p3_valid && !p3_scale) begin
-      weigh_count <= weigh_count + 7'd1;
-    end
-  end
 
-  assign wq_ready = weigh_count == 7'd64;
-
-  // Operands of the four lane groups
+  // Operands of the lanes
   // A U read of the value that the multiplier finishes in the same cycle
-  // takes it before it reaches the s buffer.
+  // takes it before it reaches the s buffer. In the full, half and quarter
+  // shapes the members of a group share the group's node, and in the eighth
+  // and sixteenth shapes members 1 to 3 take nodes of their own.
   assign bypass = p3_valid && p3_scale && p3_index[4:0] == op_index[4:0];
   assign s_value = bypass ? result : s_buffer[op_index[4:0]];
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      case (op_shape)
+        SHAPE_FULL: group_value[group] = wq_buffer[op_index];
+        SHAPE_HALF: group_value[group] = wq_buffer[{group[1], op_index[4:0]}];
+        default:    group_value[group] = wq_buffer[{group[1:0], op_index[3:0]}];
+      endcase
+      member1_value[group] = op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 2'b01, op_index[1:0]}] : group_value[group];
+      member2_value[group] = op_shape == SHAPE_EIGHTH || op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 1'b1, op_index[2:0]}]
+                             : group_value[group];
+      member3_value[group] = op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 2'b11, op_index[1:0]}]
+                             : op_shape == SHAPE_EIGHTH ? wq_buffer[{group[1:0], 1'b1, op_index[2:0]}] : group_value[group];
+    end
+  end
 
   m2l_clock_gate u_operand_gate (
     .clk     (clk),
@@ -571,14 +677,16 @@ module m2l_scale_unit (
   always_ff @(posedge operand_clk) begin
     for (int group = 0; group < 4; group++) begin
       if (op_stage_u) begin
-        operand[group] <= s_value;
+        operand[4 * group] <= s_value;
+        operand[4 * group + 1] <= s_value;
+        operand[4 * group + 2] <= s_value;
+        operand[4 * group + 3] <= s_value;
       end
       else begin
-        case (op_shape)
-          SHAPE_FULL: operand[group] <= wq_buffer[op_index];
-          SHAPE_HALF: operand[group] <= wq_buffer[{group[1], op_index[4:0]}];
-          default:    operand[group] <= wq_buffer[{group[1:0], op_index[3:0]}];
-        endcase
+        operand[4 * group] <= group_value[group];
+        operand[4 * group + 1] <= member1_value[group];
+        operand[4 * group + 2] <= member2_value[group];
+        operand[4 * group + 3] <= member3_value[group];
       end
     end
   end

@@ -31,6 +31,7 @@ module m2l_sequencer (
   output logic                     weigh_tag,
   output logic [2:0]               weigh_slot,
   input  logic                     wq_ready,
+  input  logic                     weigh_busy,
   input  logic                     charges_read,
   output logic                     scale_restart,
   output logic                     scale_tag,
@@ -39,7 +40,7 @@ module m2l_sequencer (
   output logic [4:0]               scale_s_shift,
   output logic                     op_read,
   output logic                     op_stage_u,
-  output logic [1:0]               op_shape,
+  output logic [2:0]               op_shape,
   output logic [5:0]               op_index,
 
   // Factor banks of the active buffer
@@ -54,8 +55,7 @@ module m2l_sequencer (
   output logic [1:0]               mac_phase,
   output logic                     mac_tag,
   output logic                     mac_stage_u,
-  output logic [1:0]               mac_shape,
-  output logic [3:0]               mac_groups,
+  output logic [2:0]               mac_shape,
   output logic                     mac_last_pass,
   output logic                     mac_parity,
 
@@ -74,73 +74,75 @@ module m2l_sequencer (
   localparam int U_PASSES = 4;
   localparam int FIFO_DEPTH = 24;
 
-  localparam logic [1:0] SHAPE_QUARTER = 2'd0;
-  localparam logic [1:0] SHAPE_HALF = 2'd1;
-  localparam logic [1:0] SHAPE_FULL = 2'd2;
+  localparam logic [2:0] SHAPE_QUARTER = 3'd0;
+  localparam logic [2:0] SHAPE_HALF = 3'd1;
+  localparam logic [2:0] SHAPE_FULL = 3'd2;
+  localparam logic [2:0] SHAPE_EIGHTH = 3'd3;
+  localparam logic [2:0] SHAPE_SIXTEENTH = 3'd4;
 
   // Lead of the scale unit over the U stage
   // The first rank of the last V pass leaves the multiplier 10 cycles after
-  // that pass's last issue, when the operand of U cycle 8 is read, so a last
-  // pass that starts below rank 8 makes the first U pass wait.
+  // that pass's last issue (11 after a sixteenth pass), when the operand of
+  // U cycle 8 is read, so a last pass that starts below rank 8 (9) makes the
+  // first U pass wait.
   localparam int SCALE_LEAD = 8;
 
-  // V passes of a pair by blocks of four ranks
-  // Larger passes go first and the last pass is short, so that its ranks are
-  // the last ones that the U stage reads.
-  function automatic logic [1:0] pass_shape(input logic [2:0] blocks_m1, input logic [2:0] pass);
-    case (blocks_m1)
-      3'd0, 3'd1: pass_shape = SHAPE_QUARTER;
-      3'd2, 3'd3: pass_shape = pass == 3'd0 ? SHAPE_HALF : SHAPE_QUARTER;
-      3'd4:       pass_shape = pass == 3'd0 ? SHAPE_FULL : SHAPE_QUARTER;
-      3'd5:       pass_shape = pass == 3'd0 ? SHAPE_FULL : SHAPE_HALF;
-      3'd6:       pass_shape = pass == 3'd0 ? SHAPE_FULL : pass == 3'd1 ? SHAPE_HALF : SHAPE_QUARTER;
-      default:    pass_shape = SHAPE_FULL;
+  // V passes of a pair
+  // The blocks of four ranks take full, half and quarter passes, larger
+  // first, and the ranks left over an eighth pass for two and a sixteenth
+  // pass for one. Rank 25 takes two quarter passes, because a sixteenth pass
+  // is too short to follow the drain of a half pass.
+  function automatic logic [2:0] block_passes(input logic [5:0] rank);
+    case (rank[5:2])
+      4'd0:             block_passes = 3'd0;
+      4'd1:             block_passes = 3'd1;
+      4'd4, 4'd7:       block_passes = 3'd3;
+      4'd6:             block_passes = rank[1:0] == 2'd1 ? 3'd3 : 3'd2;
+      default:          block_passes = 3'd2;
     endcase
   endfunction
 
-  function automatic logic [2:0] pass_block(input logic [2:0] blocks_m1, input logic [2:0] pass);
-    case (blocks_m1)
-      3'd0, 3'd1: pass_block = pass;
-      3'd2, 3'd3: pass_block = pass == 3'd0 ? 3'd0 : pass + 3'd1;
-      3'd6:       pass_block = pass == 3'd0 ? 3'd0 : pass == 3'd1 ? 3'd4 : 3'd6;
-      default:    pass_block = pass == 3'd0 ? 3'd0 : 3'd4;
-    endcase
-  endfunction
-
-  function automatic logic [2:0] last_v_pass(input logic [2:0] blocks_m1);
-    case (blocks_m1)
-      3'd0:       last_v_pass = 3'd0;
-      3'd3, 3'd6: last_v_pass = 3'd2;
-      default:    last_v_pass = 3'd1;
-    endcase
-  endfunction
-
-  // Active lane groups of a V pass
-  // A group is active when the first rank that it holds is below the rank.
-  function automatic logic [3:0] v_groups(input logic [4:0] rank_m1, input logic [2:0] pass);
-    logic [1:0] shape;
-    logic [2:0] block;
-    shape = pass_shape(rank_m1[4:2], pass);
-    block = pass_block(rank_m1[4:2], pass);
-    for (int group = 0; group < 4; group++) begin
-      case (shape)
-        SHAPE_FULL: v_groups[group] = block + 3'(group) <= rank_m1[4:2];
-        SHAPE_HALF: v_groups[group] = block + 3'(group % 2) <= rank_m1[4:2];
-        default:    v_groups[group] = 1'b1;
+  function automatic logic [2:0] pass_shape(input logic [5:0] rank, input logic [2:0] pass);
+    if (pass < block_passes(rank)) begin
+      case (rank[5:2])
+        4'd3, 4'd4: pass_shape = pass == 3'd0 ? SHAPE_HALF : SHAPE_QUARTER;
+        4'd5:       pass_shape = pass == 3'd0 ? SHAPE_FULL : SHAPE_QUARTER;
+        4'd6:       pass_shape = pass == 3'd0 ? SHAPE_FULL : rank[1:0] == 2'd1 ? SHAPE_QUARTER : SHAPE_HALF;
+        4'd7:       pass_shape = pass == 3'd0 ? SHAPE_FULL : pass == 3'd1 ? SHAPE_HALF : SHAPE_QUARTER;
+        4'd8:       pass_shape = SHAPE_FULL;
+        default:    pass_shape = SHAPE_QUARTER;
       endcase
+    end
+    else if (rank[1:0] == 2'd1 || pass != block_passes(rank)) begin
+      pass_shape = SHAPE_SIXTEENTH;
+    end
+    else begin
+      pass_shape = SHAPE_EIGHTH;
     end
   endfunction
 
-  // Next pair, weighting or weighted
-  logic        next_valid;
-  logic [15:0] next_tid;
-  logic        next_tag;
-  logic        next_last;
-  logic [4:0]  next_rank_m1;
-  logic [4:0]  next_v_shift;
-  logic [4:0]  next_s_shift;
-  logic [4:0]  next_o_shift;
-  logic        charges_pending;
+  function automatic logic [4:0] shape_ranks(input logic [2:0] shape);
+    case (shape)
+      SHAPE_FULL:      shape_ranks = 5'd16;
+      SHAPE_HALF:      shape_ranks = 5'd8;
+      SHAPE_QUARTER:   shape_ranks = 5'd4;
+      SHAPE_EIGHTH:    shape_ranks = 5'd2;
+      default:         shape_ranks = 5'd1;
+    endcase
+  endfunction
+
+  // Pairs ahead of the MAC array, oldest in slot 0
+  logic [1:0]       ahead_valid;
+  logic [1:0][15:0] ahead_tid;
+  logic [1:0]       ahead_tag;
+  logic [1:0]       ahead_last;
+  logic [1:0][4:0]  ahead_rank_m1;
+  logic [1:0][4:0]  ahead_v_shift;
+  logic [1:0][4:0]  ahead_s_shift;
+  logic [1:0][4:0]  ahead_o_shift;
+  logic [1:0]       ahead_clk;
+  logic             pop_slot;
+  logic             charges_pending;
 
   // Current pair, in the MAC array
   logic        current_valid;
@@ -153,20 +155,23 @@ module m2l_sequencer (
   logic        current_stage_u;
   logic [2:0]  current_pass;
   logic        current_banks_done;
+  logic [5:0]  current_rank;
 
   // Pass being issued
   logic        issuing;
   logic [5:0]  count;
-  logic [3:0]  pass_groups;
+  logic [4:0]  pass_first;
+  logic [6:0]  u_position;
   logic [3:0]  wait_count;
+  logic [1:0]  drain_tail;
   logic [4:0]  reserved;
 
   logic [1:0]  retired;
   logic [1:0]  release_pending;
 
-  logic [2:0]  v_last_pass;
-  logic [1:0]  v_shape;
-  logic [2:0]  v_block;
+  logic [2:0]  v_shape;
+  logic [4:0]  v_ranks;
+  logic        v_last;
   logic [5:0]  v_length_m1;
   logic [5:0]  u_length_m1;
   logic [5:0]  length_m1;
@@ -176,23 +181,22 @@ module m2l_sequencer (
   logic        have_more;
   logic        next_is_u;
   logic [2:0]  next_pass;
-  logic [4:0]  last_v_base;
+  logic [4:0]  scale_lead;
   logic [3:0]  gap_after;
   logic        gap_ok;
   logic        credit_ok;
   logic        start_pass;
   logic        start_u;
   logic        pair_done;
+  logic        tail_wait;
   logic        promote;
   logic        bank_read;
   logic        bank_last_read;
-  logic        element_valid;
   logic [5:0]  read_address;
 
   logic        head_ready;
   logic        pop_pair;
   logic        pop_release;
-  logic        next_clk;
   logic        current_clk;
   logic        issue_clk;
   logic        info_clk;
@@ -201,64 +205,69 @@ module m2l_sequencer (
   logic [1:0]  pair_free;
 
   // Pass geometry of the current pair
-  assign v_last_pass = last_v_pass(current_rank_m1[4:2]);
-  assign v_shape = pass_shape(current_rank_m1[4:2], current_pass);
-  assign v_block = pass_block(current_rank_m1[4:2], current_pass);
-  assign v_length_m1 = v_shape == SHAPE_FULL ? 6'd63 : v_shape == SHAPE_HALF ? 6'd31 : 6'd15;
-  assign u_length_m1 = {1'b0, current_rank_m1[4:2], 2'b11};
+  assign current_rank = {1'b0, current_rank_m1} + 6'd1;
+  assign v_shape = pass_shape(current_rank, current_pass);
+  assign v_ranks = shape_ranks(v_shape);
+  assign v_last = {1'b0, pass_first} + {1'b0, v_ranks} == current_rank;
+  assign v_length_m1 = 6'({v_ranks, 2'b00} - 7'd1);
+  assign u_length_m1 = {1'b0, current_rank_m1};
   assign length_m1 = current_stage_u ? u_length_m1 : v_length_m1;
   assign pass_ending = issuing && count == length_m1;
   assign idle_slot = !issuing || pass_ending;
   assign final_pass = current_stage_u && current_pass == 3'(U_PASSES - 1);
   assign have_more = current_valid && !final_pass;
-  assign next_is_u = current_stage_u || current_pass == v_last_pass;
+  assign next_is_u = current_stage_u || v_last;
   assign next_pass = (next_is_u && !current_stage_u) ? 3'd0 : current_pass + 3'd1;
 
   // Idle cycles after the pass now issued
   // The first U pass waits for s of the last V drain, and a short U pass
   // waits for the drain of the one before it.
-  assign last_v_base = {v_block, 2'b00};
+  assign scale_lead = v_shape == SHAPE_SIXTEENTH ? 5'(SCALE_LEAD + 1) : 5'(SCALE_LEAD);
 
   always_comb begin
     gap_after = '0;
-    if (!current_stage_u && current_pass == v_last_pass && last_v_base < 5'(SCALE_LEAD)) begin
-      gap_after = 4'(5'(SCALE_LEAD) - last_v_base);
+    if (!current_stage_u && v_last && pass_first < scale_lead) begin
+      gap_after = 4'(scale_lead - pass_first);
     end
     else if (current_stage_u && u_length_m1 < 6'(BEATS - 1)) begin
       gap_after = 4'(6'(BEATS - 1) - u_length_m1);
     end
   end
 
+  // Start a pair of rank 1 only when the last U drain has left
+  // Its sixteenth pass drains 9 cycles after it starts, within the 8 beats
+  // of the U drain of the pair before.
+  assign tail_wait = ahead_rank_m1[0] == '0 && (pair_done || drain_tail != '0);
+
   assign gap_ok = pass_ending ? gap_after == '0 : wait_count <= 4'd1;
   assign credit_ok = 6'(fifo_count) + 6'(reserved) + 6'(BEATS) <= 6'(FIFO_DEPTH);
   assign start_pass = idle_slot && have_more && gap_ok && (!next_is_u || credit_ok);
   assign start_u = start_pass && next_is_u;
   assign pair_done = pass_ending && final_pass;
-  assign promote = next_valid && wq_ready && (!current_valid || pair_done);
+  assign promote = ahead_valid[0] && wq_ready && (!current_valid || pair_done) && !tail_wait;
 
   // Start a pair or release at the head of the queue
-  // A release waits while the charges of a pair are still being read, so that
-  // charge slots are freed in the order of their descriptors.
+  // A pair is taken once the weight reads of the pair before it are issued
+  // and fewer than two pairs wait. A release waits while the charges of a
+  // pair are still being read, so that charge slots are freed in the order
+  // of their descriptors.
   assign head_ready = desc_valid && buf_ready[desc_tag] && !retired[desc_tag];
-  assign pop_pair = head_ready && !desc_release && !next_valid;
+  assign pop_pair = head_ready && !desc_release && !ahead_valid[1] && !weigh_busy;
   assign pop_release = head_ready && desc_release && !charges_pending;
   assign desc_pop = pop_pair | pop_release;
   assign weigh_start = pop_pair;
   assign weigh_tag = desc_tag;
   assign weigh_slot = desc_slot;
+  assign pop_slot = ahead_valid[0] && !promote;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      next_valid <= 1'b0;
+      ahead_valid <= '0;
       charges_pending <= 1'b0;
     end
     else begin
-      if (pop_pair) begin
-        next_valid <= 1'b1;
-      end
-      else if (promote) begin
-        next_valid <= 1'b0;
-      end
+      ahead_valid[0] <= promote ? ahead_valid[1] | pop_pair : ahead_valid[0] | pop_pair;
+      ahead_valid[1] <= promote ? 1'b0 : ahead_valid[1] | (pop_pair && ahead_valid[0]);
 
       if (pop_pair) begin
         charges_pending <= 1'b1;
@@ -269,22 +278,41 @@ module m2l_sequencer (
     end
   end
 
-  m2l_clock_gate u_next_gate (
-    .clk     (clk),
-    .en      (pop_pair),
-    .rst_n   (rst_n),
-    .test_en (test_en),
-    .gclk    (next_clk)
-  );
+  for (genvar slot = 0; slot < 2; slot++) begin : ahead_slots
+    logic load;
+    logic shift;
 
-  always_ff @(posedge next_clk) begin
-    next_tid <= desc_tid;
-    next_tag <= desc_tag;
-    next_last <= desc_last;
-    next_rank_m1 <= buf_rank_m1[desc_tag];
-    next_v_shift <= buf_v_shift[desc_tag];
-    next_s_shift <= buf_s_shift[desc_tag];
-    next_o_shift <= buf_o_shift[desc_tag];
+    assign load = pop_pair && pop_slot == 1'(slot);
+    assign shift = slot == 0 && promote && ahead_valid[1];
+
+    m2l_clock_gate u_gate (
+      .clk     (clk),
+      .en      (load | shift),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .gclk    (ahead_clk[slot])
+    );
+
+    always_ff @(posedge ahead_clk[slot]) begin
+      if (shift) begin
+        ahead_tid[slot] <= ahead_tid[1];
+        ahead_tag[slot] <= ahead_tag[1];
+        ahead_last[slot] <= ahead_last[1];
+        ahead_rank_m1[slot] <= ahead_rank_m1[1];
+        ahead_v_shift[slot] <= ahead_v_shift[1];
+        ahead_s_shift[slot] <= ahead_s_shift[1];
+        ahead_o_shift[slot] <= ahead_o_shift[1];
+      end
+      else begin
+        ahead_tid[slot] <= desc_tid;
+        ahead_tag[slot] <= desc_tag;
+        ahead_last[slot] <= desc_last;
+        ahead_rank_m1[slot] <= buf_rank_m1[desc_tag];
+        ahead_v_shift[slot] <= buf_v_shift[desc_tag];
+        ahead_s_shift[slot] <= buf_s_shift[desc_tag];
+        ahead_o_shift[slot] <= buf_o_shift[desc_tag];
+      end
+    end
   end
 
   // Current pair and pass schedule
@@ -297,7 +325,10 @@ module m2l_sequencer (
       current_banks_done <= 1'b0;
       issuing <= 1'b0;
       count <= '0;
+      pass_first <= '0;
+      u_position <= '0;
       wait_count <= '0;
+      drain_tail <= '0;
     end
     else begin
       if (promote) begin
@@ -306,6 +337,8 @@ module m2l_sequencer (
         current_stage_u <= 1'b0;
         current_pass <= '0;
         current_banks_done <= 1'b0;
+        pass_first <= '0;
+        u_position <= '0;
       end
       else begin
         if (pair_done) begin
@@ -314,6 +347,12 @@ module m2l_sequencer (
         if (start_pass) begin
           current_stage_u <= next_is_u;
           current_pass <= next_pass;
+        end
+        if (start_pass && !next_is_u) begin
+          pass_first <= pass_first + v_ranks;
+        end
+        if (issuing && current_stage_u) begin
+          u_position <= u_position + 7'd1;
         end
         if (bank_last_read) begin
           current_banks_done <= 1'b1;
@@ -337,29 +376,30 @@ module m2l_sequencer (
       else if (wait_count != '0) begin
         wait_count <= wait_count - 4'd1;
       end
+
+      if (pair_done) begin
+        drain_tail <= 2'd3;
+      end
+      else if (drain_tail != '0) begin
+        drain_tail <= drain_tail - 2'd1;
+      end
     end
   end
 
   m2l_clock_gate u_current_gate (
     .clk     (clk),
-    .en      (promote | start_pass),
+    .en      (promote),
     .rst_n   (rst_n),
     .test_en (test_en),
     .gclk    (current_clk)
   );
 
   always_ff @(posedge current_clk) begin
-    if (promote) begin
-      current_tag <= next_tag;
-      current_last <= next_last;
-      current_rank_m1 <= next_rank_m1;
-      current_v_shift <= next_v_shift;
-      current_s_shift <= next_s_shift;
-      pass_groups <= v_groups(next_rank_m1, 3'd0);
-    end
-    else begin
-      pass_groups <= next_is_u ? 4'hF : v_groups(current_rank_m1, next_pass);
-    end
+    current_tag <= ahead_tag[0];
+    current_last <= ahead_last[0];
+    current_rank_m1 <= ahead_rank_m1[0];
+    current_v_shift <= ahead_v_shift[0];
+    current_s_shift <= ahead_s_shift[0];
   end
 
   // Reserve result FIFO room for each U pass until its beats are written
@@ -373,16 +413,17 @@ module m2l_sequencer (
   end
 
   // Issue one element to the banks, the scale unit and the lanes
-  assign bank_read = issuing && count[1:0] == '0;
-  assign bank_last_read = bank_read && final_pass && count[5:2] == u_length_m1[5:2];
-  assign element_valid = issuing && (!current_stage_u || count <= {1'b0, current_rank_m1});
+  // U position s = u r + k sits in cycle s mod 4 of word 32 + s / 4, so a U
+  // pass can start inside a word that the pass before it has read.
+  assign bank_read = issuing && (current_stage_u ? u_position[1:0] == '0 : count[1:0] == '0);
+  assign bank_last_read = bank_read && current_stage_u && u_position[6:2] == current_rank_m1;
 
   always_comb begin
     if (current_stage_u) begin
-      read_address = {1'b1, current_pass[1:0], count[4:2]};
+      read_address = {1'b1, u_position[6:2]};
     end
     else begin
-      read_address = {1'b0, v_block, 2'b00} + {2'b00, count[5:2]};
+      read_address = {1'b0, pass_first} + {2'b00, count[5:2]};
     end
   end
 
@@ -394,9 +435,9 @@ module m2l_sequencer (
       mac_last <= 1'b0;
     end
     else begin
-      bank_rd_en <= bank_read ? pass_groups : 4'd0;
-      op_read <= element_valid;
-      mac_valid <= element_valid;
+      bank_rd_en <= {4{bank_read}};
+      op_read <= issuing;
+      mac_valid <= issuing;
       mac_last <= pass_ending;
     end
   end
@@ -418,11 +459,10 @@ module m2l_sequencer (
     op_shape <= v_shape;
     op_index <= count;
     mac_first <= count == '0;
-    mac_phase <= count[1:0];
+    mac_phase <= current_stage_u ? u_position[1:0] : count[1:0];
     mac_tag <= current_tag;
     mac_stage_u <= current_stage_u;
     mac_shape <= v_shape;
-    mac_groups <= pass_groups;
     mac_last_pass <= final_pass;
     mac_parity <= current_parity;
   end
@@ -430,7 +470,8 @@ module m2l_sequencer (
   // Track retirement, releases and frees of the buffers
   always_comb begin
     for (int tag = 0; tag < 2; tag++) begin
-      pending_use[tag] = (next_valid && next_tag == 1'(tag)) || (current_valid && !current_banks_done && current_tag == 1'(tag));
+      pending_use[tag] = (ahead_valid[0] && ahead_tag[0] == 1'(tag)) || (ahead_valid[1] && ahead_tag[1] == 1'(tag))
+                         || (current_valid && !current_banks_done && current_tag == 1'(tag));
       release_free[tag] = release_pending[tag] && !pending_use[tag];
       pair_free[tag] = bank_last_read && current_last && current_tag == 1'(tag);
     end
@@ -484,7 +525,7 @@ module m2l_sequencer (
     else begin
       scale_restart <= promote;
       info_write <= promote;
-      pair_busy <= current_valid || next_valid || reserved != '0;
+      pair_busy <= current_valid || ahead_valid != '0 || reserved != '0;
     end
   end
 
@@ -498,8 +539,8 @@ module m2l_sequencer (
 
   always_ff @(posedge info_clk) begin
     info_parity <= ~current_parity;
-    info_tid <= next_tid;
-    info_o_shift <= next_o_shift;
+    info_tid <= ahead_tid[0];
+    info_o_shift <= ahead_o_shift[0];
   end
 
   // Queue order and credit checks

@@ -96,8 +96,10 @@ def main():
     parser.add_argument('--out', required=True, type=Path, help='folder of the runs')
     parser.add_argument('--wall', required=True, type=int, help='time budget of one module in seconds')
     parser.add_argument('--check', required=True, help='command that compares one module')
+    parser.add_argument('--redesigned', default='', help='comma-separated modules that the release changes by design')
     parser.add_argument('libraries', nargs='+', type=Path)
     args = parser.parse_args()
+    redesigned = [module for module in args.redesigned.split(',') if module]
     name = 'seq-equiv'
 
     # Read both sets of modules
@@ -129,6 +131,15 @@ def main():
     differing = len(changed) + len(added) + len(removed)
     print(f'{name}: {differing} of {len(everything)} modules differ from release {args.release} (commit {args.commit})')
 
+    # Leave out the modules that this release changes by design, each of which must differ
+    stale = [module for module in redesigned if module not in changed]
+    for module in stale:
+        print(f'{name}: {module}: named as redesigned, but it does not differ from release {args.release} or is missing')
+    for module in redesigned:
+        if module in changed:
+            print(f'{name}: {module}: redesigned, not compared')
+    changed = [module for module in changed if module not in redesigned]
+
     # Compare each changed module at its ports
     args.out.mkdir(parents=True, exist_ok=True)
 
@@ -152,7 +163,10 @@ def main():
     # holds every instance with the parameters in use. Skip it once a module has failed.
     top_passed = True
     parameterized = [module for module in changed if PARAMETER.search(working[module])]
-    if parameterized and top not in changed and all(results.values()):
+    if top in redesigned:
+        if parameterized:
+            print(f'{name}: {top}: redesigned, so the parameters of {", ".join(parameterized)} in use are not compared at the top')
+    elif parameterized and top not in changed and all(results.values()):
         if top in reference and top in working:
             top_passed = compare(top, f'top, for the parameters of {", ".join(parameterized)} in use')
         else:
@@ -181,17 +195,20 @@ def main():
 
     # Summary
     proved = sum(results.values())
-    failed = len(changed) - proved + len([module for module in added if module not in covered]) + len(removed)
+    failed = len(changed) - proved + len([module for module in added if module not in covered]) + len(removed) + len(stale)
     print(f'FIGURE seq_equiv_modules_changed {differing}')
+    print(f'FIGURE seq_equiv_modules_redesigned {len(redesigned) - len(stale)}')
     print(f'FIGURE seq_equiv_modules_proved {proved}')
-    if differing == 0:
+    if differing == 0 and not stale:
         print(f'{name}: PASS, 0 of {len(everything)} modules differ from release {args.release} (commit {args.commit})')
         return 0
     if failed or not top_passed:
         top_note = '' if top_passed else f', and {top} not proved with the parameters in use'
         print(f'{name}: FAIL, {failed} of {differing} differing modules not proved equivalent{top_note}')
         return 1
-    print(f'{name}: PASS, {proved} changed modules proved equivalent at their ports, {len(added)} added modules inside them')
+    unchanged = len(everything) - differing
+    print(f'{name}: PASS, {unchanged} modules equal to release {args.release} in text, {proved} changed modules proved '
+          f'equivalent at their ports, {len(added)} added modules inside them, {len(redesigned)} redesigned modules not compared')
     return 0
 
 
