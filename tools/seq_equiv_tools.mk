@@ -1,4 +1,4 @@
 # Tool command line for the sequential equivalence targets
 
-# Compare one RTL module with its release 1.2 version
+# Compare one RTL module with its version in the reference release
 SEQ_EQUIV = tools/seq_equiv.sh
