@@ -101,10 +101,11 @@ set port_buffer BUFx4_ASAP7_75t_L
 # Level 0 is the buffer at the scan_en pin, and five levels follow it. Each level gives its
 # cell and the most loads that one of its buffers drives, down to the leaves on the SE pins.
 # The port buffer drives a single buffer in the middle of the core, so that the wire from
-# the south edge is cut before the tree splits.
+# the south edge is cut before the tree splits. That buffer drives three, which covers up to
+# 15,552 loads (release 3.0 has about 11,600).
 set scan_enable_levels {
     BUFx16f_ASAP7_75t_L 1
-    BUFx16f_ASAP7_75t_L 2
+    BUFx16f_ASAP7_75t_L 3
     BUFx12f_ASAP7_75t_L 6
     BUFx12f_ASAP7_75t_L 6
     BUFx8_ASAP7_75t_L 6

@@ -16,10 +16,19 @@ foreach lib [concat $lib_files $macro_lib_files] {
     read_liberty $lib
 }
 read_db $::env(ENDS_ODB)
-read_spef $::env(ENDS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(ENDS_SDC)
-set_propagated_clock [all_clocks]
+
+# Take a routed layout with its SPEF and the built tree, or a placement with estimated wires and ideal clocks
+if {$::env(ENDS_SPEF) ne ""} {
+    read_spef $::env(ENDS_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(ENDS_SDC)
+    set_propagated_clock [all_clocks]
+} else {
+    set ::clock_tree_built 0
+    read_sdc $::env(ENDS_SDC)
+    source $rc_file
+    estimate_parasitics -placement
+}
 
 set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $bound]
