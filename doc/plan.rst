@@ -435,7 +435,7 @@ These rules keep the lanes from stalling inside a pass and the results in order.
 1. A pair starts with its weighting only when its descriptor is at the head of the queue, its charges have all arrived, its factor buffer is ready for it (see the buffer rules in the interface specification), the weight reads of the pair before it have been issued and fewer than two pairs are waiting for the MAC array.
 2. A pair's first V pass starts only when the weighted charges of the pair are in the holding buffer and the pair before it has ended. Every V pass is followed at once by the next pass of the pair, because its drain is read, one rank a cycle, before the next pass ends.
 3. A U pass starts only when ``s[k]`` will be ready by cycle ``k`` of the pass, and the result FIFO of 24 beats has room for the 8 beats of the pass plus every beat of earlier passes that has not yet been written into it. The drain registers are then empty when the pass ends. This carries ``res_ready`` back to pass boundaries, and holds the U passes of ranks 1 to 7, which end before their drain has left.
-4. A pair starts only after every result beat of the pair two before it has left the engine, because the output formatter keeps the target IDs of two pairs, by pair parity. Rule 3 keeps this under any ``res_ready`` pattern: the last U pass of pair ``p + 1`` needs room for its 8 beats beyond the 24 beats of the pair's other passes, and the FIFO has that room only when no beat of pair ``p`` is left in it.
+4. A pair enters the MAC array (its first V pass starts) only after every result beat of the pair two before it has left the engine, because the output formatter keeps the target IDs of two pairs, by pair parity. Rule 3 keeps this under any ``res_ready`` pattern: the last U pass of pair ``p + 1`` needs room for its 8 beats beyond the 24 beats of the pair's other passes, and the FIFO has that room only when no beat of pair ``p`` is left in it.
 5. The buffer of a pair whose descriptor carries the last-use bit is freed when the last bank word of its U stage has been read.
 
 Memories
@@ -638,16 +638,61 @@ Budgets
    * - SLVT cells
      - at most 35% of cells
    * - Workload standard-cell power
-     - at most 29.7 mW at 1.25 GHz and 26.7 mW at 1.125 GHz, 10% above release 1.2's energy per cycle
+     - at most 29.7 mW at 1.25 GHz and 26.7 mW at 1.125 GHz
    * - Standard-cell area
-     - at most 7,826 um2, 10% above release 1.2's 7,114.6 um2
+     - at most 8,300 um2, 64% of the fixed core at the floorplan
    * - Routed cells
-     - at most 46,000 with the 416 spare cells
+     - at most 50,000 with the 416 spare cells
    * - Hold cells
      - at most 2,500, of which at most 400 before scan inputs
    * - ECO stage
      - at most 50 changed cells
    * - Power saved with FWD_OFF at 1
      - at least 0.40 mW at each clock
+   * - Static drop
+     - at most 1.8% per rail at 1.25 GHz with 3.34 mW a memory, 3% at 1.125 GHz with 3 mW
 
 Port budgets count from the mean clock arrival at the registers, because the accelerator balances its clock tree at the engines, so the port registers must sit near that mean.
+
+Cost of the release 3.0 schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 changes five modules: ``m2l_sequencer`` (pass table by rank, packed U positions, two pairs ahead), ``m2l_scale_unit`` (holding buffer, A and B sums, operands of each lane), ``m2l_mac_array`` (an operand register for each lane, the B taps), ``m2l_control_port`` (FORMAT) and the top ``bilby_m2l``, which joins them. Every other module is the one of release 2.0, which ``make seq-equiv`` checks against commit 305a107. The packed U passes add no accumulator. The eighth and sixteenth passes add 12 operand registers and their multiplexers to each group, and the B tap set with its sum. The look-ahead adds the 1,024 flops of the holding buffer.
+
+The RTL was synthesized against the 800 ps constraints before the bench of the release was finished (run r21). The figures are the synthesis tool's, before placement and repair:
+
+.. list-table:: Synthesis of release 2.0 and release 3.0
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0 cells
+     - Release 3.0 cells
+     - Release 2.0 area (um2)
+     - Release 3.0 area (um2)
+   * - MAC array (four lane groups)
+     - 19,271
+     - 19,627
+     - 2,618.4
+     - 2,686.5
+   * - One lane group (a quarter of the array)
+     - 4,818
+     - 4,907
+     - 654.6
+     - 671.6
+   * - Scale unit
+     - 8,737
+     - 12,840
+     - 1,554.5
+     - 2,164.5
+   * - Sequencer
+     - 479
+     - 713
+     - 80.0
+     - 109.7
+   * - Whole block, standard cells (cells with the ten macros)
+     - 36,615
+     - 41,276
+     - 5,796.8
+     - 6,502.0
+
+At placement for 800 ps the accumulation loop, whose lane logic is unchanged, kept positive slack: its worst end was +18.4 ps, against +28.0 ps for release 2.0's placement timed the same way (run r21). The 705 um2 that synthesis adds brings the routed standard-cell area to about 8,200 um2, inside the 8,300 um2 of the budget, and the routed cells to about 47,000.

@@ -15,16 +15,16 @@ METRICS_LEFS := $(shell echo 'source flow/settings.tcl; puts [concat $$tech_lef 
 GATED_MIN_PCT := 85
 SLVT_MAX_PCT := $(shell echo 'source flow/settings.tcl; puts [expr {100 * $$slvt_share_limit}]' | tclsh)
 # The outline is fixed, so the floorplan only has to leave room to route. Beyond 65% the placer's
-# density target cannot be met around the macros' halos, and the release 1.2 layout reads about
-# 59.5% at placement.
+# density target cannot be met around the macros' halos, and the release 3.0 layout reads about
+# 62% at placement.
 FLOORPLAN_MAX_UTILIZATION_PCT := 65
 CLOCK_MAX_LATENCY_PS := 350
 CLOCK_MAX_SKEW_PS := 80
 IDLE_MAX_PCT := 15
 
-# Cost budget of release 2.0: cells with the spares, standard-cell area, hold cells, ECO changes
-CENSUS_MAX_CELLS := 46000
-CENSUS_MAX_AREA_UM2 := 7826
+# Cost budget of release 3.0: cells with the spares, standard-cell area, hold cells, ECO changes
+CENSUS_MAX_CELLS := 50000
+CENSUS_MAX_AREA_UM2 := 8300
 CENSUS_MAX_HOLD := 2500
 CENSUS_MAX_HOLD_SCAN_IN := 400
 CENSUS_MAX_ECO := 50

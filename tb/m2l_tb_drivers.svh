@@ -362,6 +362,7 @@ localparam logic [11:0] REG_ERROR = 12'h002;
 localparam logic [11:0] REG_SCRATCH = 12'h003;
 localparam logic [11:0] REG_CLEAR = 12'h004;
 localparam logic [11:0] REG_CONTROL = 12'h005;
+localparam logic [11:0] REG_FORMAT = 12'h006;
 localparam logic [11:0] REG_PAIRS = 12'h008;
 localparam logic [11:0] REG_BEATS = 12'h009;
 localparam logic [11:0] REG_DROPS = 12'h00A;
@@ -369,6 +370,8 @@ localparam logic [11:0] REG_TABLE0 = 12'h010;
 localparam logic [11:0] REG_TABLE1 = 12'h011;
 localparam logic [11:0] REG_SHIFT0 = 12'h012;
 localparam logic [11:0] REG_SHIFT1 = 12'h013;
+
+localparam logic [31:0] FORMAT_VALUE = 32'h1;
 
 localparam logic [6:0] ERR_DROP0 = 7'h01;
 localparam logic [6:0] ERR_DROP1 = 7'h02;

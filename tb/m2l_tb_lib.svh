@@ -4,7 +4,6 @@
 // compiled once however often the testbench calls it.
 class m2l_lib;
 
-  localparam int LANES_TB = 16;
   // Random numbers
   // Each stream has its own state so that the stimulus does not depend on the
   // order in which the simulator runs processes of one time step.
@@ -73,8 +72,6 @@ class m2l_lib;
   // Entry e holds the 263 beats of one offset at lib_beat[263*e +: 263].
   localparam int NBEATS = 263;
   localparam int LIB_SIZE = 160;
-  localparam int LB = LANES_TB / 4;
-  localparam int PH = 64 / LANES_TB;
 
   static logic [255:0] lib_beat [LIB_SIZE*NBEATS];
   static int lib_next = 0;
@@ -113,81 +110,159 @@ class m2l_lib;
   endfunction
 
   // Bank word mapping
-  // V passes of a pair by its number of blocks, in blocks of four ranks each:
-  // 4 is a full pass, 2 a half pass and 1 a quarter pass, largest first.
-  localparam int PASS_ORDER [8][3] = '{'{1, 0, 0}, '{1, 1, 0}, '{2, 1, 0}, '{2, 1, 1},
-                                       '{4, 1, 0}, '{4, 2, 0}, '{4, 2, 1}, '{4, 4, 0}};
+  // Passes are given by their size in ranks: 16 full, 8 half, 4 quarter,
+  // 2 eighth and 1 sixteenth. The blocks of four go first, by rank / 4, and
+  // the ranks left over after them follow, by rank mod 4. Rank 25 and rank 32
+  // are the exceptions of the pass table.
+  localparam int BLOCK_PASSES [8][3] = '{'{0, 0, 0}, '{4, 0, 0}, '{4, 4, 0}, '{8, 4, 0},
+                                         '{8, 4, 4}, '{16, 4, 0}, '{16, 8, 0}, '{16, 8, 4}};
+  localparam int REST_PASSES [4][2] = '{'{0, 0}, '{1, 0}, '{2, 0}, '{2, 1}};
+  localparam int MAX_PASSES = 6;
 
-  // V pass that holds row k at a rank, as its first block and its size
-  static function void v_pass(int rank, int k, output int first, output int blocks);
-    int start, size;
-    first = -1;
-    blocks = 0;
-    start = 0;
-    for (int n = 0; n < 3; n++) begin
-      size = PASS_ORDER[(rank + 3) / 4 - 1][n];
-      if (size != 0 && k / 4 >= start && k / 4 < start + size) begin
-        first = start;
-        blocks = size;
-      end
-      start += size;
+  // V passes of a pair in order; returns their number
+  static function int v_pass_list(int rank, output int sizes [MAX_PASSES]);
+    int n;
+    n = 0;
+    foreach (sizes[s]) sizes[s] = 0;
+    if (rank < 1 || rank > 32) begin
+      $display("BENCH FAIL no V passes at rank %0d", rank);
+      $finish;
     end
-    if (rank < 1 || rank > 32 || first < 0) begin
-      $display("BENCH FAIL row %0d is in no V pass at rank %0d", k, rank);
+    if (rank == 32) begin
+      sizes[0] = 16;
+      sizes[1] = 16;
+      return 2;
+    end
+    if (rank == 25) begin
+      sizes = '{16, 4, 4, 1, 0, 0};
+      return 4;
+    end
+    for (int b = 0; b < 3; b++)
+      if (BLOCK_PASSES[rank / 4][b] != 0) begin
+        sizes[n] = BLOCK_PASSES[rank / 4][b];
+        n++;
+      end
+    for (int b = 0; b < 2; b++)
+      if (REST_PASSES[rank % 4][b] != 0) begin
+        sizes[n] = REST_PASSES[rank % 4][b];
+        n++;
+      end
+    return n;
+  endfunction
+
+  // V pass that holds rank k, as its first rank and its size
+  static function void v_pass(int rank, int k, output int first, output int size);
+    int sizes [MAX_PASSES];
+    int count, start;
+    count = v_pass_list(rank, sizes);
+    first = -1;
+    size = 0;
+    start = 0;
+    for (int n = 0; n < count; n++) begin
+      if (k >= start && k < start + sizes[n]) begin
+        first = start;
+        size = sizes[n];
+      end
+      start += sizes[n];
+    end
+    if (first < 0 || start != rank) begin
+      $display("BENCH FAIL rank %0d is in no V pass at rank %0d (passes cover %0d ranks)", k, rank, start);
       $finish;
     end
   endfunction
 
   // First rank of the last V pass
   static function int last_pass_rank(int rank);
-    int first, blocks;
-    v_pass(rank, 4 * ((rank + 3) / 4) - 1, first, blocks);
-    return 4 * first;
+    int first, size;
+    v_pass(rank, rank - 1, first, size);
+    return first;
   endfunction
 
-  // Bank and cycle of the pass that carry Vt[k][j]
-  static function void vt_place(int rank, int k, int j, output int bank, output int t);
-    int first, blocks;
-    v_pass(rank, k, first, blocks);
-    case (blocks)
-      4: begin
-        bank = (k - 4 * first) / 4;
+  // Bank, cycle of the pass and lane member that carry Vt[k][j]
+  static function void vt_place(int rank, int k, int j, output int bank, output int t,
+                                output int member);
+    int first, size, d;
+    v_pass(rank, k, first, size);
+    d = k - first;
+    case (size)
+      16: begin
+        bank = d / 4;
+        member = d % 4;
         t = j;
       end
-      2: begin
-        bank = 2 * (j / 32) + (k - 4 * first) / 4;
+      8: begin
+        bank = 2 * (j / 32) + d / 4;
+        member = d % 4;
         t = j % 32;
+      end
+      4: begin
+        bank = j / 16;
+        member = d;
+        t = j % 16;
+      end
+      // Members 0 and 3 take the first rank, 1 and 2 the second, and
+      // members 2 and 3 the upper eight nodes of the group
+      2: begin
+        bank = j / 16;
+        member = ((j % 16) / 8 == 0) ? d : 3 - d;
+        t = j % 8;
       end
       default: begin
         bank = j / 16;
-        t = j % 16;
+        member = (j % 16) / 4;
+        t = j % 4;
       end
     endcase
   endfunction
 
   static function int vt_beat(int rank, int k, int j);
-    int first, blocks, bank, t;
-    v_pass(rank, k, first, blocks);
-    vt_place(rank, k, j, bank, t);
-    return 64 * bank + 4 * first + t / 4;
+    int first, size, bank, t, member;
+    v_pass(rank, k, first, size);
+    vt_place(rank, k, j, bank, t, member);
+    return 64 * bank + first + t / 4;
   endfunction
 
   static function int vt_slot(int rank, int k, int j);
-    int bank, t;
-    vt_place(rank, k, j, bank, t);
-    return 4 * (t % 4) + k % 4;
+    int bank, t, member;
+    vt_place(rank, k, j, bank, t, member);
+    return 4 * (t % 4) + member;
   endfunction
 
-  static function int ut_beat(int k, int i);
-    int u, b, a;
-    u = i / LANES_TB;
-    b = (i % LANES_TB) / LB;
-    a = 32 + u * (32 / PH) + k / PH;
-    return 64 * b + a;
+  // U passes are packed back to back: position u * rank + k of the U stage
+  static function int ut_beat(int rank, int k, int i);
+    int position;
+    position = (i / 16) * rank + k;
+    return 64 * ((i % 16) / 4) + 32 + position / 4;
   endfunction
 
-  static function int ut_slot(int k, int i);
-    return LB * (k % PH) + i % LB;
+  static function int ut_slot(int rank, int k, int i);
+    int position;
+    position = (i / 16) * rank + k;
+    return 4 * (position % 4) + i % 4;
+  endfunction
+
+  // Count the factor slots of a rank that fall outside words 0 to rank - 1
+  // and 32 to 32 + rank - 1 of their bank, or share a slot
+  static function int check_word_map(int rank);
+    bit used [256][16];
+    int beat, slot, faults;
+    faults = 0;
+    foreach (used[b, f]) used[b][f] = 1'b0;
+    for (int k = 0; k < rank; k++) begin
+      for (int n = 0; n < 64; n++) begin
+        beat = vt_beat(rank, k, n);
+        slot = vt_slot(rank, k, n);
+        if (beat < 0 || beat > 255 || beat % 64 >= rank || slot < 0 || slot > 15 || used[beat][slot]) faults++;
+        else used[beat][slot] = 1'b1;
+        beat = ut_beat(rank, k, n);
+        slot = ut_slot(rank, k, n);
+        if (beat < 0 || beat > 255 || beat % 64 < 32 || beat % 64 >= 32 + rank || slot < 0 || slot > 15 ||
+            used[beat][slot])
+          faults++;
+        else used[beat][slot] = 1'b1;
+      end
+    end
+    return faults;
   endfunction
 
   static function longint lib_vt(int e, int k, int j);
@@ -197,7 +272,9 @@ class m2l_lib;
   endfunction
 
   static function longint lib_ut(int e, int k, int i);
-    return slot16(lib_beat[NBEATS*e + ut_beat(k, i)], ut_slot(k, i));
+    int rank;
+    rank = hdr_rank(e);
+    return slot16(lib_beat[NBEATS*e + ut_beat(rank, k, i)], ut_slot(rank, k, i));
   endfunction
 
   static function longint lib_sigma(int e, int k);

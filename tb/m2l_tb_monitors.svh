@@ -289,6 +289,7 @@ logic res_pending_last;
 int res_beat_index = 0;
 longint last_done_cycle = -1;
 longint res_stall_cycles = 0;
+int tid_checked = 0;
 
 function automatic void check_results();
   int p;
@@ -317,6 +318,7 @@ function automatic void check_results();
       return;
     end
     p = exp_queue[0];
+    tid_checked++;
     if (res_tid !== m2l_lib::pr_tid[p])
       fail("interface specification, Result port", $sformatf("pair %0d beat %0d: res_tid %h, expected %h", p,
                                                 res_beat_index, res_tid, m2l_lib::pr_tid[p]));

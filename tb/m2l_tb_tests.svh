@@ -185,40 +185,41 @@ function automatic void seq_case(int count);
 endfunction
 
 // Table "Pair interval with 16 lanes" of the BILBY-M2L specification:
-// interval at most, and pairs per offset for hidden loads, by rank
-localparam int PAIR_TABLE [32][2] = '{
-  '{ 76, 5},   // rank 1
-  '{ 76, 5},   // rank 2
-  '{ 80, 5},   // rank 3
-  '{ 80, 5},   // rank 4
-  '{ 84, 5},   // rank 5
-  '{ 85, 5},   // rank 6
-  '{ 86, 5},   // rank 7
-  '{ 87, 5},   // rank 8
-  '{ 96, 4},   // rank 9
-  '{ 96, 4},   // rank 10
-  '{ 96, 4},   // rank 11
-  '{ 96, 4},   // rank 12
-  '{128, 3},   // rank 13
-  '{128, 3},   // rank 14
-  '{128, 3},   // rank 15
-  '{128, 3},   // rank 16
-  '{160, 3},   // rank 17
-  '{160, 3},   // rank 18
-  '{160, 3},   // rank 19
-  '{160, 3},   // rank 20
-  '{192, 3},   // rank 21
-  '{192, 3},   // rank 22
-  '{192, 3},   // rank 23
-  '{192, 3},   // rank 24
-  '{224, 2},   // rank 25
-  '{224, 2},   // rank 26
-  '{224, 2},   // rank 27
-  '{224, 2},   // rank 28
-  '{256, 2},   // rank 29
-  '{256, 2},   // rank 30
-  '{256, 2},   // rank 31
-  '{256, 2}    // rank 32
+// interval at most, pairs per offset for hidden loads and expected interval,
+// by rank
+localparam int PAIR_TABLE [32][3] = '{
+  '{ 76, 6,  66},   // rank 1
+  '{ 76, 6,  68},   // rank 2
+  '{ 80, 6,  70},   // rank 3
+  '{ 80, 6,  72},   // rank 4
+  '{ 84, 6,  74},   // rank 5
+  '{ 85, 5,  76},   // rank 6
+  '{ 86, 5,  78},   // rank 7
+  '{ 87, 5,  80},   // rank 8
+  '{ 96, 5,  82},   // rank 9
+  '{ 80, 5,  80},   // rank 10
+  '{ 88, 5,  88},   // rank 11
+  '{ 96, 4,  96},   // rank 12
+  '{104, 4, 104},   // rank 13
+  '{112, 4, 112},   // rank 14
+  '{120, 4, 120},   // rank 15
+  '{128, 3, 128},   // rank 16
+  '{136, 3, 136},   // rank 17
+  '{144, 3, 144},   // rank 18
+  '{152, 3, 152},   // rank 19
+  '{160, 3, 160},   // rank 20
+  '{168, 3, 168},   // rank 21
+  '{176, 3, 176},   // rank 22
+  '{184, 3, 184},   // rank 23
+  '{192, 3, 192},   // rank 24
+  '{200, 2, 200},   // rank 25
+  '{208, 2, 208},   // rank 26
+  '{216, 2, 216},   // rank 27
+  '{224, 2, 224},   // rank 28
+  '{232, 2, 232},   // rank 29
+  '{240, 2, 240},   // rank 30
+  '{248, 2, 248},   // rank 31
+  '{256, 2, 256}    // rank 32
 };
 
 function automatic int interval_bound(int rank);
@@ -237,9 +238,17 @@ function automatic int hidden_load_pairs(int rank);
   return PAIR_TABLE[rank - 1][1];
 endfunction
 
-// MAC cycles of a pair, 8 cycles per unit of rank in blocks of four
+function automatic int expected_interval(int rank);
+  if (rank < 1 || rank > 32) begin
+    fail("testbench", $sformatf("no expected interval for rank %0d", rank));
+    return 0;
+  end
+  return PAIR_TABLE[rank - 1][2];
+endfunction
+
+// MAC cycles of a pair, 8 cycles per unit of rank
 function automatic int mac_cycles(int rank);
-  return 32 * ((rank + 3) / 4);
+  return 8 * rank;
 endfunction
 
 // Position of the first pair of offset s in seq_pairs
@@ -330,6 +339,11 @@ function automatic int case_offset_of_rank(int rank);
   for (int o = 0; o < m2l_lib::case_offsets; o++)
     if (m2l_lib::hdr_rank(m2l_lib::case_base_entry + o) == rank && case_pair_of(o, 0) >= 0) return o;
   return -1;
+endfunction
+
+// Load a case unless it is the one loaded last, to save library entries
+function automatic void use_case(string name);
+  if (m2l_lib::case_name != name) m2l_lib::load_case(name);
 endfunction
 
 // Ranks of the last V pass whose s values are the same in pairs p and q
@@ -535,11 +549,18 @@ endfunction
 // ranks: every rank against the model, with the interval bounds
 
 task automatic test_ranks();
-  int rank, o, pairs, previous, steady, across, worst, gap, rank20;
+  int rank, o, pairs, previous, steady, across, worst, gap, rank20, failures_before;
   int steady_at [32];
   bit missing;
   string names [5];
+  string label;
   power_on_reset();
+
+  // Bank word layout of every rank
+  for (rank = 1; rank <= 32; rank++)
+    if (m2l_lib::check_word_map(rank) != 0)
+      fail("interface specification, Bank words", $sformatf("rank %0d: factor slots placed twice or outside their words", rank));
+  $display("bank word layout checked at ranks 1 to 32");
 
   // Reference against the model on every case
   names = '{"edges", "rank16", "rank20", "rank32", "random"};
@@ -572,6 +593,7 @@ task automatic test_ranks();
         seq_pair(previous);
       end
     end
+    failures_before = fail_count;
     seq_run(rank % 2, 20000, $sformatf("rank %0d", rank));
 
     // Largest intervals within and across offsets
@@ -588,22 +610,29 @@ task automatic test_ranks();
     end
     steady_at[rank - 1] = steady;
     worst = (steady > across) ? steady : across;
-    $display("rank %0d: %0d pairs per offset, within offsets %0d cycles, across offsets %0d cycles, bound %0d",
-             rank, pairs, steady, across, interval_bound(rank));
-    if (missing)
-      fail("specification, Pair interval", $sformatf("rank %0d: pairs without results, no interval", rank));
-    else if (worst > interval_bound(rank))
+    label = (rank == 10 || rank == 11) ? "T1 " : "";
+    $display("%srank %0d: %0d pairs per offset, within offsets %0d cycles, across offsets %0d cycles, expected %0d, at most %0d",
+             label, rank, pairs, steady, across, expected_interval(rank), interval_bound(rank));
+    if (missing) begin
+      fail("specification, Pair interval", $sformatf("%srank %0d: pairs without results, no interval", label, rank));
+    end else if (rank >= 10) begin
+      // Check every step within the offsets after the first against 8r
+      void'(check_exact_intervals(1, seq_entry.size() - 1, mac_cycles(rank), $sformatf("%srank %0d", label, rank)));
+      if (across > interval_bound(rank))
+        fail("specification, Pair interval",
+             $sformatf("%srank %0d: %0d cycles across offsets with %0d pairs per offset, at most %0d", label, rank,
+                       across, pairs, interval_bound(rank)));
+    end else if (worst > interval_bound(rank)) begin
       fail("specification, Pair interval",
            $sformatf("rank %0d: %0d cycles between pairs with %0d pairs per offset, at most %0d", rank, worst,
                      pairs, interval_bound(rank)));
+    end
+    if (fail_count == failures_before) $display("%srank %0d: pass", label, rank);
+    else $display("%srank %0d: FAIL, %0d check failures", label, rank, fail_count - failures_before);
   end
   $display("loads that waited for a credit: header %0d to %0d cycles after it", load_lag_min, load_lag_max);
   load_hold = 0;
-  $display("FIGURE rank12_pair_cycles %0d", steady_at[11]);
-  $display("FIGURE rank16_pair_cycles %0d", steady_at[15]);
-  $display("FIGURE rank20_pair_cycles %0d", steady_at[19]);
-  $display("FIGURE rank24_pair_cycles %0d", steady_at[23]);
-  $display("FIGURE rank28_pair_cycles %0d", steady_at[27]);
+  for (rank = 1; rank <= 32; rank++) $display("FIGURE rank%0d_pair_cycles %0d", rank, steady_at[rank - 1]);
 
   // Ranks 1 to 32 back to back in one queue, three pairs each
   seq_clear();
@@ -620,10 +649,11 @@ task automatic test_ranks();
   for (int s = 0; s < seq_entry.size(); s++) begin
     rank = m2l_lib::hdr_rank(seq_entry[s]);
     gap = seq_interval(s);
-    $display("rank %0d in one queue: interval %0d cycles, bound %0d", rank, gap, interval_bound(rank));
+    label = (rank == 10 || rank == 11) ? "T1 " : "";
+    $display("%srank %0d in one queue: interval %0d cycles, bound %0d", label, rank, gap, interval_bound(rank));
     if (gap < 0 || gap > interval_bound(rank))
       fail("specification, Pair interval",
-           $sformatf("rank %0d in one queue: %0d cycles between pairs, at most %0d", rank, gap,
+           $sformatf("%srank %0d in one queue: %0d cycles between pairs, at most %0d", label, rank, gap,
                      interval_bound(rank)));
   end
 
@@ -818,6 +848,12 @@ task automatic test_review();
   review_mixed_ranks();
   review_verdict("rank changes", failures_before);
 
+  // Ranks 10 to 32 and results that wait behind res_ready
+  review_high_rank_changes();
+  review_verdict("T2", failures_before);
+  review_results_wait();
+  review_verdict("T3", failures_before);
+
   // Forward-off control
   review_loads_forward_off();
   review_verdict("E1", failures_before);
@@ -860,7 +896,7 @@ endfunction
 task automatic review_last_pass();
   int o, p, previous;
   $display("C1: four pairs on one offset at each of ranks 12 to 16, res_ready high, s of the last V pass");
-  $display("C1: differing from pair to pair; 96 cycles at rank 12 and 128 at ranks 13 to 16, bit-exact");
+  $display("C1: differing from pair to pair; 8 cycles per unit of rank, 96 to 128 cycles, bit-exact");
   m2l_lib::load_case("ranks");
   seq_clear();
   for (int rank = 12; rank <= 16; rank++) begin
@@ -1014,6 +1050,155 @@ task automatic review_mixed_ranks();
   end
   seq_run(1'b0, 20000, "ranks 4 and 8 among ranks 32 and 12");
   show_intervals("rank changes");
+endtask
+
+// T2: every rank from 10 to 32 once in one queue, low and high ranks in
+// turn, with one pair more per offset than the table asks for. The loads
+// are then hidden with a pair to spare, so each pair starts right after the
+// U stage of the pair before it, across offsets as well.
+task automatic review_high_rank_changes();
+  int o, previous, pairs, rank;
+  int ranks [$];
+  string order;
+  for (int n = 0; n < 12; n++) begin
+    ranks.push_back(10 + n);
+    if (32 - n > 10 + n) ranks.push_back(32 - n);
+  end
+  order = "";
+  foreach (ranks[n]) order = {order, (n == 0) ? "" : " ", $sformatf("%0d", ranks[n])};
+  $display("T2: offsets of ranks 10 to 32 in one queue, in the order %s, bit-exact against the model", order);
+  $display("T2: 8 cycles per unit of rank between the pairs of each offset and into each offset after the first");
+  use_case("ranks");
+  seq_clear();
+  foreach (ranks[n]) begin
+    o = case_offset_of_rank(ranks[n]);
+    if (o < 0) begin
+      fail("testbench", $sformatf("case ranks has no offset of rank %0d", ranks[n]));
+      continue;
+    end
+    pairs = hidden_load_pairs(ranks[n]) + 1;
+    seq_offset(m2l_lib::case_base_entry + o, 1'b0);
+    previous = -1;
+    for (int k = 0; k < pairs; k++) begin
+      previous = case_pair_distinct(o, k, previous);
+      seq_pair(previous);
+    end
+  end
+  load_hold = ROW_LOAD_HOLD;
+  seq_run(1'b0, 40000, "T2 ranks 10 to 32 in one queue");
+  load_hold = 0;
+  show_intervals("T2");
+
+  // The first offset starts from an idle engine
+  for (int s = 1; s < seq_entry.size(); s++) begin
+    rank = m2l_lib::hdr_rank(seq_entry[s]);
+    void'(check_exact_intervals(s, s, mac_cycles(rank), "T2"));
+    if (seq_boundary(s) != mac_cycles(rank))
+      fail("specification, Pair interval",
+           $sformatf("T2: first pair of offset %0d (rank %0d after rank %0d) %0d cycles after the pair before, %0d expected",
+                     s, rank, m2l_lib::hdr_rank(seq_entry[s - 1]), seq_boundary(s), mac_cycles(rank)));
+  end
+endtask
+
+// Hold res_ready low for the given cycles once the given number of beats of
+// pair p have been taken. The count is read just after the rising edge at
+// which the monitor takes a beat, so that the result sink lowers res_ready
+// at the next falling edge, before another beat can go.
+task automatic hold_results_at_beat(int p, int beats, int length);
+  longint limit;
+  limit = cycle + 20000;
+  forever begin
+    @(posedge core_clk);
+    #0.01;
+    if (exp_queue.size() != 0 && exp_queue[0] == p && res_beat_index >= beats) break;
+    if (m2l_lib::pr_done_cycle[p] >= 0 || cycle >= limit) break;
+  end
+  if (m2l_lib::pr_done_cycle[p] >= 0 || cycle >= limit) begin
+    fail("testbench", $sformatf("T3: pair %0d passed beat %0d before res_ready could be lowered", p, beats));
+    return;
+  end
+  res_low_until = cycle + length;
+  while (cycle < res_low_until) @(negedge core_clk);
+endtask
+
+// T3: at rank 10 the last beats of pair p wait behind res_ready while pair
+// p + 1 runs as far as the result FIFO lets it and pair p + 2 is weighted.
+// Pairs p and p + 2 share a target ID slot of the output formatter, so every
+// beat is checked for its target ID as well as its data.
+task automatic review_results_wait();
+  int o, previous, taken_before, pairs_before, checked_before;
+  longint stalls_before;
+  int ranks [2];
+  int counts [2];
+  int burst [11];
+  int taken_at_end, most;
+  longint limit;
+  int hold_beats [$];
+  int hold_lengths [$];
+  $display("T3: rank 10 with res_ready low from beat 8 to 31 of a pair for 40 to 300 cycles, across U(p+1),");
+  $display("T3: then rank 11; target ID and data of every beat against the model, no beat lost or repeated");
+  use_case("ranks");
+  seq_clear();
+  previous = -1;
+  ranks = '{10, 11};
+  counts = '{10, 5};
+  foreach (ranks[r]) begin
+    o = case_offset_of_rank(ranks[r]);
+    if (o < 0) begin
+      fail("testbench", $sformatf("case ranks has no offset of rank %0d", ranks[r]));
+      return;
+    end
+    seq_offset(m2l_lib::case_base_entry + o, 1'b0);
+    for (int k = 0; k < counts[r]; k++) begin
+      previous = case_pair_distinct(o, k, previous);
+      seq_pair(previous);
+    end
+  end
+
+  // Give every pair its own target ID, with the parities mixed
+  foreach (seq_pairs[n]) m2l_lib::pr_tid[seq_pairs[n]] = 16'hA500 ^ 16'(n * 16'h0111);
+
+  hold_beats = '{16, 20, 24, 28, 31, 24, 30, 8, 26, 28, 12};
+  hold_lengths = '{60, 100, 150, 200, 300, 40, 80, 120, 250, 150, 90};
+  taken_before = results_taken;
+  pairs_before = pairs_taken;
+  checked_before = tid_checked;
+  stalls_before = res_stall_cycles;
+  seq_queue(1'b0);
+  start_loader();
+  fork
+    foreach (hold_beats[n]) hold_results_at_beat(seq_pairs[n + 1], hold_beats[n], hold_lengths[n]);
+    wait_done(30000, "T3 results behind res_ready at ranks 10 and 11");
+
+    // Count the beats of the next pair that leave in the 16 cycles after
+    // each held pair, which are those that U(p+1) wrote during the hold
+    foreach (hold_beats[n]) begin
+      limit = cycle + 20000;
+      while (m2l_lib::pr_done_cycle[seq_pairs[n + 1]] < 0 && cycle < limit) @(negedge core_clk);
+      taken_at_end = results_taken;
+      core_cycles(16);
+      burst[n] = results_taken - taken_at_end;
+    end
+  join
+  show_intervals("T3");
+  most = 0;
+  foreach (hold_beats[n]) begin
+    $display("T3: pair %0d held at beat %0d for %0d cycles, then %0d beats of pair %0d in the next 16 cycles", n + 1,
+             hold_beats[n], hold_lengths[n], burst[n], n + 2);
+    if (burst[n] > most) most = burst[n];
+  end
+  if (most < 16)
+    fail("testbench", $sformatf("T3: at most %0d beats of pair p + 1 were waiting when pair p ended, 16 expected after its first two U passes",
+                                most));
+  $display("T3: %0d beats taken with target ID and data checked, %0d cycles with a beat held back, %0d pairs",
+           tid_checked - checked_before, res_stall_cycles - stalls_before, pairs_taken - pairs_before);
+  if (results_taken - taken_before != 32 * seq_pairs.size() || pairs_taken - pairs_before != seq_pairs.size() ||
+      tid_checked - checked_before != 32 * seq_pairs.size())
+    fail("interface specification, Result port",
+         $sformatf("T3: %0d beats in %0d pairs taken and %0d target IDs checked, %0d in %0d expected",
+                   results_taken - taken_before, pairs_taken - pairs_before, tid_checked - checked_before,
+                   32 * seq_pairs.size(), seq_pairs.size()));
+  if (res_stall_cycles == stalls_before) fail("testbench", "T3: res_ready never held a beat back");
 endtask
 
 //--------------------------------------------------------------------------
@@ -1285,8 +1470,8 @@ task automatic test_control();
   probes.push_back(12'h800);
   probes.push_back(12'hFFF);
   foreach (probes[n])
-    expect_reg(probes[n], (probes[n] == REG_ID) ? ID_VALUE : 32'h0, 32'hFFFF_FFFF,
-               "interface specification, Register map", "after reset");
+    expect_reg(probes[n], reset_value(probes[n]), 32'hFFFF_FFFF, "interface specification, Register map",
+               "after reset");
   $display("reset values checked");
 
   // SCRATCH
@@ -1304,18 +1489,19 @@ task automatic test_control();
   ctl_write(REG_SCRATCH, scratch);
 
   // Writes to read-only and unmapped addresses
-  read_only = '{REG_ID, REG_STATUS, REG_PAIRS, REG_BEATS, REG_DROPS, REG_TABLE0, REG_TABLE1,
-                REG_SHIFT0, REG_SHIFT1, 12'h006, 12'h007, 12'h00B, 12'h00C, 12'h00F,
+  read_only = '{REG_ID, REG_STATUS, REG_FORMAT, REG_PAIRS, REG_BEATS, REG_DROPS, REG_TABLE0, REG_TABLE1,
+                REG_SHIFT0, REG_SHIFT1, 12'h007, 12'h00B, 12'h00C, 12'h00F,
                 12'h014, 12'h01F, 12'h103, 12'h802, 12'h204, 12'hFFF, 12'h00D, 12'h015, 12'h105,
                 12'h805};
   foreach (read_only[n]) ctl_write(read_only[n], 32'hFFFF_FFFF);
   ctl_write(REG_ERROR, 32'hFFFF_FFFF);
   ctl_write(REG_CLEAR, 32'hFFFF_FFFF);
   foreach (probes[n])
-    expect_reg(probes[n], (probes[n] == REG_ID) ? ID_VALUE : (probes[n] == REG_SCRATCH) ? scratch : 32'h0,
-               32'hFFFF_FFFF, "interface specification, Register map", "after writes to read-only and unmapped addresses");
+    expect_reg(probes[n], (probes[n] == REG_SCRATCH) ? scratch : reset_value(probes[n]), 32'hFFFF_FFFF,
+               "interface specification, Register map", "after writes to read-only and unmapped addresses");
   $display("read-only and unmapped writes checked");
   check_control_register();
+  check_format_register();
 
   // Offset table while a load fills and after it
   a = m2l_lib::new_random_offset(7);
@@ -1358,10 +1544,10 @@ task automatic test_control();
   while (stream_busy) @(negedge core_clk);
   core_cycles(400);
 
-  // Results wait behind res_ready
+  // Results wait behind res_ready. Pair 0 holds the MAC array and pairs 1
+  // and 2 are weighted ahead of it, so no descriptor is left in the queue.
   ctl_read(REG_STATUS, status);
-  if (status[3:0] !== 4'b1110 || status[12] !== 1'b1 || status[4] !== 1'b1 ||
-      status[11:8] > 3 || status[11:8] < 1)
+  if (status[3:0] !== 4'b1110 || status[12] !== 1'b1 || status[4] !== 1'b1 || status[11:8] !== 4'd0)
     fail("interface specification, Register map", $sformatf("STATUS with results held reads %h", status));
   expect_reg(REG_PAIRS, 0, 32'hFFFF_FFFF, "interface specification, Register map", "PAIRS before any beat is taken");
   expect_table(1, b, 2'd3, 1'b0, 1'b0, 263, "buffer 1 in use");
@@ -1478,6 +1664,45 @@ task automatic test_control();
   expect_reg(REG_STATUS, 32'h0, 32'h1FFF, "interface specification, Register map", "STATUS at the end");
 
   forward_off_in_scan_mode();
+
+  // FORMAT after a core reset of minimum length
+  core_reset_now(8);
+  expect_reg(REG_FORMAT, FORMAT_VALUE, 32'hFFFF_FFFF, "interface specification, Register map (FORMAT)",
+             "after a core reset");
+  expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "interface specification, Register map", "ID after a core reset");
+endtask
+
+// Value of a register after reset, before any load or write
+function automatic logic [31:0] reset_value(logic [11:0] addr);
+  if (addr == REG_ID) return ID_VALUE;
+  if (addr == REG_FORMAT) return FORMAT_VALUE;
+  return 32'h0;
+endfunction
+
+// FORMAT: 1 for the bank word format of release 3.0, read-only
+task automatic check_format_register();
+  logic [31:0] value;
+  logic [11:0] aliases [$];
+  string rule;
+  rule = "interface specification, Register map (FORMAT)";
+  aliases = '{12'h00E, 12'h016, 12'h026, 12'h046, 12'h086, 12'h106, 12'h206, 12'h406, 12'h806};
+  expect_reg(REG_FORMAT, FORMAT_VALUE, 32'hFFFF_FFFF, rule, "before any write");
+  for (int n = -1; n < 32; n++) begin
+    value = (n < 0) ? 32'h0 : (32'h1 << n);
+    ctl_write(REG_FORMAT, value);
+    expect_reg(REG_FORMAT, FORMAT_VALUE, 32'hFFFF_FFFF, rule, $sformatf("after writing %h", value));
+  end
+  ctl_write(REG_FORMAT, 32'hFFFF_FFFE);
+  expect_reg(REG_FORMAT, FORMAT_VALUE, 32'hFFFF_FFFF, rule, "after writing all ones but bit 0");
+  foreach (aliases[n]) begin
+    ctl_write(aliases[n], 32'hFFFF_FFFF);
+    expect_reg(aliases[n], 32'h0, 32'hFFFF_FFFF, "interface specification, Register map",
+               "unmapped address next to FORMAT");
+  end
+  expect_reg(REG_FORMAT, FORMAT_VALUE, 32'hFFFF_FFFF, rule, "after writes to unmapped addresses");
+  expect_reg(REG_SCRATCH, 32'h3C5A_96E1, 32'hFFFF_FFFF, rule, "SCRATCH after writes to FORMAT");
+  expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, rule, "CONTROL after writes to FORMAT");
+  $display("FORMAT checked");
 endtask
 
 // CONTROL: FWD_OFF in bit 0, bits 31..1 read 0 and ignore writes
@@ -1818,6 +2043,7 @@ task automatic expect_core_cleared(string what);
            REG_SHIFT0, REG_SHIFT1};
   foreach (regs[n]) expect_reg(regs[n], 0, 32'hFFFF_FFFF, "interface specification, Core reset alone", what);
   expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "interface specification, Core reset alone", what);
+  expect_reg(REG_FORMAT, FORMAT_VALUE, 32'hFFFF_FFFF, "interface specification, Register map (FORMAT)", what);
 endtask
 
 // Build a short sequence of fresh offsets
@@ -2292,6 +2518,8 @@ task automatic test_xcheck();
   ctl_read(REG_ID, id);
   if (id !== ID_VALUE) fail("interface specification, Register map", $sformatf("ID reads %h", id));
   expect_reg(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "design review R7, outputs known after reset", "CONTROL after reset");
+  expect_reg(REG_FORMAT, FORMAT_VALUE, 32'hFFFF_FFFF, "interface specification, Register map (FORMAT)",
+             "FORMAT after reset");
   make_sequence(2, 1, 0);
   seq_run(1'b0, 10000, "xcheck traffic");
   core_cycles(200);
