@@ -326,3 +326,23 @@ proc set_cut_resistances {} {
         error "no via resistance in $rc_file"
     }
 }
+
+# Put a buffer back between an input port and its loads where repair left the port on a load
+# Repair may split a port's net for slew and hang a load on the port itself, and every
+# digital port must meet the logic through a buffer.
+proc keep_port_buffers {cell} {
+    set block [ord::get_db_block]
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set loads [lmap term [$net getITerms] { expr {[$term isInputSignal] ? $term : [continue]} }]
+        if {[llength $loads] == 1 && [regexp {^(BUF|INV|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+            continue
+        }
+        set name [$bterm getName]
+        insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer_[regsub -all {\W} $name _]
+        puts "port buffers: $name met [llength $loads] loads, a $cell now drives them"
+    }
+}

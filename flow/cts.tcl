@@ -165,6 +165,7 @@ read_flow_constraints
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 read_constraints
+keep_port_buffers $port_buffer
 detailed_placement
 check_placement -verbose
 

@@ -152,6 +152,7 @@ if {$electrical == 0 && $setup_misses == 0 && $hold_misses == 0} {
         repair_timing -hold -hold_margin $eco_hold_target -hold_missed_only
         read_constraints
     }
+    keep_port_buffers $port_buffer
 
     # Legalize new and resized cells
     # The others are locked meanwhile, so that none of them moves.

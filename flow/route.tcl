@@ -30,6 +30,7 @@ read_flow_constraints
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -hold_missed_only
 read_constraints
+keep_port_buffers $port_buffer
 detailed_placement
 check_placement -verbose
 connect_supplies
