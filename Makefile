@@ -185,7 +185,8 @@ signoff-early: place
 # Own checks of what the sign-off command leaves out, run once on the layout; metrics and abut
 # measure at both grades where the figure depends on the clock
 SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest \
-	xcheck xcheck-bad views views-check abut views-selftest pins-check pins-selftest views-handoff
+	xcheck xcheck-bad views views-check abut views-selftest pins-check pins-selftest views-handoff \
+	handoff-sdc-check handoff-sdc-selftest
 
 # The layout from every stage, signed off at both grades, then the own checks
 signoff: eco gds scandef

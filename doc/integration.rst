@@ -27,7 +27,7 @@ Release 2.0 is a new implementation of the engine from RTL for 1.25 GHz. It keep
      - +6.0 ps
      - SIGNOFF PASS, 28 checks
 
-``make handoff`` collects the views of release 2.0 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views and the abstract were not written from that layout. The figures on this page are those of run r19 (commit d6c7e66, with the layout inputs of commit e885f9c).
+``make handoff`` collects the views of release 2.0 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. The figures on this page are those of run r19 (commit d6c7e66, with the layout inputs of commit e885f9c).
 
 The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r19).
 
@@ -57,13 +57,10 @@ The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with
      - extraction of the final layout
    * - Constraints at 1.125 GHz (core_clk 889 ps)
      - ``bilby_m2l_func.sdc``, ``bilby_m2l_shift.sdc``
-     - ``constraints/``
+     - ``flow/handoff_sdc.tcl``, from the constraints of ``constraints/`` and the routed netlist
    * - Constraints at 1.25 GHz (core_clk 800 ps)
      - ``bilby_m2l_1250_func.sdc``, ``bilby_m2l_1250_shift.sdc``
-     - ``constraints/``
-   * - Functional constraints common to both grades
-     - ``bilby_m2l_func.tcl``
-     - ``constraints/``
+     - ``flow/handoff_sdc.tcl``, from the constraints of ``constraints/`` and the routed netlist
    * - Scan description
      - ``bilby_m2l.scan``
      - ``scripts/scan_chains.py``
@@ -74,7 +71,48 @@ The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with
      - ``SHA256SUMS``
      - ``flow/views.mk``
 
-Each functional SDC sets the core_clk period and sources ``bilby_m2l_func.tcl`` from its own folder. Scan shifts at 10 ns at both grades, so ``bilby_m2l_1250_shift.sdc`` only sources ``bilby_m2l_shift.sdc`` in the same way. Keep the five constraint files together in one folder. The block's constraints also source ``/opt/signoff/sdc.tcl``, the sign-off command's helper that sets each port delay from the mean clock arrival at the block's registers (``at_mean_arrival``). That file is not part of the hand-off, so a tool without it cannot read the SDC as delivered. Read the port budgets from the interface specification and set them against your own clock arrivals instead.
+Each SDC stands alone. It holds plain constraint commands with every value worked out and every port named, sources no other file and sets no variable, so any SDC reader can load it. The block's own constraints count each port budget from the mean clock arrival at the block's registers, through ``at_mean_arrival`` of the sign-off command's ``/opt/signoff/sdc.tcl``, which the hand-off does not include. The delivered files carry the outcome instead: each port delay counts from the clock pin of one register, given by ``-reference_pin``, which is the register whose arrival lies nearest the mean of its clock at SS, TT and FF together. Scan shifts at 10 ns at both grades, so the two shift SDCs differ in their title only.
+
+The reference pins are names of the delivered netlist, so the SDC times the block from ``bilby_m2l.v`` and ``bilby_m2l.spef``. Where you time the engine from its Liberty views, take the budgets of the SDC against your own clock arrival at the engine, as the Clocks section describes.
+
+.. list-table:: Reference pins of the delivered SDC (release 2.0 layout)
+   :header-rows: 1
+
+   * - Clock
+     - Reference pin, every grade and mode
+     - Largest distance from the mean arrival at SS, TT and FF
+   * - core_clk
+     - ``u_scale_unit.factor_b[7]$_DFF_P_/CLK``
+     - 0.09 ps
+   * - cfg_clk
+     - ``u_control_port.ctl_rdata[13]$_SDFF_PP0_/CLK``
+     - 0.12 ps
+
+``make handoff-sdc`` writes the four files. An OpenROAD session reads the routed netlist and its parasitics at the three corners with the block's constraints and records every constraint command as it is called. A second session reads the written file back, and the timer's own listing of the constraints must equal that of the source, port delays and reference pins included. The comments of the source, the reasons for the case analysis and the exceptions among them, are carried over.
+
+``make handoff-sdc-check`` loads each delivered SDC in OpenSTA with the delivered netlist and SPEF and the kit's libraries at SS, TT and FF. An empty folder is mounted over the sign-off installation for that session alone, and the session stops unless it finds that folder empty. The check fails on an error, on a warning other than those of the kit's libraries and of the physical cells that have no timing view, on any item that ``check_setup`` lists (unconstrained ends among them), on a negative slack, on a missing file and when the session cannot run. It also fails on a command that is not a plain constraint or that names a file.
+
+.. list-table:: Worst slack with the delivered SDC in OpenSTA, ps (release 2.0 layout, ``make handoff-sdc-check``)
+   :header-rows: 1
+
+   * - SDC
+     - Setup at SS
+     - Hold at FF
+   * - ``bilby_m2l_1250_func.sdc``
+     - +28.4
+     - +3.7
+   * - ``bilby_m2l_func.sdc``
+     - +84.0
+     - +3.7
+   * - ``bilby_m2l_1250_shift.sdc`` and ``bilby_m2l_shift.sdc``
+     - +4251.1
+     - +3.7
+
+These figures differ from those of the sign-off (+31.0, +82.6 and +6.0 ps), which extracts the layout again and picks the reference pin at each corner separately. The worst hold end is ``u_charge_queue.g_entry[0].desc[18]``, reached from ``chg_desc[18]``, whose hold slack moves with the early clock arrival at the reference pin.
+
+In shift mode OpenSTA loses the rising clock edge behind every clock gate if it reads the kit's sequential libraries unchanged. ``scan_en`` at 1 decides the ``when`` condition ``(ENA) + (!ENA * SE)`` of the gate's conditional clock arc, and the timer then turns off the gate's unconditional arc, the only one with a rising edge. The sign-off and ``make handoff-sdc-check`` read copies of those libraries with that condition removed from the ten clock gate arcs of each file. Do the same when you time shift mode in OpenSTA, or 18,724 ends of the block are left unconstrained.
+
+``make handoff-sdc-selftest`` shows the check failing on the functional SDC of release 2.0, which stops at ``source /opt/signoff/sdc.tcl`` because the file cannot be read in the session, on a copy without the port delays of ``res_ready``, on one whose core_clk reference pin is not in the netlist, on a missing SPEF and with no timer. It also shows the read-back comparison of ``make handoff-sdc`` failing on the copy without the port delays of ``res_ready``.
 
 The memories are the platform's fakeram7 macros. Their Liberty has a typical corner only, so every figure that rests on it, the memory read and hold times among them, is an estimate.
 

@@ -18,30 +18,36 @@ VIEWS_SHIFT_SDC := constraints/$(DESIGN)_views_shift.sdc constraints/$(DESIGN)_s
 VIEWS_INPUTS := $(VIEWS_SOURCE)/$(DESIGN).odb flow/settings.tcl scripts/views_common.tcl
 VIEWS_REPORTED := ^(FIGURE|MISS|Error|views:|compare_views:.*(PASS|FAIL|untimed)|abut_pair:.*(PASS|FAIL)|supply_pins:)
 
-.PHONY: views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest
+.PHONY: views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest \
+	handoff-sdc handoff-sdc-check handoff-sdc-selftest
 
 # Run one session at a time, each on its own share of threads
-.NOTPARALLEL: views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest
-views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest $(VIEWS_DIR)/%: THREADS = $(VIEWS_THREADS)
+.NOTPARALLEL: views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest \
+	handoff-sdc handoff-sdc-check handoff-sdc-selftest
+views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest \
+	handoff-sdc handoff-sdc-check handoff-sdc-selftest $(VIEWS_DIR)/% $(BUILD)/handoff_sdc/%: THREADS = $(VIEWS_THREADS)
 
 views: $(VIEWS_LEF) $(VIEWS_LIBS)
 
 # Copy the routed design before each run, because the layout flow may rewrite build/final meanwhile
-$(VIEWS_SOURCE)/$(DESIGN).odb: $(LAYOUT_DIR)/$(DESIGN).odb $(LAYOUT_DIR)/$(DESIGN).spef
+$(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_SOURCE)/$(DESIGN).v &: $(addprefix $(LAYOUT_DIR)/$(DESIGN).,odb spef v)
 	@mkdir -p $(VIEWS_SOURCE)
 	@stamp=$$(cat $(LAYOUT_STAMP) 2>/dev/null); \
 	test -n "$$stamp" || { echo "views: $(LAYOUT_DIR) is incomplete, run make $(LAYOUT_STAGE)"; exit 1; }; \
-	for kind in odb spef; do \
+	for kind in odb spef v; do \
 		cp $(LAYOUT_DIR)/$(DESIGN).$$kind $(VIEWS_SOURCE)/$(DESIGN).$$kind.part || exit 1; \
 	done; \
-	if [ "$$(cat $(LAYOUT_STAMP) 2>/dev/null)" != "$$stamp" ] \
-		|| ! cmp -s $(LAYOUT_DIR)/$(DESIGN).odb $(VIEWS_SOURCE)/$(DESIGN).odb.part \
-		|| ! cmp -s $(LAYOUT_DIR)/$(DESIGN).spef $(VIEWS_SOURCE)/$(DESIGN).spef.part; then \
+	changed=0; \
+	for kind in odb spef v; do \
+		cmp -s $(LAYOUT_DIR)/$(DESIGN).$$kind $(VIEWS_SOURCE)/$(DESIGN).$$kind.part || changed=1; \
+	done; \
+	if [ "$$(cat $(LAYOUT_STAMP) 2>/dev/null)" != "$$stamp" ] || [ $$changed = 1 ]; then \
 		rm -f $(VIEWS_SOURCE)/*.part; echo "views: $(LAYOUT_DIR) changed while it was copied, run again"; exit 1; \
 	fi; \
-	mv $(VIEWS_SOURCE)/$(DESIGN).spef.part $(VIEWS_SOURCE)/$(DESIGN).spef; \
-	mv $(VIEWS_SOURCE)/$(DESIGN).odb.part $(VIEWS_SOURCE)/$(DESIGN).odb; \
-	(cd $(VIEWS_SOURCE) && sha256sum $(DESIGN).odb $(DESIGN).spef) > $(VIEWS_SOURCE)/source.sha256; \
+	for kind in v spef odb; do \
+		mv $(VIEWS_SOURCE)/$(DESIGN).$$kind.part $(VIEWS_SOURCE)/$(DESIGN).$$kind; \
+	done; \
+	(cd $(VIEWS_SOURCE) && sha256sum $(DESIGN).odb $(DESIGN).spef $(DESIGN).v) > $(VIEWS_SOURCE)/source.sha256; \
 	echo "views: copied the routed design of $(LAYOUT_DIR)"
 
 # $(call views_run,MODE,CORNER,OUTPUTS,ENVIRONMENT): one view, removed again on any failure
@@ -199,17 +205,48 @@ pins-selftest: $(VIEWS_LEF)
 	@$(call expect_miss,moved_vdd,$(PINS_CHECK) $(PINS_SELFTEST)/moved_vdd.lef > $(PINS_SELFTEST)/moved_vdd.log 2>&1,\
 		$(PINS_SELFTEST)/moved_vdd.log,^MISS VDD moved)
 
+# Flat constraints of each grade and mode for the hand-off. A session reads the routed
+# netlist and parasitics at SS, TT and FF with the source constraints, whose port delays
+# then take the reference pin that at_mean_arrival of the sign-off command picks, and
+# writes every constraint call as plain SDC. A second session reads the flat file back,
+# and the timer's own listing of the constraints must equal that of the source. Both run
+# in OpenROAD, because the sign-off reads the constraints there and the router's timer
+# picks other reference pins (Tools, Notes).
+HANDOFF_SDC_WRITER = openroad -threads $(THREADS) -no_splash -exit
+HANDOFF_SDC_MISSES = \[WARNING STA-[0-9]+\] .*(not found\.|does nothing|is empty)
+HANDOFF_SDC_DIR := $(BUILD)/handoff_sdc
+HANDOFF_SDC_NAMES := $(foreach grade,$(DESIGN) $(DESIGN)_1250,$(grade)_func $(grade)_shift)
+HANDOFF_SDC := $(HANDOFF_SDC_NAMES:%=$(HANDOFF_SDC_DIR)/%.sdc)
+HANDOFF_SDC_SOURCES := $(HANDOFF_SDC_NAMES:%=constraints/%.sdc) constraints/$(DESIGN)_func.tcl
+HANDOFF_SDC_REPORTED := ^(FIGURE|MISS|Error|handoff_sdc:)
+
+# $(call handoff_sdc_run,SIDE,SOURCE,FLAT,WORK,LOG)
+handoff_sdc_run = HANDOFF_SDC_SIDE=$(1) HANDOFF_SDC_SOURCE=$(strip $(2)) HANDOFF_SDC_FLAT=$(strip $(3)) \
+	HANDOFF_SDC_WORK=$(strip $(4)) VIEWS_SOURCE=$(VIEWS_SOURCE) $(HANDOFF_SDC_WRITER) flow/handoff_sdc.tcl > $(strip $(5)) 2>&1 \
+	&& ! grep -E '$(HANDOFF_SDC_MISSES)' $(strip $(5))
+
+$(HANDOFF_SDC_DIR)/%.sdc: flow/handoff_sdc.tcl $(VIEWS_INPUTS) $(HANDOFF_SDC_SOURCES)
+	@mkdir -p $(HANDOFF_SDC_DIR)/work
+	@for side in write reread; do \
+		log=$(HANDOFF_SDC_DIR)/$${side}_$*.log; \
+		if $(call handoff_sdc_run,$$side,constraints/$*.sdc,$@,$(HANDOFF_SDC_DIR)/work,$$log); then \
+			grep -E '$(HANDOFF_SDC_REPORTED)' $$log; \
+		else \
+			tail -20 $$log; rm -f $@; echo "handoff-sdc: $* failed in the $$side session, see $$log"; exit 1; \
+		fi; \
+	done
+
+handoff-sdc: $(HANDOFF_SDC)
+
 # Hand-off views for chip integration, all from the views and the final layout of one build
 HANDOFF ?= $(BUILD)/handoff
-HANDOFF_SDC := $(foreach grade,$(DESIGN) $(DESIGN)_1250,constraints/$(grade)_func.sdc constraints/$(grade)_shift.sdc) \
-	constraints/$(DESIGN)_func.tcl
 HANDOFF_FILES := $(addprefix $(LAYOUT_DIR)/$(DESIGN).,gds v spef scan) $(VIEWS_LEF) $(VIEWS_LIBS) $(HANDOFF_SDC)
 
-views-handoff: $(LAYOUT_TARGETS) views
+views-handoff: $(LAYOUT_TARGETS) views $(HANDOFF_SDC)
 	@for file in $(HANDOFF_FILES); do \
 		test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
 	done
-	@(cd $(LAYOUT_DIR) && sha256sum $(DESIGN).odb $(DESIGN).spef) | cmp -s - $(VIEWS_SOURCE)/source.sha256 \
+	@(cd $(LAYOUT_DIR) && sha256sum $(DESIGN).odb $(DESIGN).spef $(DESIGN).v) | cmp -s - $(VIEWS_SOURCE)/source.sha256 \
 		|| { echo "handoff: the views were not written from the layout in $(LAYOUT_DIR), run make views"; exit 1; }
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)
@@ -225,3 +262,57 @@ views-handoff: $(LAYOUT_TARGETS) views
 	@cat $(HANDOFF)/COMMIT.txt
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# Each delivered SDC in OpenSTA, a timer that an integration team may have, with the delivered
+# netlist and parasitics and the kit's libraries at SS, TT and FF. The check mounts an empty
+# folder over the sign-off installation for its session, and fails on an error, a warning
+# other than those of the kit's libraries and physical cells, a check_setup item, a
+# negative slack, a missing file or a time-out.
+HANDOFF_SDC_HIDDEN := /opt/signoff
+HANDOFF_SDC_TIMER = sta -no_splash -exit -threads $(THREADS)
+HANDOFF_SDC_SCRIPT = python3 scripts/check_handoff_sdc.py
+HANDOFF_SDC_CHECK = $(HANDOFF_SDC_SCRIPT) --hidden $(HANDOFF_SDC_HIDDEN) --timer "$(HANDOFF_SDC_TIMER)"
+
+handoff-sdc-check: views-handoff
+	$(HANDOFF_SDC_CHECK) --netlist $(HANDOFF)/$(DESIGN).v --spef $(HANDOFF)/$(DESIGN).spef --work $(HANDOFF_SDC_DIR)/check \
+		$(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_SDC)))
+
+# Make the check fail once on the functional SDC of release 2.0, which sources
+# /opt/signoff/sdc.tcl, on copies of the flat functional SDC without the port delays of
+# res_ready and with the core_clk reference pin renamed, on a missing SPEF and without its
+# timer, at SS alone to save time. Make the flat writer fail once on the copy without
+# those port delays.
+HANDOFF_SDC_SELFTEST := $(HANDOFF_SDC_DIR)/selftest
+# Commit of release 2.0
+HANDOFF_SDC_RELEASE := 305a107
+handoff_sdc_case = $(HANDOFF_SDC_CHECK) --corners SS --netlist $(LAYOUT_DIR)/$(DESIGN).v --spef $(LAYOUT_DIR)/$(DESIGN).spef \
+	--work $(HANDOFF_SDC_SELFTEST)/$(1) $(HANDOFF_SDC_SELFTEST)/$(1)/$(DESIGN)_func.sdc > $(HANDOFF_SDC_SELFTEST)/$(1).log 2>&1
+
+handoff-sdc-selftest: $(HANDOFF_SDC_DIR)/$(DESIGN)_func.sdc
+	@rm -rf $(HANDOFF_SDC_SELFTEST)
+	@mkdir -p $(addprefix $(HANDOFF_SDC_SELFTEST)/,release_2.0 dropped_delay renamed_reference missing_spef no_timer flat_dropped_delay)
+	for file in $(DESIGN)_func.sdc $(DESIGN)_func.tcl; do \
+		git show $(HANDOFF_SDC_RELEASE):constraints/$$file > $(HANDOFF_SDC_SELFTEST)/release_2.0/$$file || exit 1; \
+	done
+	@$(call expect_miss,release_2.0,$(call handoff_sdc_case,release_2.0),\
+		$(HANDOFF_SDC_SELFTEST)/release_2.0.log,^MISS session: Error.*couldn.t read file "$(HANDOFF_SDC_HIDDEN)/sdc.tcl")
+	$(HANDOFF_SDC_SCRIPT) --drop-delays res_ready $(HANDOFF_SDC_DIR)/$(DESIGN)_func.sdc $(HANDOFF_SDC_SELFTEST)/dropped_delay/$(DESIGN)_func.sdc
+	@$(call expect_miss,dropped_delay,$(call handoff_sdc_case,dropped_delay),\
+		$(HANDOFF_SDC_SELFTEST)/dropped_delay.log,^MISS check_setup: res_ready)
+	$(HANDOFF_SDC_SCRIPT) --rename-reference core_clk u_missing/CLK $(HANDOFF_SDC_DIR)/$(DESIGN)_func.sdc \
+		$(HANDOFF_SDC_SELFTEST)/renamed_reference/$(DESIGN)_func.sdc
+	@$(call expect_miss,renamed_reference,$(call handoff_sdc_case,renamed_reference),\
+		$(HANDOFF_SDC_SELFTEST)/renamed_reference.log,^MISS session: Warning.*u_missing/CLK.* not found)
+	cp $(HANDOFF_SDC_DIR)/$(DESIGN)_func.sdc $(HANDOFF_SDC_SELFTEST)/missing_spef/
+	@$(call expect_miss,missing_spef,$(HANDOFF_SDC_CHECK) --netlist $(LAYOUT_DIR)/$(DESIGN).v --spef $(HANDOFF_SDC_SELFTEST)/missing_spef/$(DESIGN).spef \
+		--work $(HANDOFF_SDC_SELFTEST)/missing_spef $(HANDOFF_SDC_SELFTEST)/missing_spef/$(DESIGN)_func.sdc > $(HANDOFF_SDC_SELFTEST)/missing_spef.log 2>&1,\
+		$(HANDOFF_SDC_SELFTEST)/missing_spef.log,^MISS missing or empty file .*$(DESIGN).spef)
+	cp $(HANDOFF_SDC_DIR)/$(DESIGN)_func.sdc $(HANDOFF_SDC_SELFTEST)/no_timer/
+	@$(call expect_miss,no_timer,$(HANDOFF_SDC_SCRIPT) --hidden $(HANDOFF_SDC_HIDDEN) --timer no_such_timer \
+		--netlist $(LAYOUT_DIR)/$(DESIGN).v --spef $(LAYOUT_DIR)/$(DESIGN).spef --work $(HANDOFF_SDC_SELFTEST)/no_timer \
+		$(HANDOFF_SDC_SELFTEST)/no_timer/$(DESIGN)_func.sdc > $(HANDOFF_SDC_SELFTEST)/no_timer.log 2>&1,\
+		$(HANDOFF_SDC_SELFTEST)/no_timer.log,^MISS the session ended with exit status)
+	cp $(HANDOFF_SDC_SELFTEST)/dropped_delay/$(DESIGN)_func.sdc $(HANDOFF_SDC_DIR)/work/$(DESIGN)_func.source.sdc $(HANDOFF_SDC_SELFTEST)/flat_dropped_delay/
+	@$(call expect_miss,flat_dropped_delay,$(call handoff_sdc_run,reread,,$(HANDOFF_SDC_SELFTEST)/flat_dropped_delay/$(DESIGN)_func.sdc,\
+		$(HANDOFF_SDC_SELFTEST)/flat_dropped_delay,$(HANDOFF_SDC_SELFTEST)/flat_dropped_delay.log),\
+		$(HANDOFF_SDC_SELFTEST)/flat_dropped_delay.log,^MISS lost: set_input_delay .*res_ready)

@@ -42,9 +42,80 @@ proc read_block {corner source_dir} {
     }
     read_db [require_file $source_dir/$design.odb]
     read_spef [require_file $source_dir/$design.spef]
+    check_parasitics
+}
 
-    # Stop on loaded nets that the parasitics leave out; unused adder and inverter
-    # outputs drive nets without loads, which extraction skips
+# Copy of a Liberty file with the corner added to its library name, because the timer
+# keeps only the first library of a name and the memories have one view for every corner
+proc renamed_library {lib corner copies} {
+    set name [file rootname [file tail $lib]]
+    set file [open [require_file $lib]]
+    set text [read $file]
+    close $file
+    if {![regsub "library\\s*\\(\\s*$name\\s*\\)" $text "library(${name}_$corner)" text]} {
+        error "$lib does not name its library $name"
+    }
+    file mkdir $copies
+    set copy $copies/${name}_$corner.lib
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    return $copy
+}
+
+# Copy of a cell library without the when condition on the conditional clock arc of the
+# clock gates. Once case analysis decides that condition, as scan_en at 1 does in shift mode,
+# OpenSTA turns off the gate's unconditional arc, the only one with a rising edge, and every
+# register behind the gate loses its clock. The sign-off times with the condition removed too.
+proc clock_gate_library {lib copies} {
+    if {[file extension $lib] ne ".lib"} {
+        return $lib
+    }
+    set file [open [require_file $lib]]
+    set text [read $file]
+    close $file
+    set pattern {(timing_type : combinational_fall;)\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    set arcs [regsub -all $pattern $text {\1} text]
+    if {!$arcs} {
+        return $lib
+    }
+    file mkdir $copies
+    set copy $copies/[file tail $lib]
+    set file [open $copy w]
+    puts -nonewline $file $text
+    close $file
+    puts "libraries: opened $arcs clock gate arcs in $copy"
+    return $copy
+}
+
+# Read the routed netlist and its parasitics at several corners in one session, with the
+# memories' view renamed at every corner after the first and the clock gates' arcs opened
+proc read_netlist_corners {corners netlist spef copies} {
+    global lib_files macro_lib_files design
+    define_corners {*}$corners
+    foreach corner $corners {
+        if {$corner ni {SS TT FF}} {
+            error "corner $corner is not SS, TT or FF"
+        }
+        foreach lib [string map [list _SS_ _${corner}_] $lib_files] {
+            read_liberty -corner $corner [clock_gate_library $lib $copies]
+        }
+        foreach lib $macro_lib_files {
+            if {$corner ne [lindex $corners 0]} {
+                set lib [renamed_library $lib $corner $copies]
+            }
+            read_liberty -corner $corner [require_file $lib]
+        }
+    }
+    read_verilog [require_file $netlist]
+    link_design $design
+    read_spef [require_file $spef]
+    check_parasitics
+}
+
+# Stop on loaded nets that the parasitics leave out; unused adder and inverter
+# outputs drive nets without loads, which extraction skips
+proc check_parasitics {} {
     with_output_to_variable text { report_parasitic_annotation -report_unannotated }
     if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
         error "can't read the parasitic annotation report"

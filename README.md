@@ -65,7 +65,7 @@ The four-state reset check (`make xcheck`, which must fail with the core reset l
 
 The test command is `make ci`. It runs the reference model's self-test, the lane-count check, the sequential equivalence check against release 1.2 with its self-test, the sign-off command on the lock, design and testbench of both levels with coverage and mutants, the flow through placement at 800 ps, the equivalence check of the placed netlist, the floorplan check with its self-test and the early sign-off run of `bilby_m2l_1250`, and closes with a count of passed and failed steps. It takes about 7 minutes on 8 cores.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about 6 minutes on 8 cores), runs the whole sign-off of `bilby_m2l` and of `bilby_m2l_1250` on that layout (about 15 minutes each), and then `make signoff-own`, the project's own checks of what the sign-off command leaves out. They run once where a figure does not depend on the clock (scan shift, clock latency, gated flops, SLVT share, utilization, the cell census, the pins against release 1.2, the four-state reset check, the views against extracted timing, sequential equivalence) and at both clocks where it does (workload, idle and FWD_OFF power, and the abutted pair). `make ir-drop-1250` holds the drop of level `bilby_m2l_1250` to 1.8%, because the sign-off command refuses a tighter limit than the locked file's 3% (`tb/pending` lists this). `make handoff` collects GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, the SDC of both clocks and both modes, and the scan description in `build/handoff/`, with the commit in `COMMIT.txt`, and fails if any view is missing or empty.
+`make signoff` rebuilds every stage from a clean checkout to GDS (about 6 minutes on 8 cores), runs the whole sign-off of `bilby_m2l` and of `bilby_m2l_1250` on that layout (about 15 minutes each), and then `make signoff-own`, the project's own checks of what the sign-off command leaves out. They run once where a figure does not depend on the clock (scan shift, clock latency, gated flops, SLVT share, utilization, the cell census, the pins against release 1.2, the four-state reset check, the views against extracted timing, sequential equivalence, the delivered SDC of each grade and mode in a session without the sign-off installation) and at both clocks where it does (workload, idle and FWD_OFF power, and the abutted pair). `make ir-drop-1250` holds the drop of level `bilby_m2l_1250` to 1.8%, because the sign-off command refuses a tighter limit than the locked file's 3% (`tb/pending` lists this). `make handoff` collects GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, the SDC of both clocks and both modes, and the scan description in `build/handoff/`, with the commit in `COMMIT.txt`, and fails if any view is missing or empty. The SDCs are written flat from the routed netlist (`make handoff-sdc`), so they load without the sign-off installation, and `make handoff-sdc-check` times each of them in OpenSTA with that installation hidden (integration notes, Deliverables).
 
 Every stage reads the 800 ps constraints. After routing, the ECO stage (`flow/eco.tcl`) times the routed block on wires extracted as the sign-off extracts them (`flow/extract.tcl`), repairs only the ends and nets that miss a margin or a limit, and lists them and every change in `build/eco/reports/eco.rpt`. Each layout stage keeps a database under `build/` and reruns only when the content of its inputs changes. `make timing-ends` sorts the failing setup ends of a routed layout into path classes.
 
@@ -95,7 +95,8 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - `scan_mode` must not change while a reset is asserted, since the reset bypass can then pulse the asynchronous clears of `chg_ready` and `ctl_ack`.
 - Chain-to-chain shift timing between abutted engines is only estimated from the shift views; no check of this project times it.
 - M9 signal routing over the abstract's openings between the supply straps is not checked.
-- The delivered SDC sources the sign-off command's helper `/opt/signoff/sdc.tcl` for its port delays, which a tool without that file cannot read (integration notes, Deliverables).
+- The delivered SDC counts each port delay from one register clock pin per clock, picked at SS, TT and FF together, where the sign-off picks one at each corner. Its hold slack at FF in OpenSTA is 3.7 ps against the sign-off's 6.0 ps, on a path from `chg_desc[18]` (integration notes, Deliverables).
+- OpenSTA with the kit's sequential libraries unchanged leaves 18,724 ends unconstrained in shift mode, because it turns off the clock gates' rising clock arc under the case analysis of `scan_en`. The sign-off and `make handoff-sdc-check` remove the arc's `when` condition in copies of the libraries, and an integration team that times shift mode in OpenSTA must do the same (integration notes, Deliverables).
 - One clock gate of the scale unit stays RVT, so the abstract blocks RVTN and RVTP as well, layers that release 1.2's abstract did not name.
 
 ## Layout of the repository
@@ -106,7 +107,7 @@ The project needs the installed sign-off command `signoff`, which judges every c
 | `tb/` | self-checking testbench, memory models and the clock-gate cell model for simulation |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/` | generated test cases, and sequential cell models for the scan shift simulation |
-| `constraints/` | one SDC for each mode and clock grade with their common body, those of the views and the abutted pair, and the pin plan of release 1.2 that the abstract must keep |
+| `constraints/` | one SDC for each mode and clock grade with their common body, those of the views and the abutted pair, and the pin plan of release 1.2 that the abstract must keep; the hand-off carries flat copies written from them |
 | `flow/` | one layout script per stage, with the settings of every stage in `flow/settings.tcl` |
 | `tools/` | command lines of the tools, the synthesis script and the tool notes |
 | `scripts/` | the project's own checks and measurements |
