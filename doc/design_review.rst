@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases (S1 to S3). The change after RTL freeze, which brings every rank to 8 cycles per unit of rank, was reviewed the same way before its RTL was written (C1 to C5), and so was the forward-off control of release 1.2 (E1 to E3). The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases (S1 to S3). The change after RTL freeze, which brings every rank to 8 cycles per unit of rank, was reviewed the same way before its RTL was written (C1 to C5), and so were the forward-off control of release 1.2 (E1 to E3), the 1.25 GHz grade of release 2.0 (S1 to S5) and the schedule of release 3.0 (T1 to T5). The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -65,8 +65,8 @@ The block plan was reviewed against the requirements before any design work, by 
    * - R11
      - A pair took ``64 ceil(r / 16) + 16 ceil(r / 4)`` cycles, so ranks other than 16 and 32 missed 8 cycles a unit of rank (rank 20: 208 against 160, rank 24: 224 against 192), and below rank 16 the interval was bound at 200 cycles.
      - high
-     - First listed as a known limitation, which eased a requirement that is a rate at every rank. Fixed by the change after RTL freeze: sliced V passes take 16 cycles a block of four ranks, so a pair takes ``32 ceil(r / 4)`` cycles from rank 9 up.
-     - bench ``ranks``: every rank 1 to 32 against the specification's table, bit-exact, with FIGURE rank12, rank16, rank20, rank24 and rank28_pair_cycles
+     - First listed as a known limitation, which eased a requirement that is a rate at every rank. Fixed by the change after RTL freeze: sliced V passes take 16 cycles a block of four ranks, so a pair takes ``32 ceil(r / 4)`` cycles from rank 9 up. Release 3.0 takes every rank from 10 to 32 to exactly ``8 r`` (rows T1 to T5).
+     - bench ``ranks``: every rank 1 to 32 against the specification's table, bit-exact, with FIGURE rankN_pair_cycles at every rank
    * - R12
      - Every macro input needs 55 ps of hold at every corner, and macro clocks hung on the tree after it was built would need about 2,200 delay cells.
      - medium
@@ -170,11 +170,51 @@ The plan of release 2.0, the 1.25 GHz speed grade on one layout signed off at bo
    * - S4
      - The integration notes gave the block 1.94% of the 3% drop and the array 1.06%. At 1.25 GHz every current rises about 1.13 times, so the array's share reads about 1.2%, and a block at 2.2% brings the total over 3%.
      - medium
-     - The block holds its static drop to 1.8% per rail at 1.25 GHz with 3.34 mW a memory. The sign-off command refuses a tighter ``ir_drop_pct`` than the locked file's, so the own check ``ir-drop-1250`` holds the sign-off figure of ``bilby_m2l_1250`` to 1.8% (listed in ``tb/pending``). The integration notes give both shares at both clocks.
-     - sign-off ``ir`` of ``bilby_m2l_1250`` and own check ``ir-drop-1250`` (run r18: 2.15% before the memories' straps, 1.71% after)
+     - The block holds its static drop to 1.8% per rail at 1.25 GHz with 3.34 mW a memory. In release 2.0 the sign-off command refused a tighter ``ir_drop_pct`` than the locked file's, so an own check held the figure to 1.8%. From release 3.0 the locked limits of ``bilby_m2l_1250`` state 1.8%, and the sign-off's ir check holds it. The integration notes give both shares at both clocks.
+     - sign-off ``ir`` of ``bilby_m2l_1250`` at 1.8% (run r18: 2.15% before the memories' straps, 1.71% after)
    * - S5
      - At 800 ps many ends close near zero in groups of 16 lanes, and routing repaired setup on an extraction that gives vias no resistance, so a few ends under zero on the sign-off extraction would take the ECO stage past its 50 cells.
      - low
      - Routing repairs setup to 10 ps past zero, as it pads hold, and the ECO stage aims at zero.
      - ``make cell-census`` (ECO changes at most 50) and the ECO report's setup ends (none under zero in runs r17 and r18)
 
+
+Release 3.0
+-----------
+
+The plan of release 3.0, one pair every 8 cycles per unit of rank at every rank from 10 to 32, was reviewed by reading and arithmetic before its RTL was written. Its findings are numbered T1 to T5.
+
+.. list-table:: Findings of release 3.0
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - T1
+     - At rank 10 the next pair's weighting starts one cycle after the current pair, and the one multiplier must also scale the current pair's 10 values before the U stage reads them: 74 products in cycles 1 to 79, so the last weighted charge is in place about cycle 84, after the next pair should start in cycle 80. Singular values held in registers reach rank 11 but not rank 10.
+     - medium
+     - The weighting runs up to two pairs ahead: a holding buffer of 64 x 16 bits between the staging and operand buffers, and a second descriptor slot in the sequencer, so that a pair's weighting starts as soon as the weight reads of the pair before it are issued.
+     - ranks run: ranks 10 and 11 at exactly 80 and 88 cycles between pairs of one offset, bit-exact against the model (messages marked T1)
+   * - T2
+     - The first plan gave each lane its own four ``wq`` values and dropped the group buses. The values of the next pair could then be written only during the U stage of the pair before, 40 cycles at rank 10, while the one bus left, which also carries ``s[0]`` to ``s[9]``, needs 74.
+     - medium
+     - The group buses stay. Only the eighth and sixteenth passes give members 1 to 3 of a group operands of their own, read from the operand buffer in the same cycle and carried on wider group buses to an operand register in each lane.
+     - review run: ranks 10 to 32 in one queue in mixed order, with rank changes between offsets, bit-exact, every interval within an offset and into the next one at exactly 8r; the synthesis figures of run r21 in the plan
+   * - T3
+     - The output formatter keeps the target IDs of two pairs by parity. If results wait in the engine beyond the next pair, a ``res_ready`` pattern at rank 10 lets pair p+2 take pair p's entry while 24 beats of p are still in the FIFO, and they leave with p+2's target ID.
+     - high
+     - The plan states that a pair enters the MAC array only after every result beat of the pair two before it has left the engine. The U passes still drain each pass as in release 2.0, and the FIFO credit of the last U pass of pair p+1 keeps the rule under any ``res_ready`` pattern.
+     - review run: ten pairs at rank 10 and five at rank 11 with distinct target IDs, ``res_ready`` held low at 11 points across U(p+1), target ID and data checked on every beat (marked T3)
+   * - T4
+     - Four U accumulators with the drain in place need 2,560 flops, a second path out of the lanes 640 and a third ``wq`` buffer 1,024: about 1,540 um2 against the 1,036 um2 that the 8,300 um2 budget leaves above release 2.0.
+     - high
+     - The U passes are packed back to back with pass boundaries inside a word, so U adds no accumulator. The look-ahead adds the 1,024 flops of the holding buffer. Synthesis of the RTL gave its cells and area before the bench was finished, and the plan records them.
+     - run r21 (synthesis: 41,276 cells and 705 um2 above release 2.0) and ``make cell-census`` on the routed layout against 50,000 cells and 8,300 um2
+   * - T5
+     - Rotating accumulators need a selection in the one-cycle accumulate loop, an AO22 level in a loop that closed with about +31 ps at 800 ps in release 2.0.
+     - low
+     - No selection enters the loop: every pass, V or U, restarts the lane's one accumulator, and the lane module is unchanged from release 2.0.
+     - run r21: accumulation loop class at placement +18.4 ps at 800 ps against +28.0 ps for release 2.0's placement timed the same way; sign-off slack on the routed layout
