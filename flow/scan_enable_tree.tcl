@@ -77,9 +77,9 @@ while {[llength $pending]} {
         }
         set inst [$term getInst]
         set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|HB|INV)} $master]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
             if {$inverted} {
-                error "scan enable tree: [$inst getName]/[[$term getMTerm] getName] takes scan_en inverted"
+                error "scan enable tree: [$inst getName]/[[$term getMTerm] getName] ($master) takes scan_en inverted"
             }
             lassign [$term getAvgXY] found x y
             lappend scan_enable_loads [list $term $x $y]
@@ -89,7 +89,7 @@ while {[llength $pending]} {
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
             lappend old_nets $output
-            lappend pending $output [expr {$inverted ^ [string match INV* $master]}]
+            lappend pending $output [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]
         }
     }
 }

@@ -42,6 +42,9 @@ module m2l_mac_array (
   localparam int BEATS = 8;
   localparam int COUNT_BITS = 4;
 
+  localparam logic [2:0] SHAPE_EIGHTH = 3'd3;
+  localparam logic [2:0] SHAPE_SIXTEENTH = 3'd4;
+
   logic                     select_clk;
   logic [3:0][2*PH-1:0]     select_q;
   logic [2*PH-1:0]          select_next;
@@ -75,6 +78,7 @@ module m2l_mac_array (
   logic                     d_last_pass;
   logic                     d_parity;
 
+  logic                     f_member;
   logic [COUNT_BITS-1:0]    u_count;
   logic                     u_last_pass;
   logic                     drain_shift;
@@ -148,6 +152,8 @@ module m2l_mac_array (
     end
   end
 
+  assign f_member = !f_stage_u && (f_shape == SHAPE_EIGHTH || f_shape == SHAPE_SIXTEENTH);
+
   // Operand registers of each group, one for each lane
   // The eighth and sixteenth shapes take a second tap set from lanes 3 and
   // 2 of each group.
@@ -162,8 +168,13 @@ module m2l_mac_array (
 
     logic [LB-1:0][15:0] values;
 
+    // Members 1 to 3 take their own operand only in the eighth and sixteenth shapes,
+    // and the group's otherwise, whose bus alone toggles then.
     always_ff @(posedge operand_clk[group]) begin
-      values <= operand[LB * group +: LB];
+      values[0] <= operand[LB * group];
+      for (int member = 1; member < LB; member++) begin
+        values[member] <= f_member ? operand[LB * group + member] : operand[LB * group];
+      end
     end
 
     assign operand_q[LB * group +: LB] = values;

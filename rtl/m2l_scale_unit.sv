@@ -135,6 +135,8 @@ module m2l_scale_unit (
   logic [2:0]           take_shape;
   logic                 shape_clk;
   logic [2:0]           drain_shape;
+  logic                 load_small;
+  logic                 drain_small;
   logic [3:0][39:0]     taps_a;
   logic [3:0][39:0]     taps_b;
   logic [39:0]          tap_sum_a;
@@ -192,9 +194,7 @@ module m2l_scale_unit (
 
   logic [63:0]          stage_clk;
   logic [63:0][15:0]    wq_stage;
-  logic                 hold_clk;
   logic [63:0][15:0]    wq_hold;
-  logic                 copy_clk;
   logic [63:0][15:0]    wq_buffer;
   logic [31:0]          s_clk;
   logic [31:0][15:0]    s_buffer;
@@ -206,6 +206,11 @@ module m2l_scale_unit (
   logic                 bypass;
   logic [15:0]          s_value;
   logic                 operand_clk;
+  logic                 member_clk;
+  logic [3:0][15:0]     group_operand;
+  logic [3:0][2:0][15:0] member_operand;
+  logic                 member_read;
+  logic [2:0]           member_index;
   logic [3:0][15:0]     group_value;
   logic [3:0][15:0]     member1_value;
   logic [3:0][15:0]     member2_value;
@@ -357,8 +362,18 @@ module m2l_scale_unit (
   assign items_available = v_drain_load ? new_items : items_left;
   assign take = items_available != '0 && !split;
   assign take_shape = v_drain_load ? v_drain_shape : drain_shape;
-  assign taps_a = v_drain_load ? acc_taps : drain_taps;
-  assign taps_b = v_drain_load ? acc_taps_b : drain_taps_b;
+  // Feed the adders only in the cycles that take from the drain, so that the accumulators'
+  // changes do not ripple through them in every other cycle. Only the eighth and
+  // sixteenth shapes use the B taps.
+  assign load_small = v_drain_shape == SHAPE_EIGHTH || v_drain_shape == SHAPE_SIXTEENTH;
+  assign drain_small = drain_shape == SHAPE_EIGHTH || drain_shape == SHAPE_SIXTEENTH;
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      taps_a[group] = (acc_taps[group] & {40{v_drain_load}}) | (drain_taps[group] & {40{drain_take}});
+      taps_b[group] = (acc_taps_b[group] & {40{v_drain_load && load_small}}) | (drain_taps_b[group] & {40{drain_take && drain_small}});
+    end
+  end
   assign drain_take = take && !v_drain_load;
 
   // Add the partial sums of each tap set
@@ -596,32 +611,49 @@ module m2l_scale_unit (
     end
   end
 
-  m2l_clock_gate u_hold_gate (
-    .clk     (clk),
-    .en      (stage_copy),
-    .rst_n   (rst_n),
-    .test_en (test_en),
-    .gclk    (hold_clk)
-  );
+  // Gate the holding and operand buffers by four entries, close to the staging buffer's
+  // gates by entry, so that the copies of an entry see nearly the same clock arrival and
+  // the direct copies need little hold padding.
+  for (genvar quad = 0; quad < 16; quad++) begin : hold_entries
+    logic gated_clk;
+    logic [3:0][15:0] value;
 
-  always_ff @(posedge hold_clk) begin
-    wq_hold <= wq_stage;
+    m2l_clock_gate u_gate (
+      .clk     (clk),
+      .en      (stage_copy),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= wq_stage[4 * quad +: 4];
+    end
+
+    assign wq_hold[4 * quad +: 4] = value;
   end
 
   assign wq_ready = hold_valid;
   assign weigh_busy = weigh_active;
 
   // Copy the holding buffer into the operand buffer as the pair starts
-  m2l_clock_gate u_copy_gate (
-    .clk     (clk),
-    .en      (scale_restart),
-    .rst_n   (rst_n),
-    .test_en (test_en),
-    .gclk    (copy_clk)
-  );
+  for (genvar quad = 0; quad < 16; quad++) begin : buffer_entries
+    logic gated_clk;
+    logic [3:0][15:0] value;
 
-  always_ff @(posedge copy_clk) begin
-    wq_buffer <= wq_hold;
+    m2l_clock_gate u_gate (
+      .clk     (clk),
+      .en      (scale_restart),
+      .rst_n   (rst_n),
+      .test_en (test_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= wq_hold[4 * quad +: 4];
+    end
+
+    assign wq_buffer[4 * quad +: 4] = value;
   end
 
   for (genvar entry = 0; entry < 32; entry++) begin : s_entries
@@ -651,6 +683,12 @@ module m2l_scale_unit (
   assign bypass = p3_valid && p3_scale && p3_index[4:0] == op_index[4:0];
   assign s_value = bypass ? result : s_buffer[op_index[4:0]];
 
+  // Read the members' own nodes only in the eighth and sixteenth shapes
+  // Their index stays at 0 and their registers keep their value otherwise, so that
+  // neither their multiplexers nor their buses toggle in the other passes.
+  assign member_read = !op_stage_u && (op_shape == SHAPE_EIGHTH || op_shape == SHAPE_SIXTEENTH);
+  assign member_index = member_read ? op_index[2:0] : 3'd0;
+
   always_comb begin
     for (int group = 0; group < 4; group++) begin
       case (op_shape)
@@ -658,11 +696,9 @@ module m2l_scale_unit (
         SHAPE_HALF: group_value[group] = wq_buffer[{group[1], op_index[4:0]}];
         default:    group_value[group] = wq_buffer[{group[1:0], op_index[3:0]}];
       endcase
-      member1_value[group] = op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 2'b01, op_index[1:0]}] : group_value[group];
-      member2_value[group] = op_shape == SHAPE_EIGHTH || op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 1'b1, op_index[2:0]}]
-                             : group_value[group];
-      member3_value[group] = op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 2'b11, op_index[1:0]}]
-                             : op_shape == SHAPE_EIGHTH ? wq_buffer[{group[1:0], 1'b1, op_index[2:0]}] : group_value[group];
+      member1_value[group] = op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 2'b01, member_index[1:0]}] : group_value[group];
+      member2_value[group] = wq_buffer[{group[1:0], 1'b1, member_index}];
+      member3_value[group] = op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 2'b11, member_index[1:0]}] : member2_value[group];
     end
   end
 
@@ -674,20 +710,32 @@ module m2l_scale_unit (
     .gclk    (operand_clk)
   );
 
+  m2l_clock_gate u_member_gate (
+    .clk     (clk),
+    .en      (op_read && member_read),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .gclk    (member_clk)
+  );
+
   always_ff @(posedge operand_clk) begin
     for (int group = 0; group < 4; group++) begin
-      if (op_stage_u) begin
-        operand[4 * group] <= s_value;
-        operand[4 * group + 1] <= s_value;
-        operand[4 * group + 2] <= s_value;
-        operand[4 * group + 3] <= s_value;
-      end
-      else begin
-        operand[4 * group] <= group_value[group];
-        operand[4 * group + 1] <= member1_value[group];
-        operand[4 * group + 2] <= member2_value[group];
-        operand[4 * group + 3] <= member3_value[group];
-      end
+      group_operand[group] <= op_stage_u ? s_value : group_value[group];
+    end
+  end
+
+  always_ff @(posedge member_clk) begin
+    for (int group = 0; group < 4; group++) begin
+      member_operand[group] <= {member3_value[group], member2_value[group], member1_value[group]};
+    end
+  end
+
+  always_comb begin
+    for (int group = 0; group < 4; group++) begin
+      operand[4 * group] = group_operand[group];
+      operand[4 * group + 1] = member_operand[group][0];
+      operand[4 * group + 2] = member_operand[group][1];
+      operand[4 * group + 3] = member_operand[group][2];
     end
   end
 
