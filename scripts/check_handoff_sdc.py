@@ -150,7 +150,8 @@ def drop_delays(source, target, port):
 def rename_reference(source, target, clock, pin):
     """Copy of an SDC with the reference pin of one clock's port delays renamed."""
     text = Path(source).read_text()
-    pattern = re.compile(rf"(-clock {re.escape(clock)} -reference_pin \[get_pins \{{)[^}}]*(\}}\])")
+    # The writer may break the line, with a backslash, between get_pins and the pin
+    pattern = re.compile(rf"(-clock {re.escape(clock)} -reference_pin \[get_pins(?:\s|\\\n)*\{{)[^}}]*(\}}\])")
     text, count = pattern.subn(lambda found: found.group(1) + pin + found.group(2), text)
     if not count:
         sys.exit(f"check_handoff_sdc: no port delay of {source} counts from {clock} with a reference pin")
