@@ -56,7 +56,7 @@ A pair of rank ``r`` needs ``64 r`` products in its V stage and ``64 r`` in its 
 V passes
 ~~~~~~~~
 
-In the V stage each lane owns one rank ``k`` and adds ``Vt[k][j] * wq[j]`` over a slice of the nodes ``j``, one node a cycle. A pass of ``R`` ranks takes ``4 R`` cycles, and each of its ranks is split over ``16 / R`` lanes. In the full, half and quarter shapes the four members of a group take four ranks of one node, so the scale unit drives one 16-bit operand to each group. In the eighth and sixteenth shapes, which take the ranks that are left over after the blocks of four, the members of a group work on different nodes in the same cycle, so members 1 to 3 get operands of their own.
+In the V stage each lane owns one rank ``k`` and adds ``Vt[k][j] * wq[j]`` over a slice of the nodes ``j``, one node a cycle. A pass of ``R`` ranks takes ``4 R`` cycles, and each of its ranks is split over ``16 / R`` lanes. In the full, half and quarter shapes the four members of a group take four ranks of one node, so the scale unit drives one 16-bit operand to each group. In the eighth and sixteenth shapes, which take the ranks that are left over after the blocks of four, the members of a group work on different nodes in the same cycle, so members 1 to 3 get operands of their own, which they load only in those two shapes.
 
 .. list-table:: V pass shapes (pass whose first rank is k0, cycle t of the pass)
    :header-rows: 1
@@ -561,7 +561,7 @@ core_clk enters at the middle of the south edge and rises to a root buffer in th
 Floorplan
 ---------
 
-The die is fixed at the outline of the RTL freeze, 264.222 x 131.760 um, with a core of 262.062 x 129.600 um inside a margin of 1.08 um. That outline was sized for 53% utilization, counting standard cells and macros over the core, with the first build's 4,840 um2 of cells and 13,161 um2 of macros. The sliced V passes add about 900 um2 of cells, and synthesis for 800 ps adds faster adders and more SLVT cells, which puts the floorplan at 59.5% and the routed layout at 60.1%. The outline stays fixed, so the utilization follows the cell area and is bounded by the placer's density, not by a target. From west to east:
+The die is fixed at the outline of the RTL freeze, 264.222 x 131.760 um, with a core of 262.062 x 129.600 um inside a margin of 1.08 um. That outline was sized for 53% utilization, counting standard cells and macros over the core, with the first build's 4,840 um2 of cells and 13,161 um2 of macros. The sliced V passes add about 900 um2 of cells, and synthesis for 800 ps adds faster adders and more SLVT cells, which put release 2.0's routed layout at 60.1%. The schedule of release 3.0 adds about 1,000 um2 more, and its routed layout stands at 63.1% (run r23). The outline stays fixed, so the utilization follows the cell area and is bounded by the placer's density, not by a target. From west to east:
 
 .. list-table:: Floorplan, west to east
    :header-rows: 1
@@ -695,4 +695,4 @@ The RTL was synthesized against the 800 ps constraints before the bench of the r
      - 5,796.8
      - 6,502.0
 
-At placement for 800 ps the accumulation loop, whose lane logic is unchanged, kept positive slack: its worst end was +18.4 ps, against +28.0 ps for release 2.0's placement timed the same way (run r21). The 705 um2 that synthesis adds brings the routed standard-cell area to about 8,200 um2, inside the 8,300 um2 of the budget, and the routed cells to about 47,000.
+At placement for 800 ps the accumulation loop, whose lane logic is unchanged, kept positive slack: its worst end was +18.4 ps, against +28.0 ps for release 2.0's placement timed the same way (run r21). The first whole sign-off (run r22) then missed three budgets: 27.69 mW of workload power at 889 ps, 50,567 routed cells and 2,271 hold cells, most of them on the direct copies into the holding and operand buffers, each of which had one clock gate for 1,024 flops. Members 1 to 3 of each group now load their own operands only in the eighth and sixteenth passes, the A and B taps reach their adders only in the cycles that take from the drain, and both buffers are gated by four entries. With that the released layout has 49,234 routed cells, 8,260.9 um2 of standard cells, 960 hold cells, and 26.11 mW and 29.00 mW of workload power at 889 ps and 800 ps (run r23); its synthesis has 42,172 cells.

@@ -216,3 +216,33 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r19
      - ``r20_release.rst``
+   * - r21
+     - f4b917d
+     - synthesis and placement of release 3.0 at 800 ps, path classes within 50 ps
+     - +7.4 (800, placement)
+     - 0
+     - +11.2 (ideal clocks)
+     - \-
+     - \-
+     - 47,018 placed, 7,889.4 um2, 62.0%
+     - ``r21_release_3_0_placement.rst``
+   * - r22
+     - 11d5312
+     - both levels PASS and recorded; own checks 16 of 18 (power, census, a self-test)
+     - +25.9 (800), +89.9 (889)
+     - 0
+     - +6.1 (FF)
+     - 217 tracks over the derated capacity, no edge short
+     - 0
+     - 50,567, 2,271 hold cells, 8,263.7 um2, 63.1%
+     - ``r22_release_3_0_signoff.rst``
+   * - r23
+     - 53e01c1 (layout of dad24a2)
+     - both levels PASS and recorded; power, census, views, pair and hand-off SDC checks pass
+     - +27.1 (800), +90.3 (889)
+     - 0
+     - +6.1 (FF)
+     - 51 tracks over the derated capacity, no edge short
+     - 0
+     - 49,234, 960 hold cells, 8,260.9 um2, 63.1%
+     - ``r23_release_3_0_fixes.rst``

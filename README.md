@@ -1,20 +1,16 @@
 # BILBY-M2L
 
-BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics, hardened as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and signed off on the same layout at 1.125 GHz (889 ps) too. One engine turns a source cell's 64 Chebyshev-node charges into a target cell's 64 local-expansion contributions through a factorization of rank up to 32, with 16 MAC lanes, eight factor banks in two buffers, a charge queue and a register port. The accelerator places it 64 times, in rows of eight that share one factor stream from west to east.
+BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics, hardened as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and signed off on the same layout at 1.125 GHz (889 ps) too. One engine turns a source cell's 64 Chebyshev-node charges into a target cell's 64 local-expansion contributions through a factorization of rank up to 32, with 16 MAC lanes, eight factor banks in two buffers, a charge queue and a register port. From release 3.0 it takes one pair every 8 cycles per unit of rank at every rank from 10 to 32. The accelerator places it 64 times, in rows of eight that share one factor stream from west to east.
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run r19: the factor banks of buffer 0 along the north edge and of buffer 1 along the south edge, the lanes in the middle band, the charge and scale memories in the centre column, the factor stream pins on the west and east edges.
+The picture is the routed design of run r23: the factor banks of buffer 0 along the north edge and of buffer 1 along the south edge, the lanes in the middle band, the charge and scale memories in the centre column, the factor stream pins on the west and east edges.
 
-## Release 2.0
+## Release 3.0
 
-Release 2.0 is a new implementation from RTL for the 1.25 GHz speed grade. It keeps the outline (264.222 x 131.760 um), the pin places and layers and the supply straps of release 1.2, so that the engine drops into the array's floorplan unchanged. The one layout is signed off at two levels: `bilby_m2l` at 889 ps, with its locked limits, and `bilby_m2l_1250` at 800 ps, whose design file `design_1250.json` runs every bench run at `+period_ns=0.800`.
+Release 2.0 met 8 cycles per unit of rank only at the ranks that are multiples of 4 from 12, because a bank word served four ranks at a time. Release 3.0 splits the ranks left over after the blocks of four over more lanes (eighth and sixteenth V passes, with an operand register for each lane and a second set of reduction taps), packs the four U passes back to back with pass boundaries inside a bank word, and lets the weighting run up to two pairs ahead through a holding buffer, which ranks 10 and 11 need (block plan, Lanes and schedule). Every rank from 10 to 32 now takes exactly `8 r` cycles a pair, and ranks 1 to 9 take 66 to 78 cycles, against release 2.0's 76 to 96. The bank word format changed: a row must be loaded in the release 3.0 format, engines of releases 2.x and 3.0 cannot share a row, and software tells the format from the new FORMAT register at 0x006, which reads 1 (interface specification, Bank words). The ports, pins, outline, forward path and FWD_OFF are those of release 2.0, and `make seq-equiv` names the five modules that changed and checks that the other eleven equal release 2.0's (commit 305a107).
 
-The forward-off control of release 1.2 (CONTROL.FWD_OFF at 0x005) is now part of the RTL, and its register is synthesized, reset and scanned like its neighbours. The patch, the ECO configuration and the spare-mapping scripts of release 1.2 have left main, and commit b82c9c9 holds them.
-
-Timed at 800 ps, the layout of release 1.2 failed 451 ends by up to 49 ps, in the event counters, the lanes' partial products, the scale unit, the operand broadcast, the drain and the accumulation loop (run r17). Each class was logic depth and threshold in a netlist synthesized for 889 ps. Synthesized and laid out against the 800 ps constraints, the same RTL meets every class with at least +23 ps, so no RTL module changed for timing. `make seq-equiv` confirms that none of the 16 modules differs from release 1.2, and would prove any that did cycle-equivalent at its ports. The static drop at 1.25 GHz first read 2.15% at the charge memory, against 1.8%, and the memories' own M5 straps at twice the core's density brought it to 1.71% (run r18).
-
-Release 2.0 is built from commit 305a107. In run r20 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, ran `make signoff` in 70 minutes: both levels gave SIGNOFF PASS with 29 checks, the record among them, and all 16 own checks passed. `signoff run --release` then passed on both configurations, and `make handoff` delivered the views of release 2.0 from a clean tree. Every figure equals those of run r19. Commit d52978e, after it, names the 800 ps SDC in the design files' flow entry, which changes no built file.
+The first whole sign-off (run r22) passed both levels but missed three budgets of the plan: workload power 27.69 mW at 889 ps, 2,271 hold cells behind two 1,024-flop clock gates, and 50,567 routed cells. Operands loaded only where the leftover passes need them, reduction adders fed only when they take, and the holding and operand buffers gated by four entries brought them to 26.11 mW, 960 hold cells and 49,234 cells (runs r22 and r23). The delivered SDC is now written flat from the routed netlist and loads in a timer without the sign-off installation, and the 1.8% drop limit at 1.25 GHz is in the locked limits, so the sign-off checks it itself.
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -22,52 +18,89 @@ Release 2.0 is built from commit 305a107. In run r20 a clean clone of that commi
 | 1.1 | 6800d40 | layout only: scan chains on the clock tree, hold padding only at misses, a designed scan enable tree, 416 spare cells, ECO on the sign-off extraction |
 | 1.2 | 5168f3e | CONTROL.FWD_OFF, as a metal-only change on 14 spare cells of release 1.1 |
 | 2.0 | 305a107 | 1.25 GHz grade from RTL, FWD_OFF in the RTL and scanned, one layout signed off at 800 and 889 ps |
+| 3.0 | 53e01c1 | 8 cycles a pair per unit of rank at every rank from 10, new bank word format and FORMAT register, flat hand-off SDC |
 
 Each release rebuilds from its commit with `make signoff`.
 
 ## Targets and results
 
-Figures are from run r19 (commit d6c7e66), the layout built for 800 ps from a clean build folder, and the last column gives release 1.2's (runs r13 and r15). Where a figure does not depend on the clock, it stands once.
+Figures are from run r23, the layout of commit 53e01c1 built from a clean build folder, and the last column gives release 2.0's (run r19). Where a figure does not depend on the clock, it stands once.
 
-| Target | Limit | 1.25 GHz (800 ps) | 1.125 GHz (889 ps) | Release 1.2 | Source |
+| Target | Limit | 1.25 GHz (800 ps) | 1.125 GHz (889 ps) | Release 2.0 | Source |
 |---|---|---|---|---|---|
-| Sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record, --release too (r20) | SIGNOFF PASS, 29 checks with the record, --release too (r20) | SIGNOFF PASS at 889 ps | `signoff run` |
+| Sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (r23) | SIGNOFF PASS (r23) | SIGNOFF PASS at both | `signoff run` |
 | Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | | 256 | bench `workload` |
-| Cycles per pair at ranks 12, 16, 20, 24, 28 | 8 per unit of rank | 96, 128, 160, 192, 224 | | the same | bench `ranks` |
+| Cycles per pair at ranks 10 to 31 | 8 per unit of rank | exactly `8 r` at every rank | | `32 ceil(r / 4)` | bench `ranks`, locked goals |
 | Lanes | 8 to 16 | 16 | | 16 | bench `workload` |
 | Die | 264.222 x 131.760 um | 34,814 um2, pins of release 1.2 (824 pins) | | the same | sign-off goals, `make pins-check` |
-| Setup slack, func at SS | 0 ps | +31.0 ps | +82.6 ps | +40.5 ps at 889, -49.0 at 800 | sign-off `slack` |
-| Hold slack, func at FF | the flow's 5 ps margin | +6.0 ps | | +6.1 ps | sign-off `slack` |
-| Workload standard-cell power | 29.7 mW at 800 ps, 26.7 mW at 889 ps | 27.49 mW | 24.75 mW | 24.28 mW at 889 | `make idle-power` |
-| Idle standard-cell power | 15% of the workload's | 9.0% (2.48 mW) | 9.1% (2.25 mW) | 10.2% | `make idle-power` |
-| Power saved with FWD_OFF at 1 | 0.40 mW | 0.68 mW | 0.61 mW | 0.61 mW | `make idle-power` |
-| Static IR drop per rail | 1.8% at 800 ps (3.34 mW a memory), 3% at 889 ps (3 mW) | 1.71% | 1.54% | 1.94% at 889 | sign-off `ir`, `make ir-drop-1250` |
-| Standard-cell area | 7,826 um2 | 7,263.5 um2 with taps (7,171.8 without) | | 7,114.6 um2 without taps | `make cell-census`, sign-off |
-| Routed standard cells, spares included | 46,000 | 43,664 | | 42,421 | `make cell-census` |
-| Hold cells | 2,500, 400 before scan inputs | 822, 70 before scan inputs | | 709, 68 | `make cell-census` |
-| Cells changed by the ECO stage | 50 | 29 | | 44 | `make cell-census` |
-| Spare cells placed, in use | 416 in 16 full clusters, 40 in use | 416, 0 | | 416, 14 | `make cell-census` |
-| Floorplan utilization | 65% of the fixed core | 56.1% at the floorplan, 60.1% routed | | 56.0%, 60.0% | `make utilization` |
-| Insertion delay and skew of core_clk at SS | 350 ps and 80 ps | 241.0 ps and 31.9 ps | | 244.6 ps and 36.3 ps | `make clock-latency` |
-| Flops behind clock gates | 85% | 97.7% (9,623 of 9,849) | | 97.7% | `make gated-share` |
-| SLVT share of cells | 35% | 17.2% | | 7.3% | `make slvt-share` |
-| Liberty against extracted timing, func and shift | 10 ps | 2.83 ps at worst (setup) | | 1.91 ps | `make views-check` |
-| Two abutted engines from the views, setup and hold at SS and FF | no negative slack | +381.2 / +104.6 ps at SS, +546.8 / +61.1 ps at FF | +470.2 / +104.6 ps at SS, +635.8 / +61.1 ps at FF | +427.3 / +63.1 ps at worst | `make abut` |
-| Scan chains that shift | 16 of 16 | 16 of 16 (9,809 flops, CONTROL among them) | | 16 of 16 (9,808 flops) | `make scan-shift` |
-| Modules that differ from release 1.2, proved equal | every one | 0 of 16 differ | | | `make seq-equiv` |
-| Synthesized cells | about 32,000 (ceiling 64,000) | 36,605 | | 35,545 | sign-off `size` |
+| Setup slack, func at SS | 0 ps | +27.1 ps | +90.3 ps | +31.0 / +82.6 ps | sign-off `slack` |
+| Hold slack, func at FF | the flow's 5 ps margin | +6.1 ps | | +6.0 ps | sign-off `slack` |
+| Workload standard-cell power | 29.7 mW at 800 ps, 26.7 mW at 889 ps | 29.00 mW | 26.11 mW | 27.49 / 24.75 mW | `make idle-power` |
+| Idle standard-cell power | 15% of the workload's | 9.2% (2.66 mW) | 9.2% (2.41 mW) | 9.0% / 9.1% | `make idle-power` |
+| Power saved with FWD_OFF at 1 | 0.40 mW | 0.68 mW | 0.61 mW | 0.68 / 0.61 mW | `make idle-power` |
+| Static IR drop per rail | 1.8% at 800 ps (3.34 mW a memory), 3% at 889 ps (3 mW) | 1.71% | 1.54% | 1.71% / 1.54% | sign-off `ir` |
+| Standard-cell area | 8,300 um2 | 8,260.9 um2 with taps (8,169.2 without) | | 7,263.5 um2 | `make cell-census`, sign-off |
+| Routed standard cells, spares included | 50,000 | 49,234 | | 43,664 | `make cell-census` |
+| Hold cells | 2,500, 400 before scan inputs | 960, 120 before scan inputs | | 822, 70 | `make cell-census` |
+| Cells changed by the ECO stage | 50 | 33 | | 29 | `make cell-census` |
+| Spare cells placed, in use | 416 in 16 full clusters, 40 in use | 416, 0 | | 416, 0 | `make cell-census` |
+| Insertion delay and skew of core_clk at SS | 350 ps and 80 ps | 231.1 ps and 32.2 ps (sign-off) | | 241.0 and 31.9 ps | sign-off `clocks`, `make clock-latency` |
+| SLVT share of cells | 35% | 11.7% | | 17.2% | flow report, `make slvt-share` |
+| Liberty against extracted timing, func and shift | 10 ps | 1.87 ps at worst | | 2.83 ps | `make views-check` |
+| Two abutted engines from the views, setup and hold at SS and FF | no negative slack | +369.4 / +118.3 ps at SS, +561.4 / +53.7 ps at FF | +458.4 / +118.3 ps at SS, +650.4 / +53.7 ps at FF | +381.2 / +104.6, +546.8 / +61.1 | `make abut` |
+| Delivered SDC in OpenSTA without the sign-off installation | loads, no negative slack | setup +21.0 ps, hold +2.9 ps | setup +87.9 ps, hold +2.9 ps | did not load | `make handoff-sdc-check` |
+| Scan chains that shift | 16 of 16 | 11,342 scan flops in 16 chains | | 9,809 flops | `make flowcheck`, `make scan-shift` |
+| Modules that differ from release 2.0 | the five redesigned ones only | 5 redesigned, 11 equal | | | `make seq-equiv` |
+| Synthesized cells | about 32,000 (ceiling 64,000) | 42,172 | | 36,605 | sign-off `size` |
 | Coverage, lines and branches | 90% | 100% and 100% | | 100% and 100% | sign-off `coverage` |
 | Mutants caught | 85% overall, 70% in control | 29 of 30, 19 of 20 | | the same | sign-off `mutants` |
 
-The four-state reset check (`make xcheck`, which must fail with the core reset left out in `make xcheck-bad`) passes. Below rank 9 the next pair's weighting binds the interval instead of the MAC array (76 to 87 cycles at ranks 1 to 8), and a rank that is not a multiple of 4 takes as long as the next multiple of 4. The specification gives the interval and the pairs per offset that hide a load for every rank, and the bench `ranks` checks every rank against it.
+Cycles between pairs of one offset at every rank (bench `ranks`, run r23; release 2.0's from its bench at commit 305a107):
+
+| Rank | Target | Release 3.0 | Release 2.0 |
+|---|---|---|---|
+| 1 | at most 76 | 66 | 76 |
+| 2 | at most 76 | 68 | 76 |
+| 3 | at most 80 | 70 | 80 |
+| 4 | at most 80 | 72 | 80 |
+| 5 | at most 84 | 74 | 84 |
+| 6 | at most 85 | 76 | 84 |
+| 7 | at most 86 | 76 | 86 |
+| 8 | at most 87 | 78 | 86 |
+| 9 | at most 96 | 78 | 96 |
+| 10 | 80 (8r) | 80 | 96 |
+| 11 | 88 (8r) | 88 | 96 |
+| 12 | 96 (8r) | 96 | 96 |
+| 13 | 104 (8r) | 104 | 128 |
+| 14 | 112 (8r) | 112 | 128 |
+| 15 | 120 (8r) | 120 | 128 |
+| 16 | 128 (8r) | 128 | 128 |
+| 17 | 136 (8r) | 136 | 160 |
+| 18 | 144 (8r) | 144 | 160 |
+| 19 | 152 (8r) | 152 | 160 |
+| 20 | 160 (8r) | 160 | 160 |
+| 21 | 168 (8r) | 168 | 192 |
+| 22 | 176 (8r) | 176 | 192 |
+| 23 | 184 (8r) | 184 | 192 |
+| 24 | 192 (8r) | 192 | 192 |
+| 25 | 200 (8r) | 200 | 224 |
+| 26 | 208 (8r) | 208 | 224 |
+| 27 | 216 (8r) | 216 | 224 |
+| 28 | 224 (8r) | 224 | 224 |
+| 29 | 232 (8r) | 232 | 256 |
+| 30 | 240 (8r) | 240 | 256 |
+| 31 | 248 (8r) | 248 | 256 |
+| 32 | 256 (8r) | 256 | 256 |
+
+Below rank 10 the one scale multiplier cannot reach 8 cycles per unit of rank: a pair needs 64 weightings and `r` scalings on it, and even spread over all 17 multipliers `(129 r + 64) / 17` exceeds `8 r` up to rank 9 (block plan, Pair interval). There the weight reads bind at about `64 + 2 r` cycles. The specification gives the pairs per offset that hide a load at every rank, and the bench checks every rank against it. The four-state reset check (`make xcheck`, which must fail with the core reset left out in `make xcheck-bad`) passes.
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's self-test, the lane-count check, the sequential equivalence check against release 1.2 with its self-test, the sign-off command on the lock, design and testbench of both levels with coverage and mutants, the flow through placement at 800 ps, the equivalence check of the placed netlist, the floorplan check with its self-test and the early sign-off run of `bilby_m2l_1250`, and closes with a count of passed and failed steps. It takes about 7 minutes on 8 cores.
+The test command is `make ci`. It runs the reference model's self-test, the lane-count check, the sequential equivalence check against release 2.0 with its self-test, the sign-off command on the lock, design and testbench of both levels with coverage and mutants, the flow through placement at 800 ps, the equivalence check of the placed netlist, the floorplan check with its self-test and the early sign-off run of `bilby_m2l_1250`, and closes with a count of passed and failed steps. It took 5.4 minutes at 4 threads on a clean clone.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about 6 minutes on 8 cores), runs the whole sign-off of `bilby_m2l` and of `bilby_m2l_1250` on that layout (about 15 minutes each), and then `make signoff-own`, the project's own checks of what the sign-off command leaves out. They run once where a figure does not depend on the clock (scan shift, clock latency, gated flops, SLVT share, utilization, the cell census, the pins against release 1.2, the four-state reset check, the views against extracted timing, sequential equivalence, the delivered SDC of each grade and mode in a session without the sign-off installation) and at both clocks where it does (workload, idle and FWD_OFF power, and the abutted pair). `make ir-drop-1250` holds the drop of level `bilby_m2l_1250` to 1.8%, because the sign-off command refuses a tighter limit than the locked file's 3% (`tb/pending` lists this). `make handoff` collects GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, the SDC of both clocks and both modes, and the scan description in `build/handoff/`, with the commit in `COMMIT.txt`, and fails if any view is missing or empty. The SDCs are written flat from the routed netlist (`make handoff-sdc`), so they load without the sign-off installation, and `make handoff-sdc-check` times each of them in OpenSTA with that installation hidden (integration notes, Deliverables).
+`make signoff` rebuilds every stage from a clean checkout to GDS (about 6 minutes on 8 cores), runs the whole sign-off of `bilby_m2l` and of `bilby_m2l_1250` on that layout (about 15 minutes each), and then `make signoff-own`, the project's own checks of what the sign-off command leaves out. They run once where a figure does not depend on the clock (scan shift, clock latency, gated flops, SLVT share, utilization, the cell census, the pins against release 1.2, sequential equivalence with release 2.0, the four-state reset check, the views against extracted timing, the delivered SDC of each grade and mode in a session without the sign-off installation) and at both clocks where it does (workload, idle and FWD_OFF power, and the abutted pair). `make handoff` collects GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, the SDC of both clocks and both modes, and the scan description in `build/handoff/`, with the commit in `COMMIT.txt`, and fails if any view is missing or empty. The SDCs are written flat from the routed netlist (`make handoff-sdc`), so they load without the sign-off installation, and `make handoff-sdc-check` times each of them in OpenSTA with that installation hidden (integration notes, Deliverables).
 
-Every stage reads the 800 ps constraints. After routing, the ECO stage (`flow/eco.tcl`) times the routed block on wires extracted as the sign-off extracts them (`flow/extract.tcl`), repairs only the ends and nets that miss a margin or a limit, and lists them and every change in `build/eco/reports/eco.rpt`. Each layout stage keeps a database under `build/` and reruns only when the content of its inputs changes. `make timing-ends` sorts the failing setup ends of a routed layout into path classes.
+Every stage reads the 800 ps constraints. After routing, the ECO stage (`flow/eco.tcl`) times the routed block on wires extracted as the sign-off extracts them (`flow/extract.tcl`), repairs only the ends and nets that miss a margin or a limit, and lists them and every change in `build/eco/reports/eco.rpt`. Each layout stage keeps a database under `build/` and reruns only when the content of its inputs changes. `make timing-ends` sorts the setup ends of a routed layout, or of a placement with `ENDS_SPEF=` empty, into path classes.
 
 The project needs the installed sign-off command `signoff`, which judges every check of the release, and the tools named in `tools/README.rst` (synthesis, place and route, simulation and equivalence), with OpenROAD, Yosys, Verilator and KLayout. `.ci/run` installs the system packages that it uses.
 
@@ -81,22 +114,23 @@ The project needs the installed sign-off command `signoff`, which judges every c
 
 ## Known limitations
 
-- The sign-off command cannot tighten `ir_drop_pct` below the included locked limits file, so its `ir` check holds level `bilby_m2l_1250` to 3%. The own check `make ir-drop-1250` holds the same figure to 1.8%, and `tb/pending` lists the item with a reason that starts with "tool:". The margin is small (1.71% against 1.8%), and the memories' power in the drop analysis is the locked estimate of 3.34 mW each.
-- Ranks 1 to 8 take 76 to 87 cycles a pair, more than 8 cycles per unit of rank, because the one scale macro's read slots bind the next pair's weighting. No lock goal covers these ranks.
-- Only 16 lanes elaborate. The sliced V passes are built on four groups of four lanes.
+- Ranks 1 to 9 take 66 to 78 cycles a pair, more than 8 cycles per unit of rank, which the one scale multiplier cannot reach below rank 10 (block plan, Pair interval). No lock goal covers these ranks.
+- A row must be loaded in the bank word format of release 3.0, so engines of release 3.0 and of releases 2.x cannot share a row (interface specification, Bank words).
+- The cost budget is nearly spent: 8,260.9 um2 of the 8,300 um2 standard-cell budget and 49,234 of 50,000 routed cells (run r23).
+- The static drop at 1.25 GHz is 1.71% against 1.8%, and the memories' power in it is the locked estimate of 3.34 mW each.
+- Only 16 lanes elaborate. The V pass shapes are built on four groups of four lanes.
 - The memories are the platform's fakeram7 macros with a typical-only Liberty view and no layout, so their timing, power and drop are estimates, and LVS takes them as black boxes.
-- Hold at FF has 6.0 ps of margin in the block alone; a top timed flat may read a few ps less.
-- The ECO stage changes 29 cells for hold at FF, of its 50, most of them on the charge queue's entry registers, whose hold the router's extraction reads up to 6 ps better than the sign-off's. Padding hold at routing 8 ps past the margin cut the ECO to 16 cells but raised the hold cells from 759 to 2,005, so it was not adopted (run r18).
-- The sign-off RTL check settles 801 of 32,073 compare points by random cycles, not by proof.
-- The sequential equivalence check compares each changed module after a common reset of all its reset inputs, with clock crossings unchecked, and it compares the synthesis tool's reference of the release module with a netlist of the working one, whose steps the synthesis tool proves itself (`tools/README.rst`). With no module changed, it has only run on the planted cases of its self-test.
+- Hold at FF has 6.1 ps of margin in the block alone; a top timed flat may read a few ps less. The delivered SDC, which counts each port delay from one register clock pin per clock picked at SS, TT and FF together, reads 2.9 ps of hold in OpenSTA (integration notes, Deliverables).
+- OpenSTA with the kit's sequential libraries unchanged leaves the ends behind every clock gate unconstrained in shift mode, because it turns off the clock gates' rising clock arc under the case analysis of `scan_en`. The sign-off and `make handoff-sdc-check` remove the arc's `when` condition in copies of the libraries, and an integration team that times shift mode in OpenSTA must do the same (integration notes, Deliverables).
+- The sign-off RTL check settles 871 of 36,672 compare points by random cycles, not by proof.
+- The sequential equivalence check names five modules as redesigned for release 3.0 and does not compare them; the bench covers them. It compares changed modules after a common reset of all their reset inputs, with clock crossings unchecked, through the synthesis tool's reference of the release module (`tools/README.rst`).
+- Pass rule 4 (a pair enters the MAC array only after every beat of the pair two before it has left) is kept by the FIFO credit of the U passes, not by a separate check in the RTL; the review run holds `res_ready` low across U(p+1) and checks every target ID (finding T3).
 - The spare flops are plain flops on the core_clk tree and on no scan chain.
-- FWD_OFF set on an engine that is not the east-most of its row hangs the row until a row reset, with no error bit (interface specification, Forward-off control). The bench sees the cycle in which a CONTROL write is carried out only at the pins, so it accepts the switch of the forward path at any point between `ctl_req` rising and `ctl_ack` rising.
-- Two mutants survive, both in logic older than release 2.0 and judged equivalent by reasoning (runs r05 and r10).
+- FWD_OFF set on an engine that is not the east-most of its row hangs the row until a row reset, with no error bit (interface specification, Forward-off control). The bench sees the cycle in which a CONTROL write is carried out only at the pins.
+- Two mutants survive, both in logic older than release 3.0 (the sigma queue's write of its second entry, and the reset of `mac_last`), judged equivalent by reasoning in runs r05 and r10.
 - `scan_mode` must not change while a reset is asserted, since the reset bypass can then pulse the asynchronous clears of `chg_ready` and `ctl_ack`.
 - Chain-to-chain shift timing between abutted engines is only estimated from the shift views; no check of this project times it.
 - M9 signal routing over the abstract's openings between the supply straps is not checked.
-- The delivered SDC counts each port delay from one register clock pin per clock, picked at SS, TT and FF together, where the sign-off picks one at each corner. Its hold slack at FF in OpenSTA is 3.7 ps against the sign-off's 6.0 ps, on a path from `chg_desc[18]` (integration notes, Deliverables).
-- OpenSTA with the kit's sequential libraries unchanged leaves 18,724 ends unconstrained in shift mode, because it turns off the clock gates' rising clock arc under the case analysis of `scan_en`. The sign-off and `make handoff-sdc-check` remove the arc's `when` condition in copies of the libraries, and an integration team that times shift mode in OpenSTA must do the same (integration notes, Deliverables).
 - One clock gate of the scale unit stays RVT, so the abstract blocks RVTN and RVTP as well, layers that release 1.2's abstract did not name.
 
 ## Layout of the repository
