@@ -29,7 +29,7 @@ Release 3.0 is a new layout from new RTL. It runs a pair in exactly 8 cycles per
 
 ``make handoff`` collects the views of release 3.0 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. The figures on this page are those of run r23, which is the layout of commit dad24a2. The run was made at commit 7b63e54, which changes no input of the layout, and every layout stage found its inputs unchanged.
 
-Run r23 passed the sign-off at both levels with 27 checks each, and the lock comparison did not apply in its build folder. The own checks that were run on the same layout all passed. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff`` and ``make handoff-sdc-check``, and every step of ``make metrics`` run on its own (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift). The self-tests, the sequential equivalence check and ``make signoff-own`` as a whole were not run on this layout. The release run from a clean clone is recorded separately.
+Run r23 passed the sign-off at both levels with 27 checks each, and the lock comparison did not apply in its build folder. The own checks that were run on the same layout all passed. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff`` and ``make handoff-sdc-check``, and every step of ``make metrics`` run on its own (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift). In run r24 a clean clone of commit 53e01c1 rebuilt the same layout (the same input hash), passed both levels with 29 checks, the lock and the record among them, and ``--release``, and passed all 18 own checks of ``make signoff-own``, the self-tests and the sequential equivalence check among them, with figures equal to those of run r23.
 
 The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r23).
 
@@ -114,7 +114,7 @@ These figures differ from those of the sign-off (+27.1, +90.3 and +6.1 ps), whic
 
 In shift mode OpenSTA loses the rising clock edge behind every clock gate if it reads the kit's sequential libraries unchanged. ``scan_en`` at 1 decides the ``when`` condition ``(ENA) + (!ENA * SE)`` of the gate's conditional clock arc, and the timer then turns off the gate's unconditional arc, the only one with a rising edge. The sign-off and ``make handoff-sdc-check`` read copies of those libraries with that condition removed from the ten clock gate arcs of each file. Do the same when you time shift mode in OpenSTA, or the ends behind the clock gates are left unconstrained. That count was taken on the release 2.0 layout only (18,724 ends) and was not repeated on release 3.0.
 
-``make handoff-sdc-selftest`` shows the check failing on the functional SDC of release 2.0, which stops at ``source /opt/signoff/sdc.tcl`` because the file cannot be read in the session, on a copy without the port delays of ``res_ready``, on one whose core_clk reference pin is not in the netlist, on a missing SPEF and with no timer. It also shows the read-back comparison of ``make handoff-sdc`` failing on the copy without the port delays of ``res_ready``. The writer wraps the reference pins of release 3.0 onto the next line, and the script of the self-test that renames the core_clk reference pin allows for that. The self-test was not run on the files of run r23.
+``make handoff-sdc-selftest`` shows the check failing on the functional SDC of release 2.0, which stops at ``source /opt/signoff/sdc.tcl`` because the file cannot be read in the session, on a copy without the port delays of ``res_ready``, on one whose core_clk reference pin is not in the netlist, on a missing SPEF and with no timer. It also shows the read-back comparison of ``make handoff-sdc`` failing on the copy without the port delays of ``res_ready``. The writer wraps the reference pins of release 3.0 onto the next line, and the script of the self-test that renames the core_clk reference pin allows for that. It passed on the files of run r24, the same layout as run r23.
 
 The memories are the platform's fakeram7 macros. Their Liberty has a typical corner only, so every figure that rests on it, the memory read and hold times among them, is an estimate.
 

@@ -246,3 +246,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - 49,234, 960 hold cells, 8,260.9 um2, 63.1%
      - ``r23_release_3_0_fixes.rst``
+   * - r24
+     - 53e01c1, clean clone
+     - make signoff on both levels (18 own checks) and --release on both, PASS, hand-off
+     - +27.1 (800), +90.3 (889)
+     - 0
+     - +6.1 (FF)
+     - as r23
+     - 0
+     - as r23
+     - ``r24_release.rst``

@@ -10,7 +10,7 @@ The picture is the routed design of run r23: the factor banks of buffer 0 along 
 
 Release 2.0 met 8 cycles per unit of rank only at the ranks that are multiples of 4 from 12, because a bank word served four ranks at a time. Release 3.0 splits the ranks left over after the blocks of four over more lanes (eighth and sixteenth V passes, with an operand register for each lane and a second set of reduction taps), packs the four U passes back to back with pass boundaries inside a bank word, and lets the weighting run up to two pairs ahead through a holding buffer, which ranks 10 and 11 need (block plan, Lanes and schedule). Every rank from 10 to 32 now takes exactly `8 r` cycles a pair, and ranks 1 to 9 take 66 to 78 cycles, against release 2.0's 76 to 96. The bank word format changed: a row must be loaded in the release 3.0 format, engines of releases 2.x and 3.0 cannot share a row, and software tells the format from the new FORMAT register at 0x006, which reads 1 (interface specification, Bank words). The ports, pins, outline, forward path and FWD_OFF are those of release 2.0, and `make seq-equiv` names the five modules that changed and checks that the other eleven equal release 2.0's (commit 305a107).
 
-The first whole sign-off (run r22) passed both levels but missed three budgets of the plan: workload power 27.69 mW at 889 ps, 2,271 hold cells behind two 1,024-flop clock gates, and 50,567 routed cells. Operands loaded only where the leftover passes need them, reduction adders fed only when they take, and the holding and operand buffers gated by four entries brought them to 26.11 mW, 960 hold cells and 49,234 cells (runs r22 and r23). The delivered SDC is now written flat from the routed netlist and loads in a timer without the sign-off installation, and the 1.8% drop limit at 1.25 GHz is in the locked limits, so the sign-off checks it itself.
+The first whole sign-off (run r22) passed both levels but missed three budgets of the plan: workload power 27.69 mW at 889 ps, 2,271 hold cells behind two 1,024-flop clock gates, and 50,567 routed cells. Operands loaded only where the leftover passes need them, reduction adders fed only when they take, and the holding and operand buffers gated by four entries brought them to 26.11 mW, 960 hold cells and 49,234 cells (runs r22 and r23). Release 3.0 is built from commit 53e01c1. In run r24 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, ran `make signoff` in 61 minutes: both levels gave SIGNOFF PASS with 29 checks, the lock and the record among them, and all 18 own checks passed. `signoff run --release` then passed on both configurations, and `make handoff` delivered the views from a clean tree. Every figure equals those of run r23. The delivered SDC is now written flat from the routed netlist and loads in a timer without the sign-off installation, and the 1.8% drop limit at 1.25 GHz is in the locked limits, so the sign-off checks it itself.
 
 | Release | Commit | What changed |
 |---|---|---|
@@ -28,7 +28,7 @@ Figures are from run r23, the layout of commit 53e01c1 built from a clean build 
 
 | Target | Limit | 1.25 GHz (800 ps) | 1.125 GHz (889 ps) | Release 2.0 | Source |
 |---|---|---|---|---|---|
-| Sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS (r23) | SIGNOFF PASS (r23) | SIGNOFF PASS at both | `signoff run` |
+| Sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record, --release too (r24) | SIGNOFF PASS, 29 checks with the record, --release too (r24) | SIGNOFF PASS at both | `signoff run` |
 | Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | | 256 | bench `workload` |
 | Cycles per pair at ranks 10 to 31 | 8 per unit of rank | exactly `8 r` at every rank | | `32 ceil(r / 4)` | bench `ranks`, locked goals |
 | Lanes | 8 to 16 | 16 | | 16 | bench `workload` |
