@@ -115,7 +115,7 @@ The block plan was reviewed against the requirements before any design work, by 
    * - C4
      - At 160 cycles a pair, two pairs per offset at rank 20 last 320 cycles against about 290 from a buffer's release to its next header plus the next weighting, so the engine would idle about 50 cycles an offset, and at rank 12 two pairs are shorter than the 263 beats alone.
      - medium
-     - The specification gives, for every rank, the pairs per offset that hide a load (two at ranks 25 to 32, three at 13 to 24, four at 9 to 12, five below), and the rank figures are measured with that many.
+     - The specification gives, for every rank, the pairs per offset that hide a load, and the rank figures are measured with that many.
      - bench ``ranks``: every rank with its pairs per offset, intervals across offsets within the bound; bench ``review`` C4: two pairs per offset at rank 20, 160 cycles within offsets and 204 across
    * - C5
      - The 7.5-track library has no multiplexer cell, so a reset synchronizer's bypass that synthesis infers comes out as OA222 with a consensus term, through which the timer sees the raw reset in func mode; the layout flow rebuilt it.

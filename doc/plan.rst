@@ -186,7 +186,9 @@ Pair interval
 
 A pair takes ``4 r`` cycles of V passes and ``4 r`` of U passes, exactly 8 cycles per unit of rank at every rank from 10 to 32 (256 cycles at rank 32, as the requirements state). Below rank 10 the one scale multiplier binds. It does 64 weightings and ``r`` scalings for each pair, ``64 + r`` products, which fit in ``8 r`` cycles only from rank 10 (74 in 80; at rank 9, 73 in 72). Even with every product spread over all 17 multipliers of the engine, ``(129 r + 64) / 17`` cycles exceed ``8 r`` at every rank up to 9, and the result port's 32 beats a pair bind below rank 4. So 8 cycles per unit of rank is reachable from rank 10 and not below.
 
-Below rank 10 the weighting sets the interval. A pair needs 32 reads of weights and ``ceil(r / 2)`` reads of singular values, each in an even cycle of the scale macro, and the weighting of one pair starts as soon as the weight reads of the one before it have been issued. The weight reads deliver two weights every two cycles, as fast as the multiplier takes them, so each scaling, which takes the multiplier for one cycle, holds the weighting back and makes the weight queue pass over one read slot. A pair therefore takes about ``64 + 2 r`` cycles, which is longer than the MAC array's ``8 r`` plus the wait of the first U pass and the short U passes. The table gives the steady-state interval between pairs of one offset, with the charges of the next pairs queued, ``res_ready`` high and the loads hidden, for every rank. The expected interval below rank 10 is ``64 + 2 r``, and ranks 1 to 9 are bounded by release 2.0's intervals. The ranks run of the testbench measures every rank against it.
+Below rank 10 the weighting sets the interval. The weight reads of a pair follow those of the pair before it without a gap, one read of two weights in every even cycle of the scale macro, which is exactly as fast as the multiplier takes them. A pair therefore takes its ``64 + r`` products plus every cycle in which the weight queue runs dry, and that happens only as the pair starts. The singular values are fetched ahead then, and their first ``b = min(ceil(r / 2), 3)`` reads take consecutive read slots, because the queue of singular values accepts three reads before the first V drain. These reads hold back ``2 b`` weights. The weight queue runs empty during the fetch. After it each scaling leaves one weight more in the queue, and each read slot that the queue passes over, or that a later read of singular values takes, removes two, so the queue meets the next fetch with one spare weight when ``r`` is odd and covers one of those cycles. The later reads, one at ranks 7 and 8 and two at rank 9, come with the four scalings of the first V drain, when the multiplier takes no weights, and cost no cycle. The interval is therefore ``64 + r + 2 b - (r mod 2)`` cycles. That is ``64 + 2 r`` at ranks 1 to 6, and ``70 + 2 floor(r / 2)`` at ranks 7 to 9 (76, 78 and 78), where only three of the ``ceil(r / 2)`` reads of singular values delay the weighting. At every rank up to 9 it is longer than the MAC array's own time, ``8 r`` plus the wait of the first U pass, the short U passes and the tail wait of rank 1, which is 73 cycles at rank 9 and less below. At rank 10 the same count gives 80 cycles, equal to ``8 r``.
+
+The table gives the steady-state interval between pairs of one offset, with the charges of the next pairs queued, ``res_ready`` high and the loads hidden, for every rank. Below rank 10 the expected interval is the count above, and the interval at most is release 2.0's. The ranks run of the testbench measures every rank. It checks ranks 10 to 32 against the expected interval and ranks 1 to 9 against the interval at most.
 
 .. list-table:: Pair interval with 16 lanes
    :header-rows: 1
@@ -242,21 +244,21 @@ Below rank 10 the weighting sets the interval. A pair needs 32 reads of weights 
 
    * - 7
      - 56
-     - 78
+     - 76
      - 86
      - weighting
      - 5
 
    * - 8
      - 64
-     - 80
+     - 78
      - 87
      - weighting
      - 5
 
    * - 9
      - 72
-     - 82
+     - 78
      - 96
      - weighting
      - 5

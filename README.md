@@ -92,7 +92,7 @@ Cycles between pairs of one offset at every rank (bench `ranks`, run r23; releas
 | 31 | 248 (8r) | 248 | 256 |
 | 32 | 256 (8r) | 256 | 256 |
 
-Below rank 10 the one scale multiplier cannot reach 8 cycles per unit of rank: a pair needs 64 weightings and `r` scalings on it, and even spread over all 17 multipliers `(129 r + 64) / 17` exceeds `8 r` up to rank 9 (block plan, Pair interval). There the weight reads bind at about `64 + 2 r` cycles. The specification gives the pairs per offset that hide a load at every rank, and the bench checks every rank against it. The four-state reset check (`make xcheck`, which must fail with the core reset left out in `make xcheck-bad`) passes.
+Below rank 10 the one scale multiplier cannot reach 8 cycles per unit of rank: a pair needs 64 weightings and `r` scalings on it, and even spread over all 17 multipliers `(129 r + 64) / 17` exceeds `8 r` up to rank 9 (block plan, Pair interval). There the weighting binds at `64 + 2 r` cycles up to rank 6, and at 76, 78 and 78 cycles at ranks 7 to 9, where only the first three reads of singular values hold the weighting back. The specification gives the pairs per offset that hide a load at every rank, and the bench checks every rank against it. The four-state reset check (`make xcheck`, which must fail with the core reset left out in `make xcheck-bad`) passes.
 
 ## Building and testing
 
