@@ -552,4 +552,15 @@ module m2l_sequencer (
     end
   end
 
+  // Pass rule 4
+  // Beats leave in order and the pair before has reserved all of its beats when
+  // a pair enters, so fewer unread beats than one pair holds mean that every
+  // beat of the pair two before has left. The check is stricter by one beat
+  // than the rule, since it cannot see the formatter's output register.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(promote && 6'(fifo_count) + 6'(reserved) >= 6'(BEATS * U_PASSES)));
+    end
+  end
+
 endmodule
