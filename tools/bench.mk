@@ -12,6 +12,8 @@ BENCH_RUNS     ?= workload idle ranks random random.2 random.3 review control er
 BENCH_PERIOD   := 0.889
 BENCH_THREADS  := 4
 BENCH_SEED     := 1
+# Failed checks a run goes on past, empty to stop at the first
+BENCH_ERROR_LIMIT ?=
 
 VERILATOR      ?= verilator
 POPPY          ?= poppy
@@ -35,7 +37,7 @@ bench-verilator: bench-build
 	  name=$${test%%.*}; seed=$${test#$$name}; seed=$${seed#.}; \
 	  start=$$(date +%s.%N); \
 	  $(BENCH_DIR)/obj/$(BENCH_TOP) +test=$$name +seed=$${seed:-$(BENCH_SEED)} +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/logs/$$test.log 2>&1; \
+	    $(if $(BENCH_ERROR_LIMIT),+verilator+error+limit+$(BENCH_ERROR_LIMIT)) > $(BENCH_DIR)/logs/$$test.log 2>&1; \
 	  end=$$(date +%s.%N); \
 	  last=$$(grep -v '^- ' $(BENCH_DIR)/logs/$$test.log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(BENCH_DIR)/logs/$$test.log; then \

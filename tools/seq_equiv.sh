@@ -65,10 +65,12 @@ fi
 inputs=$(sed -n -E 's/^ *input +(\[[^]]*\] *)?([A-Za-z_][A-Za-z0-9_$]*) *;.*/\2/p' inputs/reference.v)
 clocks=()
 resets=()
+constants=()
 for port in $inputs; do
     case $port in
         clk|core_clk|cfg_clk) clocks+=("'$port'") ;;
         rst_n|core_rst_n|cfg_rst_n|rst_in_n) resets+=("$port: 0") ;;
+        test_en) constants+=("$port: 0") ;;
     esac
 done
 quoted=$(printf "'%s', " "${libs[@]}")
@@ -86,6 +88,11 @@ quoted=$(printf "'%s', " "${libs[@]}")
     echo "coarse_cells: true"
     echo "golden_x: free"
     echo "registers: free"
+    # Hold the clock gates' test enable low, as in functional operation: it only opens the
+    # gates for scan shift, where every flop of the layout takes its scan input instead
+    if [ ${#constants[@]} -gt 0 ]; then
+        echo "constants: {$(IFS=,; echo "${constants[*]}" | sed 's/,/, /g')}"
+    fi
     if [ ${#clocks[@]} -gt 0 ]; then
         echo "clock: [$(IFS=,; echo "${clocks[*]}" | sed 's/,/, /g')]"
     fi
