@@ -25,6 +25,7 @@ LAYOUT_TARGETS ?= gds scandef
 include tools/tools.mk
 include tools/bench.mk
 include scripts/metrics.mk
+include scripts/rule4.mk
 
 # Settings sections that every stage reads, and each stage's own
 COMMON_SETTINGS := Libraries|Cells kept out of the netlist|Checkpoints
@@ -186,7 +187,7 @@ signoff-early: place
 # measure at both grades where the figure depends on the clock
 SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest \
 	xcheck xcheck-bad views views-check abut views-selftest pins-check pins-selftest views-handoff \
-	handoff-sdc-check handoff-sdc-selftest
+	handoff-sdc-check handoff-sdc-selftest rule4-selftest
 
 # The layout from every stage, signed off at both grades, then the own checks
 signoff: eco gds scandef
