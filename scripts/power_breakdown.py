@@ -2,6 +2,7 @@
 # Power by unit, group and register from a sign-off power run
 import argparse
 import collections
+import gzip
 import re
 import sys
 
@@ -140,15 +141,85 @@ def register_of(name):
     return base
 
 
-def summarize(folder):
+def block_end(text, start):
+    depth = 0
+    for position in range(start, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position
+    fail("unbalanced braces in a Liberty file")
+
+
+def clock_pin_energy(paths, slew_ps):
+    """Energy in fJ that each flop's clock pin takes per clock cycle, from its VDD internal power."""
+    energy = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        for cell in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text):
+            body = text[cell.end() - 1:block_end(text, cell.end() - 1) + 1]
+            pin = re.search(r"\bpin\s*\(\s*\"?CLK\"?\s*\)\s*\{", body)
+            if not pin or "ff (" not in body and "ff(" not in body:
+                continue
+            pin_body = body[pin.end() - 1:block_end(body, pin.end() - 1) + 1]
+            edges = []
+            for group in re.finditer(r"internal_power\s*\(\s*\)\s*\{", pin_body):
+                group_body = pin_body[group.end() - 1:block_end(pin_body, group.end() - 1) + 1]
+                if "related_pg_pin : VDD" not in group_body:
+                    continue
+                total = 0.0
+                for kind in ("rise_power", "fall_power"):
+                    table = re.search(kind + r"\s*\([^)]*\)\s*\{(.*?)\}", group_body, re.S)
+                    if not table:
+                        continue
+                    values = [float(v) for v in re.findall(r"-?\d+\.?\d*(?:e-?\d+)?", re.search(r"values\s*\((.*?)\)", table.group(1), re.S).group(1))]
+                    index = re.search(r"index_1\s*\(\s*\"([^\"]*)\"", table.group(1))
+                    if index and len(values) > 1:
+                        points = [float(v) for v in index.group(1).split(",")]
+                        values = [values[min(range(len(points)), key=lambda i: abs(points[i] - slew_ps))]]
+                    total += values[0]
+                edges.append(total)
+            if not edges:
+                fail(f"{path}: {cell.group(1)} has no VDD internal power on CLK")
+            energy[cell.group(1)] = sum(edges) / len(edges)
+    return energy
+
+
+def read_clock_activity(path):
+    """Toggle rate of every flop clock pin named in the power run's activity file."""
+    rates = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\.CLK\)" \{(\S+) (\S+)\}$')
+    with open(path) as handle:
+        for line in handle:
+            match = pattern.match(line.strip())
+            if match:
+                rates[match.group(1).replace("\\", "")] = float(match.group(2))
+    if not rates:
+        fail(f"{path}: no clock pin activity")
+    return rates
+
+
+def summarize(folder, energy=None):
     rows = read_table(f"{folder}/power/instances.tsv")
     pins = read_netlist(f"{folder}/layout/final.v")
     units = assign_units(rows, pins)
+    rates = read_clock_activity(f"{folder}/activity/activity.tcl") if energy else {}
     table = collections.defaultdict(float)
     registers = collections.defaultdict(float)
     for name, (cell, dynamic, leakage) in rows.items():
         unit = units[name]
         group = group_of(name, cell)
+        if group == "sequential" and energy:
+            if cell not in energy:
+                fail(f"no clock pin energy for {cell}")
+            # Move the clock pin's own power into the clock network
+            pin_power = energy[cell] * 1e-15 * rates.get(name, 0.0) / 2
+            table[(unit, "clock")] += pin_power
+            dynamic -= pin_power
         table[(unit, group)] += dynamic
         table[(unit, "leakage")] += leakage
         if group == "sequential":
@@ -163,9 +234,13 @@ def main():
     parser.add_argument("--label", default="this")
     parser.add_argument("--base-label", default="base")
     parser.add_argument("--registers", type=int, default=0)
+    parser.add_argument("--liberty", nargs="*", default=[],
+                        help="flop libraries at the power run's corner, to move the flops' clock pin power into the clock group")
+    parser.add_argument("--slew-ps", type=float, default=20.0, help="clock slew at which the clock pin energy is read")
     args = parser.parse_args()
-    table, registers = summarize(args.report)
-    base, base_registers = summarize(args.base) if args.base else ({}, {})
+    energy = clock_pin_energy(args.liberty, args.slew_ps) if args.liberty else None
+    table, registers = summarize(args.report, energy)
+    base, base_registers = summarize(args.base, energy) if args.base else ({}, {})
     columns = GROUPS + ("leakage",)
     unit_names = sorted({u for u, _g in table} | {u for u, _g in base},
                         key=lambda u: -sum(table.get((u, g), 0) for g in columns))
@@ -174,6 +249,8 @@ def main():
         return f"{label:<24}" + "".join(f"{v * 1e3:>11.3f}" for v in values)
 
     print("Power in mW at TT, dynamic (internal + switching) by group, and leakage")
+    if energy:
+        print(f"The clock group holds the flops' clock pins, estimated from Liberty at {args.slew_ps:g} ps")
     print(f"{'unit':<24}" + "".join(f"{c:>11}" for c in columns) + f"{'total':>11}")
     for name in unit_names:
         values = [table.get((name, g), 0.0) for g in columns]
