@@ -357,6 +357,16 @@ module bilby_m2l #(
   logic [1:0][3:0]        bank_we;
   logic [1:0][3:0][5:0]   bank_addr;
   logic [1:0][3:0][255:0] bank_rd_data;
+  logic [1:0][255:0]      bank_wdata;
+
+  // Hold the write data of the buffer that the centre beat is not for at zero
+  // The data reach the four banks of each buffer over a long tree, and a beat
+  // only ever writes into the banks of its own tag.
+  always_comb begin
+    for (int t = 0; t < 2; t++) begin
+      bank_wdata[t] = bank_wr_data & {256{bank_wr_tag == 1'(t)}};
+    end
+  end
 
   always_comb begin
     for (int t = 0; t < 2; t++) begin
@@ -373,7 +383,7 @@ module bilby_m2l #(
     .ce    (bank_ce[0][0]),
     .we    (bank_we[0][0]),
     .addr  (bank_addr[0][0]),
-    .wdata (bank_wr_data),
+    .wdata (bank_wdata[0]),
     .rdata (bank_rd_data[0][0])
   );
 
@@ -382,7 +392,7 @@ module bilby_m2l #(
     .ce    (bank_ce[0][1]),
     .we    (bank_we[0][1]),
     .addr  (bank_addr[0][1]),
-    .wdata (bank_wr_data),
+    .wdata (bank_wdata[0]),
     .rdata (bank_rd_data[0][1])
   );
 
@@ -391,7 +401,7 @@ module bilby_m2l #(
     .ce    (bank_ce[0][2]),
     .we    (bank_we[0][2]),
     .addr  (bank_addr[0][2]),
-    .wdata (bank_wr_data),
+    .wdata (bank_wdata[0]),
     .rdata (bank_rd_data[0][2])
   );
 
@@ -400,7 +410,7 @@ module bilby_m2l #(
     .ce    (bank_ce[0][3]),
     .we    (bank_we[0][3]),
     .addr  (bank_addr[0][3]),
-    .wdata (bank_wr_data),
+    .wdata (bank_wdata[0]),
     .rdata (bank_rd_data[0][3])
   );
 
@@ -409,7 +419,7 @@ module bilby_m2l #(
     .ce    (bank_ce[1][0]),
     .we    (bank_we[1][0]),
     .addr  (bank_addr[1][0]),
-    .wdata (bank_wr_data),
+    .wdata (bank_wdata[1]),
     .rdata (bank_rd_data[1][0])
   );
 
@@ -418,7 +428,7 @@ module bilby_m2l #(
     .ce    (bank_ce[1][1]),
     .we    (bank_we[1][1]),
     .addr  (bank_addr[1][1]),
-    .wdata (bank_wr_data),
+    .wdata (bank_wdata[1]),
     .rdata (bank_rd_data[1][1])
   );
 
@@ -427,7 +437,7 @@ module bilby_m2l #(
     .ce    (bank_ce[1][2]),
     .we    (bank_we[1][2]),
     .addr  (bank_addr[1][2]),
-    .wdata (bank_wr_data),
+    .wdata (bank_wdata[1]),
     .rdata (bank_rd_data[1][2])
   );
 
@@ -436,7 +446,7 @@ module bilby_m2l #(
     .ce    (bank_ce[1][3]),
     .we    (bank_we[1][3]),
     .addr  (bank_addr[1][3]),
-    .wdata (bank_wr_data),
+    .wdata (bank_wdata[1]),
     .rdata (bank_rd_data[1][3])
   );
 
