@@ -203,6 +203,8 @@ module m2l_scale_unit (
   logic                 stage_parity;
   logic                 hold_valid;
   logic [5:0]           s_count;
+  logic [4:0]           u_index;
+  logic [5:0]           v_index;
   logic                 bypass;
   logic [15:0]          s_value;
   logic                 operand_clk;
@@ -680,8 +682,14 @@ module m2l_scale_unit (
   // takes it before it reaches the s buffer. In the full, half and quarter
   // shapes the members of a group share the group's node, and in the eighth
   // and sixteenth shapes members 1 to 3 take nodes of their own.
-  assign bypass = p3_valid && p3_scale && p3_index[4:0] == op_index[4:0];
-  assign s_value = bypass ? result : s_buffer[op_index[4:0]];
+  // Hold each stage's read index at 0 in the other stage's passes
+  // The s buffer's multiplexers then rest in V passes and the wq buffer's in U
+  // passes. The wq index follows op_index in reset, because the member registers
+  // load through their open clock gate there and keep what they took.
+  assign u_index = op_stage_u ? op_index[4:0] : 5'd0;
+  assign v_index = (op_stage_u && rst_n) ? 6'd0 : op_index;
+  assign bypass = op_stage_u && p3_valid && p3_scale && p3_index[4:0] == u_index;
+  assign s_value = bypass ? result : s_buffer[u_index];
 
   // Read the members' own nodes only in the eighth and sixteenth shapes
   // Their index stays at 0 and their registers keep their value otherwise, so that
@@ -692,9 +700,9 @@ module m2l_scale_unit (
   always_comb begin
     for (int group = 0; group < 4; group++) begin
       case (op_shape)
-        SHAPE_FULL: group_value[group] = wq_buffer[op_index];
-        SHAPE_HALF: group_value[group] = wq_buffer[{group[1], op_index[4:0]}];
-        default:    group_value[group] = wq_buffer[{group[1:0], op_index[3:0]}];
+        SHAPE_FULL: group_value[group] = wq_buffer[v_index];
+        SHAPE_HALF: group_value[group] = wq_buffer[{group[1], v_index[4:0]}];
+        default:    group_value[group] = wq_buffer[{group[1:0], v_index[3:0]}];
       endcase
       member1_value[group] = op_shape == SHAPE_SIXTEENTH ? wq_buffer[{group[1:0], 2'b01, member_index[1:0]}] : group_value[group];
       member2_value[group] = wq_buffer[{group[1:0], 1'b1, member_index}];
