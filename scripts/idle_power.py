@@ -44,6 +44,7 @@ def main():
     parser.add_argument("idle_report")
     parser.add_argument("--max-pct", type=float, default=15.0)
     parser.add_argument("--max-workload-mw", type=float, default=None)
+    parser.add_argument("--max-idle-mw", type=float, default=None)
     parser.add_argument("--fwd-off-report", help="report.json of the workload run with FWD_OFF at 1")
     parser.add_argument("--min-saving-mw", type=float, default=None,
                         help="least cell power that FWD_OFF at 1 must save against the workload")
@@ -79,6 +80,11 @@ def main():
     print(f"FIGURE idle_power_pct{suffix} {share:.2f}")
     verdict = "PASS" if share <= args.max_pct else "FAIL"
     print(f"{label}: {verdict}, idle standard-cell power is {share:.2f}% of the workload's, limit at most {args.max_pct:g}%")
+    if args.max_idle_mw is not None:
+        within = idle <= args.max_idle_mw
+        print(f"{label}: {'PASS' if within else 'FAIL'}, idle standard-cell power {idle:.2f} mW, limit at most {args.max_idle_mw:g} mW")
+        if not within:
+            verdict = "FAIL"
     if args.max_workload_mw is not None:
         within = workload <= args.max_workload_mw
         print(f"{label}: {'PASS' if within else 'FAIL'}, workload standard-cell power {workload:.2f} mW, limit at most {args.max_workload_mw:g} mW")

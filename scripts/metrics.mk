@@ -37,8 +37,10 @@ SPARE_ARGS := $(shell echo 'source flow/settings.tcl; puts "--spare-clusters [jo
 POWER_GRADES ?= 889 800
 POWER_CONFIG_889 ?= signoff/$(DESIGN).toml
 POWER_CONFIG_800 ?= signoff/$(DESIGN)_1250.toml
-WORKLOAD_MAX_MW_889 := 26.7
-WORKLOAD_MAX_MW_800 := 29.7
+WORKLOAD_MAX_MW_889 := 24.9
+WORKLOAD_MAX_MW_800 := 27.7
+IDLE_MAX_MW_889 := 2.46
+IDLE_MAX_MW_800 := 2.71
 
 # Bench run with FWD_OFF at 1, and the power it must save at each grade
 FWD_OFF_RUN ?= workload_fwd_off
@@ -103,9 +105,9 @@ clock-latency:
 	CLOCK_DEF=$(METRICS_DEF) CLOCK_SPEF=$(CLOCK_SPEF) $(CLOCK_LATENCY)
 
 # The sign-off power check on the workload, the idle run and the run with FWD_OFF at 1, at each grade
-GRADE_CHECK = test -n "$(POWER_CONFIG_$*)" -a -n "$(WORKLOAD_MAX_MW_$*)" || \
-	{ echo "idle-power-$*: cannot run: no POWER_CONFIG_$* or WORKLOAD_MAX_MW_$*"; exit 2; }
-GRADE_POWER = $(IDLE_POWER) --grade $* --max-workload-mw $(WORKLOAD_MAX_MW_$*)
+GRADE_CHECK = test -n "$(POWER_CONFIG_$*)" -a -n "$(WORKLOAD_MAX_MW_$*)" -a -n "$(IDLE_MAX_MW_$*)" || \
+	{ echo "idle-power-$*: cannot run: no POWER_CONFIG_$*, WORKLOAD_MAX_MW_$* or IDLE_MAX_MW_$*"; exit 2; }
+GRADE_POWER = $(IDLE_POWER) --grade $* --max-workload-mw $(WORKLOAD_MAX_MW_$*) --max-idle-mw $(IDLE_MAX_MW_$*)
 FWD_OFF_ARGS = $(if $(FWD_OFF_RUN),--fwd-off-report $(POWER_DIR)/$*/$(FWD_OFF_RUN)/report.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW))
 
 idle-power: $(POWER_STEPS)
@@ -159,6 +161,8 @@ $(POWER_SELFTESTS): idle-power-selftest-%:
 	@$(call expect_fail,$*/idle-power,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(SELFTEST_DIR)/$*/busy_idle.json,^idle-power-$*: FAIL.*idle standard-cell power)
 	$(FAULT) hot-workload $(POWER_DIR)/$*/workload/report.json --value $(WORKLOAD_MAX_MW_$*) --out $(SELFTEST_DIR)/$*/hot_workload.json
 	@$(call expect_fail,$*/workload-power,$(GRADE_POWER) $(SELFTEST_DIR)/$*/hot_workload.json $(POWER_DIR)/$*/idle/report.json,^idle-power-$*: FAIL.*workload standard-cell power)
+	$(FAULT) hot-workload $(POWER_DIR)/$*/idle/report.json --value $(IDLE_MAX_MW_$*) --out $(SELFTEST_DIR)/$*/hot_idle.json
+	@$(call expect_fail,$*/idle-mw,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(SELFTEST_DIR)/$*/hot_idle.json,^idle-power-$*: FAIL. idle standard-cell power [0-9.]+ mW)
 	$(if $(FWD_OFF_RUN),$(FAULT) hot-workload $(POWER_DIR)/$*/$(FWD_OFF_RUN)/report.json --value 1 --out $(SELFTEST_DIR)/$*/hot_fwd_off.json)
 	$(if $(FWD_OFF_RUN),@$(call expect_fail,$*/fwd-off-power,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(POWER_DIR)/$*/idle/report.json \
 		--fwd-off-report $(SELFTEST_DIR)/$*/hot_fwd_off.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW),^idle-power-$*: FAIL.*FWD_OFF at 1 saves))
