@@ -346,3 +346,50 @@ proc keep_port_buffers {cell} {
         puts "port buffers: $name met [llength $loads] loads, a $cell now drives them"
     }
 }
+
+# Swap SLVT cells back to LVT where the slack through them stays above a margin
+proc recover_threshold_voltage {margin report} {
+    set candidates {}
+    foreach cell [get_cells -hierarchical *] {
+        set ref [get_property $cell ref_name]
+        if {![string match *_ASAP7_75t_SL $ref]} {
+            continue
+        }
+        set lvt [get_lib_cells -quiet */[string range $ref 0 end-2]L]
+        if {[llength $lvt] == 0} {
+            continue
+        }
+        set slack [cell_slack $cell]
+        if {$slack > $margin} {
+            lappend candidates [list $slack $cell [lindex $lvt 0] [lindex [get_lib_cells */$ref] 0]]
+        }
+    }
+    set swapped 0
+    set kept 0
+    foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+        lassign $candidate before cell lvt slvt
+        replace_cell $cell $lvt
+        if {[cell_slack $cell] < $margin} {
+            replace_cell $cell $slvt
+            incr kept
+        } else {
+            incr swapped
+        }
+    }
+    set file [open $report w]
+    puts $file "SLVT cells with slack over $margin ps: [llength $candidates], swapped to LVT: $swapped, kept: $kept"
+    close $file
+    puts "threshold voltage recovery: [llength $candidates] SLVT cells over $margin ps, $swapped swapped to LVT, $kept kept"
+}
+
+# Worst setup slack over the pins of a cell
+proc cell_slack {cell} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}

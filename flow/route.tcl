@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 report_stage global_route $reports
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
+recover_threshold_voltage $vt_recovery_margin $reports/vt_recovery.rpt
 read_flow_constraints
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -hold_missed_only

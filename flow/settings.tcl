@@ -174,6 +174,10 @@ set routing_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 set route_setup_margin 10
 set route_slack_floor -20
 set route_hold_allowance 3
+# Setup repair before routing takes SLVT cells that later repairs leave in place, up to a
+# quarter of the cells, and an SLVT cell draws up to 0.3 uW more than its LVT twin at 1.25 GHz.
+# Every SLVT cell whose paths keep this slack in LVT goes back to LVT.
+set vt_recovery_margin 20
 set detail_route_iterations 64
 
 # ECO
