@@ -154,7 +154,9 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_trunk_layers {M5 M6 M7}
 set clock_max_skew 50
-set macro_clock_buffer BUFx16f_ASAP7_75t_L
+# A memory clock pin takes 25 fF from a buffer beside it, which a BUFx8 drives with a sharp edge
+# for a third of a BUFx16f's power in every cycle, idle included
+set macro_clock_buffer BUFx8_ASAP7_75t_L
 set macro_clock_lead 40
 set macro_buffer_delay 25
 set macro_clock_ps_per_um 0.3
