@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases (S1 to S3). The change after RTL freeze, which brings every rank to 8 cycles per unit of rank, was reviewed the same way before its RTL was written (C1 to C5), and so were the forward-off control of release 1.2 (E1 to E3), the 1.25 GHz grade of release 2.0 (S1 to S5) and the schedule of release 3.0 (T1 to T5). The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
+The block plan was reviewed against the requirements before any design work, by reading and by arithmetic on concrete cases. A second review of the plan added three cases (S1 to S3). The change after RTL freeze, which brings every rank to 8 cycles per unit of rank, was reviewed the same way before its RTL was written (C1 to C5), and so were the forward-off control of release 1.2 (E1 to E3), the 1.25 GHz grade of release 2.0 (S1 to S5), the schedule of release 3.0 (T1 to T5) and the power recovery of release 3.1 (P1 to P5). The table keeps each fault that was found, with the fix that the specification now carries and the test or run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -218,3 +218,43 @@ The plan of release 3.0, one pair every 8 cycles per unit of rank at every rank 
      - low
      - No selection enters the loop: every pass, V or U, restarts the lane's one accumulator, and the lane module is unchanged from release 2.0.
      - run r21: accumulation loop class at placement +18.4 ps at 800 ps against +28.0 ps for release 2.0's placement timed the same way; sign-off slack on the routed layout
+
+Release 3.1
+-----------
+
+The plan of release 3.1, the workload power of release 2.0 at the function of release 3.0, was reviewed by reading and arithmetic before any RTL change. Its findings are numbered P1 to P5.
+
+.. list-table:: Findings of release 3.1
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The first plan named as sources the member operands, the taps and the operand buses, which run r22 had already gated, and the holding buffer, whose one load a pair costs about 0.01 mW. At rank 32 the MAC array takes an operand in every cycle, so a held bus has no cycle to hold in. The named fixes could not reach the 1.5 mW, and 0.19 mW of it shows at idle.
+     - high
+     - The target is release 2.0's workload power plus the idle rise (27.7 and 24.9 mW). Before any RTL change, releases 2.0 and 3.0 were measured by unit and group from the same stage and activity, and a fix was written only for a source that the report shows.
+     - run r25: both releases by unit and group, the four sources found with their power, and each trial's saving
+   * - P2
+     - A bypass of the holding buffer whenever staging is free never fires in steady state. Keyed on rank, a rank-12 offset followed by a rank-10 offset starts the second rank-10 pair about 4 cycles late (84 cycles against 80).
+     - high
+     - No bypass. No pipeline stage is skipped or merged, and the weighting keeps its two-pair look-ahead at every rank. The changes hold data and clocks only.
+     - locked bench: review run (ranks 10 to 32 mixed, exact intervals) and ranks run, every interval equal to release 3.0's (run r26)
+   * - P3
+     - Ceilings at release 3.0's own figures made any gate, selection or hold cell break them. A selection after the member registers cost about 2,000 cells of setup repair in run r22.
+     - high
+     - The ceilings are release 3.0's budget, 50,000 routed cells and 8,300 um2. The member selection was tried again (trials B and D) and dropped for its cells.
+     - ``make cell-census`` on every routed trial (run r25) and on the release layout (run r26)
+   * - P4
+     - The idle target at release 3.0's own figure failed any added clock gate, at about 2.7 uW each.
+     - medium
+     - Idle at most release 3.0's figure plus 0.05 mW. No new clock gate is kept: the write data hold and the index holds use logic, not gates.
+     - ``make idle-power`` at both clocks on every trial (run r25) and on the release layout (run r26)
+   * - P5
+     - A mutant that forces a new enable on changes power only, so the locked bench cannot catch it, and four such survivors would give 25 of 30.
+     - medium
+     - The sign-off replaces a mutant that a proof shows to change no output. The release adds no enable.
+     - sign-off ``mutants`` on the release 3.1 RTL: 29 of 30 and 19 of 20, the two survivors of release 3.0 (run r26)

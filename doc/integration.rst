@@ -491,31 +491,37 @@ To use spares in a metal-only change, take the cells from the cluster nearest th
 Power
 -----
 
-The engine draws the power below on the sustained workload at TT (run r23, the sign-off power check and ``make idle-power``). The memories' share is an estimate of 3.34 mW for each active memory at 1.25 GHz and 3 mW at 1.125 GHz.
+The engine draws the power below on the sustained workload at TT (run r26, the sign-off power check and ``make idle-power``). The memories' share is an estimate of 3.34 mW for each active memory at 1.25 GHz and 3 mW at 1.125 GHz. Release 3.1 draws 2.61 and 2.35 mW less in its standard cells than release 3.0 (run r23) on the same workload, and 1.10 and 0.99 mW less than release 2.0 (run r19).
 
-.. list-table:: Power on the workload at TT, mW (run r23)
+.. list-table:: Power on the workload at TT, mW (run r26)
    :header-rows: 1
 
    * - Part
      - 1.25 GHz (800 ps)
      - 1.125 GHz (889 ps)
+     - Release 3.0, 800 / 889 ps
    * - Engine
-     - 97.51
-     - 87.83
+     - 94.90
+     - 85.48
+     - 97.51 / 87.83
    * - Memories, estimate
-     - 68.50
+     - 68.51
      - 61.72
+     - 68.50 / 61.72
    * - Standard cells
-     - 29.00
-     - 26.11
+     - 26.39
+     - 23.76
+     - 29.00 / 26.11
    * - Standard cells with clocks running and no traffic
-     - 2.66 (9.2%)
-     - 2.41 (9.2%)
+     - 2.65 (10.1%)
+     - 2.40 (10.1%)
+     - 2.66 / 2.41
    * - Standard-cell saving with FWD_OFF at 1
-     - 0.68
-     - 0.61
+     - 0.63
+     - 0.56
+     - 0.68 / 0.61
 
-On the workload the standard cells stay within the budgets of the block plan, 29.7 mW at 1.25 GHz and 26.7 mW at 1.125 GHz, and ``make idle-power`` passed at both grades in run r23.
+On the workload the standard cells stay within the budgets of the block plan, 27.7 mW at 1.25 GHz and 24.9 mW at 1.125 GHz, and with no traffic within 2.71 and 2.46 mW. ``make idle-power`` passed at both grades in run r26.
 
 With the M9 supply pins held ideal, the static drop inside the macro on the workload is 1.71% of the supply on VDD and 1.68% on VSS at 1.25 GHz, worst at the charge memory with 12.0 mV, and 1.54% and 1.52% at 1.125 GHz (run r23, the sign-off drop check, an estimate). The drop in your grid adds to it, and the two together must stay within 3% of the supply. Inside the engine the grid lays its own M5 straps at a 2.7 um pitch over every memory, joined to M4 and M6. They were added in run r18 for release 2.0, where they took the drop at 1.25 GHz from 2.15% to 1.71%.
 

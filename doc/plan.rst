@@ -636,11 +636,11 @@ Budgets
    * - Cells
      - about 50,000 at 16 lanes
    * - Idle standard-cell power
-     - at most 15% of the sustained workload's
+     - at most 15% of the sustained workload's, and at most 2.71 mW at 1.25 GHz and 2.46 mW at 1.125 GHz
    * - SLVT cells
      - at most 35% of cells
    * - Workload standard-cell power
-     - at most 29.7 mW at 1.25 GHz and 26.7 mW at 1.125 GHz
+     - at most 27.7 mW at 1.25 GHz and 24.9 mW at 1.125 GHz
    * - Standard-cell area
      - at most 8,300 um2, 64% of the fixed core at the floorplan
    * - Routed cells
@@ -698,3 +698,23 @@ The RTL was synthesized against the 800 ps constraints before the bench of the r
      - 6,502.0
 
 At placement for 800 ps the accumulation loop, whose lane logic is unchanged, kept positive slack: its worst end was +18.4 ps, against +28.0 ps for release 2.0's placement timed the same way (run r21). The first whole sign-off (run r22) then missed three budgets: 27.69 mW of workload power at 889 ps, 50,567 routed cells and 2,271 hold cells, most of them on the direct copies into the holding and operand buffers, each of which had one clock gate for 1,024 flops. Members 1 to 3 of each group now load their own operands only in the eighth and sixteenth passes, the A and B taps reach their adders only in the cycles that take from the drain, and both buffers are gated by four entries. With that the released layout has 49,234 routed cells, 8,260.9 um2 of standard cells, 960 hold cells, and 26.11 mW and 29.00 mW of workload power at 889 ps and 800 ps (run r23); its synthesis has 42,172 cells.
+
+Power of release 3.1
+~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 keeps the function, intervals, ports, pins, outline and macro places of release 3.0 and brings its workload power back to release 2.0's. The workload targets are release 2.0's figures (27.49 and 24.75 mW, run r19) plus the 0.19 and 0.16 mW by which release 3.0's idle figure rose, because that part is leakage and ungated clock of the added cells: 27.7 mW at 1.25 GHz and 24.9 mW at 1.125 GHz. The idle targets are release 3.0's figures plus 0.05 mW, room for about 18 clock gates: 2.71 and 2.46 mW.
+
+Release 3.0 and release 2.0 were measured by unit and group from the same stage and the same workload activity (run r25). Of the 1.52 mW between them at 1.25 GHz, 0.71 mW is in the MAC array (the operand registers of members 1 to 3, which load the group's operand in every cycle), 0.48 mW in the scale unit, 0.22 mW in the factor loader's write data and 0.12 mW in the clock tree above the gates. The same report showed a source that both releases share: the loader's 256-bit write data reach all eight banks in every beat, although a beat writes one bank, and their buffer tree took 3.46 mW.
+
+Four changes went in:
+
+- The top holds the write data of each buffer's four banks at zero while the centre beat is for the other buffer (512 AND gates). The tree of the buffer that is not written no longer toggles.
+- The scale unit holds the wq buffer's read index at 0 in U passes and the s buffer's in V passes, so the multiplexers whose value the operand register does not take rest.
+- Before routing, every SLVT cell whose paths keep 20 ps of setup slack as LVT goes back to LVT (``flow/common.tcl``, ``recover_threshold_voltage``). Setup repair at the clock tree stage left a quarter of the cells in SLVT, which draw up to 0.3 uW more each at 1.25 GHz than their LVT twins; a layout had 7,558 of them in the MAC array alone.
+- The memory clock buffers are BUFx8 in place of BUFx16f. Each drives one 25 fF clock pin from beside it.
+
+The members' own operand registers were tried with a clock gate and a selection after them (run r25, trials B and D). The selection drives the lanes' multiplier inputs, which the registers drove before, and it saved 0.32 mW net in the array while setup repair or hold padding added 1,300 to 2,200 cells, so it was dropped. Gating the write data by pairs of banks (trial E) added about 1,500 cells for no net saving.
+
+Every module that the release does not change equals release 3.0 in text, and the changed scale unit and sequencer are proved equal to release 3.0 at their ports by ``make seq-equiv`` (commit 53e01c1), with the clock gates' test enable held low. The top is named as changed: in every cycle in which the centre beat's tag is not ``t``, the ``wd_in`` pins of buffer ``t``'s banks read zero where release 3.0 gave them the centre beat. No reader sees the difference, because a bank takes ``wd_in`` only with ``we_in`` high, and ``we_in`` of buffer ``t`` is high only in a cycle whose centre beat carries tag ``t``. The sequencer's change is an assertion of pass rule 4 and adds no logic.
+
+On the layout of run r26 the standard cells draw 26.39 mW on the workload at 1.25 GHz and 23.76 mW at 1.125 GHz, 2.65 and 2.40 mW with no traffic, and FWD_OFF saves 0.63 and 0.56 mW. The layout has 48,298 routed cells, 8,177.0 um2 of standard cells, 784 hold cells (110 before scan inputs), 26 cells changed by the ECO stage and 4.3% SLVT cells. Setup at SS is +23.2 ps at 800 ps and +77.1 ps at 889 ps, and hold at FF +6.1 ps. Its synthesis has 42,280 cells.

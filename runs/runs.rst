@@ -256,3 +256,23 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r23
      - ``r24_release.rst``
+   * - r25
+     - 305a107 and 53e01c1 measured; trials A to H on 67e7c18 to cdbcc60
+     - power of releases 2.0 and 3.0 by unit; eight trials to GDS with power and census, not signed off
+     - +19.3 to +36.0 (800, ECO stage)
+     - 0
+     - +5.9 to +6.3 (FF, ECO stage)
+     - not recorded
+     - not run
+     - 47,828 to 50,682 cells; trial H 48,298, 784 hold cells, 8,177.0 um2
+     - ``r25_release_3_1_power.rst``
+   * - r26
+     - cdbcc60 (flow of trial H)
+     - both levels PASS and recorded; own checks of ``make signoff-own``
+     - +23.2 (800), +77.1 (889)
+     - 0
+     - +6.1 (FF)
+     - not recorded
+     - 0
+     - 48,298, 784 hold cells, 8,177.0 um2, 62.8%
+     - ``r26_release_3_1_signoff.rst``

@@ -4,7 +4,20 @@ BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for
 
 ![Routed layout](doc/layout.png)
 
-The picture is the routed design of run r23: the factor banks of buffer 0 along the north edge and of buffer 1 along the south edge, the lanes in the middle band, the charge and scale memories in the centre column, the factor stream pins on the west and east edges.
+The picture is the routed design of run r26: the factor banks of buffer 0 along the north edge and of buffer 1 along the south edge, the lanes in the middle band, the charge and scale memories in the centre column, the factor stream pins on the west and east edges.
+
+## Release 3.1
+
+Release 3.1 has the function, intervals, ports, pins, outline and macro places of release 3.0, and draws less standard-cell power on the workload than release 2.0 did. A power report of both releases by unit and group, from the same stage and the same workload activity (run r25), found where release 3.0's extra 1.5 mW went and one larger source that both releases share:
+
+- the loader's 256-bit write data reached all eight factor banks in every beat, through a buffer tree of 3.46 mW, although a beat writes one bank;
+- the scale unit's wq and s buffer multiplexers followed the operand index in the passes whose operand they do not supply;
+- the clock tree stage's setup repair left 27% of the cells in SLVT, which routing kept;
+- the ten memory clock pins, 25 fF each, hung on BUFx16f cells.
+
+The top now holds the write data of the buffer that a beat is not for at zero, the scale unit holds each read index at 0 in the other stage's passes, the flow swaps every SLVT cell back to LVT before routing where its paths keep 20 ps of setup slack, and the memory clock buffers are BUFx8 (block plan, Power of release 3.1). Giving members 1 to 3 of each lane group their operand registers only in the passes that need them was tried twice and dropped, since the selection after the registers costs as much power as it saves and 1,300 to 2,200 cells (run r25). `make seq-equiv` proves the changed scale unit and sequencer equal to release 3.0 at their ports (commit 53e01c1), finds every other module but the top equal in text, and names the top, whose memories' write data differ only in cycles where they are not written. The sequencer gained an assertion of pass rule 4, which every bench run checks, and `make rule4-selftest` shows it failing on a copy with a weakened FIFO credit.
+
+In run r26 the flow built the layout from a clean build folder and both levels gave SIGNOFF PASS, with the record. On the workload the standard cells draw 26.39 mW at 1.25 GHz and 23.76 mW at 1.125 GHz, against release 3.0's 29.00 and 26.11 mW and release 2.0's 27.49 and 24.75 mW, and 2.65 and 2.40 mW with no traffic. The layout has 48,298 routed cells and 8,177.0 um2 of standard cells, and setup at SS is +23.2 ps at 800 ps. Every interval at ranks 1 to 32 equals release 3.0's.
 
 ## Release 3.0
 
@@ -19,6 +32,7 @@ The first whole sign-off (run r22) passed both levels but missed three budgets o
 | 1.2 | 5168f3e | CONTROL.FWD_OFF, as a metal-only change on 14 spare cells of release 1.1 |
 | 2.0 | 305a107 | 1.25 GHz grade from RTL, FWD_OFF in the RTL and scanned, one layout signed off at 800 and 889 ps |
 | 3.0 | 53e01c1 | 8 cycles a pair per unit of rank at every rank from 10, new bank word format and FORMAT register, flat hand-off SDC |
+| 3.1 | the commit of run r27 | workload power below release 2.0's at the function of release 3.0: bank write data held per buffer, operand index holds, SLVT cells swapped back to LVT, smaller memory clock buffers |
 
 Each release rebuilds from its commit with `make signoff`.
 
@@ -96,9 +110,9 @@ Below rank 10 the one scale multiplier cannot reach 8 cycles per unit of rank: a
 
 ## Building and testing
 
-The test command is `make ci`. It runs the reference model's self-test, the lane-count check, the sequential equivalence check against release 2.0 with its self-test, the sign-off command on the lock, design and testbench of both levels with coverage and mutants, the flow through placement at 800 ps, the equivalence check of the placed netlist, the floorplan check with its self-test and the early sign-off run of `bilby_m2l_1250`, and closes with a count of passed and failed steps. It took 5.4 minutes at 4 threads on a clean clone.
+The test command is `make ci`. It runs the reference model's self-test, the lane-count check, the sequential equivalence check against release 3.0 with its self-test, the sign-off command on the lock, design and testbench of both levels with coverage and mutants, the flow through placement at 800 ps, the equivalence check of the placed netlist, the floorplan check with its self-test and the early sign-off run of `bilby_m2l_1250`, and closes with a count of passed and failed steps. It took 5.4 minutes at 4 threads on a clean clone.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (about 6 minutes on 8 cores), runs the whole sign-off of `bilby_m2l` and of `bilby_m2l_1250` on that layout (about 15 minutes each), and then `make signoff-own`, the project's own checks of what the sign-off command leaves out. They run once where a figure does not depend on the clock (scan shift, clock latency, gated flops, SLVT share, utilization, the cell census, the pins against release 1.2, sequential equivalence with release 2.0, the four-state reset check, the views against extracted timing, the delivered SDC of each grade and mode in a session without the sign-off installation) and at both clocks where it does (workload, idle and FWD_OFF power, and the abutted pair). `make handoff` collects GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, the SDC of both clocks and both modes, and the scan description in `build/handoff/`, with the commit in `COMMIT.txt`, and fails if any view is missing or empty. The SDCs are written flat from the routed netlist (`make handoff-sdc`), so they load without the sign-off installation, and `make handoff-sdc-check` times each of them in OpenSTA with that installation hidden (integration notes, Deliverables).
+`make signoff` rebuilds every stage from a clean checkout to GDS (about 6 minutes on 8 cores), runs the whole sign-off of `bilby_m2l` and of `bilby_m2l_1250` on that layout (about 15 minutes each), and then `make signoff-own`, the project's own checks of what the sign-off command leaves out. They run once where a figure does not depend on the clock (scan shift, clock latency, gated flops, SLVT share, utilization, the cell census, the pins against release 1.2, sequential equivalence with release 3.0, the four-state reset check, the pass rule 4 self-test, the views against extracted timing, the delivered SDC of each grade and mode in a session without the sign-off installation) and at both clocks where it does (workload, idle and FWD_OFF power, and the abutted pair). `make handoff` collects GDS, LEF, Liberty for func and shift at SS, TT and FF, netlist, SPEF, the SDC of both clocks and both modes, and the scan description in `build/handoff/`, with the commit in `COMMIT.txt`, and fails if any view is missing or empty. The SDCs are written flat from the routed netlist (`make handoff-sdc`), so they load without the sign-off installation, and `make handoff-sdc-check` times each of them in OpenSTA with that installation hidden (integration notes, Deliverables).
 
 Every stage reads the 800 ps constraints. After routing, the ECO stage (`flow/eco.tcl`) times the routed block on wires extracted as the sign-off extracts them (`flow/extract.tcl`), repairs only the ends and nets that miss a margin or a limit, and lists them and every change in `build/eco/reports/eco.rpt`. Each layout stage keeps a database under `build/` and reruns only when the content of its inputs changes. `make timing-ends` sorts the setup ends of a routed layout, or of a placement with `ENDS_SPEF=` empty, into path classes.
 
