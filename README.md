@@ -21,7 +21,7 @@ In run r26 the flow built the layout from a clean build folder and both levels g
 
 ## Release 3.0
 
-Release 2.0 met 8 cycles per unit of rank only at the ranks that are multiples of 4 from 12, because a bank word served four ranks at a time. Release 3.0 splits the ranks left over after the blocks of four over more lanes (eighth and sixteenth V passes, with an operand register for each lane and a second set of reduction taps), packs the four U passes back to back with pass boundaries inside a bank word, and lets the weighting run up to two pairs ahead through a holding buffer, which ranks 10 and 11 need (block plan, Lanes and schedule). Every rank from 10 to 32 now takes exactly `8 r` cycles a pair, and ranks 1 to 9 take 66 to 78 cycles, against release 2.0's 76 to 96. The bank word format changed: a row must be loaded in the release 3.0 format, engines of releases 2.x and 3.0 cannot share a row, and software tells the format from the new FORMAT register at 0x006, which reads 1 (interface specification, Bank words). The ports, pins, outline, forward path and FWD_OFF are those of release 2.0, and `make seq-equiv` names the five modules that changed and checks that the other eleven equal release 2.0's (commit 305a107).
+Release 2.0 met 8 cycles per unit of rank only at the ranks that are multiples of 4 from 12, because a bank word served four ranks at a time. Release 3.0 splits the ranks left over after the blocks of four over more lanes (eighth and sixteenth V passes, with an operand register for each lane and a second set of reduction taps), packs the four U passes back to back with pass boundaries inside a bank word, and lets the weighting run up to two pairs ahead through a holding buffer, which ranks 10 and 11 need (block plan, Lanes and schedule). Every rank from 10 to 32 now takes exactly `8 r` cycles a pair, and ranks 1 to 9 take 66 to 78 cycles, against release 2.0's 76 to 96. The bank word format changed: a row must be loaded in the release 3.0 format, engines of releases 2.x and 3.0 cannot share a row, and software tells the format from the new FORMAT register at 0x006, which reads 1 (interface specification, Bank words). The ports, pins, outline, forward path and FWD_OFF are those of release 2.0, and at release 3.0 `make seq-equiv` named the five modules that changed and checked that the other eleven equal release 2.0's (commit 305a107).
 
 The first whole sign-off (run r22) passed both levels but missed three budgets of the plan: workload power 27.69 mW at 889 ps, 2,271 hold cells behind two 1,024-flop clock gates, and 50,567 routed cells. Operands loaded only where the leftover passes need them, reduction adders fed only when they take, and the holding and operand buffers gated by four entries brought them to 26.11 mW, 960 hold cells and 49,234 cells (runs r22 and r23). Release 3.0 is built from commit 53e01c1. In run r24 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, ran `make signoff` in 61 minutes: both levels gave SIGNOFF PASS with 29 checks, the lock and the record among them, and all 18 own checks passed. `signoff run --release` then passed on both configurations, and `make handoff` delivered the views from a clean tree. Every figure equals those of run r23. The delivered SDC is now written flat from the routed netlist and loads in a timer without the sign-off installation, and the 1.8% drop limit at 1.25 GHz is in the locked limits, so the sign-off checks it itself.
 
@@ -38,40 +38,40 @@ Each release rebuilds from its commit with `make signoff`.
 
 ## Targets and results
 
-Figures are from run r23, the layout of commit 53e01c1 built from a clean build folder, and the last column gives release 2.0's (run r19). Where a figure does not depend on the clock, it stands once.
+Figures are from run r26, the layout of release 3.1 built from a clean build folder. The last two columns give release 3.0's (run r23) and release 2.0's (run r19). Where a figure does not depend on the clock, it stands once.
 
-| Target | Limit | 1.25 GHz (800 ps) | 1.125 GHz (889 ps) | Release 2.0 | Source |
-|---|---|---|---|---|---|
-| Sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the record, --release too (r24) | SIGNOFF PASS, 29 checks with the record, --release too (r24) | SIGNOFF PASS at both | `signoff run` |
-| Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | | 256 | bench `workload` |
-| Cycles per pair at ranks 10 to 31 | 8 per unit of rank | exactly `8 r` at every rank | | `32 ceil(r / 4)` | bench `ranks`, locked goals |
-| Lanes | 8 to 16 | 16 | | 16 | bench `workload` |
-| Die | 264.222 x 131.760 um | 34,814 um2, pins of release 1.2 (824 pins) | | the same | sign-off goals, `make pins-check` |
-| Setup slack, func at SS | 0 ps | +27.1 ps | +90.3 ps | +31.0 / +82.6 ps | sign-off `slack` |
-| Hold slack, func at FF | the flow's 5 ps margin | +6.1 ps | | +6.0 ps | sign-off `slack` |
-| Workload standard-cell power | 29.7 mW at 800 ps, 26.7 mW at 889 ps | 29.00 mW | 26.11 mW | 27.49 / 24.75 mW | `make idle-power` |
-| Idle standard-cell power | 15% of the workload's | 9.2% (2.66 mW) | 9.2% (2.41 mW) | 9.0% / 9.1% | `make idle-power` |
-| Power saved with FWD_OFF at 1 | 0.40 mW | 0.68 mW | 0.61 mW | 0.68 / 0.61 mW | `make idle-power` |
-| Static IR drop per rail | 1.8% at 800 ps (3.34 mW a memory), 3% at 889 ps (3 mW) | 1.71% | 1.54% | 1.71% / 1.54% | sign-off `ir` |
-| Standard-cell area | 8,300 um2 | 8,260.9 um2 with taps (8,169.2 without) | | 7,263.5 um2 | `make cell-census`, sign-off |
-| Routed standard cells, spares included | 50,000 | 49,234 | | 43,664 | `make cell-census` |
-| Hold cells | 2,500, 400 before scan inputs | 960, 120 before scan inputs | | 822, 70 | `make cell-census` |
-| Cells changed by the ECO stage | 50 | 33 | | 29 | `make cell-census` |
-| Spare cells placed, in use | 416 in 16 full clusters, 40 in use | 416, 0 | | 416, 0 | `make cell-census` |
-| Insertion delay and skew of core_clk at SS | 350 ps and 80 ps | 231.1 ps and 32.2 ps (sign-off) | | 241.0 and 31.9 ps | sign-off `clocks`, `make clock-latency` |
-| SLVT share of cells | 35% | 11.7% | | 17.2% | flow report, `make slvt-share` |
-| Liberty against extracted timing, func and shift | 10 ps | 1.87 ps at worst | | 2.83 ps | `make views-check` |
-| Two abutted engines from the views, setup and hold at SS and FF | no negative slack | +369.4 / +118.3 ps at SS, +561.4 / +53.7 ps at FF | +458.4 / +118.3 ps at SS, +650.4 / +53.7 ps at FF | +381.2 / +104.6, +546.8 / +61.1 | `make abut` |
-| Delivered SDC in OpenSTA without the sign-off installation | loads, no negative slack | setup +21.0 ps, hold +2.9 ps | setup +87.9 ps, hold +2.9 ps | did not load | `make handoff-sdc-check` |
-| Scan chains that shift | 16 of 16 | 11,342 scan flops in 16 chains | | 9,809 flops | `make flowcheck`, `make scan-shift` |
-| Modules that differ from release 2.0 | the five redesigned ones only | 5 redesigned, 11 equal | | | `make seq-equiv` |
-| Synthesized cells | about 32,000 (ceiling 64,000) | 42,172 | | 36,605 | sign-off `size` |
-| Coverage, lines and branches | 90% | 100% and 100% | | 100% and 100% | sign-off `coverage` |
-| Mutants caught | 85% overall, 70% in control | 29 of 30, 19 of 20 | | the same | sign-off `mutants` |
+| Target | Limit | 1.25 GHz (800 ps) | 1.125 GHz (889 ps) | Release 3.0 | Release 2.0 | Source |
+|---|---|---|---|---|---|---|
+| Sign-off, func and shift at SS, TT and FF | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the lock, recorded | SIGNOFF PASS, 28 checks with the lock, recorded | SIGNOFF PASS at both | SIGNOFF PASS at both | `signoff run` |
+| Cycles per pair at rank 32 | 4,096 / LANES = 256 | 256 | | 256 | 256 | bench `workload` |
+| Cycles per pair at ranks 10 to 31 | 8 per unit of rank | exactly `8 r` at every rank | | exactly `8 r` | `32 ceil(r / 4)` | bench `ranks`, locked goals |
+| Lanes | 8 to 16 | 16 | | 16 | 16 | bench `workload` |
+| Die | 264.222 x 131.760 um | 34,814 um2, pins of release 1.2 (824 pins) | | the same | the same | sign-off goals, `make pins-check` |
+| Setup slack, func at SS | 0 ps | +23.2 ps | +77.1 ps | +27.1 / +90.3 ps | +31.0 / +82.6 ps | sign-off `slack` |
+| Hold slack, func at FF | the flow's 5 ps margin | +6.1 ps | | +6.1 ps | +6.0 ps | sign-off `slack` |
+| Workload standard-cell power | 27.7 mW at 800 ps, 24.9 mW at 889 ps | 26.39 mW | 23.76 mW | 29.00 / 26.11 mW | 27.49 / 24.75 mW | `make idle-power` |
+| Idle standard-cell power | 2.71 mW at 800 ps, 2.46 mW at 889 ps, 15% of the workload's | 2.65 mW (10.1%) | 2.40 mW (10.1%) | 2.66 / 2.41 mW (9.2%) | 9.0% / 9.1% | `make idle-power` |
+| Power saved with FWD_OFF at 1 | 0.40 mW | 0.63 mW | 0.56 mW | 0.68 / 0.61 mW | 0.68 / 0.61 mW | `make idle-power` |
+| Static IR drop per rail | 1.8% at 800 ps (3.34 mW a memory), 3% at 889 ps (3 mW) | 1.71% | 1.54% | 1.71% / 1.54% | 1.71% / 1.54% | sign-off `ir` |
+| Standard-cell area | 8,300 um2 | 8,177.0 um2 with taps (8,085.3 without) | | 8,260.9 um2 | 7,263.5 um2 | `make cell-census`, sign-off |
+| Routed standard cells, spares included | 50,000 | 48,298 | | 49,234 | 43,664 | `make cell-census` |
+| Hold cells | 2,500, 400 before scan inputs | 784, 110 before scan inputs | | 960, 120 | 822, 70 | `make cell-census` |
+| Cells changed by the ECO stage | 50 | 26 | | 33 | 29 | `make cell-census` |
+| Spare cells placed, in use | 416 in 16 full clusters, 40 in use | 416, 0 | | 416, 0 | 416, 0 | `make cell-census` |
+| Insertion delay and skew of core_clk at SS | 350 ps and 80 ps | 231.3 ps and 34.3 ps (sign-off) | | 231.1 and 32.2 ps | 241.0 and 31.9 ps | sign-off `clocks`, `make clock-latency` |
+| SLVT share of cells | 35% | 4.3% | | 11.7% | 17.2% | flow report, `make slvt-share` |
+| Liberty against extracted timing, func and shift | 10 ps | 2.79 ps at worst | | 1.87 ps | 2.83 ps | `make views-check` |
+| Two abutted engines from the views, setup and hold at SS and FF | no negative slack | +319.2 / +145.5 ps at SS, +519.2 / +83.5 ps at FF | +408.2 / +145.5 ps at SS, +608.2 / +83.5 ps at FF | +369.4 / +118.3, +561.4 / +53.7 ps (800) | +381.2 / +104.6, +546.8 / +61.1 | `make abut` |
+| Delivered SDC in OpenSTA without the sign-off installation | loads, no negative slack | setup +15.1 ps, hold +4.4 ps | setup +79.1 ps, hold +4.4 ps | setup +21.0 / +87.9 ps, hold +2.9 ps | did not load | `make handoff-sdc-check` |
+| Scan chains that shift | 16 of 16 | 11,342 scan flops in 16 chains | | 11,342 flops | 9,809 flops | `make flowcheck`, `make scan-shift` |
+| Modules that differ from release 3.0 | only the top unproved, named | 1 named (the top), 2 proved at their ports, 13 equal | | | | `make seq-equiv` |
+| Synthesized cells | about 32,000 (ceiling 64,000) | 42,280 | | 42,172 | 36,605 | sign-off `size` |
+| Coverage, lines and branches | 90% | 100% and 100% | | 100% and 100% | 100% and 100% | sign-off `coverage` |
+| Mutants caught | 85% overall, 70% in control | 29 of 30, 19 of 20 | | the same | the same | sign-off `mutants` |
 
-Cycles between pairs of one offset at every rank (bench `ranks`, run r23; release 2.0's from its bench at commit 305a107):
+Cycles between pairs of one offset at every rank (bench `ranks`, run r26, equal to release 3.0's; release 2.0's from its bench at commit 305a107):
 
-| Rank | Target | Release 3.0 | Release 2.0 |
+| Rank | Target | Releases 3.0 and 3.1 | Release 2.0 |
 |---|---|---|---|
 | 1 | at most 76 | 66 | 76 |
 | 2 | at most 76 | 68 | 76 |
@@ -130,15 +130,19 @@ The project needs the installed sign-off command `signoff`, which judges every c
 
 - Ranks 1 to 9 take 66 to 78 cycles a pair, more than 8 cycles per unit of rank, which the one scale multiplier cannot reach below rank 10 (block plan, Pair interval). No lock goal covers these ranks.
 - A row must be loaded in the bank word format of release 3.0, so engines of release 3.0 and of releases 2.x cannot share a row (interface specification, Bank words).
-- The cost budget is nearly spent: 8,260.9 um2 of the 8,300 um2 standard-cell budget and 49,234 of 50,000 routed cells (run r23).
+- The idle power is close to its target: 2.65 of 2.71 mW at 1.25 GHz and 2.40 of 2.46 mW at 1.125 GHz (run r26). The clock tree above the gates moved the idle figure by up to 0.22 mW between layouts of nearly the same RTL in run r25, through the number of delay buffers that the tree builder puts in front of clock gates.
+- Power moves from layout to layout: trials C and F of run r25, whose RTL differs by one gate, differ by 0.27 mW on the workload. The workload figures keep 1.3 and 1.1 mW of margin.
+- The operand registers of members 1 to 3 of each lane group still load the group's operand in every pass, about 0.54 mW at 1.25 GHz that no result needs at rank 32. Loading them only in the passes that need them was tried twice and dropped, because the selection after them cost as much power and 1,300 to 2,200 cells (run r25).
+- Setup at 800 ps keeps +23.2 ps, less than release 3.0's +27.1 ps, because the flow now swaps every SLVT cell whose paths keep 20 ps back to LVT before routing.
 - The static drop at 1.25 GHz is 1.71% against 1.8%, and the memories' power in it is the locked estimate of 3.34 mW each.
 - Only 16 lanes elaborate. The V pass shapes are built on four groups of four lanes.
 - The memories are the platform's fakeram7 macros with a typical-only Liberty view and no layout, so their timing, power and drop are estimates, and LVS takes them as black boxes.
-- Hold at FF has 6.1 ps of margin in the block alone; a top timed flat may read a few ps less. The delivered SDC, which counts each port delay from one register clock pin per clock picked at SS, TT and FF together, reads 2.9 ps of hold in OpenSTA (integration notes, Deliverables).
+- Hold at FF has 6.1 ps of margin in the block alone; a top timed flat may read a few ps less. The delivered SDC, which counts each port delay from one register clock pin per clock picked at SS, TT and FF together, reads 4.4 ps of hold in OpenSTA, and 15.1 ps of setup at 800 ps against the sign-off's 23.2 ps (integration notes, Deliverables).
 - OpenSTA with the kit's sequential libraries unchanged leaves the ends behind every clock gate unconstrained in shift mode, because it turns off the clock gates' rising clock arc under the case analysis of `scan_en`. The sign-off and `make handoff-sdc-check` remove the arc's `when` condition in copies of the libraries, and an integration team that times shift mode in OpenSTA must do the same (integration notes, Deliverables).
 - The sign-off RTL check settles 871 of 36,672 compare points by random cycles, not by proof.
-- The sequential equivalence check names five modules as redesigned for release 3.0 and does not compare them; the bench covers them. It compares changed modules after a common reset of all their reset inputs, with clock crossings unchecked, through the synthesis tool's reference of the release module (`tools/README.rst`).
-- Pass rule 4 (a pair enters the MAC array only after every beat of the pair two before it has left) is kept by the FIFO credit of the U passes, not by a separate check in the RTL; the review run holds `res_ready` low across U(p+1) and checks every target ID (finding T3).
+- The sequential equivalence check names the top as changed and does not compare it; the bench and the sign-off's RTL and equivalence checks cover it. It compares changed modules after a common reset of all their reset inputs, with the clock gates' test enable held low and clock crossings unchecked, through the synthesis tool's reference of the release module (`tools/README.rst`).
+- The locked testbench prints `64 + 2 r` as the expected interval at ranks 7 to 9 (78, 80 and 82 cycles) and checks only the bound there. The specification now gives 76, 78 and 78, which the bench measures (block plan, Pair interval). The printed values stay as they are until the bench is next opened.
+- The assertion of pass rule 4 in the sequencer cannot see the output formatter's output register, so it is one beat stricter than the rule. The credit-bound assertion beside it fails first on any fault of the credit, so `make rule4-selftest` lets its planted runs go on past failed assertions to reach the rule 4 check, which one case of the review run (T3) exercises.
 - The spare flops are plain flops on the core_clk tree and on no scan chain.
 - FWD_OFF set on an engine that is not the east-most of its row hangs the row until a row reset, with no error bit (interface specification, Forward-off control). The bench sees the cycle in which a CONTROL write is carried out only at the pins.
 - Two mutants survive, both in logic older than release 3.0 (the sigma queue's write of its second entry, and the reset of `mac_last`), judged equivalent by reasoning in runs r05 and r10.
