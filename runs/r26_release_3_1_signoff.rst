@@ -69,3 +69,46 @@ The record check wrote 78 figures of each level to ``runs/signoff.csv`` and comp
      - 42,172
      - 42,280
      - 64,000
+
+``make signoff-own`` then passed all 19 own checks on this layout (82.5 minutes for the whole run):
+
+.. code-block:: text
+
+   signoff: rule4-selftest passed
+   signoff: seq-equiv passed
+   signoff: seq-equiv-selftest passed
+   signoff: 19 own checks passed, 0 failed
+   seq-equiv: PASS, 13 modules equal to release 3.0 in text, 2 changed modules proved equivalent at their ports, 0 added modules inside them, 1 redesigned modules not compared
+
+.. list-table:: Own checks that give a figure
+   :header-rows: 1
+
+   * - Figure
+     - Release 3.0 (r23)
+     - Release 3.1 (r26)
+   * - Liberty views against extracted timing, worst
+     - 1.87 ps
+     - 2.79 ps
+   * - Two abutted engines, SS setup / hold at 800 ps
+     - +369.4 / +118.3 ps
+     - +319.2 / +145.5 ps
+   * - Two abutted engines, FF setup / hold at 800 ps
+     - +561.4 / +53.7 ps
+     - +519.2 / +83.5 ps
+   * - Delivered SDC in OpenSTA, setup at 800 / 889 ps, hold
+     - +21.0 / +87.9 ps, +2.9 ps
+     - +15.1 / +79.1 ps, +4.4 ps
+   * - Scan flops and chains that shift
+     - 11,342, 16 of 16
+     - 11,342, 16 of 16
+   * - Clock insertion mean / max, skew (``make clock-latency``)
+     - 236.8 / 255.3 ps, 34.0 ps
+     - 237.1 / 257.1 ps, 37.3 ps
+   * - Gated flops
+     - 97.9%
+     - 97.9%
+   * - Pins against the plan of release 1.2
+     - 824
+     - 824
+
+The pass rule 4 self-test planted a credit 16 beats above the FIFO depth: the planted review run failed at the rule 4 check of ``m2l_sequencer.sv``, and the unplanted copy passed every run.
