@@ -17,7 +17,7 @@ Release 3.1 has the function, intervals, ports, pins, outline and macro places o
 
 The top now holds the write data of the buffer that a beat is not for at zero, the scale unit holds each read index at 0 in the other stage's passes, the flow swaps every SLVT cell back to LVT before routing where its paths keep 20 ps of setup slack, and the memory clock buffers are BUFx8 (block plan, Power of release 3.1). Giving members 1 to 3 of each lane group their operand registers only in the passes that need them was tried twice and dropped, since the selection after the registers costs as much power as it saves and 1,300 to 2,200 cells (run r25). `make seq-equiv` proves the changed scale unit and sequencer equal to release 3.0 at their ports (commit 53e01c1), finds every other module but the top equal in text, and names the top, whose memories' write data differ only in cycles where they are not written. The sequencer gained an assertion of pass rule 4, which every bench run checks, and `make rule4-selftest` shows it failing on a copy with a weakened FIFO credit.
 
-In run r26 the flow built the layout from a clean build folder and both levels gave SIGNOFF PASS, with the record. On the workload the standard cells draw 26.39 mW at 1.25 GHz and 23.76 mW at 1.125 GHz, against release 3.0's 29.00 and 26.11 mW and release 2.0's 27.49 and 24.75 mW, and 2.65 and 2.40 mW with no traffic. The layout has 48,298 routed cells and 8,177.0 um2 of standard cells, and setup at SS is +23.2 ps at 800 ps. Every interval at ranks 1 to 32 equals release 3.0's.
+In run r26 the flow built the layout from a clean build folder and both levels gave SIGNOFF PASS, and `--record` wrote their figures to `runs/signoff.csv`. On the workload the standard cells draw 26.39 mW at 1.25 GHz and 23.76 mW at 1.125 GHz, against release 3.0's 29.00 and 26.11 mW and release 2.0's 27.49 and 24.75 mW, and 2.65 and 2.40 mW with no traffic. The layout has 48,298 routed cells and 8,177.0 um2 of standard cells, and setup at SS is +23.2 ps at 800 ps. Every interval at ranks 1 to 32 equals release 3.0's.
 
 ## Release 3.0
 
@@ -149,7 +149,7 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - `scan_mode` must not change while a reset is asserted, since the reset bypass can then pulse the asynchronous clears of `chg_ready` and `ctl_ack`.
 - Chain-to-chain shift timing between abutted engines is only estimated from the shift views; no check of this project times it.
 - M9 signal routing over the abstract's openings between the supply straps is not checked.
-- One clock gate of the scale unit stays RVT, so the abstract blocks RVTN and RVTP as well, layers that release 1.2's abstract did not name.
+- Chain 15 (cfg_clk) has the smallest margin of the estimated chain-to-chain shift hold between abutted engines, 67.7 ps at FF against 115.5 ps in release 3.0 (integration notes, Scan).
 
 ## Layout of the repository
 
