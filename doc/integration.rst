@@ -29,7 +29,7 @@ Release 3.1 has the function of release 3.0 with less power on the workload (see
 
 ``make handoff`` collects the views of release 3.1 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. The figures on this page are those of run r26, which is the layout of commit cdbcc60. Release 3.1 is commit 019545b, which changes no input of the layout, and every layout stage of the run's hand-off found its inputs unchanged.
 
-Run r26 passed the sign-off at both levels with 28 checks each, the lock among them. The run recorded its figures, so the record comparison did not apply. All 19 own checks of ``make signoff-own`` passed on the same layout. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff``, ``make handoff-sdc-check``, ``make seq-equiv`` and ``make metrics`` (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift), with their self-tests and ``make rule4-selftest``.
+Run r26 passed the sign-off at both levels with 28 checks each, the lock among them. The run recorded its figures, so the record comparison did not apply. All 19 own checks of ``make signoff-own`` passed on the same layout. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff``, ``make handoff-sdc-check``, ``make seq-equiv`` and ``make metrics`` (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift), with their self-tests and ``make rule4-selftest``. In run r27 a clean clone of commit 019545b rebuilt the same layout (the same input hash), passed both levels with 29 checks, the lock and the record among them, and ``--release``, and passed all 19 own checks with figures equal to those of run r26. ``make handoff`` then delivered the views from a clean tree.
 
 The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r26).
 

@@ -276,3 +276,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - 48,298, 784 hold cells, 8,177.0 um2, 62.8%
      - ``r26_release_3_1_signoff.rst``
+   * - r27
+     - 019545b, clean clone
+     - make signoff on both levels (19 own checks) and --release on both, PASS, hand-off
+     - +23.2 (800), +77.1 (889)
+     - 0
+     - +6.1 (FF)
+     - as r26
+     - 0
+     - as r26
+     - ``r27_release.rst``

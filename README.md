@@ -17,7 +17,7 @@ Release 3.1 has the function, intervals, ports, pins, outline and macro places o
 
 The top now holds the write data of the buffer that a beat is not for at zero, the scale unit holds each read index at 0 in the other stage's passes, the flow swaps every SLVT cell back to LVT before routing where its paths keep 20 ps of setup slack, and the memory clock buffers are BUFx8 (block plan, Power of release 3.1). Giving members 1 to 3 of each lane group their operand registers only in the passes that need them was tried twice and dropped, since the selection after the registers costs as much power as it saves and 1,300 to 2,200 cells (run r25). `make seq-equiv` proves the changed scale unit and sequencer equal to release 3.0 at their ports (commit 53e01c1), finds every other module but the top equal in text, and names the top, whose memories' write data differ only in cycles where they are not written. The sequencer gained an assertion of pass rule 4, which every bench run checks, and `make rule4-selftest` shows it failing on a copy with a weakened FIFO credit.
 
-In run r26 the flow built the layout from a clean build folder and both levels gave SIGNOFF PASS, and `--record` wrote their figures to `runs/signoff.csv`. On the workload the standard cells draw 26.39 mW at 1.25 GHz and 23.76 mW at 1.125 GHz, against release 3.0's 29.00 and 26.11 mW and release 2.0's 27.49 and 24.75 mW, and 2.65 and 2.40 mW with no traffic. The layout has 48,298 routed cells and 8,177.0 um2 of standard cells, and setup at SS is +23.2 ps at 800 ps. Every interval at ranks 1 to 32 equals release 3.0's.
+In run r26 the flow built the layout from a clean build folder and both levels gave SIGNOFF PASS, and `--record` wrote their figures to `runs/signoff.csv`. On the workload the standard cells draw 26.39 mW at 1.25 GHz and 23.76 mW at 1.125 GHz, against release 3.0's 29.00 and 26.11 mW and release 2.0's 27.49 and 24.75 mW, and 2.65 and 2.40 mW with no traffic. The layout has 48,298 routed cells and 8,177.0 um2 of standard cells, and setup at SS is +23.2 ps at 800 ps. Every interval at ranks 1 to 32 equals release 3.0's. Release 3.1 is built from commit 019545b. In run r27 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, ran `make signoff` in 81 minutes: both levels gave SIGNOFF PASS with 29 checks, the lock and the record among them, and all 19 own checks passed. `signoff run --release` then passed on both configurations, and `make handoff` delivered the views from a clean tree. The layout's input hash and every own-check figure equal those of run r26.
 
 ## Release 3.0
 
@@ -32,7 +32,7 @@ The first whole sign-off (run r22) passed both levels but missed three budgets o
 | 1.2 | 5168f3e | CONTROL.FWD_OFF, as a metal-only change on 14 spare cells of release 1.1 |
 | 2.0 | 305a107 | 1.25 GHz grade from RTL, FWD_OFF in the RTL and scanned, one layout signed off at 800 and 889 ps |
 | 3.0 | 53e01c1 | 8 cycles a pair per unit of rank at every rank from 10, new bank word format and FORMAT register, flat hand-off SDC |
-| 3.1 | the commit of run r27 | workload power below release 2.0's at the function of release 3.0: bank write data held per buffer, operand index holds, SLVT cells swapped back to LVT, smaller memory clock buffers |
+| 3.1 | 019545b | workload power below release 2.0's at the function of release 3.0: bank write data held per buffer, operand index holds, SLVT cells swapped back to LVT, smaller memory clock buffers |
 
 Each release rebuilds from its commit with `make signoff`.
 
