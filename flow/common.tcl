@@ -347,39 +347,58 @@ proc keep_port_buffers {cell} {
     }
 }
 
-# Swap SLVT cells back to LVT where the slack through them stays above a margin
-proc recover_threshold_voltage {margin report} {
+# Swap cells to a slower threshold voltage where the slack through them stays above a margin
+# Cells go in order of slack, and a swap that takes a path through the cell under the margin
+# is undone. Instances and masters that match a keep pattern stay as they are.
+proc recover_threshold_voltage {margin report {from SL} {to L} {keep_names {}} {keep_masters {}}} {
     set candidates {}
+    set suffix _ASAP7_75t_$from
     foreach cell [get_cells -hierarchical *] {
         set ref [get_property $cell ref_name]
-        if {![string match *_ASAP7_75t_SL $ref]} {
+        if {![string match *$suffix $ref]} {
             continue
         }
-        set lvt [get_lib_cells -quiet */[string range $ref 0 end-2]L]
-        if {[llength $lvt] == 0} {
+        set name [get_full_name $cell]
+        if {[keep_match $name $keep_names]} {
+            continue
+        }
+        if {[keep_match $ref $keep_masters]} {
+            continue
+        }
+        set twin [get_lib_cells -quiet */[string range $ref 0 end-[string length $from]]$to]
+        if {[llength $twin] == 0} {
             continue
         }
         set slack [cell_slack $cell]
         if {$slack > $margin} {
-            lappend candidates [list $slack $cell [lindex $lvt 0] [lindex [get_lib_cells */$ref] 0]]
+            lappend candidates [list $slack $cell [lindex $twin 0] [lindex [get_lib_cells */$ref] 0]]
         }
     }
     set swapped 0
     set kept 0
     foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-        lassign $candidate before cell lvt slvt
-        replace_cell $cell $lvt
+        lassign $candidate before cell twin original
+        replace_cell $cell $twin
         if {[cell_slack $cell] < $margin} {
-            replace_cell $cell $slvt
+            replace_cell $cell $original
             incr kept
         } else {
             incr swapped
         }
     }
     set file [open $report w]
-    puts $file "SLVT cells with slack over $margin ps: [llength $candidates], swapped to LVT: $swapped, kept: $kept"
+    puts $file "$from cells with slack over $margin ps: [llength $candidates], swapped to $to: $swapped, kept: $kept"
     close $file
-    puts "threshold voltage recovery: [llength $candidates] SLVT cells over $margin ps, $swapped swapped to LVT, $kept kept"
+    puts "threshold voltage recovery: [llength $candidates] $from cells over $margin ps, $swapped swapped to $to, $kept kept"
+}
+
+proc keep_match {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Worst setup slack over the pins of a cell

@@ -27,6 +27,7 @@ report_stage global_route $reports
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 recover_threshold_voltage $vt_recovery_margin $reports/vt_recovery.rpt
+recover_threshold_voltage $rvt_recovery_margin $reports/rvt_recovery.rpt L R $rvt_recovery_keep_names $rvt_recovery_keep_masters
 read_flow_constraints
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_allowance}] -hold_missed_only

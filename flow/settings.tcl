@@ -180,14 +180,23 @@ set route_hold_allowance 3
 # quarter of the cells, and an SLVT cell draws up to 0.3 uW more than its LVT twin at 1.25 GHz.
 # Every SLVT cell whose paths keep this slack in LVT goes back to LVT.
 set vt_recovery_margin 20
+# At SS an LVT cell leaks about seven times its RVT twin. Every LVT cell whose paths keep this
+# slack on the global routes goes to RVT. Over releases 3.0 and 3.1 the sign-off extraction read
+# an end up to 29.8 ps worse than the global routes did, so 48 ps here keeps 18 ps at sign-off.
+# The clock network, the spares and the scan enable tree keep their cells.
+set rvt_recovery_margin 48
+set rvt_recovery_keep_names {clkbuf_* clkinv_* clkload* clone_* *_clock_buffer spare_* scan_en_tree_* TAP_* PHY_*}
+set rvt_recovery_keep_masters {ICG* TAPCELL* FILLER* DECAP*}
 set detail_route_iterations 64
 
 # ECO
 # The ECO stage aims 1 ps past the flow's hold margin, because the sign-off timer read hold at
-# FF up to 0.4 ps lower than this stage does on the same extraction.
+# FF up to 0.4 ps lower than this stage does on the same extraction. Setup at 800 ps must keep
+# 18 ps at sign-off, and the extraction moves the ends that routing repairs to 10 ps by +10 to
+# +16 ps, so the stage repairs the few ends that land under 18 ps, again with 1 ps to spare.
 set eco_dir $build_dir/eco
 set eco_hold_target 6
-set eco_setup_target 0
+set eco_setup_target 19
 
 # Final
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
