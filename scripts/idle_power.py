@@ -7,7 +7,7 @@ import re
 import sys
 
 
-def cell_power(path, label, grade):
+def cell_power(path, label, grade, corner=None):
     """Standard-cell power in mW from one report.json of the power check."""
     print(f"{label}: reading {path}")
     try:
@@ -31,6 +31,12 @@ def cell_power(path, label, grade):
             raise ValueError(f"{path}: no single item period/core_clk that gives the run's period")
         if abs(1000 * float(period.group(1)) - float(grade)) > 0.5:
             raise ValueError(f"{path}: the run clocks core_clk at {period.group(1)} ns, not at {grade} ps")
+    # Likewise the corner, from the item that gives the total
+    if corner:
+        texts = [item.get("text", "") for item in check.get("items", []) if item.get("name") == "total"]
+        found = re.search(r"corner (\w+)$", texts[0]) if len(texts) == 1 else None
+        if not found or found.group(1) != corner:
+            raise ValueError(f"{path}: the run is not at corner {corner} ({texts[:1]})")
     total, macros = figures["power_mw"], figures["macro_power_mw"]
     if total <= 0 or macros < 0 or macros >= total:
         raise ValueError(f"{path}: power_mw {total} and macro_power_mw {macros} leave no cell power")
@@ -49,19 +55,23 @@ def main():
     parser.add_argument("--min-saving-mw", type=float, default=None,
                         help="least cell power that FWD_OFF at 1 must save against the workload")
     parser.add_argument("--grade", help="core_clk period in ps, added to the figure names")
+    parser.add_argument("--corner", help="corner that every run must be at; added to the figure names unless TT")
     args = parser.parse_args()
     label = f"idle-power-{args.grade}" if args.grade else "idle-power"
     suffix = f"_{args.grade}" if args.grade else ""
+    if args.corner and args.corner != "TT":
+        label += f" at {args.corner}"
+        suffix += f"_{args.corner}"
     if (args.fwd_off_report is None) != (args.min_saving_mw is None):
         print(f"{label}: cannot run: --fwd-off-report and --min-saving-mw go together")
         return 2
 
     try:
-        workload, workload_inputs = cell_power(args.workload_report, label, args.grade)
-        idle, idle_inputs = cell_power(args.idle_report, label, args.grade)
+        workload, workload_inputs = cell_power(args.workload_report, label, args.grade, args.corner)
+        idle, idle_inputs = cell_power(args.idle_report, label, args.grade, args.corner)
         others = [(args.idle_report, idle_inputs)]
         if args.fwd_off_report:
-            fwd_off, fwd_off_inputs = cell_power(args.fwd_off_report, label, args.grade)
+            fwd_off, fwd_off_inputs = cell_power(args.fwd_off_report, label, args.grade, args.corner)
             others.append((args.fwd_off_report, fwd_off_inputs))
     except ValueError as error:
         print(f"{label}: cannot run: {error}")

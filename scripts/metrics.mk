@@ -46,6 +46,14 @@ IDLE_MAX_MW_800 := 2.71
 FWD_OFF_RUN ?= workload_fwd_off
 FWD_OFF_MIN_SAVING_MW := 0.40
 
+# Workload and idle run at every corner, the absolute limits at TT only. Standard-cell leakage at SS
+# may be at most 60% of release 3.1's on each activity, 0.7540 mW on the workload and 0.9317 mW idle,
+# the same at both grades (run r28).
+POWER_CORNERS := TT SS FF
+POWER_JOBS ?= 3
+LEAKAGE_MAX_MW_workload := 0.4524
+LEAKAGE_MAX_MW_idle := 0.5590
+
 # SPEF for the clock run: the final stage's own extraction, else none and an estimate from placement
 CLOCK_SPEF ?= $(if $(filter final,$(METRICS_STAGE)),$(BUILD)/final/$(DESIGN).spef)
 POWER_DIR ?= $(METRICS_DIR)/power
@@ -108,17 +116,34 @@ clock-latency:
 GRADE_CHECK = test -n "$(POWER_CONFIG_$*)" -a -n "$(WORKLOAD_MAX_MW_$*)" -a -n "$(IDLE_MAX_MW_$*)" || \
 	{ echo "idle-power-$*: cannot run: no POWER_CONFIG_$*, WORKLOAD_MAX_MW_$* or IDLE_MAX_MW_$*"; exit 2; }
 GRADE_POWER = $(IDLE_POWER) --grade $* --max-workload-mw $(WORKLOAD_MAX_MW_$*) --max-idle-mw $(IDLE_MAX_MW_$*)
-FWD_OFF_ARGS = $(if $(FWD_OFF_RUN),--fwd-off-report $(POWER_DIR)/$*/$(FWD_OFF_RUN)/report.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW))
+FWD_OFF_ARGS = $(if $(FWD_OFF_RUN),--fwd-off-report $(POWER_DIR)/$*/TT/$(FWD_OFF_RUN)/report.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW))
 
 idle-power: $(POWER_STEPS)
+
+# Run the power runs of a grade side by side, each at CORNER/RUN under the grade's folder
+POWER_RUNS = $(foreach corner,$(POWER_CORNERS),$(corner)/workload $(corner)/idle) $(if $(FWD_OFF_RUN),TT/$(FWD_OFF_RUN))
+power_runs = echo $(POWER_RUNS) | tr ' ' '\n' | xargs -P $(POWER_JOBS) -I RUN sh -c \
+	'echo "idle-power-$(1): power run RUN"; mkdir -p $(POWER_DIR)/$(1)/$${0%%/*}; \
+	signoff run $(POWER_CONFIG_$(1)) -j $(METRICS_THREADS) --only power -D power_corner=$${0%%/*} -D workload=$${0\#*/} \
+		--out $(POWER_DIR)/$(1)/RUN > $(POWER_DIR)/$(1)/RUN.log 2>&1 || { tail -5 $(POWER_DIR)/$(1)/RUN.log; exit 1; }' RUN
 
 $(POWER_STEPS): idle-power-%:
 	@$(GRADE_CHECK)
 	@mkdir -p $(POWER_DIR)/$*
-	signoff run $(POWER_CONFIG_$*) -j $(METRICS_THREADS) --only power --out $(POWER_DIR)/$*/workload
-	signoff run $(POWER_CONFIG_$*) -j $(METRICS_THREADS) --only power -D workload=idle --out $(POWER_DIR)/$*/idle
-	$(if $(FWD_OFF_RUN),signoff run $(POWER_CONFIG_$*) -j $(METRICS_THREADS) --only power -D workload=$(FWD_OFF_RUN) --out $(POWER_DIR)/$*/$(FWD_OFF_RUN))
-	$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(POWER_DIR)/$*/idle/report.json $(FWD_OFF_ARGS)
+	@$(call power_runs,$*)
+	@status=0; \
+	$(GRADE_POWER) --corner TT $(POWER_DIR)/$*/TT/workload/report.json $(POWER_DIR)/$*/TT/idle/report.json $(FWD_OFF_ARGS) || status=1; \
+	for corner in $(filter-out TT,$(POWER_CORNERS)); do \
+		$(IDLE_POWER) --grade $* --corner $$corner $(POWER_DIR)/$*/$$corner/workload/report.json \
+			$(POWER_DIR)/$*/$$corner/idle/report.json || status=1; \
+	done; \
+	for corner in $(POWER_CORNERS); do \
+		python3 scripts/leakage_split.py $(POWER_DIR)/$*/$$corner/workload/report.json --suffix _$*_$$corner \
+			$$(test $$corner = SS && echo --max-mw $(LEAKAGE_MAX_MW_workload)) || status=1; \
+		python3 scripts/leakage_split.py $(POWER_DIR)/$*/$$corner/idle/report.json --suffix _$*_$${corner}_idle \
+			$$(test $$corner = SS && echo --max-mw $(LEAKAGE_MAX_MW_idle)) || status=1; \
+	done; \
+	test $$status -eq 0
 
 scan-shift:
 	$(SCAN_SHIFT) --scan $(SCAN_DESCRIPTION) --out $(METRICS_DIR)/scan/$(METRICS_STAGE)
@@ -152,20 +177,25 @@ metrics-selftest: cell-census-selftest $(POWER_SELFTESTS)
 	@grep -E 'SCAN chain 15 .* wrong' $(SELFTEST_DIR)/scan-shift.log
 	@echo "metrics-selftest: every measurement failed on its bad input"
 
-# Make the idle run as busy as the workload, add the grade's whole ceiling to the workload's cells,
-# and add 1 mW to the run with FWD_OFF at 1
+# Make the idle run as busy as the workload at TT and at SS, add the grade's whole ceiling to the
+# workload's cells, add 1 mW to the run with FWD_OFF at 1, and double the standard cells' leakage at SS
 $(POWER_SELFTESTS): idle-power-selftest-%:
 	@$(GRADE_CHECK)
 	@mkdir -p $(SELFTEST_DIR)/$*
-	$(FAULT) busy-idle $(POWER_DIR)/$*/workload/report.json $(POWER_DIR)/$*/idle/report.json --out $(SELFTEST_DIR)/$*/busy_idle.json
-	@$(call expect_fail,$*/idle-power,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(SELFTEST_DIR)/$*/busy_idle.json,^idle-power-$*: FAIL.*idle standard-cell power)
-	$(FAULT) hot-workload $(POWER_DIR)/$*/workload/report.json --value $(WORKLOAD_MAX_MW_$*) --out $(SELFTEST_DIR)/$*/hot_workload.json
-	@$(call expect_fail,$*/workload-power,$(GRADE_POWER) $(SELFTEST_DIR)/$*/hot_workload.json $(POWER_DIR)/$*/idle/report.json,^idle-power-$*: FAIL.*workload standard-cell power)
-	$(FAULT) hot-workload $(POWER_DIR)/$*/idle/report.json --value $(IDLE_MAX_MW_$*) --out $(SELFTEST_DIR)/$*/hot_idle.json
-	@$(call expect_fail,$*/idle-mw,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(SELFTEST_DIR)/$*/hot_idle.json,^idle-power-$*: FAIL. idle standard-cell power [0-9.]+ mW)
-	$(if $(FWD_OFF_RUN),$(FAULT) hot-workload $(POWER_DIR)/$*/$(FWD_OFF_RUN)/report.json --value 1 --out $(SELFTEST_DIR)/$*/hot_fwd_off.json)
-	$(if $(FWD_OFF_RUN),@$(call expect_fail,$*/fwd-off-power,$(GRADE_POWER) $(POWER_DIR)/$*/workload/report.json $(POWER_DIR)/$*/idle/report.json \
+	$(FAULT) busy-idle $(POWER_DIR)/$*/TT/workload/report.json $(POWER_DIR)/$*/TT/idle/report.json --out $(SELFTEST_DIR)/$*/busy_idle.json
+	@$(call expect_fail,$*/idle-power,$(GRADE_POWER) $(POWER_DIR)/$*/TT/workload/report.json $(SELFTEST_DIR)/$*/busy_idle.json,^idle-power-$*: FAIL.*idle standard-cell power)
+	$(FAULT) busy-idle $(POWER_DIR)/$*/SS/workload/report.json $(POWER_DIR)/$*/SS/idle/report.json --out $(SELFTEST_DIR)/$*/busy_idle_ss.json
+	@$(call expect_fail,$*/idle-power-ss,$(IDLE_POWER) --grade $* --corner SS $(POWER_DIR)/$*/SS/workload/report.json $(SELFTEST_DIR)/$*/busy_idle_ss.json,^idle-power-$* at SS: FAIL.*idle standard-cell power)
+	$(FAULT) hot-workload $(POWER_DIR)/$*/TT/workload/report.json --value $(WORKLOAD_MAX_MW_$*) --out $(SELFTEST_DIR)/$*/hot_workload.json
+	@$(call expect_fail,$*/workload-power,$(GRADE_POWER) $(SELFTEST_DIR)/$*/hot_workload.json $(POWER_DIR)/$*/TT/idle/report.json,^idle-power-$*: FAIL.*workload standard-cell power)
+	$(FAULT) hot-workload $(POWER_DIR)/$*/TT/idle/report.json --value $(IDLE_MAX_MW_$*) --out $(SELFTEST_DIR)/$*/hot_idle.json
+	@$(call expect_fail,$*/idle-mw,$(GRADE_POWER) $(POWER_DIR)/$*/TT/workload/report.json $(SELFTEST_DIR)/$*/hot_idle.json,^idle-power-$*: FAIL. idle standard-cell power [0-9.]+ mW)
+	$(if $(FWD_OFF_RUN),$(FAULT) hot-workload $(POWER_DIR)/$*/TT/$(FWD_OFF_RUN)/report.json --value 1 --out $(SELFTEST_DIR)/$*/hot_fwd_off.json)
+	$(if $(FWD_OFF_RUN),@$(call expect_fail,$*/fwd-off-power,$(GRADE_POWER) $(POWER_DIR)/$*/TT/workload/report.json $(POWER_DIR)/$*/TT/idle/report.json \
 		--fwd-off-report $(SELFTEST_DIR)/$*/hot_fwd_off.json --min-saving-mw $(FWD_OFF_MIN_SAVING_MW),^idle-power-$*: FAIL.*FWD_OFF at 1 saves))
+	rm -rf $(SELFTEST_DIR)/$*/leaky_ss
+	$(FAULT) leaky-cells $(POWER_DIR)/$*/SS/workload/report.json --value 2 --out $(SELFTEST_DIR)/$*/leaky_ss
+	@$(call expect_fail,$*/leakage,python3 scripts/leakage_split.py $(SELFTEST_DIR)/$*/leaky_ss/report.json --max-mw $(LEAKAGE_MAX_MW_workload),^leakage-split: FAIL. standard-cell leakage at SS)
 	@echo "idle-power-selftest-$*: every power fault failed at the $* ps grade"
 
 # Chain three hold buffers in front of a scan input, join spare outputs, swap the scan flops for their

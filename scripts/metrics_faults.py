@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -111,6 +112,29 @@ def hot_workload(workload, target, extra_mw):
     print(f"metrics_faults: {target} draws {extra_mw} mW more in its standard cells")
 
 
+def leaky_cells(workload, target, factor):
+    """A power run whose standard cells leak FACTOR times as much, with its instance table."""
+    report = json.load(open(workload))
+    figures = report["checks"]["power"]["figures"]
+    source = os.path.join(os.path.dirname(workload), "power", "instances.tsv")
+    os.makedirs(os.path.join(target, "power"), exist_ok=True)
+    added = 0.0
+    with open(source) as lines, open(os.path.join(target, "power", "instances.tsv"), "w") as out:
+        out.write(lines.readline())
+        for line in lines:
+            fields = line.rstrip("\n").split("\t")
+            if "_ASAP7_75t_" in fields[1]:
+                extra = (factor - 1) * float(fields[4])
+                fields[4] = repr(float(fields[4]) + extra)
+                fields[5] = repr(float(fields[5]) + extra)
+                added += extra
+            out.write("\t".join(fields) + "\n")
+    for name in ("leakage_power_mw", "power_mw"):
+        figures[name]["value"] += 1000 * added
+    json.dump(report, open(os.path.join(target, "report.json"), "w"), indent=1)
+    print(f"metrics_faults: {target} leaks {1000 * added:.4f} mW more in its standard cells")
+
+
 def scan_description(source, target):
     """Lengthen chain 3 by one flop and flip the output inversion of chain 15."""
     lines = open(source).read().splitlines(keepends=True)
@@ -209,12 +233,12 @@ def drop_eco_line(source, target, label):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("fault", choices=["ungate", "slvt", "double-cells", "slow-tree", "busy-idle", "hot-workload", "scan", "hold-chain",
+    parser.add_argument("fault", choices=["ungate", "slvt", "double-cells", "slow-tree", "busy-idle", "hot-workload", "leaky-cells", "scan", "hold-chain",
                                           "eco-line", "use-spares", "upsize-flops", "drop-spare"])
     parser.add_argument("inputs", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--lef", nargs="+")
-    parser.add_argument("--value", type=float, help="mW added by hot-workload")
+    parser.add_argument("--value", type=float, help="mW added by hot-workload, or the factor of leaky-cells")
     args = parser.parse_args()
 
     if args.fault == "ungate":
@@ -229,6 +253,8 @@ def main():
         busy_idle(args.inputs[0], args.inputs[1], args.out)
     elif args.fault == "hot-workload":
         hot_workload(args.inputs[0], args.out, 1.0 if args.value is None else args.value)
+    elif args.fault == "leaky-cells":
+        leaky_cells(args.inputs[0], args.out, 2.0 if args.value is None else args.value)
     elif args.fault == "hold-chain":
         hold_chain(args.inputs[0], args.out, 3)
     elif args.fault == "use-spares":

@@ -54,10 +54,13 @@ def main():
         print(f"  left out, {kind:<14} {count:7d}")
     share = 100.0 * flavours["SL"] / logic
     print(f"FIGURE slvt_share_pct {share:.2f}")
+    print(f"FIGURE lvt_share_pct {100.0 * flavours['L'] / logic:.2f}")
+    print(f"FIGURE rvt_share_pct {100.0 * flavours['R'] / logic:.2f}")
     print(f"FIGURE logic_cells {logic}")
     verdict = "PASS" if share <= args.max_pct else "FAIL"
     print(f"slvt-share: {verdict}, {flavours['SL']} SLVT of {logic} logic cells ({share:.2f}%), "
-          f"fill, decap and tap cells left out, limit at most {args.max_pct:g}%")
+          f"fill, decap and tap cells left out, limit at most {args.max_pct:g}%; "
+          f"LVT {flavours['L']}, RVT {flavours['R']}")
     return 0 if verdict == "PASS" else 1
 
 

@@ -22,9 +22,11 @@ sdc = ["constraints/bilby_m2l_1250_shift.sdc"]
 # Bench run for the power check at 800 ps, which -D workload=idle turns to the idle run
 [vars]
 workload = "workload"
+power_corner = "TT"
 
-# Power from the steady-state window of that run
+# Power from the steady-state window of that run, at TT unless -D power_corner names SS or FF
 [power]
+corner = "$power_corner"
 workload = "test=$workload,period_ns=0.800"
 from_ns = "${workload}_start_ns"
 to_ns = "${workload}_end_ns"
