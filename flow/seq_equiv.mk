@@ -1,13 +1,14 @@
-# Sequential equivalence with release 3.0
+# Sequential equivalence with release 3.1
 
 include tools/seq_equiv_tools.mk
 
-# Release 3.0 is the rtl/ tree of this commit
-SEQ_EQUIV_RELEASE := 3.0
-SEQ_EQUIV_COMMIT := 53e01c1
+# Release 3.1 is the rtl/ tree of this commit
+SEQ_EQUIV_RELEASE := 3.1
+SEQ_EQUIV_COMMIT := 019545b
 
-# Modules whose outputs change by design in cycles where no reader looks, as the plan names them
-SEQ_EQUIV_REDESIGNED := bilby_m2l
+# Modules whose outputs change by design in cycles where no reader looks, as the plan names them;
+# release 3.2 changes no RTL, so none
+SEQ_EQUIV_REDESIGNED :=
 comma := ,
 SEQ_EQUIV_DIR ?= $(BUILD)/seq_equiv
 SEQ_EQUIV_REFERENCE := $(SEQ_EQUIV_DIR)/reference
@@ -40,12 +41,12 @@ seq-equiv-reference:
 	@git archive $(SEQ_EQUIV_COMMIT) rtl design.json | tar -x -C $(SEQ_EQUIV_REFERENCE)
 	@echo "seq-equiv: release $(SEQ_EQUIV_RELEASE) extracted from commit $(SEQ_EQUIV_COMMIT) into $(SEQ_EQUIV_REFERENCE)"
 
-# Every other module that differs from release 3.0, compared at its ports
+# Every module that differs from release 3.1, compared at its ports
 seq-equiv: seq-equiv-reference
-	@$(call seq_equiv_run,$(DESIGN_JSON),$(SEQ_EQUIV_RTL),$(SEQ_EQUIV_DIR)/run,$(SEQ_EQUIV_WALL)) --redesigned $(SEQ_EQUIV_REDESIGNED)
+	@$(call seq_equiv_run,$(DESIGN_JSON),$(SEQ_EQUIV_RTL),$(SEQ_EQUIV_DIR)/run,$(SEQ_EQUIV_WALL)) --redesigned '$(SEQ_EQUIV_REDESIGNED)'
 
 # $(call seq_equiv_case,NAME,PLANT,WALL SECONDS,RESULT,LINE[,OPTIONS]): plant one change in a copy of
-# release 3.0, run the check on it, and expect the result (passed or failed) and the line.
+# release 3.1, run the check on it, and expect the result (passed or failed) and the line.
 # The copy takes the file list of the release, so that files added since then are not missed.
 seq_equiv_case = \
 	python3 scripts/seq_equiv_plant.py $(2) $(SEQ_EQUIV_REFERENCE)/rtl $(SEQ_EQUIV_SELFTEST)/$(1)/rtl || exit 1; \
