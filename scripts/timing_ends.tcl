@@ -17,8 +17,22 @@ foreach lib [concat $lib_files $macro_lib_files] {
 }
 read_db $::env(ENDS_ODB)
 
-# Take a routed layout with its SPEF and the built tree, or a placement with estimated wires and ideal clocks
-if {$::env(ENDS_SPEF) ne ""} {
+# Take a routed layout with its SPEF and the built tree, the global routes of a layout with its tree as the
+# route stage estimates them (ENDS_SPEF=global), or a placement with estimated wires and ideal clocks
+if {$::env(ENDS_SPEF) eq "global"} {
+    set_thread_count $threads
+    set ::clock_tree_built 1
+    read_sdc $::env(ENDS_SDC)
+    source $rc_file
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $lowest_routing_layer-[lindex $signal_layers end] \
+        -clock [lindex $clock_trunk_layers 0]-[lindex $clock_trunk_layers end]
+    foreach {layer share} $routing_adjustments {
+        set_global_routing_layer_adjustment $layer $share
+    }
+    global_route
+    estimate_parasitics -global_routing
+} elseif {$::env(ENDS_SPEF) ne ""} {
     read_spef $::env(ENDS_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(ENDS_SDC)
