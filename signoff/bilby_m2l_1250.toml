@@ -30,3 +30,8 @@ corner = "$power_corner"
 workload = "test=$workload,period_ns=0.800"
 from_ns = "${workload}_start_ns"
 to_ns = "${workload}_end_ns"
+
+# Release 3.2 keeps 18 ps of setup at 800 ps, the room of its ECO stage and threshold-voltage swap
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.018
