@@ -226,7 +226,10 @@ timing-ends:
 	ENDS_ODB=$(ENDS_ODB) ENDS_SPEF=$(ENDS_SPEF) ENDS_SDC=$(ENDS_SDC) ENDS_OUT=$(ENDS_DIR)/ends.tsv ENDS_BOUND_PS=$(ENDS_BOUND_PS) \
 		$(PNR) scripts/timing_ends.tcl > $(ENDS_DIR)/ends.log 2>&1 || { tail -20 $(ENDS_DIR)/ends.log; exit 1; }
 	@grep -E '^(timing_ends|tns|wns)' $(ENDS_DIR)/ends.log
-	python3 scripts/path_classes.py $(ENDS_DIR)/ends.tsv | tee $(ENDS_DIR)/classes.rpt
+	python3 scripts/path_classes.py $(ENDS_DIR)/ends.tsv --worst $(ENDS_DIR)/worst.tsv | tee $(ENDS_DIR)/classes.rpt
+	ENDS_ODB=$(ENDS_ODB) ENDS_SPEF=$(ENDS_SPEF) ENDS_SDC=$(ENDS_SDC) ENDS_OUT=$(ENDS_DIR)/ends.tsv ENDS_WORST=$(ENDS_DIR)/worst.tsv \
+		$(PNR) scripts/timing_ends.tcl > $(ENDS_DIR)/paths.rpt 2>&1 || { tail -20 $(ENDS_DIR)/paths.rpt; exit 1; }
+	@echo "timing-ends: worst path of each class in $(ENDS_DIR)/paths.rpt"
 
 # Reference model self-test and the generated cases against their generator
 model-test:

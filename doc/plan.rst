@@ -636,11 +636,15 @@ Budgets
    * - Cells
      - about 50,000 at 16 lanes
    * - Idle standard-cell power
-     - at most 15% of the sustained workload's, and at most 2.71 mW at 1.25 GHz and 2.46 mW at 1.125 GHz
+     - at most 15% of the sustained workload's at SS, TT and FF, and at most 2.71 mW at 1.25 GHz and 2.46 mW at 1.125 GHz at TT
+   * - Standard-cell leakage at SS
+     - at most 60% of release 3.1's at each clock: 0.452 mW on the workload, 0.559 mW idle
+   * - Setup at SS at 800 ps
+     - at least +18 ps at sign-off, the room that the ECO stage and the threshold-voltage swap need
    * - SLVT cells
      - at most 35% of cells
    * - Workload standard-cell power
-     - at most 27.7 mW at 1.25 GHz and 24.9 mW at 1.125 GHz
+     - at most 27.7 mW at 1.25 GHz and 24.9 mW at 1.125 GHz at TT
    * - Standard-cell area
      - at most 8,300 um2, 64% of the fixed core at the floorplan
    * - Routed cells
@@ -718,3 +722,70 @@ The members' own operand registers were tried with a clock gate and a selection 
 Every module that the release does not change equals release 3.0 in text, and the changed scale unit and sequencer are proved equal to release 3.0 at their ports by ``make seq-equiv`` (commit 53e01c1), with the clock gates' test enable held low. The top is named as changed: in every cycle in which the centre beat's tag is not ``t``, the ``wd_in`` pins of buffer ``t``'s banks read zero where release 3.0 gave them the centre beat. No reader sees the difference, because a bank takes ``wd_in`` only with ``we_in`` high, and ``we_in`` of buffer ``t`` is high only in a cycle whose centre beat carries tag ``t``. The sequencer's change is an assertion of pass rule 4 and adds no logic.
 
 On the layout of run r26 the standard cells draw 26.39 mW on the workload at 1.25 GHz and 23.76 mW at 1.125 GHz, 2.65 and 2.40 mW with no traffic, and FWD_OFF saves 0.63 and 0.56 mW. The layout has 48,298 routed cells, 8,177.0 um2 of standard cells, 784 hold cells (110 before scan inputs), 26 cells changed by the ECO stage and 4.3% SLVT cells. Setup at SS is +23.2 ps at 800 ps and +77.1 ps at 889 ps, and hold at FF +6.1 ps. Its synthesis has 42,280 cells.
+
+Leakage of release 3.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.2 keeps the RTL, function, intervals, ports, pins, outline and macro places of release 3.1, and measures the power at SS (0.63 V, 100 C), TT and FF. Leakage rises steeply with temperature in the kit's libraries, so a package budget that counts idle engines must take the hot corner into account. The memories have typical views only, so their power, 1.289 mW of it leakage, stays the TT estimate at every corner.
+
+On the layout of release 3.1 (run r26) with the workload and idle activity of ``make idle-power``, the standard cells draw the power below (run r28). Leakage is given on the workload's activity and, in parentheses, on the idle activity, which leaves more cells in their leakier input states.
+
+.. list-table:: Standard-cell power of release 3.1 by corner, mW (run r28)
+   :header-rows: 1
+
+   * - Corner
+     - Workload, 1.25 GHz
+     - Idle, 1.25 GHz
+     - Workload, 1.125 GHz
+     - Idle, 1.125 GHz
+     - Leakage
+   * - SS
+     - 22.62
+     - 3.00 (13.3%)
+     - 20.44
+     - 2.80 (13.7%)
+     - 0.754 (0.932)
+   * - TT
+     - 26.39
+     - 2.65 (10.1%)
+     - 23.76
+     - 2.40 (10.1%)
+     - 0.085 (0.110)
+   * - FF
+     - 34.50
+     - 3.42 (9.9%)
+     - 31.05
+     - 3.09 (9.9%)
+     - 0.048 (0.063)
+
+At SS the standard cells' leakage is a quarter of the idle figure, far above the 5% under which no recovery would be worth its risk. LVT cells carry 83% of it and SLVT cells the rest. By class, the flops take 41%, the logic 42%, the clock tree and its gates 7%, the hold, repair and port buffers 7%, the scan enable tree 4% and the spares under 1%. An RVT cell leaks about a seventh of its LVT twin at SS, so the flops and the logic off the critical paths are where the leakage can be recovered.
+
+Before routing, after the SLVT cells have gone back to LVT, every LVT cell whose paths keep ``rvt_recovery_margin`` of setup slack on the global routes goes to its RVT twin, in order of slack, and a swap that takes a path through the cell below the margin is undone (``flow/common.tcl``, ``recover_threshold_voltage``). The clock tree, the clock gates, the memory clock buffers, the spares and the scan enable tree keep their cells, because their delays are designed and a metal-only change expects the spares as they are. Hold repair runs after the swap.
+
+The margin follows from how far the sign-off extraction moves an end against the route stage's estimate. ``make timing-ends`` timed the route stage's database of releases 3.0 and 3.1 on its global routes (``ENDS_SPEF=global``) and the final database on the sign-off's SS extraction, end by end, at 800 ps:
+
+.. list-table:: Sign-off slack less route-stage estimate, setup ends within 150 ps (run r28)
+   :header-rows: 1
+
+   * - Layout
+     - Ends
+     - Worst
+     - 1st percentile
+     - Median
+     - Worst of the ends under 40 ps
+   * - Release 3.0 (run r23)
+     - 1,922
+     - -17.7 ps
+     - -9.9 ps
+     - +10.2 ps
+     - +6.0 ps
+   * - Release 3.1 (run r26)
+     - 2,684
+     - -29.8 ps
+     - -15.3 ps
+     - +11.6 ps
+     - +1.9 ps
+
+The ends that lose most are port paths with slack to spare: the west factor inputs into the slices of release 3.1 and ``chg_ready`` in release 3.0. A swap can take any end down to the margin, so the margin is the setup that sign-off must keep at 800 ps, 18 ps, plus the worst loss seen, 29.8 ps: 48 ps. No end that the swap slows then lands under 18 ps, and the swap gives the ECO stage no setup work.
+
+The ends that the swap leaves alone are those that routing repairs to its own margin of 10 ps, and the extraction moves them by +10 to +16 ps. Release 3.1 kept +23.2 ps that way, but in the first layout of release 3.2 the accumulation loop kept only +17.5 ps, on a path with no RVT cell (run r28, trial 1). The ECO stage therefore repairs setup at 800 ps to 19 ps, 1 ps past the floor as it does for hold, which took one end and one resized cell.

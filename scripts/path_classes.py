@@ -37,6 +37,7 @@ def classify(start, end):
 def main():
     parser = argparse.ArgumentParser(description="Count failing setup ends by path class; an end of no class fails")
     parser.add_argument("table", help="ends table of scripts/timing_ends.tcl")
+    parser.add_argument("--worst", help="write the worst end of each class to this file")
     args = parser.parse_args()
     classes = {}
     unknown = []
@@ -49,12 +50,18 @@ def main():
             continue
         entry = classes.setdefault(name, {"ends": 0, "worst": float("inf"), "depth": 0})
         entry["ends"] += 1
-        entry["worst"] = min(entry["worst"], float(row["slack_ps"]))
+        if float(row["slack_ps"]) < entry["worst"]:
+            entry["worst"] = float(row["slack_ps"])
+            entry["row"] = row
         entry["depth"] += int(row["depth"])
     print(f"{'class':30s} {'ends':>5s} {'worst ps':>9s} {'mean depth':>11s}")
     for name, entry in sorted(classes.items(), key=lambda item: item[1]["worst"]):
         print(f"{name:30s} {entry['ends']:5d} {entry['worst']:9.1f} {entry['depth'] / entry['ends']:11.1f}")
     print(f"{'all':30s} {len(rows):5d}")
+    if args.worst:
+        with open(args.worst, "w") as out:
+            for name, entry in sorted(classes.items(), key=lambda item: item[1]["worst"]):
+                out.write(f"{name}\t{entry['row']['start']}\t{entry['row']['end']}\n")
     for row in unknown:
         print(f"path_classes: no class for {row['start']} -> {row['end']} ({row['slack_ps']} ps)")
     if unknown:

@@ -44,6 +44,30 @@ if {$::env(ENDS_SPEF) eq "global"} {
     estimate_parasitics -placement
 }
 
+# Report the given paths in full, one a class, and stop
+if {[info exists ::env(ENDS_WORST)]} {
+    set file [open $::env(ENDS_WORST)]
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign [split $line "\t"] class start end
+        set objects {}
+        foreach name [list $start $end] {
+            set pattern [string map {[ \\[ ] \\]} $name]
+            set object [get_pins -quiet $pattern]
+            if {$object eq ""} {
+                set object [get_ports -quiet $pattern]
+            }
+            if {$object eq ""} {
+                error "timing_ends: no pin or port $name"
+            }
+            lappend objects $object
+        }
+        puts "timing_ends: worst path of class $class"
+        report_checks -path_delay max -through [lindex $objects 0] -to [lindex $objects 1] -format full -digits 1
+    }
+    close $file
+    exit
+}
+
 set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $bound]
 set file [open $::env(ENDS_OUT) w]
