@@ -258,3 +258,33 @@ The plan of release 3.1, the workload power of release 2.0 at the function of re
      - medium
      - The sign-off replaces a mutant that a proof shows to change no output. The release adds no enable.
      - sign-off ``mutants`` on the release 3.1 RTL: 29 of 30 and 19 of 20, the two survivors of release 3.0 (run r26)
+
+Release 3.2
+-----------
+
+The records of release 3.1 were read against the requirements before release 3.2. Its findings are numbered Q1 to Q3.
+
+.. list-table:: Findings of release 3.2
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - Q1
+     - The README was not in the form that the requirements give: about 22 KB, with the stories of releases 3.0 and 3.1 ahead of the targets, a 32-row rank table and 20 limitations of a paragraph each.
+     - medium
+     - The README gives the design, the layout picture, the targets against results with the run, building and testing, the documents and one-line limitations with pointers. The release stories and the rank table are in the release notes.
+     - reading the README and the release notes
+   * - Q2
+     - The sign-off record of release 3.1 had no excerpt of the worst paths, so a reader could not see what limits setup at 800 ps.
+     - medium
+     - ``make timing-ends`` writes the worst path of each class, and the sign-off record of release 3.2 gives them with their cause.
+     - run r29 record, worst setup paths by class
+   * - Q3
+     - The idle figure at TT sat 0.06 mW under its target, and the clock tree above the gates moved it by up to 0.22 mW between layouts (run r25).
+     - medium
+     - The threshold-voltage swap keeps the clock tree, the clock gates and the memory clock buffers, and runs after the tree is built, so the clock root stays as built. Each trial records its root buffers.
+     - runs r28 and r29: the clock root's buffers in each trial, ``make idle-power`` at every corner

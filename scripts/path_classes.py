@@ -13,7 +13,7 @@ CLASSES = [
     ("operand broadcast", r"u_mac_array\.(operand_q|groups\[\d+\]\.values)", r"u_lane\.product_(low|high)_q"),
     ("accumulation loop", r"u_mac_array\.(a_first|lanes)", r"u_lane\.acc_q"),
     ("bank read to the lanes", r"u_bank|u_macro", r"u_lane\."),
-    ("drain and reduction", r"u_mac_array\.(d_last|d_stage|lanes\[\d+\]\.u_lane\.(drain|acc_q))", r"u_scale_unit\.sum|u_output_formatter"),
+    ("drain and reduction", r"u_mac_array\.(d_last|d_stage|d_shape|lanes\[\d+\]\.u_lane\.(drain|acc_q))", r"u_scale_unit\.sum|u_output_formatter"),
     ("wider reduction", r"u_scale_unit\.(sum_[ab]|partial|t_join|mask|v_)", r"u_scale_unit\.(t_biased|partial)"),
     ("operands of each lane", r".", r"u_scale_unit\.operand\["),
     ("look-ahead buffer", r"u_scale_unit\.", r"u_scale_unit\.(wq_hold|stage_|hold_valid|weigh_element)"),
