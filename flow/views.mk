@@ -97,8 +97,10 @@ abut_pair = PAIR_PERIOD_PS=$(5) VIEWS_CORNER=$(1) VIEWS_LIB=$(strip $(2)) VIEWS_
 # Supply pins of the abstract, against the power grid's settings
 SUPPLY_CHECK = python3 scripts/check_supply_pins.py --settings flow/settings.tcl
 
+IMPLANT_CHECK = python3 scripts/check_implants.py
 views-supply: $(VIEWS_LEF)
 	$(SUPPLY_CHECK) $(VIEWS_LEF)
+	$(IMPLANT_CHECK) $(VIEWS_LEF) $(LAYOUT_DIR)/$(DESIGN).def
 
 # Each view against the extracted block in its mode and at its corner
 views-check: views-supply $(VIEWS_LIBS) $(VIEWS_TABLES)
@@ -143,8 +145,8 @@ expect_miss = if $(2); then tail -20 $(3); echo "$@: $(1) was not caught"; exit 
 # held still and a shift view with scan_en held, perturbed copies of the slow views (a
 # functional clock-to-output arc 20 ps slower, a scan setup 20 ps longer and a scan
 # clock-to-output 20 ps slower for views-check, a setup time one core_clk period longer
-# for the pair), and abstracts with a supply pin moved by one M9 track and with the M9
-# blockage over the pins
+# for the pair), and abstracts with a supply pin moved by one M9 track, with the M9
+# blockage over the pins and without the RVTN blockage
 views-selftest: $(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_LEF) \
 		$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode)_SS.lib $(VIEWS_DIR)/check/$(DESIGN)_$(mode)_SS.block)
 	@mkdir -p $(VIEWS_SELFTEST)
@@ -182,6 +184,9 @@ views-selftest: $(VIEWS_SOURCE)/$(DESIGN).odb $(VIEWS_LEF) \
 	python3 scripts/check_supply_pins.py --cover-pins $(VIEWS_LEF) $(VIEWS_SELFTEST)/covered_pins.lef
 	@$(call expect_miss,covered_pins,$(SUPPLY_CHECK) $(VIEWS_SELFTEST)/covered_pins.lef > $(VIEWS_SELFTEST)/covered_pins.log 2>&1,\
 		$(VIEWS_SELFTEST)/covered_pins.log,^MISS .*blockage)
+	$(IMPLANT_CHECK) $(VIEWS_LEF) $(LAYOUT_DIR)/$(DESIGN).def --drop-layer RVTN $(VIEWS_SELFTEST)/no_rvtn.lef
+	@$(call expect_miss,no_rvtn,$(IMPLANT_CHECK) $(VIEWS_SELFTEST)/no_rvtn.lef $(LAYOUT_DIR)/$(DESIGN).def > $(VIEWS_SELFTEST)/no_rvtn.log 2>&1,\
+		$(VIEWS_SELFTEST)/no_rvtn.log,^MISS .*RVTN)
 
 # Pins and outline of the abstract, against the pin plan of release 1.2
 PINS_PLAN := constraints/$(DESIGN)_pins.csv

@@ -204,23 +204,6 @@ if {[info exists ::env(VIEWS_LEF)]} {
             lappend failures "the abstract is $lef_width x $lef_height um, the die $width x $height um"
         }
     }
-
-    # Check that the implant layers of every threshold voltage in use are blocked
-    set flavors [dict create L LVT R RVT SL SLVT]
-    set used {}
-    foreach inst [$block getInsts] {
-        if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> suffix]} {
-            dict set used [dict get $flavors $suffix] 1
-        }
-    }
-    foreach flavor [lsort [dict keys $used]] {
-        foreach layer [list ${flavor}N ${flavor}P] {
-            if {![regexp "LAYER $layer ;" $text]} {
-                lappend failures "the block has $flavor cells and the abstract does not block $layer"
-            }
-        }
-    }
-    puts "FIGURE views_lef_implants \"[join [lsort [dict keys $used]] { }]\""
 }
 
 foreach failure $failures {
