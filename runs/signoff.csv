@@ -41,16 +41,16 @@ bilby_m2l,bench_workload_end_ns,6774.62
 bilby_m2l,bench_workload_fwd_off_end_ns,6847.52
 bilby_m2l,bench_workload_fwd_off_start_ns,1385.51
 bilby_m2l,bench_workload_start_ns,1312.61
-bilby_m2l,cell_area_um2,8085.31
+bilby_m2l,cell_area_um2,8078.06
 bilby_m2l,core_area_um2,33963.2
 bilby_m2l,die_area_um2,34813.9
 bilby_m2l,excepted_endpoints,2630
 bilby_m2l,exceptions,20
-bilby_m2l,hold_slack_ns,0.006053
+bilby_m2l,hold_slack_ns,0.006499
 bilby_m2l,max_delays_ns,14.889
 bilby_m2l,pair_cycles_times_lanes,4096
 bilby_m2l,period_ns,0.889
-bilby_m2l,power_mw,85.4777
+bilby_m2l,power_mw,84.9117
 bilby_m2l,rank10_cycles_times_lanes,1280
 bilby_m2l,rank11_cycles_times_lanes,1408
 bilby_m2l,rank12_cycles_times_lanes,1536
@@ -73,10 +73,10 @@ bilby_m2l,rank28_cycles_times_lanes,3584
 bilby_m2l,rank29_cycles_times_lanes,3712
 bilby_m2l,rank30_cycles_times_lanes,3840
 bilby_m2l,rank31_cycles_times_lanes,3968
-bilby_m2l,setup_slack_ns,0.077123
+bilby_m2l,setup_slack_ns,0.070279
 bilby_m2l,synth_cells,42280
 bilby_m2l,timed_endpoints,51216
-bilby_m2l,wire_length_um,583928
+bilby_m2l,wire_length_um,583719
 bilby_m2l_1250,bench_cycles,256
 bilby_m2l_1250,bench_fwd_off_pair_cycles,256
 bilby_m2l_1250,bench_idle_end_ns,4103.2
@@ -119,16 +119,16 @@ bilby_m2l_1250,bench_workload_end_ns,6106
 bilby_m2l_1250,bench_workload_fwd_off_end_ns,6178
 bilby_m2l_1250,bench_workload_fwd_off_start_ns,1262.8
 bilby_m2l_1250,bench_workload_start_ns,1190.8
-bilby_m2l_1250,cell_area_um2,8085.31
+bilby_m2l_1250,cell_area_um2,8078.06
 bilby_m2l_1250,core_area_um2,33963.2
 bilby_m2l_1250,die_area_um2,34813.9
 bilby_m2l_1250,excepted_endpoints,2630
 bilby_m2l_1250,exceptions,20
-bilby_m2l_1250,hold_slack_ns,0.006053
+bilby_m2l_1250,hold_slack_ns,0.006499
 bilby_m2l_1250,max_delays_ns,14.8
 bilby_m2l_1250,pair_cycles_times_lanes,4096
 bilby_m2l_1250,period_ns,0.8
-bilby_m2l_1250,power_mw,94.8956
+bilby_m2l_1250,power_mw,94.271
 bilby_m2l_1250,rank10_cycles_times_lanes,1280
 bilby_m2l_1250,rank11_cycles_times_lanes,1408
 bilby_m2l_1250,rank12_cycles_times_lanes,1536
@@ -151,7 +151,7 @@ bilby_m2l_1250,rank28_cycles_times_lanes,3584
 bilby_m2l_1250,rank29_cycles_times_lanes,3712
 bilby_m2l_1250,rank30_cycles_times_lanes,3840
 bilby_m2l_1250,rank31_cycles_times_lanes,3968
-bilby_m2l_1250,setup_slack_ns,0.023245
+bilby_m2l_1250,setup_slack_ns,0.019889
 bilby_m2l_1250,synth_cells,42280
 bilby_m2l_1250,timed_endpoints,51216
-bilby_m2l_1250,wire_length_um,583928
+bilby_m2l_1250,wire_length_um,583719
