@@ -28,7 +28,7 @@ def ungate(source, target, prefix):
 
 
 def slvt(source, target):
-    """Turn every second LVT logic cell into its SLVT twin."""
+    """Turn every second LVT or RVT logic cell into its SLVT twin."""
     turned = 0
 
     def swap(match):
@@ -36,9 +36,9 @@ def slvt(source, target):
         turned += 1
         return match.group(1) + "_ASAP7_75t_SL " if turned % 2 else match.group(0)
 
-    text = re.sub(r"(?m)^(\s*- \S+ (?!TAPCELL|FILLER|DECAP)\w+)_ASAP7_75t_L ", swap, open(source).read())
+    text = re.sub(r"(?m)^(\s*- \S+ (?!TAPCELL|FILLER|DECAP)\w+)_ASAP7_75t_[LR] ", swap, open(source).read())
     open(target, "w").write(text)
-    print(f"metrics_faults: {(turned + 1) // 2} of {turned} LVT cells turned SLVT in {target}")
+    print(f"metrics_faults: {(turned + 1) // 2} of {turned} LVT and RVT cells turned SLVT in {target}")
 
 
 def double_cells(source, target):
