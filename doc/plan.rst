@@ -728,7 +728,7 @@ Leakage of release 3.2
 
 Release 3.2 keeps the RTL, function, intervals, ports, pins, outline and macro places of release 3.1, and measures the power at SS (0.63 V, 100 C), TT and FF. Leakage rises steeply with temperature in the kit's libraries, so a package budget that counts idle engines must take the hot corner into account. The memories have typical views only, so their power, 1.289 mW of it leakage, stays the TT estimate at every corner.
 
-On the layout of release 3.1 (run r26) with the workload and idle activity of ``make idle-power``, the standard cells draw the power below (run r28). Leakage is given on the workload's activity and, in parentheses, on the idle activity, which leaves more cells in their leakier input states.
+On the layout of release 3.1 (run r26), with the workload and idle activity of ``make idle-power``, the standard cells draw the power below (run r28). Leakage is given on the workload's activity and, in parentheses, on the idle activity, which leaves more cells in their leakier input states.
 
 .. list-table:: Standard-cell power of release 3.1 by corner, mW (run r28)
    :header-rows: 1
@@ -789,3 +789,5 @@ The margin follows from how far the sign-off extraction moves an end against the
 The ends that lose most are port paths with slack to spare: the west factor inputs into the slices of release 3.1 and ``chg_ready`` in release 3.0. A swap can take any end down to the margin, so the margin is the setup that sign-off must keep at 800 ps, 18 ps, plus the worst loss seen, 29.8 ps: 48 ps. No end that the swap slows then lands under 18 ps, and the swap gives the ECO stage no setup work.
 
 The ends that the swap leaves alone are those that routing repairs to its own margin of 10 ps, and the extraction moves them by +10 to +16 ps. Release 3.1 kept +23.2 ps that way, but in the first layout of release 3.2 the accumulation loop kept only +17.5 ps, on a path with no RVT cell (run r28, trial 1). The ECO stage therefore repairs setup at 800 ps to 19 ps, 1 ps past the floor as it does for hold, which took one end and one resized cell.
+
+On the layout of run r29, 30,549 cells are RVT, among them 9,494 of the 11,350 flops, and the standard cells leak 0.401 mW at SS on the workload and 0.544 mW idle, 53% and 58% of release 3.1's. The idle share is at most 12.4% at SS and 10.2% at TT and FF. At TT the standard cells draw 25.76 and 23.19 mW on the workload and 2.62 and 2.36 mW idle, at 1.25 and 1.125 GHz. Setup at SS is +19.9 ps at 800 ps and +70.3 ps at 889 ps, and hold at FF +6.5 ps. The layout has 48,171 routed cells, 8,169.8 um2 of standard cells, 657 hold cells (81 before scan inputs) and 7 cells changed by the ECO stage. What the cells still leak at SS is mostly SLVT logic on the critical paths (0.104 mW), LVT logic within 48 ps of them (0.082 mW), and the clock network and scan enable tree that keep their cells (0.077 mW).

@@ -27,11 +27,16 @@ BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator, de
    * - 3.1
      - 019545b
      - workload power below release 2.0's at the function of release 3.0: bank write data held per buffer, operand index holds, SLVT cells swapped back to LVT, smaller memory clock buffers
+   * - 3.2
+     - fb6b6f4
+     - leakage at SS about halved by swapping LVT cells with 48 ps of slack to RVT, power measured at SS, TT and FF, ECO repair of setup to 19 ps at 800 ps
 
 Release 3.2
 -----------
 
-Release 3.2 keeps the RTL, function, ports, pins, outline and macro places of release 3.1, and measures and recovers leakage at the SS corner.
+Release 3.2 keeps the RTL, function, intervals, ports, pins, outline and macro places of release 3.1, and recovers the standard cells' leakage at the hot corner. Every power figure up to release 3.1 was at TT, and measured at SS (0.63 V, 100 C) the standard cells of release 3.1 leak 0.754 mW on the workload and 0.932 mW idle, a quarter of their idle power there (run r28). Before routing, the flow now swaps every LVT cell whose paths keep 48 ps of setup slack on the global routes to its RVT twin, which leaks about a seventh as much at SS, and undoes a swap that takes a path under the margin (block plan, Leakage of release 3.2). The clock tree, the clock gates, the memory clock buffers, the spares and the scan enable tree keep their cells. The margin is 18 ps, the setup that the release keeps at 800 ps, plus the largest loss from the route stage's estimate to the sign-off extraction in releases 3.0 and 3.1 (29.8 ps). The ECO stage now repairs setup at 800 ps to 19 ps, because in the first layout an accumulation path that the swap did not touch kept only 17.5 ps (run r28, trial 1).
+
+In run r29 about 30,500 cells went to RVT, among them 9,494 of its 11,350 flops, and both levels gave SIGNOFF PASS on the one layout. At SS the standard cells leak 0.401 mW on the workload and 0.544 mW idle, 53% and 58% of release 3.1's. At TT they draw 25.76 mW on the workload at 1.25 GHz and 23.19 mW at 1.125 GHz, against 26.39 and 23.76 mW, and setup at SS is +19.9 ps at 800 ps and +70.3 ps at 889 ps. ``make idle-power`` now runs the workload and the idle run at SS, TT and FF and checks the idle share at each corner, and the integration notes give the power by corner for the package budget (integration notes, Power). ``make seq-equiv`` finds every module, the top included, equal to release 3.1 (commit 019545b) in text.
 
 Release 3.1
 -----------

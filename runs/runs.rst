@@ -286,3 +286,23 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r26
      - ``r27_release.rst``
+   * - r28
+     - 019545b (release 3.1), then 02a2d51 and 8d755d0
+     - power of release 3.1 at SS, TT and FF; RVT swap margin from r23 and r26; trials 1 and 2 to GDS
+     - +17.5 (trial 1, 800)
+     - 0
+     - +6.5 (FF)
+     - not recorded
+     - 0
+     - 48,171, 657 hold cells, SS leakage 0.754 to 0.401 mW
+     - ``r28_release_3_2_leakage.rst``
+   * - r29
+     - 8d755d0 (trial 2), recorded in fb6b6f4
+     - both levels PASS and recorded; own checks, 18 of 19 (metrics self-test fixed in f882e12)
+     - +19.9 (800), +70.3 (889)
+     - 0
+     - +6.5 (FF)
+     - not recorded
+     - 0
+     - 48,171, 657 hold cells, 8,169.8 um2, 62.8%
+     - ``r29_release_3_2_signoff.rst``
