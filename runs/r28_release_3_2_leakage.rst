@@ -98,19 +98,19 @@ Trial 1 (commit 02a2d51 without its ECO setting) swapped LVT cells to RVT before
    * - Leakage at SS, workload (idle), 800 ps
      - 0.754 (0.932) mW
      - 0.401 (0.544) mW
-     - see run r29
+     - 0.401 (0.544) mW
    * - Workload and idle at TT, 800 ps
      - 26.39, 2.65 mW
      - 25.76, 2.62 mW
-     - see run r29
+     - 25.76, 2.62 mW
    * - Setup at SS, 800 ps
      - +23.2 ps
      - +17.5 ps
-     - see run r29
+     - +19.9 ps
    * - Routed cells, hold cells (before scan inputs)
      - 48,298, 784 (110)
      - 48,171, 657 (81)
-     - see run r29
+     - 48,171, 657 (81)
    * - ECO stage changes
      - 26
      - 6
@@ -118,7 +118,7 @@ Trial 1 (commit 02a2d51 without its ECO setting) swapped LVT cells to RVT before
    * - SLVT, LVT, RVT share of cells
      - 4.3%, 95.7%, 0%
      - 4.3%, 32.3%, 63.4%
-     - see run r29
+     - 4.3%, 32.3%, 63.4%
 
 Trial 1 missed the 18 ps of setup at 800 ps by 0.5 ps, on the accumulation loop from ``a_first`` to ``acc_q[31]`` of lane 11, whose cells are all LVT and SLVT. The swap did not slow it: the route stage estimated it at 7.4 ps, and the extraction moved it by +10 ps, where release 3.1's moved by +16 ps. The worst ends of trial 1 at sign-off, by class:
 
