@@ -6,9 +6,9 @@ BILBY-M2L is delivered as one hard macro that you place 64 times, in eight rows 
 Deliverables
 ------------
 
-Release 3.1 has the function of release 3.0 with less power on the workload (see Power). It runs a pair in exactly 8 cycles per unit of rank at every rank from 10 to 32, and it reads its factors in the bank word format of release 3.0 (see Resets and row-level rules). Its layout has new cells, and it keeps the macro places of release 3.0 and the outline, the pin places and layers and the M9 supply straps of releases 1.2 to 3.0, so it drops into the array's floorplan unchanged. The one layout is signed off at two clock grades, and you choose the grade by the constraints that you time it with.
+Release 3.2 has the RTL and the function of release 3.1, and its standard cells leak about half as much at SS (see Power). It runs a pair in exactly 8 cycles per unit of rank at every rank from 10 to 32, and it reads its factors in the bank word format of release 3.0 (see Resets and row-level rules). ``make seq-equiv`` finds all 16 modules equal in text to those of release 3.1 (run r29). The layout has new cells. Before routing, every LVT cell whose paths keep 48 ps of setup slack on the global routes was swapped to its RVT twin, most flops and much of the logic among them, and the layout of run r29 holds 30,545 RVT cells. The clock tree, the clock gates, the memory clock buffers, the spares and the scan enable tree kept their cells, and the ECO stage repairs setup at 800 ps to 19 ps. The release keeps the macro places of release 3.1 and the outline, the pin places and layers and the M9 supply straps of releases 1.2 to 3.1, so it drops into the array's floorplan unchanged. The one layout is signed off at two clock grades, and you choose the grade by the constraints that you time it with.
 
-.. list-table:: Sign-off of release 3.1 (run r26)
+.. list-table:: Sign-off of release 3.2 (run r29)
    :header-rows: 1
 
    * - Level
@@ -18,20 +18,22 @@ Release 3.1 has the function of release 3.0 with less power on the workload (see
      - Result
    * - ``bilby_m2l_1250``
      - 800 ps (1.25 GHz)
-     - +23.2 ps
-     - +6.1 ps
+     - +19.9 ps
+     - +6.5 ps
      - SIGNOFF PASS, 28 checks
    * - ``bilby_m2l``
      - 889 ps (1.125 GHz)
-     - +77.1 ps
-     - +6.1 ps
+     - +70.3 ps
+     - +6.5 ps
      - SIGNOFF PASS, 28 checks
 
-``make handoff`` collects the views of release 3.1 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. The figures on this page are those of run r26, which is the layout of commit cdbcc60. Release 3.1 is commit 019545b, which changes no input of the layout, and every layout stage of the run's hand-off found its inputs unchanged.
+``make handoff`` collects the views of release 3.2 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. Release 3.2 is commit f882e12. The figures on this page are those of run r29, the development run of its layout, unless a figure names another run. Every layout stage of the run's hand-off found its inputs unchanged.
 
-Run r26 passed the sign-off at both levels with 28 checks each, the lock among them. The run recorded its figures, so the record comparison did not apply. All 19 own checks of ``make signoff-own`` passed on the same layout. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff``, ``make handoff-sdc-check``, ``make seq-equiv`` and ``make metrics`` (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift), with their self-tests and ``make rule4-selftest``. In run r27 a clean clone of commit 019545b rebuilt the same layout (the same input hash), passed both levels with 29 checks, the lock and the record among them, and ``--release``, and passed all 19 own checks with figures equal to those of run r26. ``make handoff`` then delivered the views from a clean tree.
+Run r29 passed the sign-off at both levels with 28 checks each, the lock among them. The run recorded its figures, so the record comparison did not apply. Of the 19 own checks of ``make signoff-own``, 18 passed on the same layout. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff``, ``make handoff-sdc-check``, ``make seq-equiv`` and ``make metrics`` (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift), with their self-tests and ``make rule4-selftest``.
 
-The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r26).
+``make metrics-selftest`` failed in run r29 because of a weakness in the self-test, not in the layout. Its planted SLVT fault turned every second LVT cell into SLVT, and with most cells now RVT that gave 20.43% SLVT cells, under the limit of 35%, so the SLVT share check passed the planted layout. Commit f882e12 plants SLVT in every second LVT or RVT cell and changes no input of the layout, and with it the self-test passed on the same layout. Run r30, the release run from a clean clone of commit f882e12, is recorded in the run table.
+
+The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r29).
 
 .. list-table::
    :header-rows: 1
@@ -77,44 +79,44 @@ Each SDC stands alone. It holds plain constraint commands with every value worke
 
 The reference pins are names of the delivered netlist, so the SDC times the block from ``bilby_m2l.v`` and ``bilby_m2l.spef``. Where you time the engine from its Liberty views, take the budgets of the SDC against your own clock arrival at the engine, as the Clocks section describes.
 
-.. list-table:: Reference pins of the delivered SDC (run r26)
+.. list-table:: Reference pins of the delivered SDC (run r29)
    :header-rows: 1
 
    * - Clock
      - Reference pin, every grade and mode
      - Largest distance from the mean arrival at SS, TT and FF
    * - core_clk
-     - ``u_scale_unit.hold_entries[9].value[3]$_DFF_P_/CLK``
-     - 0.15 ps
+     - ``u_factor_loader.g_forward[3].west_slice[35]$_DFF_P_/CLK``
+     - 0.11 ps
    * - cfg_clk
      - ``u_control_port.hold_write$_DFF_P_/CLK``
-     - 0.23 ps
+     - 0.41 ps
 
 ``make handoff-sdc`` writes the four files. An OpenROAD session reads the routed netlist and its parasitics at the three corners with the block's constraints and records every constraint command as it is called. A second session reads the written file back, and the timer's own listing of the constraints must equal that of the source, port delays and reference pins included. The comments of the source, the reasons for the case analysis and the exceptions among them, are carried over.
 
 ``make handoff-sdc-check`` loads each delivered SDC in OpenSTA with the delivered netlist and SPEF and the kit's libraries at SS, TT and FF. An empty folder is mounted over the sign-off installation for that session alone, and the session stops unless it finds that folder empty. The check fails on an error, on a warning other than those of the kit's libraries and of the physical cells that have no timing view, on any item that ``check_setup`` lists (unconstrained ends among them), on a negative slack, on a missing file and when the session cannot run. It also fails on a command that is not a plain constraint or that names a file.
 
-.. list-table:: Worst slack with the delivered SDC in OpenSTA, ps (run r26, ``make handoff-sdc-check``)
+.. list-table:: Worst slack with the delivered SDC in OpenSTA, ps (run r29, ``make handoff-sdc-check``)
    :header-rows: 1
 
    * - SDC
      - Setup at SS
      - Hold at FF
    * - ``bilby_m2l_1250_func.sdc``
-     - +15.1
-     - +4.4
+     - +15.5
+     - +2.1
    * - ``bilby_m2l_func.sdc``
-     - +79.1
-     - +4.4
+     - +75.5
+     - +2.1
    * - ``bilby_m2l_1250_shift.sdc`` and ``bilby_m2l_shift.sdc``
-     - +4030.6
-     - +4.4
+     - +4015.6
+     - +2.1
 
-These figures differ from those of the sign-off (+23.2, +77.1 and +6.1 ps), which extracts the layout again and picks the reference pin at each corner separately. The worst hold end is ``u_charge_queue.g_entry[1].desc[15]``, reached from ``chg_desc[15]``, whose hold slack moves with the early clock arrival at the reference pin.
+These figures differ from those of the sign-off (+19.9, +70.3 and +6.5 ps), which extracts the layout again and picks the reference pin at each corner separately. The worst hold end is ``u_charge_queue.g_entry[0].first``, reached from ``chg_first``, whose hold slack moves with the early clock arrival at the reference pin.
 
-In shift mode OpenSTA loses the rising clock edge behind every clock gate if it reads the kit's sequential libraries unchanged. ``scan_en`` at 1 decides the ``when`` condition ``(ENA) + (!ENA * SE)`` of the gate's conditional clock arc, and the timer then turns off the gate's unconditional arc, the only one with a rising edge. The sign-off and ``make handoff-sdc-check`` read copies of those libraries with that condition removed from the ten clock gate arcs of each file. Do the same when you time shift mode in OpenSTA, or the ends behind the clock gates are left unconstrained. That count was taken on the release 2.0 layout only (18,724 ends) and was not repeated on releases 3.0 and 3.1.
+In shift mode OpenSTA loses the rising clock edge behind every clock gate if it reads the kit's sequential libraries unchanged. ``scan_en`` at 1 decides the ``when`` condition ``(ENA) + (!ENA * SE)`` of the gate's conditional clock arc, and the timer then turns off the gate's unconditional arc, the only one with a rising edge. The sign-off and ``make handoff-sdc-check`` read copies of those libraries with that condition removed from the ten clock gate arcs of each file. Do the same when you time shift mode in OpenSTA, or the ends behind the clock gates are left unconstrained. That count was taken on the release 2.0 layout only (18,724 ends) and was not repeated on later releases.
 
-``make handoff-sdc-selftest`` shows the check failing on the functional SDC of release 2.0, which stops at ``source /opt/signoff/sdc.tcl`` because the file cannot be read in the session, on a copy without the port delays of ``res_ready``, on one whose core_clk reference pin is not in the netlist, on a missing SPEF and with no timer. It also shows the read-back comparison of ``make handoff-sdc`` failing on the copy without the port delays of ``res_ready``. The writer wraps the reference pins of release 3.1 onto the next line, and the script of the self-test that renames the core_clk reference pin allows for that. It passed on the files of run r26.
+``make handoff-sdc-selftest`` shows the check failing on the functional SDC of release 2.0, which stops at ``source /opt/signoff/sdc.tcl`` because the file cannot be read in the session, on a copy without the port delays of ``res_ready``, on one whose core_clk reference pin is not in the netlist, on a missing SPEF and with no timer. It also shows the read-back comparison of ``make handoff-sdc`` failing on the copy without the port delays of ``res_ready``. The writer wraps the reference pins of release 3.2 onto the next line, and the script of the self-test that renames the core_clk reference pin allows for that. It passed on the files of run r29.
 
 The memories are the platform's fakeram7 macros. Their Liberty has a typical corner only, so every figure that rests on it, the memory read and hold times among them, is an estimate.
 
@@ -128,7 +130,7 @@ Every ``fac_in`` pin on the west edge has its ``fac_out`` twin on the east edge 
 Supply connection
 -----------------
 
-The supply pins are the engine's top straps on M9, which is the kit's top routing layer and runs north to south. They are placed by the power grid script from the grid settings, and are the same in every build of this floorplan (abstract of run r26).
+The supply pins are the engine's top straps on M9, which is the kit's top routing layer and runs north to south. They are placed by the power grid script from the grid settings, and are the same in every build of this floorplan (abstract of run r29).
 
 .. list-table:: Supply pins, in um from the south-west corner
    :header-rows: 1
@@ -163,9 +165,9 @@ The strap positions repeat with each engine and not at one pitch along the row. 
 
 In the abstract the M9 blockage leaves 1 um free on each side of every strap over the full height of the engine, which is the kit's M9 spacing for a 1.6 um wide wire on a long run. Your straps can therefore enter across the north and south edges and run on over the pins. ``flow/views.tcl`` opens the blockage along the pins only after it has checked that no other M9 shape of the engine lies there.
 
-The abstract blocks M1 to M8 over the whole outline, and the threshold-voltage implant layers of the cells in the layout. The layout of run r26 uses LVT and SLVT cells only, and the clock gate ``u_scale_unit.u_shape_gate``, an RVT cell in release 3.0, is now an LVT cell. Its abstract therefore blocks LVTN, LVTP, SLVTN and SLVTP, and no longer RVTN and RVTP. Its pins and supply straps are those of release 1.2.
+The abstract blocks M1 to M8 over the whole outline, and the threshold-voltage implant layers of the cells in the layout. The layout of run r29 uses LVT, RVT and SLVT cells, so its abstract blocks LVTN, LVTP, RVTN, RVTP, SLVTN and SLVTP. Its pins and supply straps are those of release 1.2.
 
-``make views-supply``, which ``make views-check`` runs first, holds the written abstract to this description. Both nets must have shapes on M9 only, at the width, pitch and offsets of the grid settings over the core's full height, and no M9 blockage may come within 1 um of a strap. ``make views-selftest`` shows the check failing on an abstract with one VDD strap moved by one M9 track (0.08 um) and on one with M9 blocked over the whole outline.
+``make views-supply``, which ``make views-check`` runs first, holds the written abstract to this description. Both nets must have shapes on M9 only, at the width, pitch and offsets of the grid settings over the core's full height, and no M9 blockage may come within 1 um of a strap. ``scripts/check_implants.py`` then reads the final DEF and requires a blockage on both implant layers of every threshold voltage that its cells use. ``make views-selftest`` shows the check failing on an abstract with one VDD strap moved by one M9 track (0.08 um), on one with M9 blocked over the whole outline and on one without the RVTN blockage.
 
 Timing views
 ------------
@@ -197,7 +199,7 @@ The functional views serve both grades, because their arcs do not depend on the 
 
 ``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps.
 
-.. list-table:: Worst difference between view and extracted block, ps (run r26 layout and views)
+.. list-table:: Worst difference between view and extracted block, ps (run r29 layout and views)
    :header-rows: 1
 
    * - View
@@ -206,35 +208,35 @@ The functional views serve both grades, because their arcs do not depend on the 
      - Clock to output
      - Insertion
    * - func SS
-     - 2.78
-     - 0.37
-     - -0.76
-     - -0.74
+     - 2.86
+     - 0.41
+     - -0.78
+     - -0.69
    * - func TT
-     - 2.67
-     - 0.42
-     - -0.63
-     - -0.70
+     - 2.77
+     - 0.41
+     - -0.62
+     - -0.73
    * - func FF
-     - 2.72
+     - 2.75
      - 0.33
-     - -0.57
-     - -0.51
+     - -0.58
+     - -0.58
    * - shift SS
-     - 2.79
-     - 0.37
-     - -0.76
-     - -0.98
+     - 2.86
+     - 0.41
+     - -0.78
+     - -0.94
    * - shift TT
-     - 2.67
-     - 0.42
-     - -0.63
-     - -0.81
+     - 2.77
+     - 0.41
+     - -0.62
+     - -0.73
    * - shift FF
-     - 2.72
+     - 2.75
      - 0.33
-     - -0.57
-     - -0.77
+     - -0.58
+     - -0.71
 
 Each view has 6,568 items. ``make views-selftest`` shows the check failing on a functional view with one clock-to-output arc 20 ps slower, on a shift view with a ``scan_in`` setup 20 ps longer and on one with a ``scan_out`` clock-to-output 20 ps slower. The view writer itself fails on a view without clock arcs, and on a shift view in which ``scan_en`` has no setup or hold arc.
 
@@ -243,9 +245,9 @@ Clocks
 
 In functional mode core_clk runs at 800 ps at the 1.25 GHz grade (level ``bilby_m2l_1250``) and at 889 ps at the 1.125 GHz grade (level ``bilby_m2l``), and cfg_clk runs at 4 ns at both. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
 
-The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 237.1 ps on average and 257.1 ps at most, with 37.3 ps of skew, and the clock pins of the memories are reached 37.2 to 43.6 ps ahead of the mean register arrival (run r26, ``make clock-latency``).
+The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 241.6 ps on average and 259.0 ps at most, with 35.9 ps of skew, and the clock pins of the memories are reached 36.9 to 44.2 ps ahead of the mean register arrival (run r29, ``make clock-latency``).
 
-.. list-table:: Clock insertion in the views, ps (run r26 layout and views)
+.. list-table:: Clock insertion in the views, ps (run r29 layout and views)
    :header-rows: 1
 
    * - Corner
@@ -254,24 +256,24 @@ The views carry the engine's own clock insertion as clock tree arcs on the clock
      - cfg_clk earliest
      - cfg_clk latest
    * - SS
-     - 159.9
-     - 229.1
-     - 96.9
+     - 163.8
+     - 231.0
+     - 97.5
      - 112.2
    * - TT
-     - 121.8
-     - 170.6
-     - 74.3
-     - 87.3
+     - 124.6
+     - 174.2
+     - 74.9
+     - 87.5
    * - FF
-     - 99.4
-     - 140.8
-     - 61.0
-     - 73.2
+     - 101.6
+     - 144.6
+     - 61.5
+     - 73.4
 
 The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period, which is 440 ps at 800 ps and 489 ps at 889 ps. ``make abut`` times two abutted engines from the functional views alone at both periods, and every one of the 267 links meets setup and hold.
 
-.. list-table:: Worst slack of two abutted engines over the 267 links, ps (run r26, ``make abut``)
+.. list-table:: Worst slack of two abutted engines over the 267 links, ps (run r29, ``make abut``)
    :header-rows: 1
 
    * - core_clk
@@ -280,41 +282,41 @@ The factor stream crosses two engines and the gap between them in one cycle, so 
      - Setup at FF
      - Hold at FF
    * - 800 ps
-     - +319.2
-     - +145.5
-     - +519.2
-     - +83.5
+     - +279.9
+     - +199.1
+     - +513.7
+     - +103.3
    * - 889 ps
-     - +408.2
-     - +145.5
-     - +608.2
-     - +83.5
+     - +368.9
+     - +199.1
+     - +602.7
+     - +103.3
 
 Resets and row-level rules
 --------------------------
 
 Each domain has its own active-low reset, asserted asynchronously and released inside the engine. Hold ``core_rst_n`` low for at least 8 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk cycles. A core reset clears the forward path of the factor stream and both factor buffers, so reset the core of every engine of a row together with the row scheduler. A cfg reset alone leaves the core and its registers as they are.
 
-In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 534.4 ps for ``core_rst_n`` and 250.5 ps for ``cfg_rst_n`` at SS (run r26 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
+In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 530.5 ps for ``core_rst_n`` and 319.0 ps for ``cfg_rst_n`` at SS (run r29 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
 
 The row scheduler sends each offset as 263 beats with the header last and at least 16 cycles between the six scale beats. It counts the ``res_free`` credits of all eight engines of its row before it loads a buffer again. An engine that has no pair for an offset must still be sent a release-only descriptor, or the row never gets its credit.
 
-Load a row in the bank word format of release 3.0, which the interface specification gives under Bank words. Engines of releases 2.x read another format, so they cannot share a row with engines of releases 3.0 and 3.1. Software reads the format from the FORMAT register (address 0x006), which reads 1 on releases 3.0 and 3.1 and 0 on earlier engines.
+Load a row in the bank word format of release 3.0, which the interface specification gives under Bank words. Engines of releases 2.x read another format, so they cannot share a row with engines of releases 3.0 to 3.2. Software reads the format from the FORMAT register (address 0x006), which reads 1 on releases 3.0 to 3.2 and 0 on earlier engines.
 
-With the charges of the next pairs queued and ``res_ready`` high, a pair takes exactly 8r cycles at every rank r from 10 to 32. Below rank 10 the weighting of the charges sets the interval. The ranks run of the testbench measured exactly 8r cycles a pair from rank 10 and 66 to 78 cycles at ranks 1 to 9 (run r26). The pairs per offset that hide a load are given for every rank in the block plan (Pair interval).
+With the charges of the next pairs queued and ``res_ready`` high, a pair takes exactly 8r cycles at every rank r from 10 to 32. Below rank 10 the weighting of the charges sets the interval. The ranks run of the testbench measured exactly 8r cycles a pair from rank 10 and 66 to 78 cycles at ranks 1 to 9 (run r29, in the sign-off at both levels). The pairs per offset that hide a load are given for every rank in the block plan (Pair interval).
 
 Scan
 ----
 
-There are 16 chains with 11,342 scan flops in all. Chains 0 to 14 are clocked by core_clk and hold 750 or 751 flops each, and chain 15 is clocked by cfg_clk and holds 83 (run r26). Shift with ``scan_en`` and ``scan_mode`` at 1. Every scan flop stores its scan input and drives its inverted output, so each chain inverts at every flop. The scan description gives, for each chain, its scan input and output, its length, the inversion from ``scan_in`` to each flop and from each flop to ``scan_out``, and the order of the flops. The reset synchronizers, the first stages of the control port's request and acknowledge synchronizers, and the two asynchronously cleared port registers, ``chg_ready`` and ``ctl_ack``, are not on a chain. ``make scan-shift`` passes a pattern through all 16 chains (run r26).
+There are 16 chains with 11,342 scan flops in all. Chains 0 to 14 are clocked by core_clk and hold 750 or 751 flops each, and chain 15 is clocked by cfg_clk and holds 83 (run r29). Shift with ``scan_en`` and ``scan_mode`` at 1. Every scan flop stores its scan input and drives its inverted output, so each chain inverts at every flop. The scan description gives, for each chain, its scan input and output, its length, the inversion from ``scan_in`` to each flop and from each flop to ``scan_out``, and the order of the flops. The reset synchronizers, the first stages of the control port's request and acknowledge synchronizers, and the two asynchronously cleared port registers, ``chg_ready`` and ``ctl_ack``, are not on a chain. ``make scan-shift`` passes a pattern through all 16 chains (run r29).
 
-The CONTROL register (FWD_OFF, address 0x005) is an ordinary scan flop, on chain 11 in run r26, so test patterns load and observe it like any other register. While ``scan_mode`` is 1 the forward gating that it drives is forced off, so shift and capture see the full forward path. CONTROL may hold either value after a scan test. Apply a core reset, which clears it, before functional use.
+The CONTROL register (FWD_OFF, address 0x005) is an ordinary scan flop, on chain 11 in run r29, so test patterns load and observe it like any other register. While ``scan_mode`` is 1 the forward gating that it drives is forced off, so shift and capture see the full forward path. CONTROL may hold either value after a scan test. Apply a core reset, which clears it, before functional use.
 
-The chains are stitched once the clock tree is built. Each core_clk chain takes the flops of whole leaves of the tree in a stripe of the die and visits the leaves from the latest to the earliest clock arrival. A shift path therefore stays on one leaf or goes to a leaf that is clocked no later, and few hold cells are needed before scan inputs (110 in run r26). The order changes with every layout, so take it from the scan description of the release and never from an earlier one.
+The chains are stitched once the clock tree is built. Each core_clk chain takes the flops of whole leaves of the tree in a stripe of the die and visits the leaves from the latest to the earliest clock arrival. A shift path therefore stays on one leaf or goes to a leaf that is clocked no later, and few hold cells are needed before scan inputs (81 in run r29). The order changes with every layout, so take it from the scan description of the release and never from an earlier one.
 
-``scan_en`` reaches every scan flop and every clock gate, 11,626 pins in all, through a buffer tree of six levels inside the engine: a buffer at the pin, one in the middle of the core, and then 3, 14, 81 and 485 buffers (run r26). The buffer in the middle drives at most 3 buffers, the next three levels at most 6 each and each leaf buffer at most 24 pins. Its insertion delay at SS was 324.4 ps at placement, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
+``scan_en`` reaches every scan flop and every clock gate, 11,626 pins in all, through a buffer tree of six levels inside the engine: a buffer at the pin, one in the middle of the core, and then 3, 14, 81 and 485 buffers (run r29). The buffer in the middle drives at most 3 buffers, the next three levels at most 6 each and each leaf buffer at most 24 pins. Its insertion delay at SS was 324.4 ps at placement, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
 
-.. list-table:: Scan pins in the shift views, ps (run r26 layout and views)
+.. list-table:: Scan pins in the shift views, ps (run r29 layout and views)
    :header-rows: 1
 
    * - Arc
@@ -322,48 +324,48 @@ The chains are stitched once the clock tree is built. Each core_clk chain takes 
      - TT
      - FF
    * - ``scan_en`` setup to core_clk
-     - 297.2
-     - 224.3
-     - 186.5
+     - 281.1
+     - 209.9
+     - 173.2
    * - ``scan_en`` hold to core_clk
-     - 41.0
-     - 35.5
-     - 30.9
+     - 46.0
+     - 36.7
+     - 35.6
    * - ``scan_en`` setup to cfg_clk
-     - 296.0
-     - 218.7
-     - 178.9
+     - 297.6
+     - 221.1
+     - 181.7
    * - ``scan_en`` hold to cfg_clk
-     - -76.4
-     - -53.4
-     - -40.1
+     - -77.4
+     - -54.7
+     - -39.6
    * - ``scan_in`` setup, chains 0 to 14
-     - -24.8
-     - -29.9
-     - -29.4
+     - 41.7
+     - 9.3
+     - -8.3
    * - ``scan_in`` hold, chains 0 to 14
-     - 157.1
-     - 117.3
-     - 98.6
+     - 143.8
+     - 106.6
+     - 91.7
    * - ``scan_in[15]`` setup and hold
-     - -11.0 and 73.3
-     - -16.6 and 58.0
-     - -19.7 and 51.3
+     - 57.7 and 32.0
+     - 26.2 and 29.9
+     - 8.6 and 27.3
    * - ``scan_out`` clock to output, chains 0 to 14, earliest and latest
-     - 276.5 and 418.3
-     - 204.9 and 299.6
-     - 164.0 and 233.5
+     - 311.8 and 451.3
+     - 226.0 and 319.0
+     - 177.6 and 244.7
    * - ``scan_out[15]`` clock to output, earliest and latest
-     - 209.6 and 216.8
-     - 152.6 and 157.5
-     - 118.9 and 122.9
+     - 250.2 and 260.2
+     - 175.7 and 182.1
+     - 132.7 and 136.9
 
-If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time at FF by 65.5 ps on the core_clk chains and by 67.7 ps on chain 15, before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
+If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time at FF by 85.9 ps on the core_clk chains and by 105.4 ps on chain 15, before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
 
 Spare cells
 -----------
 
-The layout holds 416 spare cells for a metal-only change, in 16 clusters of 26, and all of them are free in release 3.1 (run r26, ``make cell-census``). Each cluster sits at a point of the Spares section of ``flow/settings.tcl``, and ``flow/spares.tcl`` adds the cells after global placement, so that detailed placement legalizes them with the rest of the logic. Every spare is an LVT cell of drive x1 or x2.
+The layout holds 416 spare cells for a metal-only change, in 16 clusters of 26, and all of them are free in release 3.2 (run r29, ``make cell-census``). Each cluster sits at a point of the Spares section of ``flow/settings.tcl``, and ``flow/spares.tcl`` adds the cells after global placement, so that detailed placement legalizes them with the rest of the logic. Every spare is an LVT cell of drive x1 or x2.
 
 .. list-table:: Spare cells by kind
    :header-rows: 1
@@ -410,7 +412,7 @@ The layout holds 416 spare cells for a metal-only change, in 16 clusters of 26, 
 
 Every instance name begins with ``spare_``, followed by the cluster, the kind of cell and a number within the cluster, for example ``spare_lanes_west_south_nand2x1_0``. The tie cells are named like the other spares (``spare_lanes_west_south_tielox1_0``), and their nets ``spare_<cluster>_low_<n>``. A script therefore finds all of them with ``get_cells spare_*``, and ``make cell-census`` counts them by master.
 
-The clusters below are the bounding boxes of their cells in the final DEF of run r26, in um from the south-west corner of the die.
+The clusters below are the bounding boxes of their cells in the final DEF of run r29, in um from the south-west corner of the die.
 
 .. list-table:: Spare clusters as built
    :header-rows: 1
@@ -484,48 +486,82 @@ The clusters below are the bounding boxes of their cells in the final DEF of run
      - 139.2 to 145.1
      - 7.6 to 8.9
 
-Every spare input is tied low by a tie cell of its own cluster, which drives at most 12 inputs, and every spare output is left open. The gates and tie cells are under dont_touch, so no repair step sizes or removes them, and placement repair warns that their tie cells drive many pins. The flops are not under dont_touch, because the clock tree builder stops on a register under dont_touch when it moves the clock pin to a leaf net. Their D is tied low and their CLK was joined to core_clk before the clock tree was built. Each spare flop therefore has a leaf of the core_clk tree and the same insertion delay as the other registers. In run r26, three leaf buffers drive spare flops alone. The spare flops are not scan flops and lie on no chain, so the scan description and ``make flowcheck`` leave every ``spare_*`` flop out. The sign-off structure and equivalence checks accept the spares without an ``[[allow]]`` entry.
+Every spare input is tied low by a tie cell of its own cluster, which drives at most 12 inputs, and every spare output is left open. The gates and tie cells are under dont_touch, so no repair step sizes or removes them, and placement repair warns that their tie cells drive many pins. The flops are not under dont_touch, because the clock tree builder stops on a register under dont_touch when it moves the clock pin to a leaf net. Their D is tied low and their CLK was joined to core_clk before the clock tree was built. Each spare flop therefore has a leaf of the core_clk tree and the same insertion delay as the other registers. In run r29, three leaf buffers drive spare flops alone. The spare flops are not scan flops and lie on no chain, so the scan description and ``make flowcheck`` leave every ``spare_*`` flop out. The sign-off structure and equivalence checks accept the spares without an ``[[allow]]`` entry.
 
 To use spares in a metal-only change, take the cells from the cluster nearest the logic that changes. Release each one with ``unset_dont_touch``, disconnect the inputs that you need from the tie net and connect them and the output to the new nets. Leave unused inputs on the tie net. For a new register bit, connect D and QN of a spare flop and keep its clock as it is. QN drives the complement of the stored bit. Then destroy the wires of every touched net and route those nets again, so that the cells and the base layers stay as they are.
 
 Power
 -----
 
-The engine draws the power below on the sustained workload at TT (run r26, the sign-off power check and ``make idle-power``). The memories' share is an estimate of 3.34 mW for each active memory at 1.25 GHz and 3 mW at 1.125 GHz. Release 3.1 draws 2.61 and 2.35 mW less in its standard cells than release 3.0 (run r23) on the same workload, and 1.10 and 0.99 mW less than release 2.0 (run r19).
+The standard cells are measured with the sign-off power check on the final netlist and extraction, once on the sustained workload and once with the clocks running and no traffic, at SS (0.63 V, 100 C), TT and FF (``make idle-power``, run r29). Leakage rises steeply with temperature in the kit's libraries, so a package budget that counts idle engines should take the SS row. The leakage column gives the standard cells' leakage on the workload's activity and, in parentheses, on the idle activity, which leaves more cells in their leakier input states. It is the same at both clocks.
 
-.. list-table:: Power on the workload at TT, mW (run r26)
+.. list-table:: Standard-cell power by corner and clock, mW (run r29, ``make idle-power``)
+   :header-rows: 1
+
+   * - Corner
+     - Workload, 1.25 GHz
+     - Idle, 1.25 GHz
+     - Workload, 1.125 GHz
+     - Idle, 1.125 GHz
+     - Leakage
+   * - SS
+     - 21.48
+     - 2.61 (12.17%)
+     - 19.37
+     - 2.41 (12.43%)
+     - 0.401 (0.544)
+   * - TT
+     - 25.76
+     - 2.62 (10.15%)
+     - 23.19
+     - 2.36 (10.19%)
+     - 0.047 (0.065)
+   * - FF
+     - 33.55
+     - 3.40 (10.15%)
+     - 30.19
+     - 3.07 (10.16%)
+     - 0.028 (0.039)
+
+The memories have typical views only, so their power is the TT estimate at every corner. On the workload they draw 68.5 mW at 1.25 GHz and 61.7 mW at 1.125 GHz, 1.289 mW of it leakage, and with no traffic 68.3 and 61.5 mW (run r29). Budget these figures as an estimate, and add them to each row of the table.
+
+At SS the standard cells of release 3.1 leaked 0.754 mW on the workload's activity and 0.932 mW idle (run r28), so release 3.2 leaks 53% and 58% of that. Its idle power at SS is 2.61 and 2.41 mW, against 3.00 and 2.80 mW for release 3.1 (run r28).
+
+At TT the engine draws the power below on the workload (run r29, the sign-off power check and ``make idle-power``).
+
+.. list-table:: Power on the workload at TT, mW (run r29)
    :header-rows: 1
 
    * - Part
      - 1.25 GHz (800 ps)
      - 1.125 GHz (889 ps)
-     - Release 3.0, 800 / 889 ps
+     - Release 3.1 (run r26), 800 / 889 ps
    * - Engine
-     - 94.90
-     - 85.48
-     - 97.51 / 87.83
+     - 94.27
+     - 84.91
+     - 94.90 / 85.48
    * - Memories, estimate
      - 68.51
      - 61.72
-     - 68.50 / 61.72
+     - 68.51 / 61.72
    * - Standard cells
-     - 26.39
-     - 23.76
-     - 29.00 / 26.11
+     - 25.76
+     - 23.19
+     - 26.39 / 23.76
    * - Standard cells with clocks running and no traffic
-     - 2.65 (10.1%)
-     - 2.40 (10.1%)
-     - 2.66 / 2.41
+     - 2.62 (10.15%)
+     - 2.36 (10.19%)
+     - 2.65 / 2.40
    * - Standard-cell saving with FWD_OFF at 1
-     - 0.63
-     - 0.56
-     - 0.68 / 0.61
+     - 0.61
+     - 0.55
+     - 0.63 / 0.56
 
-On the workload the standard cells stay within the budgets of the block plan, 27.7 mW at 1.25 GHz and 24.9 mW at 1.125 GHz, and with no traffic within 2.71 and 2.46 mW. ``make idle-power`` passed at both grades in run r26.
+On the workload the standard cells stay within the budgets of the block plan at TT, 27.7 mW at 1.25 GHz and 24.9 mW at 1.125 GHz, and with no traffic within 2.71 and 2.46 mW. With no traffic they draw under 15% of the workload's power at every corner, and their leakage at SS stays under the plan's bounds of 0.452 mW on the workload and 0.559 mW idle. ``make idle-power`` passed at both grades in run r29.
 
-With the M9 supply pins held ideal, the static drop inside the macro on the workload is 1.71% of the supply on VDD and 1.68% on VSS at 1.25 GHz, worst at the charge memory with 12.0 mV, and 1.54% and 1.52% at 1.125 GHz (run r26, the sign-off drop check, an estimate). The drop in your grid adds to it, and the two together must stay within 3% of the supply. Inside the engine the grid lays its own M5 straps at a 2.7 um pitch over every memory, joined to M4 and M6. They were added in run r18 for release 2.0, where they took the drop at 1.25 GHz from 2.15% to 1.71%.
+With the M9 supply pins held ideal, the static drop inside the macro on the workload is 1.71% of the supply on VDD and 1.68% on VSS at 1.25 GHz, worst at the charge memory with 12.0 mV, and 1.54% and 1.52% at 1.125 GHz (run r29, the sign-off drop check, an estimate). The drop in your grid adds to it, and the two together must stay within 3% of the supply. Inside the engine the grid lays its own M5 straps at a 2.7 um pitch over every memory, joined to M4 and M6. They were added in run r18 for release 2.0, where they took the drop at 1.25 GHz from 2.15% to 1.71%.
 
-.. list-table:: Share of the 3% drop limit
+.. list-table:: Share of the 3% drop limit (run r29)
    :header-rows: 1
 
    * - Grade

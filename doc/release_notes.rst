@@ -28,7 +28,7 @@ BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator, de
      - 019545b
      - workload power below release 2.0's at the function of release 3.0: bank write data held per buffer, operand index holds, SLVT cells swapped back to LVT, smaller memory clock buffers
    * - 3.2
-     - fb6b6f4
+     - f882e12
      - leakage at SS about halved by swapping LVT cells with 48 ps of slack to RVT, power measured at SS, TT and FF, ECO repair of setup to 19 ps at 800 ps
 
 Release 3.2

@@ -1,6 +1,6 @@
 # BILBY-M2L
 
-BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics, hardened as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and signed off on the same layout at 1.125 GHz (889 ps) too. One engine turns a source cell's 64 Chebyshev-node charges into a target cell's 64 local-expansion contributions through a factorization of rank up to 32, with 16 MAC lanes, eight factor banks in two buffers, a charge queue and a register port. From release 3.0 it takes one pair every 8 cycles per unit of rank at every rank from 10 to 32. The accelerator places it 64 times, in rows of eight that share one factor stream from west to east. The current release is 3.2, built from commit fb6b6f4, which keeps the function of release 3.1 and leaks about half as much at the hot corner. The release notes give the history.
+BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics, hardened as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and signed off on the same layout at 1.125 GHz (889 ps) too. One engine turns a source cell's 64 Chebyshev-node charges into a target cell's 64 local-expansion contributions through a factorization of rank up to 32, with 16 MAC lanes, eight factor banks in two buffers, a charge queue and a register port. From release 3.0 it takes one pair every 8 cycles per unit of rank at every rank from 10 to 32. The accelerator places it 64 times, in rows of eight that share one factor stream from west to east. The current release is 3.2, built from commit f882e12, which keeps the function of release 3.1 and leaks about half as much at the hot corner. The release notes give the history.
 
 ![Routed layout](doc/layout.png)
 
@@ -85,7 +85,7 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - FWD_OFF on any engine but the east-most hangs the row without an error bit (interface specification, Forward-off control). The bench does not see the cycle of a CONTROL write (release notes, Release 1.2).
 - Two mutants survive, the sigma queue's write of its second entry and the reset of `mac_last`, judged equivalent by reasoning (runs r05 and r10).
 - `scan_mode` must not change while a reset is asserted (release notes, Release 1.0).
-- Shift hold from chain to chain between abutted engines is only estimated, 65.5 ps at FF on the core_clk chains and 67.7 ps on chain 15 (115.5 ps in release 3.0), and no check of this project times it (integration notes, Scan).
+- Shift hold from chain to chain between abutted engines is only estimated, 85.9 ps at FF on the core_clk chains and 105.4 ps on chain 15 (run r29), and no check of this project times it (integration notes, Scan).
 - M9 signal routing over the abstract's openings is not checked (run r13).
 - The RVT swap's margin of 48 ps rests on the largest loss from the route stage's estimate to the sign-off extraction in two layouts, 29.8 ps. An end that loses more on a later layout would land under 18 ps at 800 ps, and the ECO stage would have to repair it (block plan, Leakage of release 3.2).
 
