@@ -306,3 +306,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - 48,171, 657 hold cells, 8,169.8 um2, 62.8%
      - ``r29_release_3_2_signoff.rst``
+   * - r30
+     - f882e12, clean clone
+     - make signoff on both levels (19 own checks) and --release on both, PASS, hand-off
+     - +19.9 (800), +70.3 (889)
+     - 0
+     - +6.5 (FF)
+     - as r29
+     - 0
+     - as r29
+     - ``r30_release.rst``
