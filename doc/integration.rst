@@ -31,7 +31,7 @@ Release 3.2 has the RTL and the function of release 3.1, and its standard cells 
 
 Run r29 passed the sign-off at both levels with 28 checks each, the lock among them. The run recorded its figures, so the record comparison did not apply. Of the 19 own checks of ``make signoff-own``, 18 passed on the same layout. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff``, ``make handoff-sdc-check``, ``make seq-equiv`` and ``make metrics`` (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift), with their self-tests and ``make rule4-selftest``.
 
-``make metrics-selftest`` failed in run r29 because of a weakness in the self-test, not in the layout. Its planted SLVT fault turned every second LVT cell into SLVT, and with most cells now RVT that gave 20.43% SLVT cells, under the limit of 35%, so the SLVT share check passed the planted layout. Commit f882e12 plants SLVT in every second LVT or RVT cell and changes no input of the layout, and with it the self-test passed on the same layout. Run r30, the release run from a clean clone of commit f882e12, is recorded in the run table.
+``make metrics-selftest`` failed in run r29 because of a weakness in the self-test, not in the layout. Its planted SLVT fault turned every second LVT cell into SLVT, and with most cells now RVT that gave 20.43% SLVT cells, under the limit of 35%, so the SLVT share check passed the planted layout. Commit f882e12 plants SLVT in every second LVT or RVT cell and changes no input of the layout, and with it the self-test passed on the same layout. In run r30 a clean clone of commit f882e12 rebuilt the same layout (the same input hash), passed both levels with 29 checks, the lock and the record among them, and ``--release``, and passed all 19 own checks. ``make handoff`` then delivered the views from a clean tree.
 
 The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r29).
 

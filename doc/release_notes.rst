@@ -38,6 +38,8 @@ Release 3.2 keeps the RTL, function, intervals, ports, pins, outline and macro p
 
 In run r29 about 30,500 cells went to RVT, among them 9,494 of its 11,350 flops, and both levels gave SIGNOFF PASS on the one layout. At SS the standard cells leak 0.401 mW on the workload and 0.544 mW idle, 53% and 58% of release 3.1's. At TT they draw 25.76 mW on the workload at 1.25 GHz and 23.19 mW at 1.125 GHz, against 26.39 and 23.76 mW, and setup at SS is +19.9 ps at 800 ps and +70.3 ps at 889 ps. ``make idle-power`` now runs the workload and the idle run at SS, TT and FF and checks the idle share at each corner, and the integration notes give the power by corner for the package budget (integration notes, Power). ``make seq-equiv`` finds every module, the top included, equal to release 3.1 (commit 019545b) in text.
 
+Release 3.2 is built from commit f882e12. In run r30 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, ran ``make signoff`` in 85 minutes. Both levels gave SIGNOFF PASS with 29 checks, the lock and the record among them, and all 19 own checks passed. ``signoff run --release`` then passed on both configurations, and ``make handoff`` delivered the views from a clean tree. The layout's input hash equals that of run r29.
+
 Release 3.1
 -----------
 

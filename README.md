@@ -50,7 +50,7 @@ The cycles between pairs at every rank from 1 to 32 are listed in the release no
 
 The test command is `make ci`. It runs the model's self-test, the lane-count check, sequential equivalence with release 3.1, the sign-off command on the lock, design and testbench of both levels, the flow through placement at 800 ps with its equivalence check, the floorplan check and the early sign-off of `bilby_m2l_1250` (7.8 minutes at 4 threads on a clean clone of commit 9df76b1, beside a release run on 8 more threads).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, signs the layout off at both levels and runs `make signoff-own`, the own checks of what the sign-off command leaves out (81 minutes at 8 threads, run r27). `make handoff` collects the views in `build/handoff/`. Its SDCs are written flat (`make handoff-sdc`), and `make handoff-sdc-check` times them in OpenSTA without the sign-off installation (integration notes, Deliverables).
+`make signoff` rebuilds every stage from a clean checkout to GDS, signs the layout off at both levels and runs `make signoff-own`, the own checks of what the sign-off command leaves out (85 minutes at 8 threads, run r30). `make handoff` collects the views in `build/handoff/`. Its SDCs are written flat (`make handoff-sdc`), and `make handoff-sdc-check` times them in OpenSTA without the sign-off installation (integration notes, Deliverables).
 
 Every stage reads the 800 ps constraints, and a layout stage reruns only when the content of its inputs changes. The ECO stage (`flow/eco.tcl`) repairs what misses on the sign-off's extraction (`flow/extract.tcl`) and lists its changes in `build/eco/reports/eco.rpt`. `make timing-ends` sorts setup ends into path classes and reports the worst path of each, and `make idle-power` runs the workload and the idle run at SS, TT and FF at both clocks and splits the standard cells' leakage by threshold voltage and class.
 
