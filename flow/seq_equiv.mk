@@ -1,13 +1,13 @@
-# Sequential equivalence with release 3.1
+# Sequential equivalence with release 3.2
 
 include tools/seq_equiv_tools.mk
 
-# Release 3.1 is the rtl/ tree of this commit
-SEQ_EQUIV_RELEASE := 3.1
-SEQ_EQUIV_COMMIT := 019545b
+# Release 3.2 is the rtl/ tree of this commit
+SEQ_EQUIV_RELEASE := 3.2
+SEQ_EQUIV_COMMIT := f882e12
 
 # Modules whose outputs change by design in cycles where no reader looks, as the plan names them;
-# release 3.2 changes no RTL, so none
+# release 3.3 changes no RTL, so none
 SEQ_EQUIV_REDESIGNED :=
 comma := ,
 SEQ_EQUIV_DIR ?= $(BUILD)/seq_equiv
