@@ -78,7 +78,10 @@ def main():
         print("stream_gds: the top cell has no M2 wiring")
         sys.exit(1)
 
-    layout.write(args.out)
+    # Write no dates, so that the same layout streams to the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.out, options)
     print(f"stream_gds: wrote {args.out} ({top.name}, {len(list(top.each_inst()))} instances, {wired} M2 shapes)")
 
 

@@ -19,7 +19,7 @@ VIEWS_INPUTS := $(VIEWS_SOURCE)/$(DESIGN).odb flow/settings.tcl scripts/views_co
 VIEWS_REPORTED := ^(FIGURE|MISS|Error|views:|compare_views:.*(PASS|FAIL|untimed)|abut_pair:.*(PASS|FAIL)|supply_pins:)
 
 .PHONY: views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest \
-	handoff-sdc handoff-sdc-check handoff-sdc-selftest
+	handoff-sdc handoff-sdc-check handoff-sdc-selftest handoff-compare handoff-compare-selftest
 
 # Run one session at a time, each on its own share of threads
 .NOTPARALLEL: views abut views-check views-selftest views-supply views-handoff pins-check pins-selftest \
@@ -267,6 +267,25 @@ views-handoff: $(LAYOUT_TARGETS) views $(HANDOFF_SDC)
 	@cat $(HANDOFF)/COMMIT.txt
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
+
+# The hand-off against the checksums of release 3.2, which the release of an unchanged layout
+# must repeat; a GDS may differ only in the stream's dates. It fails once on a netlist with a
+# line added and on a GDS with two wires added.
+HANDOFF_REFERENCE ?= runs/r30_handoff.sha256
+HANDOFF_COMPARE_SELFTEST := $(BUILD)/handoff_compare
+handoff-compare: views-handoff
+	python3 scripts/handoff_compare.py $(HANDOFF) $(HANDOFF_REFERENCE)
+
+handoff-compare-selftest: views-handoff
+	@rm -rf $(HANDOFF_COMPARE_SELFTEST) && mkdir -p $(HANDOFF_COMPARE_SELFTEST)/netlist $(HANDOFF_COMPARE_SELFTEST)/gds
+	cp $(HANDOFF)/* $(HANDOFF_COMPARE_SELFTEST)/netlist/ && echo "// planted" >> $(HANDOFF_COMPARE_SELFTEST)/netlist/$(DESIGN).v
+	@$(call expect_miss,netlist,python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_SELFTEST)/netlist $(HANDOFF_REFERENCE) \
+		> $(HANDOFF_COMPARE_SELFTEST)/netlist.log 2>&1,$(HANDOFF_COMPARE_SELFTEST)/netlist.log,^MISS $(DESIGN)\.v differs)
+	cp $(HANDOFF)/* $(HANDOFF_COMPARE_SELFTEST)/gds/
+	python3 scripts/seam_plant.py --gds $(HANDOFF)/$(DESIGN).gds --def $(LAYOUT_DIR)/$(DESIGN).def \
+		--out-gds $(HANDOFF_COMPARE_SELFTEST)/gds/$(DESIGN).gds --out-def $(HANDOFF_COMPARE_SELFTEST)/planted.def
+	@$(call expect_miss,gds,python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_SELFTEST)/gds $(HANDOFF_REFERENCE) \
+		> $(HANDOFF_COMPARE_SELFTEST)/gds.log 2>&1,$(HANDOFF_COMPARE_SELFTEST)/gds.log,^MISS $(DESIGN)\.gds differs)
 
 # Each delivered SDC in OpenSTA, a timer that an integration team may have, with the delivered
 # netlist and parasitics and the kit's libraries at SS, TT and FF. The check mounts an empty
