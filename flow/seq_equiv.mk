@@ -62,14 +62,15 @@ seq_equiv_case = \
 	fi
 
 # A one-cycle shift fails, a retimed equal change passes, a shift at parameters other than the
-# defaults fails at the top, a run out of time fails, a shift in a module named as redesigned
+# defaults fails at the top, a run out of time fails (on the changed module or at the top, as
+# the load of the machine decides), a shift in a module named as redesigned
 # passes, and a module named as redesigned that does not differ fails
 seq-equiv-selftest: seq-equiv-reference
 	@mkdir -p $(SEQ_EQUIV_SELFTEST)
 	@$(call seq_equiv_case,shift,shift,$(SEQ_EQUIV_WALL),failed,^seq-equiv: m2l_control_port: NOT EQUIVALENT)
 	@$(call seq_equiv_case,retime,retime,$(SEQ_EQUIV_WALL),passed,^seq-equiv: m2l_factor_loader: equivalent)
 	@$(call seq_equiv_case,wide,wide,$(SEQ_EQUIV_WALL),failed,^seq-equiv: bilby_m2l: NOT EQUIVALENT)
-	@$(call seq_equiv_case,no-answer,wide,1,failed,^seq-equiv: bilby_m2l: no answer)
+	@$(call seq_equiv_case,no-answer,wide,1,failed,^seq-equiv: (m2l_operand_queue|bilby_m2l): no answer)
 	@$(call seq_equiv_case,redesigned,shift,$(SEQ_EQUIV_WALL),passed,^seq-equiv: m2l_control_port: redesigned,--redesigned m2l_control_port)
 	@$(call seq_equiv_case,stale,shift,$(SEQ_EQUIV_WALL),failed,^seq-equiv: m2l_factor_loader: named as redesigned,--redesigned m2l_control_port$(comma)m2l_factor_loader)
 	@echo "seq-equiv-selftest: every case behaved"
