@@ -16,24 +16,23 @@ CUT_LAYERS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85
 
 
 def window_place(path, pitch_x, pitch_y, columns, rows):
-    """Column and row of a drawn window, from the cuts it holds."""
+    """Column and row of a drawn window, from the routing cuts it holds."""
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
+    region = db.Region()
     for layer in CUT_LAYERS:
         index = layout.find_layer(db.LayerInfo(*layer))
-        if index is None:
-            continue
-        region = db.Region(top.begin_shapes_rec(index))
-        if region.is_empty():
-            continue
-        box = region.bbox().to_dtype(layout.dbu)
-        if box.width() > pitch_x + 2.5 or box.height() > pitch_y + 2.5:
-            raise ValueError(f"{path}: the cuts on {layer[0]}/{layer[1]} span {box}, more than one window")
-        column = min(columns - 1, int(box.center().x // pitch_x))
-        row = min(rows - 1, int(box.center().y // pitch_y))
-        return column, row, box
-    raise ValueError(f"{path} holds no cut to place it by")
+        if index is not None:
+            region += db.Region(top.begin_shapes_rec(index))
+    if region.is_empty():
+        raise ValueError(f"{path} holds no cut to place it by")
+    box = region.bbox().to_dtype(layout.dbu)
+    if box.width() > pitch_x + 2.5 or box.height() > pitch_y + 2.5:
+        raise ValueError(f"{path}: the cuts span {box}, more than one window")
+    column = min(columns - 1, int(box.center().x // pitch_x))
+    row = min(rows - 1, int(box.center().y // pitch_y))
+    return column, row, box
 
 
 def macro_sizes(paths):
