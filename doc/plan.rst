@@ -611,6 +611,18 @@ The die is fixed at the outline of the RTL freeze, 264.222 x 131.760 um, with a 
 
 Each pair of banks faces a shared logic column with its pin edge, and the south banks are mirrored in y so that their read data lies next to the middle band. Banks sit flush with the north and south core edges, so that no short rows are left beside them. Signals route on M1 to M7 and may cross the macros on M5 to M7. ``fac_in`` and ``fac_out`` pins lie on M4 and M6 at identical offsets, so that abutted engines connect straight across. North and south pins use M5 and M7. The grid has M1 and M2 rails, M5 and M6 straps to the macros' M4 supply pins, and M8 and M9 meshes, whose M9 straps are the block's supply pins. Over every memory the macro grid lays its own M5 straps at 2.7 um, twice the core's density, joined to the M4 pins below and the M6 straps above, because the charge and scale memories draw a bank's current over a quarter of its area (run r18). The static drop must stay within 1.8% per rail at 1.25 GHz, with 3.34 mW for each active macro, so that the array keeps its share of the 3% (the integration notes give both shares), and within 3% at 1.125 GHz with 3 mW.
 
+Abutment seam
+~~~~~~~~~~~~~
+
+Two engines of a row abut with no gap, so every shape near the west edge of one engine faces the shapes near the east edge of its western neighbour. The routing tracks start from the die's origin. The first M3, M5 and M7 tracks lie at x = 0.009, 0.012 and 0.016 um, so a wire on them covers x = 0 to its width (0.018, 0.024 and 0.032 um). At the east edge, x = 264.222 um, the last M3 track's wire ends exactly on the edge and the last M5 track's 0.006 um inside it. A wire on the last M3 track of one engine would therefore touch a wire on the first M3 track of its neighbour, and M5 wires would stand 0.006 um apart where the rules ask for 0.024 um. The factor pins on M4 and M6 at both edges are the likeliest reason for the router to use those tracks.
+
+A shape is near the seam when it lies closer to the west or east edge than the spacing that the technology LEF gives its layer. That spacing is taken by the shape's width from the parallel run length table, with the corner spacing, and with the end-of-line and end-to-end spacings where the edge facing the seam is a line end (narrower than the end-of-line width). The bands are 0.018 to 0.031 um on M1 to M3, up to 0.072 um on M4 to M7, and up to 1 um on M8 and M9 for the widest wires. A cut is near the seam within its cut spacing, 0.018 um on V1 and V2, 0.034 um on V3 to V6, 0.046 um on V7 and 0.057 um on V8. Each shape near the seam must be one of these:
+
+- a factor pin that meets its twin on the same layer at the same height and with the same depth, so that the two become one wire after abutment;
+- a shape on a factor pin's net whose neighbours across the seam, within the spacing that the pair of shapes needs, all lie on the twin's net.
+
+``make seam-check`` holds the final GDS to this rule, with the nets taken from the final DEF, and ``make seam-drc`` runs the flow's KLayout deck over a strip of two abutted engines, 3 um on each side of the seam, which is three times the largest spacing in the deck. A marker of the pair that neither engine shows alone at the same place is a seam fault. If either check finds a fault, the fix belongs in the floorplan, as routing blockages along both edges on the layers concerned, as wide as the layer's band and clear of the pins. The layout of release 3.2 needs none (run r31). The router used no first or last M3, M5 or M7 track, and every shape near an edge is on M4 or M6 and on a factor net.
+
 Budgets
 -------
 
