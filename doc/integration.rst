@@ -127,6 +127,22 @@ The macro is a 2:1 rectangle, long east-west, 264.222 x 131.76 um. Signals use M
 
 Every ``fac_in`` pin on the west edge has its ``fac_out`` twin on the east edge at the same offset and on the same layer (M4 or M6). Two engines placed side by side with no gap therefore connect straight across, with no routing between them. The charge port and ``chg_ready`` lie on the north edge, on M5 and M7, over the centre column. The result port, the credits, the control port, both clocks, both resets and the scan pins lie on the south edge, with core_clk at the middle of the edge.
 
+Abutment seam
+-------------
+
+When two engines abut, the east edge of the western engine and the west edge of the eastern engine become one seam, and the shapes on both sides must keep the layers' spacing across it. In the layout of release 3.2 only M4 and M6 shapes come within a layer's spacing of either edge (run r31). All 1,269 of them are on factor nets: the 534 pin shapes, each of which meets its twin at the same height and depth, and the wires and via landings of those nets that lie within 0.037 um of the edge. Each of them faces only its twin's net across the seam. No M1 to M3, M5, M7, M8 or M9 shape and no cut lies that close to an edge, so the router used neither the first nor the last M3, M5 or M7 track. The nearest M5 wire lies 0.048 um inside the west edge and 0.054 um inside the east edge, and the nearest M7 wire 0.064 um inside the west edge.
+
+.. figure:: seam.png
+
+   Seam of two abutted engines, 1.2 um on each side, over y = 65.7 to 67.3 um (run r31). M4 is blue, M5 green, M6 red, M7 orange and the cuts are white. The factor pins run straight across the seam, and the vias that join them stand back from it.
+
+The edges hold no routing blockage, because none is needed in this layout. The block plan (Abutment seam) gives the band of each layer and the rule. Every layout is held to it by ``make seam-check`` and by ``make seam-drc``, which runs the flow's KLayout deck over 3 um on each side of the seam of two abutted engines and compares the markers with those of each engine alone. In run r31 the pair showed 3,784 markers, all of which the engines alone show at the same places. They are the deck's markers in the 17 rules that the sign-off leaves unjudged and the cuts of the strip's own edges. ``make seam-selftest`` shows both checks failing on the layout with two M5 wires planted on the first west track and the last east track, 0.006 um apart in the pair.
+
+DRC coverage
+~~~~~~~~~~~~
+
+The sign-off's DRC runs the flow's deck on windows of the die. The die has 378 windows of 9.786 x 9.411 um, and each run draws 76 of them. Release 3.2's layout was checked in its sign-off run and in ten more runs with other seeds (run r31), which drew 222 of the 378 windows, all with no marker outside the unjudged rules. The other 156 were never drawn. Run r31 lists them by position with what they hold. Most lie over the memories, whose layout is a black box, so that only the routing above them is there to check, and 19 hold only routing, most of them along the west and east edges. ``make seam-drc`` runs the flow's deck over the 3 um next to the west and east edges along the die's full height.
+
 Supply connection
 -----------------
 

@@ -316,3 +316,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r29
      - ``r30_release.rst``
+   * - r31
+     - f882e12 (layout of r30), checks of 47b75fa and e2cfa05
+     - seam check and seam DRC of two abutted engines, PASS, failing cases shown; sign-off DRC with seeds 1 to 10, 222 of 378 windows drawn
+     - as r29
+     - 0
+     - as r29
+     - as r29
+     - 0 judged markers in 11 draws, 0 seam faults
+     - as r29
+     - ``r31_seam_and_die_drc.rst``
