@@ -127,6 +127,8 @@ The sign-off divides the die into 27 x 14 = 378 windows of 9.786 x 9.411 um and 
      - 51,000
      - 931
 
+A seed draws the same windows each time. ``make drc-die DRC_SEEDS=1`` repeated seed 1 afterwards and drew the same 76 windows, and the sign-off runs of ``make signoff`` and of ``--release`` in run r30 drew the same default windows.
+
 Every run passed ``drc`` (the GDS held to the database, and the deck's 258 rules). No marker fell in a judged rule, so no marker needed a fix. The stock markers are in the 17 rules that the sign-off leaves unjudged, because stock blocks break them too: M1.S.2, LIG.S.4-5, LIG.LISD.S.7, LIG.SDT.S.8, GATE.S.1, GATE.ACTIVE.S.4 and V0.S.1 on the layers of the cells up to M1, and on the routing M4.S.3 to M4.S.5 (tip-to-tip spacing and parallel run length on adjacent tracks), M5.S.5, V1.S.4 (corner spacing of V1) and V2.M3.AUX.2 to V7.M8.AUX.2 (a via as wide as the wire above it).
 
 Ten seeds drew 222 of the 378 windows, and the new windows per seed fell from 41 to 3, so more seeds would have added little. The draws favour windows with logic. The 156 windows never drawn hold:
