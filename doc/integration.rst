@@ -6,7 +6,7 @@ BILBY-M2L is delivered as one hard macro that you place 64 times, in eight rows 
 Deliverables
 ------------
 
-Release 3.2 has the RTL and the function of release 3.1, and its standard cells leak about half as much at SS (see Power). It runs a pair in exactly 8 cycles per unit of rank at every rank from 10 to 32, and it reads its factors in the bank word format of release 3.0 (see Resets and row-level rules). ``make seq-equiv`` finds all 16 modules equal in text to those of release 3.1 (run r29). The layout has new cells. Before routing, every LVT cell whose paths keep 48 ps of setup slack on the global routes was swapped to its RVT twin, most flops and much of the logic among them, and the layout of run r29 holds 30,545 RVT cells. The clock tree, the clock gates, the memory clock buffers, the spares and the scan enable tree kept their cells, and the ECO stage repairs setup at 800 ps to 19 ps. The release keeps the macro places of release 3.1 and the outline, the pin places and layers and the M9 supply straps of releases 1.2 to 3.1, so it drops into the array's floorplan unchanged. The one layout is signed off at two clock grades, and you choose the grade by the constraints that you time it with.
+Release 3.3 delivers the layout of release 3.2 unchanged. Every file of its hand-off equals release 3.2's, and the GDS does once the stream's dates are zeroed (run r32). What it adds is the check of the seam that two abutted engines form and the sign-off's DRC over more of the die (see Abutment seam). Release 3.2 has the RTL and the function of release 3.1, and its standard cells leak about half as much at SS (see Power). It runs a pair in exactly 8 cycles per unit of rank at every rank from 10 to 32, and it reads its factors in the bank word format of release 3.0 (see Resets and row-level rules). ``make seq-equiv`` finds all 16 modules equal in text to those of release 3.2 (run r32), as it found them equal to release 3.1's in run r29. The layout has new cells. Before routing, every LVT cell whose paths keep 48 ps of setup slack on the global routes was swapped to its RVT twin, most flops and much of the logic among them, and the layout of run r29 holds 30,545 RVT cells. The clock tree, the clock gates, the memory clock buffers, the spares and the scan enable tree kept their cells, and the ECO stage repairs setup at 800 ps to 19 ps. The release keeps the macro places of release 3.1 and the outline, the pin places and layers and the M9 supply straps of releases 1.2 to 3.1, so it drops into the array's floorplan unchanged. The one layout is signed off at two clock grades, and you choose the grade by the constraints that you time it with.
 
 .. list-table:: Sign-off of release 3.2 (run r29)
    :header-rows: 1
@@ -27,11 +27,13 @@ Release 3.2 has the RTL and the function of release 3.1, and its standard cells 
      - +6.5 ps
      - SIGNOFF PASS, 28 checks
 
-``make handoff`` collects the views of release 3.2 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. Release 3.2 is commit f882e12. The figures on this page are those of run r29, the development run of its layout, unless a figure names another run. Every layout stage of the run's hand-off found its inputs unchanged.
+``make handoff`` collects the views of release 3.3 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. Release 3.3 is commit f0d64ea, and release 3.2 commit f882e12. The figures on this page are those of run r29, the development run of their layout, unless a figure names another run. Every layout stage of the run's hand-off found its inputs unchanged.
 
 Run r29 passed the sign-off at both levels with 28 checks each, the lock among them. The run recorded its figures, so the record comparison did not apply. Of the 19 own checks of ``make signoff-own``, 18 passed on the same layout. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff``, ``make handoff-sdc-check``, ``make seq-equiv`` and ``make metrics`` (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift), with their self-tests and ``make rule4-selftest``.
 
 ``make metrics-selftest`` failed in run r29 because of a weakness in the self-test, not in the layout. Its planted SLVT fault turned every second LVT cell into SLVT, and with most cells now RVT that gave 20.43% SLVT cells, under the limit of 35%, so the SLVT share check passed the planted layout. Commit f882e12 plants SLVT in every second LVT or RVT cell and changes no input of the layout, and with it the self-test passed on the same layout. In run r30 a clean clone of commit f882e12 rebuilt the same layout (the same input hash), passed both levels with 29 checks, the lock and the record among them, and ``--release``, and passed all 19 own checks. ``make handoff`` then delivered the views from a clean tree.
+
+In run r32 a clean clone of commit f0d64ea rebuilt the same layout again, passed both levels with 29 checks and ``--release``, and passed all 22 own checks, the seam checks among them. ``make handoff-compare`` found the 15 files of its hand-off equal to those of release 3.2, the GDS once the stream's dates of release 3.2's file are zeroed.
 
 The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r29).
 

@@ -30,6 +30,18 @@ BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator, de
    * - 3.2
      - f882e12
      - leakage at SS about halved by swapping LVT cells with 48 ps of slack to RVT, power measured at SS, TT and FF, ECO repair of setup to 19 ps at 800 ps
+   * - 3.3
+     - f0d64ea
+     - the layout of release 3.2 unchanged, checked at the seam of two abutted engines and by the sign-off's DRC over 222 of the die's 378 windows; the GDS streams without dates
+
+Release 3.3
+-----------
+
+Release 3.3 delivers the layout of release 3.2, with its RTL, function, power, pins and views, and checks two things that no earlier release had looked at. Two abutted engines form a seam, and the first and last routing tracks of M3, M5 and M7 reach it, so a wire there in one engine would touch or nearly touch one in its neighbour (block plan, Abutment seam). ``make seam-check`` lists every shape of the GDS within its layer's spacing of the west or east edge with its net, and passes only factor pins that meet their twins and factor nets that face only their twins across the seam. ``make seam-drc`` runs the flow's KLayout deck over a strip of two abutted engines and fails on any marker that neither engine shows alone. On the layout of release 3.2 all 1,269 shapes near the edges are M4 and M6 shapes of factor nets, and the pair shows no new marker (run r31), so the floorplan needs no blockage at the edges. Both checks run among the own checks of ``make signoff``, and both fail on two planted M5 wires 0.006 um apart across the seam.
+
+The sign-off's DRC checks 76 of the die's 378 windows in a run. Ten more seeds drew 222 windows in all, with no marker in a judged rule. The 156 windows never drawn lie mostly over the memories, which have no layout, and run r31 lists each with what it holds (integration notes, DRC coverage).
+
+The GDS is now streamed without dates, so one layout always gives the same file. Its checksum equals release 3.2's GDS with the dates zeroed, and every other file of the hand-off equals release 3.2's byte for byte (``make handoff-compare``, run r32). ``make seq-equiv`` compares with release 3.2 (commit f882e12) and finds all 16 modules equal in text.
 
 Release 3.2
 -----------

@@ -326,3 +326,13 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0 judged markers in 11 draws, 0 seam faults
      - as r29
      - ``r31_seam_and_die_drc.rst``
+   * - r32
+     - f0d64ea, clean clone
+     - make signoff on both levels (22 own checks) and --release on both, PASS, hand-off equal to release 3.2's
+     - +19.9 (800), +70.3 (889)
+     - 0
+     - +6.5 (FF)
+     - as r29
+     - 0
+     - as r29
+     - ``r32_release.rst``

@@ -1,6 +1,6 @@
 # BILBY-M2L
 
-BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics, hardened as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and signed off on the same layout at 1.125 GHz (889 ps) too. One engine turns a source cell's 64 Chebyshev-node charges into a target cell's 64 local-expansion contributions through a factorization of rank up to 32, with 16 MAC lanes, eight factor banks in two buffers, a charge queue and a register port. From release 3.0 it takes one pair every 8 cycles per unit of rank at every rank from 10 to 32. The accelerator places it 64 times, in rows of eight that share one factor stream from west to east. The current release is 3.2, built from commit f882e12, which keeps the function of release 3.1 and leaks about half as much at the hot corner. The release notes give the history.
+BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics, hardened as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and signed off on the same layout at 1.125 GHz (889 ps) too. One engine turns a source cell's 64 Chebyshev-node charges into a target cell's 64 local-expansion contributions through a factorization of rank up to 32, with 16 MAC lanes, eight factor banks in two buffers, a charge queue and a register port. From release 3.0 it takes one pair every 8 cycles per unit of rank at every rank from 10 to 32. The accelerator places it 64 times, in rows of eight that share one factor stream from west to east. The current release is 3.3, built from commit f0d64ea. It delivers the layout of release 3.2 unchanged, now checked at the seam that two abutted engines form and by the sign-off's DRC over more of the die. The release notes give the history.
 
 ![Routed layout](doc/layout.png)
 
@@ -8,7 +8,7 @@ The picture is the routed design of run r29: the factor banks of buffer 0 along 
 
 ## Targets and results
 
-Figures are from run r29, the layout of release 3.2 built from a clean build folder, and power is at TT unless a corner is named. Where a figure does not depend on the clock, it stands once.
+Figures are from run r29, the layout of releases 3.2 and 3.3 built from a clean build folder, and from run r31 for the seam and DRC coverage. Power is at TT unless a corner is named. Where a figure does not depend on the clock, it stands once.
 
 | Target | Limit | 1.25 GHz (800 ps) | 1.125 GHz (889 ps) | Source |
 |---|---|---|---|---|
@@ -37,7 +37,10 @@ Figures are from run r29, the layout of release 3.2 built from a clean build fol
 | Two abutted engines from the views, setup and hold at SS and FF | no negative slack | +279.9 / +199.1 ps at SS, +513.7 / +103.3 ps at FF | +368.9 / +199.1 ps at SS, +602.7 / +103.3 ps at FF | `make abut` |
 | Delivered SDC in OpenSTA without the sign-off installation | loads, no negative slack | setup +15.5 ps, hold +2.1 ps | setup +75.5 ps, hold +2.1 ps | `make handoff-sdc-check` |
 | Scan chains that shift | 16 of 16 | 11,342 scan flops in 16 chains | | `make flowcheck`, `make scan-shift` |
-| Modules that differ from release 3.1 | none | 0 of 16 | | `make seq-equiv` |
+| Shapes within spacing of the west and east edges | factor pins meeting their twins, or factor nets facing only their twins | 1,269 shapes on M4 and M6, 534 of them pins, no fault | | `make seam-check` |
+| Markers of two abutted engines along the seam that neither shows alone | none | 0 of 3,784 | | `make seam-drc` |
+| DRC windows of the die drawn by the sign-off | all 378, or those never drawn listed | 222 in 11 draws, none with a judged marker; 156 never drawn, listed | | sign-off `drc --seed`, `make drc-die` |
+| Modules that differ from release 3.2 | none | 0 of 16 | | `make seq-equiv` |
 | Synthesized cells | about 32,000 (ceiling 64,000) | 42,280 | | sign-off `size` |
 | Coverage, lines and branches | 90% | 100% and 100% | | sign-off `coverage` |
 | Mutants caught | 85% overall, 70% in control | 29 of 30, 19 of 20 | | sign-off `mutants` |
@@ -48,9 +51,11 @@ The cycles between pairs at every rank from 1 to 32 are listed in the release no
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-test, the lane-count check, sequential equivalence with release 3.1, the sign-off command on the lock, design and testbench of both levels, the flow through placement at 800 ps with its equivalence check, the floorplan check and the early sign-off of `bilby_m2l_1250` (7.8 minutes at 4 threads on a clean clone of commit 9df76b1, beside a release run on 8 more threads).
+The test command is `make ci`. It runs the model's self-test, the lane-count check, sequential equivalence with release 3.2, the sign-off command on the lock, design and testbench of both levels, the flow through placement at 800 ps with its equivalence check, the floorplan check and the early sign-off of `bilby_m2l_1250` (8.5 minutes at 4 threads on a clean clone of commit 667a1c8, beside a release run on 8 more threads).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, signs the layout off at both levels and runs `make signoff-own`, the own checks of what the sign-off command leaves out (85 minutes at 8 threads, run r30). `make handoff` collects the views in `build/handoff/`. Its SDCs are written flat (`make handoff-sdc`), and `make handoff-sdc-check` times them in OpenSTA without the sign-off installation (integration notes, Deliverables).
+`make signoff` rebuilds every stage from a clean checkout to GDS, signs the layout off at both levels and runs `make signoff-own`, the 22 own checks of what the sign-off command leaves out (85 minutes at 8 threads in run r30, and the seam checks since add two minutes). `make handoff` collects the views in `build/handoff/`. Its SDCs are written flat (`make handoff-sdc`), and `make handoff-sdc-check` times them in OpenSTA without the sign-off installation (integration notes, Deliverables).
+
+`make seam-check` and `make seam-drc` check the seam that two abutted engines form, and run among the own checks (integration notes, Abutment seam). `make -j3 drc-die` runs the sign-off's DRC with ten more seeds and maps the windows that they drew, and `make handoff-compare` holds the hand-off to release 3.2's checksums.
 
 Every stage reads the 800 ps constraints, and a layout stage reruns only when the content of its inputs changes. The ECO stage (`flow/eco.tcl`) repairs what misses on the sign-off's extraction (`flow/extract.tcl`) and lists its changes in `build/eco/reports/eco.rpt`. `make timing-ends` sorts setup ends into path classes and reports the worst path of each, and `make idle-power` runs the workload and the idle run at SS, TT and FF at both clocks and splits the standard cells' leakage by threshold voltage and class.
 
@@ -87,6 +92,8 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - `scan_mode` must not change while a reset is asserted (release notes, Release 1.0).
 - Shift hold from chain to chain between abutted engines is only estimated, 85.9 ps at FF on the core_clk chains and 105.4 ps on chain 15 (run r29), and no check of this project times it (integration notes, Scan).
 - M9 signal routing over the abstract's openings is not checked (run r13).
+- The router kept off the first and last M3, M5 and M7 tracks, which reach the seam, for a reason that was not found out, so the edges hold no blockage and `make seam-check` and `make seam-drc` hold each layout to the seam instead (run r31).
+- The sign-off's DRC drew 222 of the die's 378 windows of this layout in 11 runs, and the other 156, mostly over the memories and along the edges, were never checked by it (run r31).
 - The RVT swap's margin of 48 ps rests on the largest loss from the route stage's estimate to the sign-off extraction in two layouts, 29.8 ps. An end that loses more on a later layout would land under 18 ps at 800 ps, and the ECO stage would have to repair it (block plan, Leakage of release 3.2).
 
 ## Layout of the repository
