@@ -313,7 +313,7 @@ The factor stream crosses two engines and the gap between them in one cycle, so 
 Resets and row-level rules
 --------------------------
 
-Each domain has its own active-low reset, asserted asynchronously and released inside the engine. Hold ``core_rst_n`` low for at least 8 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk cycles. A core reset clears the forward path of the factor stream and both factor buffers, so reset the core of every engine of a row together with the row scheduler. A cfg reset alone leaves the core and its registers as they are.
+Each domain has its own active-low reset, asserted asynchronously and released inside the engine. Hold ``core_rst_n`` low for at least 8 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk cycles. A core reset clears the forward path of the factor stream and both factor buffers, so reset the core of every engine of a row together with the row scheduler. After a row reset, the row scheduler sends no factor beat before the fourth rising edge of core_clk after ``core_rst_n`` rises, which is two cycles after a two-stage reset synchronizer of its own releases. A cfg reset alone leaves the core and its registers as they are.
 
 In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 530.5 ps for ``core_rst_n`` and 319.0 ps for ``cfg_rst_n`` at SS (run r29 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
 
@@ -321,7 +321,7 @@ The row scheduler sends each offset as 263 beats with the header last and at lea
 
 Load a row in the bank word format of release 3.0, which the interface specification gives under Bank words. Engines of releases 2.x read another format, so they cannot share a row with engines of releases 3.0 to 3.2. Software reads the format from the FORMAT register (address 0x006), which reads 1 on releases 3.0 to 3.2 and 0 on earlier engines.
 
-With the charges of the next pairs queued and ``res_ready`` high, a pair takes exactly 8r cycles at every rank r from 10 to 32. Below rank 10 the weighting of the charges sets the interval. The ranks run of the testbench measured exactly 8r cycles a pair from rank 10 and 66 to 78 cycles at ranks 1 to 9 (run r29, in the sign-off at both levels). The pairs per offset that hide a load are given for every rank in the block plan (Pair interval).
+With the charges of the next pairs queued and ``res_ready`` high, a pair takes exactly 8r cycles at every rank r from 10 to 32. Below rank 10 the weighting of the charges sets the interval. The ranks run of the testbench measured exactly 8r cycles a pair from rank 10 and 66 to 78 cycles at ranks 1 to 9 (run r29, in the sign-off at both levels). The pairs per offset that hide a load are given for every rank in the block plan (Pair interval). They assume that the last scale beat of a load comes at least 16 cycles before its header. A later one delays READY by up to 17 cycles, and the offset's first pair by as much.
 
 Scan
 ----

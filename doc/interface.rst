@@ -177,7 +177,7 @@ Every output comes from a register through buffers only. A transfer on a valid/r
 Factor stream
 -------------
 
-The factor stream has no backpressure. A beat is present in every core_clk cycle in which ``fac_in_valid`` is high. It leaves on the ``fac_out`` ports exactly three cycles later, with the same valid, beat, tag and data, whatever the engine does with it, unless forwarding is turned off (see Forward-off control below). While ``fac_out_valid`` is low, the other ``fac_out`` ports hold an unspecified value. Beats that arrive while the core is in reset are not forwarded, and the forward path is empty when the core reset ends.
+The factor stream has no backpressure. A beat is present in every core_clk cycle in which ``fac_in_valid`` is high. It leaves on the ``fac_out`` ports exactly three cycles later, with the same valid, beat, tag and data, whatever the engine does with it, unless forwarding is turned off (see Forward-off control below). While ``fac_out_valid`` is low, the other ``fac_out`` ports hold an unspecified value. Beats that arrive while ``core_rst_n`` is low, or at the first three rising edges of core_clk after it rises, may be neither forwarded nor loaded, and set no error bit. Send the first beat at the fourth edge or later.
 
 The forward path has three register stages, west, centre and east. A beat that is on ``fac_in`` in cycle ``t`` is in the west stage in cycle ``t + 1``, in the centre stage in cycle ``t + 2`` and in the east stage, which drives ``fac_out``, in cycle ``t + 3``. The engine loads its buffers from the west and centre stages.
 
@@ -302,8 +302,8 @@ Each of the two factor buffers is in one of four states, which the offset table 
 
 These rules give the outcome wherever beats, pairs and releases meet on a buffer.
 
-1. A beat with index 0 to 262 for a FREE or FILLING buffer is accepted. The first accepted beat moves a FREE buffer to FILLING and restarts its beat count, short flag, offset code, rank and shifts at 0. Every accepted beat adds one to the beat count, which stops at 511. This includes a beat that rule 3 then leaves unwritten.
-2. A beat for a READY or IN_USE buffer is dropped, forwarded as usual, and sets ERROR.DROP0 or ERROR.DROP1 for its tag.
+1. A beat with index 0 to 262 for a FREE buffer, or for a FILLING buffer whose header has not arrived, is accepted. The first accepted beat moves a FREE buffer to FILLING and restarts its beat count, short flag, offset code, rank and shifts at 0. Every accepted beat adds one to the beat count, which stops at 511. This includes a beat that rule 3 then leaves unwritten.
+2. A beat with index 0 to 262 for a READY or IN_USE buffer, or for a FILLING buffer after its header, is dropped, forwarded as usual, and sets ERROR.DROP0 or ERROR.DROP1 for its tag.
 3. A scale beat (256 to 261) that is accepted while the staging register is still writing the previous scale beat, fewer than 16 cycles after it, is not written. It sets ERROR.SPACING and marks its buffer's load short. The write in progress completes.
 4. The header closes the load, whether or not beats are missing. The load is short if the beat count including the header is not 263, or rule 3 marked it. A short load sets ERROR.SHORT0 or ERROR.SHORT1 and the short flag of its table entry, but it becomes READY and runs like any other, so that one bad load can't hang the row. The buffer becomes READY when the staging register has finished, at most 17 cycles after the header. Its pairs compute with whatever the banks and the scale memory hold.
 5. A pair or release for buffer ``t`` starts only when buffer ``t`` is READY or IN_USE and has not been retired. A pair with the last-use bit, or a release, retires its buffer when it starts. The retirement ends when the buffer becomes READY again after its next load. A descriptor for a retired buffer waits at the head of the queue, and the descriptors behind it wait too, because pairs run in order.
@@ -339,7 +339,7 @@ A charge vector is 16 beats. Beat ``n`` carries ``q[4n + m]`` in bits ``16 m + 1
 
 A release is one beat with ``chg_first`` and ``chg_desc[18]`` high, and its ``chg_data`` is ignored. Bit 17 is ignored in a release.
 
-The queue holds eight descriptors, each with its charge vector. ``chg_ready`` is high when the queue can take a beat. It is low during core reset and for at least the first two cycles after the core reset ends. The queue accepts at least one beat every two cycles while it has room.
+The queue holds eight descriptors, each with its charge vector. ``chg_ready`` is high when the queue can take a beat. It is low during core reset and for at least the first two cycles after the core reset ends. The queue accepts at least one beat every two cycles while it has room. Behind the registered ``chg_ready`` the port takes up to two beats more than the queue holds. They wait in its input stage until the queue has room, STATUS does not count them, and a framing error among them is set when they enter the queue.
 
 Framing errors never hang the queue:
 
@@ -360,7 +360,7 @@ The control port is a four-phase request and acknowledge port on cfg_clk.
 2. The engine carries out the access in the core_clk domain and raises ``ctl_ack``. For a read, ``ctl_rdata`` is valid while ``ctl_ack`` is high.
 3. You lower ``ctl_req``. The engine then lowers ``ctl_ack``, and a new request may start in the cycle after ``ctl_ack`` is seen low.
 
-Each request is carried out exactly once, however long ``ctl_req`` stays high after ``ctl_ack`` has risen. With both clocks running at their func periods, ``ctl_ack`` rises within 12 cfg_clk cycles of ``ctl_req`` and falls within 12 cycles of ``ctl_req`` falling. Addresses are word addresses. A read of an unmapped address returns 0, and a write to one, or to a read-only register, changes nothing.
+Apart from a core reset, each request is carried out exactly once, however long ``ctl_req`` stays high after ``ctl_ack`` has risen. With both clocks running at their func periods, ``ctl_ack`` rises within 12 cfg_clk cycles of ``ctl_req`` and falls within 12 cycles of ``ctl_req`` falling. Addresses are word addresses. A read of an unmapped address returns 0, and a write to one, or to a read-only register, changes nothing.
 
 Register map
 ------------
@@ -379,7 +379,7 @@ Register map
    * - 0x001
      - STATUS
      - read
-     - bits 1..0 state of buffer 0, bits 3..2 state of buffer 1, bit 4 a pair is in progress, bits 11..8 descriptors queued (0 to 8), bit 12 result beats waiting
+     - bits 1..0 state of buffer 0, bits 3..2 state of buffer 1, bit 4 a pair has left the queue and not all of its result beats have reached the result FIFO, bits 11..8 complete descriptors waiting to start (0 to 8), without an open vector or beats in the input stage, bit 12 result beats waiting
    * - 0x002
      - ERROR
      - read, write 1 to clear
@@ -440,9 +440,10 @@ Core reset alone
 
 - From the moment ``core_rst_n`` falls, ``chg_ready`` is low, and ``res_valid``, ``res_free`` and ``fac_out_valid`` are low from the next rising edge of core_clk.
 - The forward path, both factor buffers (to FREE), the staging register, the charge queue, the sequencer, the result FIFO, ERROR, SCRATCH, CONTROL and the counters are cleared, so beats are forwarded again after a core reset. Beats, charges and results in flight are lost.
-- A control request is held until the core reset has ended and is then carried out on the cleared registers and acknowledged. A request whose access had been done before the reset is done again.
+- A control request is held until the core reset has ended and is then carried out on the cleared registers and acknowledged. A request whose access had been done before the reset is done again. An access whose handshake is still open when ``core_rst_n`` falls can be acknowledged during the reset, with read data from before it, and can be carried out once more after the reset, even if ``ctl_req`` has fallen meanwhile.
 - Because the forward path and the buffer states are cleared, the core of an engine is reset only together with its row scheduler and the other engines of its row.
-- ``chg_ready`` may rise from the third core_clk cycle after ``core_rst_n`` rises. A beat offered in the first cycle after the reset ends waits for it.
+- ``chg_ready`` rises at the third or fourth rising edge of core_clk after ``core_rst_n`` rises. A beat offered in the first cycle after the reset ends waits for it.
+- The factor stream is taken from the fourth rising edge of core_clk after ``core_rst_n`` rises.
 
 Config reset alone
 ~~~~~~~~~~~~~~~~~~

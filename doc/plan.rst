@@ -427,7 +427,7 @@ The table gives the steady-state interval between pairs of one offset, with the 
 Loads
 ~~~~~
 
-One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs that header, and it must end before that pair's V stage. A load is therefore hidden when the offset's ``m`` pairs last at least 290 cycles plus the weighting time, about ``2 (32 + ceil(r / 2)) + 12`` cycles, so ``m`` is the smallest count with ``m`` times the expected interval at least that sum. The table gives ``m`` for every rank: two at ranks 25 to 32 (at rank 32, 512 cycles against about 398, as the requirements state), three at ranks 16 to 24, four at ranks 12 to 15, five at ranks 6 to 11 and six below. With fewer pairs the engine idles at the start of each offset by about the difference.
+One offset's load takes 263 beats at one beat a cycle. With the credits of eight engines, about 290 cycles pass from a buffer's release to its next header. The weighting of the next offset's first pair needs that header, and it must end before that pair's V stage. A load is therefore hidden when the offset's ``m`` pairs last at least 290 cycles plus the weighting time, about ``2 (32 + ceil(r / 2)) + 12`` cycles, so ``m`` is the smallest count with ``m`` times the expected interval at least that sum. The table gives ``m`` for every rank: two at ranks 25 to 32 (at rank 32, 512 cycles against about 398, as the requirements state), three at ranks 16 to 24, four at ranks 12 to 15, five at ranks 6 to 11 and six below. With fewer pairs the engine idles at the start of each offset by about the difference. The counts assume that the last scale beat of a load comes at least 16 cycles before its header. A later one delays READY by up to 17 cycles, and the offset's first pair by as much.
 
 Pass rules
 ----------
@@ -487,7 +487,7 @@ Factor loading
 
 An offset is loaded as 263 beats of the factor stream, in any order: the 256 bank words, two beats of singular values, four beats of node weights and the header, which comes last. The stream format is in the interface specification. A scale beat (256 to 261) goes to a one-beat staging register, from which it is written into the scale macro as eight words over 16 cycles. Scale beats must therefore arrive at least 16 cycles apart, which the row scheduler does by interleaving them among the bank beats, so a load still takes 263 cycles.
 
-Every valid beat leaves on ``fac_out`` exactly three cycles after it arrived, through three register stages at the west edge, in the centre column and at the east edge. Only buffers sit between these registers, and nothing in the engine stops or delays this path except the core reset. The latency is the same in every engine.
+Every valid beat leaves on ``fac_out`` exactly three cycles after it arrived, through three register stages at the west edge, in the centre column and at the east edge. Only buffers sit between these registers, and nothing in the engine stops or delays this path except the core reset and the three cycles after it. The latency is the same in every engine.
 
 With two pairs per offset at rank 32 and 16 lanes, a buffer is freed when the last U pass of the offset's second pair ends. The offset after next needs that buffer 384 cycles later, when the weighting of its first pair starts during U of the pair before. The row scheduler needs about 290 cycles to collect the credits of eight engines and send 263 beats, so the load hides behind compute.
 
