@@ -187,7 +187,7 @@ signoff-early: place
 # measure at both grades where the figure depends on the clock
 SIGNOFF_OWN := scandef-selftest flowcheck flowcheck-selftest metrics metrics-selftest \
 	xcheck xcheck-bad views views-check abut views-selftest pins-check pins-selftest views-handoff \
-	handoff-sdc-check handoff-sdc-selftest rule4-selftest seam-check seam-drc seam-selftest
+	handoff-sdc-check handoff-sdc-selftest spef-check spef-selftest rule4-selftest seam-check seam-drc seam-selftest
 
 # The layout from every stage, signed off at both grades, then the own checks
 signoff: eco gds scandef
@@ -269,3 +269,4 @@ ci:
 include flow/views.mk
 include flow/seq_equiv.mk
 include scripts/seam.mk
+include scripts/spef.mk
