@@ -106,10 +106,11 @@ eco: route
 		export EXTRACTOR="$(EXTRACT)"; $(call layout,eco,eco); \
 		grep -v -E '^(inserted|resized|removed|moved) ' $(BUILD)/eco/reports/eco.rpt)
 
-# Fill, the final database, DEF and netlist, and extracted timing
+# Fill, the final database, DEF and netlist, and their extraction with the platform's via
+# resistances, timed
 final: eco
-	$(call stage,final,$(BUILD)/eco/$(DESIGN).odb flow/final.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Final,$(BUILD)/final/$(DESIGN).def,\
-		$(call layout,final,final); \
+	$(call stage,final,$(BUILD)/eco/$(DESIGN).odb flow/final.tcl flow/extract.tcl flow/common.tcl flow/image.tcl $(SDC_FILES),Final,$(BUILD)/final/$(DESIGN).def,\
+		export EXTRACTOR="$(EXTRACT)"; $(call layout,final,final); \
 		cat $(BUILD)/final/reports/final.corners.rpt $(BUILD)/final/reports/clock_tree.rpt $(BUILD)/final/reports/final.cells.rpt; \
 		test ! -s $(BUILD)/final/reports/drc.rpt || { echo "final: the router's checker left markers"; exit 1; }; \
 		IMAGE_DEF=$(BUILD)/final/$(DESIGN).def IMAGE_PNG=$(BUILD)/final/$(DESIGN).png $(IMAGE) flow/image.tcl > $(BUILD)/final/image.log 2>&1; \

@@ -25,10 +25,14 @@ check_antennas -report_file $reports/antenna.rpt
 # Write the database, DEF and netlist before extraction, which drops the router's patches
 write_stage $final_dir
 
-# Time the extracted layout at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $final_dir/$design.spef
+# Extract the written DEF as the ECO stage does, with the platform's via resistances, into the
+# SPEF that the views and the hand-off take, and time it at both corners. The router's own
+# extraction gives the vias no resistance.
+exec env EXTRACT_DEF=$final_dir/$design.def EXTRACT_SPEF=$final_dir/$design.spef {*}$::env(EXTRACTOR) \
+    flow/extract.tcl >& $final_dir/extract.log
+if {![file exists $final_dir/$design.spef]} {
+    error "extraction wrote no $final_dir/$design.spef, see $final_dir/extract.log"
+}
 read_spef $final_dir/$design.spef
 report_stage final $reports
 report_corners $reports/final.corners.rpt
