@@ -268,16 +268,17 @@ views-handoff: $(LAYOUT_TARGETS) views $(HANDOFF_SDC)
 	cd $(HANDOFF) && sha256sum $$(ls | grep -v SHA256SUMS) > SHA256SUMS
 	@echo "handoff: $$(ls $(HANDOFF) | wc -l) files in $(HANDOFF)"
 
-# The hand-off against the checksums of release 3.2, which the release of an unchanged layout
-# must repeat; a GDS may differ only in the stream's dates. It fails once on a netlist with a
-# line added and on a GDS with two wires added.
-HANDOFF_REFERENCE ?= runs/r30_handoff.sha256
+# The hand-off against the checksums of run r33, which a release of the same layout and flow
+# must repeat; a GDS may differ only in the stream's dates, and a SPEF only in its *DATE line.
+# It fails once on a netlist with a line added, on a GDS with two wires added and on a SPEF
+# with one resistance changed.
+HANDOFF_REFERENCE ?= runs/r33_handoff.sha256
 HANDOFF_COMPARE_SELFTEST := $(BUILD)/handoff_compare
 handoff-compare: views-handoff
 	python3 scripts/handoff_compare.py $(HANDOFF) $(HANDOFF_REFERENCE)
 
 handoff-compare-selftest: views-handoff
-	@rm -rf $(HANDOFF_COMPARE_SELFTEST) && mkdir -p $(HANDOFF_COMPARE_SELFTEST)/netlist $(HANDOFF_COMPARE_SELFTEST)/gds
+	@rm -rf $(HANDOFF_COMPARE_SELFTEST) && mkdir -p $(addprefix $(HANDOFF_COMPARE_SELFTEST)/,netlist gds spef)
 	cp $(HANDOFF)/* $(HANDOFF_COMPARE_SELFTEST)/netlist/ && echo "// planted" >> $(HANDOFF_COMPARE_SELFTEST)/netlist/$(DESIGN).v
 	@$(call expect_miss,netlist,python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_SELFTEST)/netlist $(HANDOFF_REFERENCE) \
 		> $(HANDOFF_COMPARE_SELFTEST)/netlist.log 2>&1,$(HANDOFF_COMPARE_SELFTEST)/netlist.log,^MISS $(DESIGN)\.v differs)
@@ -286,6 +287,10 @@ handoff-compare-selftest: views-handoff
 		--out-gds $(HANDOFF_COMPARE_SELFTEST)/gds/$(DESIGN).gds --out-def $(HANDOFF_COMPARE_SELFTEST)/planted.def
 	@$(call expect_miss,gds,python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_SELFTEST)/gds $(HANDOFF_REFERENCE) \
 		> $(HANDOFF_COMPARE_SELFTEST)/gds.log 2>&1,$(HANDOFF_COMPARE_SELFTEST)/gds.log,^MISS $(DESIGN)\.gds differs)
+	cp $(HANDOFF)/* $(HANDOFF_COMPARE_SELFTEST)/spef/
+	python3 scripts/spef_check.py --plant $(HANDOFF)/$(DESIGN).spef $(HANDOFF_COMPARE_SELFTEST)/spef/$(DESIGN).spef
+	@$(call expect_miss,spef,python3 scripts/handoff_compare.py $(HANDOFF_COMPARE_SELFTEST)/spef $(HANDOFF_REFERENCE) \
+		> $(HANDOFF_COMPARE_SELFTEST)/spef.log 2>&1,$(HANDOFF_COMPARE_SELFTEST)/spef.log,^MISS $(DESIGN)\.spef differs)
 
 # Each delivered SDC in OpenSTA, a timer that an integration team may have, with the delivered
 # netlist and parasitics and the kit's libraries at SS, TT and FF. The check mounts an empty

@@ -34,6 +34,24 @@ def gds_digest(path):
     return digest.hexdigest()
 
 
+def spef_digest(path):
+    """SHA-256 of a SPEF without its *DATE header line, which the extraction writes on each run."""
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for line in file:
+            if not line.startswith(b"*DATE"):
+                digest.update(line)
+    return digest.hexdigest()
+
+
+# Digest of each kind of 'content' line, by the date that it leaves out
+CONTENT_DIGESTS = {"gds-content": gds_digest, "spef-content": spef_digest}
+
+
+def content_kind(path):
+    return "spef-content" if path.endswith(".spef") else "gds-content"
+
+
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as file:
@@ -44,13 +62,14 @@ def sha256(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--digest", help="print the date-free digest of this GDS and stop")
+    parser.add_argument("--digest", help="print the date-free digest of this GDS or SPEF and stop")
     parser.add_argument("handoff", nargs="?", help="hand-off folder")
-    parser.add_argument("reference", nargs="?", help="the earlier release's checksums, with a 'gds-content' line")
+    parser.add_argument("reference", nargs="?", help="the earlier release's checksums, with 'gds-content' and 'spef-content' lines")
     parser.add_argument("--skip", nargs="*", default=["COMMIT.txt", "SHA256SUMS"], help="files that name the commit")
     args = parser.parse_args()
     if args.digest:
-        print(f"{gds_digest(args.digest)}  gds-content {os.path.basename(args.digest)}")
+        kind = content_kind(args.digest)
+        print(f"{CONTENT_DIGESTS[kind](args.digest)}  {kind} {os.path.basename(args.digest)}")
         return 0
     if not args.handoff or not args.reference:
         parser.error("give the hand-off folder and the reference checksums")
@@ -64,8 +83,8 @@ def main():
         words = line.split()
         if len(words) == 2:
             expected[words[1]] = words[0]
-        elif len(words) == 3 and words[1] == "gds-content":
-            content[words[2]] = words[0]
+        elif len(words) == 3 and words[1] in CONTENT_DIGESTS:
+            content[words[2]] = (words[1], words[0])
         else:
             print(f"MISS {args.reference}:{number} can't be read: {line.strip()}")
             return 1
@@ -84,8 +103,8 @@ def main():
         if sha256(path) == expected[name]:
             print(f"handoff_compare: {name} equal")
             same += 1
-        elif name in content and gds_digest(path) == content[name]:
-            print(f"handoff_compare: {name} equal but for the stream's dates")
+        elif name in content and CONTENT_DIGESTS[content[name][0]](path) == content[name][1]:
+            print(f"handoff_compare: {name} equal but for the {'stream' if content[name][0] == 'gds-content' else 'header'}'s dates")
             same += 1
         else:
             print(f"MISS {name} differs")

@@ -54,7 +54,7 @@ POWER_JOBS ?= 3
 LEAKAGE_MAX_MW_workload := 0.4524
 LEAKAGE_MAX_MW_idle := 0.5590
 
-# SPEF for the clock run: the final stage's own extraction, else none and an estimate from placement
+# SPEF for the clock run: the final stage's extraction, else none and an estimate from placement
 CLOCK_SPEF ?= $(if $(filter final,$(METRICS_STAGE)),$(BUILD)/final/$(DESIGN).spef)
 POWER_DIR ?= $(METRICS_DIR)/power
 FLOORPLAN_DEF ?= $(BUILD)/floorplan/$(DESIGN).def
