@@ -6,7 +6,7 @@ BILBY-M2L is delivered as one hard macro that you place 64 times, in eight rows 
 Deliverables
 ------------
 
-Release 3.3 delivers the layout of release 3.2 unchanged. Every file of its hand-off equals release 3.2's, and the GDS does once the stream's dates are zeroed (run r32). What it adds is the check of the seam that two abutted engines form and the sign-off's DRC over more of the die (see Abutment seam). Release 3.2 has the RTL and the function of release 3.1, and its standard cells leak about half as much at SS (see Power). It runs a pair in exactly 8 cycles per unit of rank at every rank from 10 to 32, and it reads its factors in the bank word format of release 3.0 (see Resets and row-level rules). ``make seq-equiv`` finds all 16 modules equal in text to those of release 3.2 (run r32), as it found them equal to release 3.1's in run r29. The layout has new cells. Before routing, every LVT cell whose paths keep 48 ps of setup slack on the global routes was swapped to its RVT twin, most flops and much of the logic among them, and the layout of run r29 holds 30,545 RVT cells. The clock tree, the clock gates, the memory clock buffers, the spares and the scan enable tree kept their cells, and the ECO stage repairs setup at 800 ps to 19 ps. The release keeps the macro places of release 3.1 and the outline, the pin places and layers and the M9 supply straps of releases 1.2 to 3.1, so it drops into the array's floorplan unchanged. The one layout is signed off at two clock grades, and you choose the grade by the constraints that you time it with.
+Release 3.4 delivers the layout of releases 3.2 and 3.3 unchanged. Its parasitics are the extraction of the final layout with the platform's via resistances, the kind of extraction that the sign-off and the ECO stage time, and its timing views, SDCs and the figures of this page that rest on the parasitics were written and measured from that SPEF (run r34). Its GDS, abstract, netlist and scan description equal those of release 3.2. Release 3.3 added the check of the seam that two abutted engines form and the sign-off's DRC over more of the die (see Abutment seam). Release 3.2 has the RTL and the function of release 3.1, and its standard cells leak about half as much at SS (see Power). It runs a pair in exactly 8 cycles per unit of rank at every rank from 10 to 32, and it reads its factors in the bank word format of release 3.0 (see Resets and row-level rules). ``make seq-equiv`` finds all 16 modules equal in text to those of release 3.2 (run r32), as it found them equal to release 3.1's in run r29. The layout has new cells. Before routing, every LVT cell whose paths keep 48 ps of setup slack on the global routes was swapped to its RVT twin, most flops and much of the logic among them, and the layout of run r29 holds 30,545 RVT cells. The clock tree, the clock gates, the memory clock buffers, the spares and the scan enable tree kept their cells, and the ECO stage repairs setup at 800 ps to 19 ps. The release keeps the macro places of release 3.1 and the outline, the pin places and layers and the M9 supply straps of releases 1.2 to 3.1, so it drops into the array's floorplan unchanged. The one layout is signed off at two clock grades, and you choose the grade by the constraints that you time it with.
 
 .. list-table:: Sign-off of release 3.2 (run r29)
    :header-rows: 1
@@ -27,13 +27,15 @@ Release 3.3 delivers the layout of release 3.2 unchanged. Every file of its hand
      - +6.5 ps
      - SIGNOFF PASS, 28 checks
 
-``make handoff`` collects the views of release 3.3 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. Release 3.3 is commit f0d64ea, and release 3.2 commit f882e12. The figures on this page are those of run r29, the development run of their layout, unless a figure names another run. Every layout stage of the run's hand-off found its inputs unchanged.
+``make handoff`` collects the views of release 3.4 into ``build/handoff/`` and builds any that are missing first. They all come from the routed layout in ``build/final``. The target stops if a file is missing or empty, or if the timing views, the abstract and the SDC were not written from that layout. Release 3.4 is commit 39fff82, release 3.3 commit f0d64ea and release 3.2 commit f882e12. The figures on this page are those of run r29, the development run of their layout, unless a figure names another run. Every layout stage of the run's hand-off found its inputs unchanged.
 
 Run r29 passed the sign-off at both levels with 28 checks each, the lock among them. The run recorded its figures, so the record comparison did not apply. Of the 19 own checks of ``make signoff-own``, 18 passed on the same layout. They are ``make flowcheck``, ``make xcheck``, ``make views``, ``make views-check``, ``make abut``, ``make pins-check``, ``make views-handoff``, ``make handoff-sdc-check``, ``make seq-equiv`` and ``make metrics`` (power at both grades, cell census, clock latency, gated and SLVT shares, utilization and scan shift), with their self-tests and ``make rule4-selftest``.
 
 ``make metrics-selftest`` failed in run r29 because of a weakness in the self-test, not in the layout. Its planted SLVT fault turned every second LVT cell into SLVT, and with most cells now RVT that gave 20.43% SLVT cells, under the limit of 35%, so the SLVT share check passed the planted layout. Commit f882e12 plants SLVT in every second LVT or RVT cell and changes no input of the layout, and with it the self-test passed on the same layout. In run r30 a clean clone of commit f882e12 rebuilt the same layout (the same input hash), passed both levels with 29 checks, the lock and the record among them, and ``--release``, and passed all 19 own checks. ``make handoff`` then delivered the views from a clean tree.
 
 In run r32 a clean clone of commit f0d64ea rebuilt the same layout again, passed both levels with 29 checks and ``--release``, and passed all 22 own checks, the seam checks among them. ``make handoff-compare`` found the 15 files of its hand-off equal to those of release 3.2, the GDS once the stream's dates of release 3.2's file are zeroed.
+
+In run r34 a clean clone of commit 39fff82 rebuilt the same layout, passed both levels with 29 checks and ``--release``, and passed all 24 own checks. Among them, ``make spef-check`` extracts the final DEF afresh with the platform's via resistances and found the final stage's SPEF, the views' source and the hand-off's SPEF equal to it. ``make handoff-compare`` found the hand-off equal to that of run r33, the SPEF without its date line. The GDS, abstract, netlist and scan description equal release 3.2's, and the SPEF, the six Liberty views and the four SDCs differ.
 
 The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with the pin plan ``constraints/bilby_m2l_pins.csv``, which was written from the abstract of release 1.2, and passes on all 824 pins and the outline (run r29).
 
@@ -60,7 +62,7 @@ The abstract keeps the pins of release 1.2. ``make pins-check`` compares it with
      - the final layout database
    * - Parasitics
      - ``bilby_m2l.spef``
-     - extraction of the final layout
+     - extraction of the final layout with the platform's via resistances (``flow/extract.tcl``), from which the timing views and the SDCs' reference pins are taken
    * - Constraints at 1.125 GHz (core_clk 889 ps)
      - ``bilby_m2l_func.sdc``, ``bilby_m2l_shift.sdc``
      - ``flow/handoff_sdc.tcl``, from the constraints of ``constraints/`` and the routed netlist
@@ -81,44 +83,44 @@ Each SDC stands alone. It holds plain constraint commands with every value worke
 
 The reference pins are names of the delivered netlist, so the SDC times the block from ``bilby_m2l.v`` and ``bilby_m2l.spef``. Where you time the engine from its Liberty views, take the budgets of the SDC against your own clock arrival at the engine, as the Clocks section describes.
 
-.. list-table:: Reference pins of the delivered SDC (run r29)
+.. list-table:: Reference pins of the delivered SDC (run r34)
    :header-rows: 1
 
    * - Clock
      - Reference pin, every grade and mode
      - Largest distance from the mean arrival at SS, TT and FF
    * - core_clk
-     - ``u_factor_loader.g_forward[3].west_slice[35]$_DFF_P_/CLK``
-     - 0.11 ps
+     - ``u_factor_loader.g_forward[3].west_slice[3]$_DFF_P_/CLK``
+     - 0.12 ps
    * - cfg_clk
-     - ``u_control_port.hold_write$_DFF_P_/CLK``
-     - 0.41 ps
+     - ``u_control_port.ctl_rdata[21]$_SDFF_PP0_/CLK``
+     - 0.43 ps
 
 ``make handoff-sdc`` writes the four files. An OpenROAD session reads the routed netlist and its parasitics at the three corners with the block's constraints and records every constraint command as it is called. A second session reads the written file back, and the timer's own listing of the constraints must equal that of the source, port delays and reference pins included. The comments of the source, the reasons for the case analysis and the exceptions among them, are carried over.
 
 ``make handoff-sdc-check`` loads each delivered SDC in OpenSTA with the delivered netlist and SPEF and the kit's libraries at SS, TT and FF. An empty folder is mounted over the sign-off installation for that session alone, and the session stops unless it finds that folder empty. The check fails on an error, on a warning other than those of the kit's libraries and of the physical cells that have no timing view, on any item that ``check_setup`` lists (unconstrained ends among them), on a negative slack, on a missing file and when the session cannot run. It also fails on a command that is not a plain constraint or that names a file.
 
-.. list-table:: Worst slack with the delivered SDC in OpenSTA, ps (run r29, ``make handoff-sdc-check``)
+.. list-table:: Worst slack with the delivered SDC in OpenSTA, ps (run r34, ``make handoff-sdc-check``)
    :header-rows: 1
 
    * - SDC
      - Setup at SS
      - Hold at FF
    * - ``bilby_m2l_1250_func.sdc``
-     - +15.5
-     - +2.1
+     - +19.9
+     - +5.4
    * - ``bilby_m2l_func.sdc``
-     - +75.5
-     - +2.1
+     - +70.2
+     - +5.4
    * - ``bilby_m2l_1250_shift.sdc`` and ``bilby_m2l_shift.sdc``
-     - +4015.6
-     - +2.1
+     - +4024.6
+     - +5.4
 
-These figures differ from those of the sign-off (+19.9, +70.3 and +6.5 ps), which extracts the layout again and picks the reference pin at each corner separately. The worst hold end is ``u_charge_queue.g_entry[0].first``, reached from ``chg_first``, whose hold slack moves with the early clock arrival at the reference pin.
+The sign-off reads +19.9, +70.3 and +6.5 ps on the same kind of extraction. It picks the reference pin at each corner separately, while the delivered SDC keeps one pin for all three corners. The worst hold end is ``u_charge_queue.g_entry[0].first``, reached from ``chg_first``, whose hold slack moves with the early clock arrival at the reference pin.
 
 In shift mode OpenSTA loses the rising clock edge behind every clock gate if it reads the kit's sequential libraries unchanged. ``scan_en`` at 1 decides the ``when`` condition ``(ENA) + (!ENA * SE)`` of the gate's conditional clock arc, and the timer then turns off the gate's unconditional arc, the only one with a rising edge. The sign-off and ``make handoff-sdc-check`` read copies of those libraries with that condition removed from the ten clock gate arcs of each file. Do the same when you time shift mode in OpenSTA, or the ends behind the clock gates are left unconstrained. That count was taken on the release 2.0 layout only (18,724 ends) and was not repeated on later releases.
 
-``make handoff-sdc-selftest`` shows the check failing on the functional SDC of release 2.0, which stops at ``source /opt/signoff/sdc.tcl`` because the file cannot be read in the session, on a copy without the port delays of ``res_ready``, on one whose core_clk reference pin is not in the netlist, on a missing SPEF and with no timer. It also shows the read-back comparison of ``make handoff-sdc`` failing on the copy without the port delays of ``res_ready``. The writer wraps the reference pins of release 3.2 onto the next line, and the script of the self-test that renames the core_clk reference pin allows for that. It passed on the files of run r29.
+``make handoff-sdc-selftest`` shows the check failing on the functional SDC of release 2.0, which stops at ``source /opt/signoff/sdc.tcl`` because the file cannot be read in the session, on a copy without the port delays of ``res_ready``, on one whose core_clk reference pin is not in the netlist, on a missing SPEF and with no timer. It also shows the read-back comparison of ``make handoff-sdc`` failing on the copy without the port delays of ``res_ready``. The writer wraps the reference pins of release 3.2 onto the next line, and the script of the self-test that renames the core_clk reference pin allows for that. It passed on the files of run r34.
 
 The memories are the platform's fakeram7 macros. Their Liberty has a typical corner only, so every figure that rests on it, the memory read and hold times among them, is an estimate.
 
@@ -215,9 +217,9 @@ There is one Liberty view for each mode and corner. Each view was written in a s
 
 The functional views serve both grades, because their arcs do not depend on the period. Time them with your own core_clk period, 800 ps or 889 ps, and with the port budgets of the grade's SDC.
 
-``make views-check`` times each view as the extracted block is timed, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps.
+``make views-check`` times each view as the extracted block is timed, on the delivered SPEF, in the same mode and at the same corner, and compares every port's setup and hold slack, clock-to-output arrival and the clock insertion, as written and again with driven inputs and a smaller load. Every item must agree within 10 ps.
 
-.. list-table:: Worst difference between view and extracted block, ps (run r29 layout and views)
+.. list-table:: Worst difference between view and extracted block, ps (run r34, the layout of run r29)
    :header-rows: 1
 
    * - View
@@ -226,35 +228,35 @@ The functional views serve both grades, because their arcs do not depend on the 
      - Clock to output
      - Insertion
    * - func SS
-     - 2.86
-     - 0.41
-     - -0.78
-     - -0.69
+     - 2.83
+     - 0.44
+     - -0.81
+     - -0.62
    * - func TT
-     - 2.77
-     - 0.41
-     - -0.62
-     - -0.73
+     - 2.75
+     - 0.42
+     - -0.64
+     - -0.77
    * - func FF
-     - 2.75
-     - 0.33
-     - -0.58
-     - -0.58
+     - 2.72
+     - 0.30
+     - -0.63
+     - -0.52
    * - shift SS
-     - 2.86
-     - 0.41
-     - -0.78
-     - -0.94
+     - 2.83
+     - 0.44
+     - -0.81
+     - -0.89
    * - shift TT
-     - 2.77
-     - 0.41
-     - -0.62
-     - -0.73
+     - 2.76
+     - 0.42
+     - -0.64
+     - -0.77
    * - shift FF
-     - 2.75
-     - 0.33
-     - -0.58
-     - -0.71
+     - 2.72
+     - 0.30
+     - -0.63
+     - -0.67
 
 Each view has 6,568 items. ``make views-selftest`` shows the check failing on a functional view with one clock-to-output arc 20 ps slower, on a shift view with a ``scan_in`` setup 20 ps longer and on one with a ``scan_out`` clock-to-output 20 ps slower. The view writer itself fails on a view without clock arcs, and on a shift view in which ``scan_en`` has no setup or hold arc.
 
@@ -263,9 +265,9 @@ Clocks
 
 In functional mode core_clk runs at 800 ps at the 1.25 GHz grade (level ``bilby_m2l_1250``) and at 889 ps at the 1.125 GHz grade (level ``bilby_m2l``), and cfg_clk runs at 4 ns at both. They are asynchronous to each other. Both run at 10 ns in shift mode. The port budgets of the timing views count from the mean clock arrival at the engine's registers, because the accelerator balances its clock tree at the engines. Balance your tree to the core_clk pin with the insertion delay that the Liberty views carry, and the budgets of the interface hold between abutted engines.
 
-The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 241.6 ps on average and 259.0 ps at most, with 35.9 ps of skew, and the clock pins of the memories are reached 36.9 to 44.2 ps ahead of the mean register arrival (run r29, ``make clock-latency``).
+The views carry the engine's own clock insertion as clock tree arcs on the clock pins, the same in both modes. The figures below are for a rising edge with no transition at the pin and without derates. With the derates of the constraints, the insertion from the core_clk pin to the registers at SS is 241.5 ps on average and 258.3 ps at most, with 34.0 ps of skew, and the clock pins of the memories are reached 35.1 to 41.7 ps ahead of the mean register arrival (run r34, ``make clock-latency`` on the delivered SPEF).
 
-.. list-table:: Clock insertion in the views, ps (run r29 layout and views)
+.. list-table:: Clock insertion in the views, ps (run r34, the layout of run r29)
    :header-rows: 1
 
    * - Corner
@@ -274,24 +276,24 @@ The views carry the engine's own clock insertion as clock tree arcs on the clock
      - cfg_clk earliest
      - cfg_clk latest
    * - SS
-     - 163.8
-     - 231.0
-     - 97.5
-     - 112.2
+     - 166.8
+     - 230.6
+     - 98.3
+     - 113.0
    * - TT
-     - 124.6
-     - 174.2
-     - 74.9
-     - 87.5
+     - 126.1
+     - 177.5
+     - 75.7
+     - 88.4
    * - FF
-     - 101.6
-     - 144.6
-     - 61.5
-     - 73.4
+     - 103.0
+     - 148.8
+     - 62.3
+     - 74.4
 
 The factor stream crosses two engines and the gap between them in one cycle, so each engine's west input and east output budget is 55% of the period, which is 440 ps at 800 ps and 489 ps at 889 ps. ``make abut`` times two abutted engines from the functional views alone at both periods, and every one of the 267 links meets setup and hold.
 
-.. list-table:: Worst slack of two abutted engines over the 267 links, ps (run r29, ``make abut``)
+.. list-table:: Worst slack of two abutted engines over the 267 links, ps (run r34, ``make abut``)
    :header-rows: 1
 
    * - core_clk
@@ -300,22 +302,22 @@ The factor stream crosses two engines and the gap between them in one cycle, so 
      - Setup at FF
      - Hold at FF
    * - 800 ps
-     - +279.9
-     - +199.1
-     - +513.7
-     - +103.3
+     - +282.8
+     - +193.3
+     - +512.3
+     - +101.2
    * - 889 ps
-     - +368.9
-     - +199.1
-     - +602.7
-     - +103.3
+     - +371.8
+     - +193.3
+     - +601.3
+     - +101.2
 
 Resets and row-level rules
 --------------------------
 
 Each domain has its own active-low reset, asserted asynchronously and released inside the engine. Hold ``core_rst_n`` low for at least 8 core_clk cycles and ``cfg_rst_n`` for at least 8 cfg_clk cycles. A core reset clears the forward path of the factor stream and both factor buffers, so reset the core of every engine of a row together with the row scheduler. After a row reset, the row scheduler sends no factor beat before the fourth rising edge of core_clk after ``core_rst_n`` rises, which is two cycles after a two-stage reset synchronizer of its own releases. A cfg reset alone leaves the core and its registers as they are.
 
-In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 530.5 ps for ``core_rst_n`` and 319.0 ps for ``cfg_rst_n`` at SS (run r29 layout and views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
+In functional mode each reset input is timed into its reset synchronizer, and the functional views give it one setup arc, for the releasing edge, and no hold arc. In shift mode the synchronizers pass the reset inputs straight to the registers, so the shift views give setup arcs for both edges, at most 521.0 ps for ``core_rst_n`` and 313.1 ps for ``cfg_rst_n`` at SS (run r34 views). The block's constraints bound each reset to one period of its domain and drop its hold check. Constrain the reset nets of your design in the same way, because Liberty has no arc for such a bound.
 
 The row scheduler sends each offset as 263 beats with the header last and at least 16 cycles between the six scale beats. It counts the ``res_free`` credits of all eight engines of its row before it loads a buffer again. An engine that has no pair for an offset must still be sent a release-only descriptor, or the row never gets its credit.
 
@@ -334,7 +336,7 @@ The chains are stitched once the clock tree is built. Each core_clk chain takes 
 
 ``scan_en`` reaches every scan flop and every clock gate, 11,626 pins in all, through a buffer tree of six levels inside the engine: a buffer at the pin, one in the middle of the core, and then 3, 14, 81 and 485 buffers (run r29). The buffer in the middle drives at most 3 buffers, the next three levels at most 6 each and each leaf buffer at most 24 pins. Its insertion delay at SS was 324.4 ps at placement, so its setup time in the shift views is large. The figures below are the worst of rise and fall and of all chains, read at the first point of each table (no transition at the pins and no load). A negative setup time means that the pin may change after the clock edge at the clock pin.
 
-.. list-table:: Scan pins in the shift views, ps (run r29 layout and views)
+.. list-table:: Scan pins in the shift views, ps (run r34, the layout of run r29)
    :header-rows: 1
 
    * - Arc
@@ -342,43 +344,43 @@ The chains are stitched once the clock tree is built. Each core_clk chain takes 
      - TT
      - FF
    * - ``scan_en`` setup to core_clk
-     - 281.1
-     - 209.9
-     - 173.2
+     - 274.3
+     - 205.5
+     - 170.0
    * - ``scan_en`` hold to core_clk
-     - 46.0
-     - 36.7
-     - 35.6
+     - 48.0
+     - 39.1
+     - 37.6
    * - ``scan_en`` setup to cfg_clk
-     - 297.6
-     - 221.1
-     - 181.7
+     - 290.8
+     - 216.2
+     - 178.1
    * - ``scan_en`` hold to cfg_clk
-     - -77.4
-     - -54.7
-     - -39.6
+     - -73.1
+     - -51.2
+     - -36.6
    * - ``scan_in`` setup, chains 0 to 14
-     - 41.7
-     - 9.3
-     - -8.3
+     - 40.0
+     - 7.6
+     - -9.6
    * - ``scan_in`` hold, chains 0 to 14
-     - 143.8
-     - 106.6
-     - 91.7
+     - 149.9
+     - 112.7
+     - 94.6
    * - ``scan_in[15]`` setup and hold
-     - 57.7 and 32.0
-     - 26.2 and 29.9
-     - 8.6 and 27.3
+     - 53.0 and 35.4
+     - 23.1 and 32.4
+     - 6.3 and 29.2
    * - ``scan_out`` clock to output, chains 0 to 14, earliest and latest
-     - 311.8 and 451.3
-     - 226.0 and 319.0
-     - 177.6 and 244.7
+     - 310.2 and 448.5
+     - 225.4 and 317.7
+     - 177.5 and 244.2
    * - ``scan_out[15]`` clock to output, earliest and latest
-     - 250.2 and 260.2
-     - 175.7 and 182.1
-     - 132.7 and 136.9
+     - 247.5 and 258.0
+     - 174.7 and 181.1
+     - 132.3 and 136.6
 
-If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time at FF by 85.9 ps on the core_clk chains and by 105.4 ps on chain 15, before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
+If you join ``scan_out`` of one engine to ``scan_in`` of the next on the same clock, the earliest clock-to-output exceeds the largest hold time at FF by 83.0 ps on the core_clk chains and by 103.1 ps on chain 15, before your wire and your clock skew between the two engines are counted. No check of this project times such a connection. Time it at the top from the shift views.
 
 Spare cells
 -----------

@@ -33,6 +33,18 @@ BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator, de
    * - 3.3
      - f0d64ea
      - the layout of release 3.2 unchanged, checked at the seam of two abutted engines and by the sign-off's DRC over 222 of the die's 378 windows; the GDS streams without dates
+   * - 3.4
+     - 39fff82
+     - the layout of release 3.2 unchanged, with the SPEF, timing views and SDCs from the final layout's extraction with the platform's via resistances
+
+Release 3.4
+-----------
+
+Up to release 3.3 the final stage extracted the finished layout with the router's own extraction, which gives vias no resistance, while the sign-off and the ECO stage extract with the platform's via resistances (``flow/extract.tcl``). That SPEF was delivered, the timing views were written from it, and the match of the views with the extracted block, the abutted pair, the delivered SDC in OpenSTA and the clock latency were measured on it. The final stage now extracts with ``flow/extract.tcl``, and ``make spef-check``, a new own check, fails unless the final stage's SPEF, the views' source and the hand-off's SPEF equal a fresh extraction of the final DEF. It failed on all three on the flow of release 3.3 and fails on the router's extraction of the same DEF (run r33).
+
+The layout, netlist, abstract and scan description are those of release 3.2. On the new parasitics the views match the extracted block within 2.83 ps (2.86 before), the delivered SDC reads setup +19.9 ps at 800 ps and +70.2 ps at 889 ps with hold +5.4 ps in OpenSTA (+15.5, +75.5 and +2.1 before), and two abutted engines keep +101.2 ps of hold at FF and +282.8 ps of setup at SS at 800 ps (runs r33 and r34). The delivered SDC counts core_clk from ``u_factor_loader.g_forward[3].west_slice[3]$_DFF_P_/CLK`` and cfg_clk from ``u_control_port.ctl_rdata[21]$_SDFF_PP0_/CLK``, the registers nearest the mean arrival on the new extraction. ``make handoff-compare`` now holds the hand-off to run r33's checksums and takes a SPEF without its date line.
+
+Release 3.4 is built from commit 39fff82. In run r34 a clean clone of that commit, with the lock folder beside it and an empty build folder and HOME, ran ``make signoff`` in 131 minutes. Both levels gave SIGNOFF PASS with 29 checks, the lock and the record among them, and all 24 own checks passed. ``signoff run --release`` then passed on both configurations, ``make handoff`` delivered the views from a clean tree, and ``make handoff-compare`` found them equal to run r33's.
 
 Release 3.3
 -----------

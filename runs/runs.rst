@@ -336,3 +336,23 @@ Each row is one run of the flow that decided something. Slack is at SS in func u
      - 0
      - as r29
      - ``r32_release.rst``
+   * - r33
+     - f4b87d5, then fe6feea (layout of r29)
+     - final stage again with the extraction with via resistances; spef-check fails on the router's extraction and passes after; views, abutted pair and delivered SDC re-timed
+     - as r29
+     - 0
+     - as r29; delivered SDC +5.4 (FF)
+     - as r29
+     - as r29
+     - as r29
+     - ``r33_final_extraction.rst``
+   * - r34
+     - 39fff82, clean clone
+     - make signoff on both levels (24 own checks) and --release on both, PASS, hand-off equal to r33's
+     - +19.9 (800), +70.3 (889)
+     - 0
+     - +6.5 (FF); delivered SDC +5.4
+     - as r29
+     - 0
+     - as r29
+     - ``r34_release.rst``

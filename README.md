@@ -1,6 +1,6 @@
 # BILBY-M2L
 
-BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics, hardened as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and signed off on the same layout at 1.125 GHz (889 ps) too. One engine turns a source cell's 64 Chebyshev-node charges into a target cell's 64 local-expansion contributions through a factorization of rank up to 32, with 16 MAC lanes, eight factor banks in two buffers, a charge queue and a register port. From release 3.0 it takes one pair every 8 cycles per unit of rank at every rank from 10 to 32. The accelerator places it 64 times, in rows of eight that share one factor stream from west to east. The current release is 3.3, built from commit f0d64ea. It delivers the layout of release 3.2 unchanged, now checked at the seam that two abutted engines form and by the sign-off's DRC over more of the die. The release notes give the history.
+BILBY-M2L is the multipole-to-local translation engine of an FMM accelerator for molecular dynamics, hardened as an ASAP7 macro for 1.25 GHz (800 ps) at the SS corner, and signed off on the same layout at 1.125 GHz (889 ps) too. One engine turns a source cell's 64 Chebyshev-node charges into a target cell's 64 local-expansion contributions through a factorization of rank up to 32, with 16 MAC lanes, eight factor banks in two buffers, a charge queue and a register port. From release 3.0 it takes one pair every 8 cycles per unit of rank at every rank from 10 to 32. The accelerator places it 64 times, in rows of eight that share one factor stream from west to east. The current release is 3.4, built from commit 39fff82. It delivers the layout of releases 3.2 and 3.3 unchanged, with its parasitics, timing views and SDCs taken from the extraction with the platform's via resistances, the kind that the sign-off times. The release notes give the history.
 
 ![Routed layout](doc/layout.png)
 
@@ -8,7 +8,7 @@ The picture is the routed design of run r29: the factor banks of buffer 0 along 
 
 ## Targets and results
 
-Figures are from run r29, the layout of releases 3.2 and 3.3 built from a clean build folder, and from run r31 for the seam and DRC coverage. Power is at TT unless a corner is named. Where a figure does not depend on the clock, it stands once.
+Figures are from run r29, the layout of releases 3.2 to 3.4 built from a clean build folder, from run r31 for the seam and DRC coverage, and from run r34, the release run of 3.4, for the figures that rest on the delivered parasitics: the views, the abutted pair and the delivered SDC. Power is at TT unless a corner is named. Where a figure does not depend on the clock, it stands once.
 
 | Target | Limit | 1.25 GHz (800 ps) | 1.125 GHz (889 ps) | Source |
 |---|---|---|---|---|
@@ -33,9 +33,10 @@ Figures are from run r29, the layout of releases 3.2 and 3.3 built from a clean 
 | Insertion delay and skew of core_clk at SS | 350 ps and 80 ps | 235.1 ps and 34.3 ps (sign-off) | | sign-off `clocks`, `make clock-latency` |
 | SLVT share of cells, with LVT and RVT | 35% | 4.3% (LVT 32.3%, RVT 63.4%) | | flow report, `make slvt-share` |
 | Gated share of flops | 85% | 97.9% | | `make gated-share` |
-| Liberty against extracted timing, func and shift | 10 ps | 2.86 ps at worst | | `make views-check` |
-| Two abutted engines from the views, setup and hold at SS and FF | no negative slack | +279.9 / +199.1 ps at SS, +513.7 / +103.3 ps at FF | +368.9 / +199.1 ps at SS, +602.7 / +103.3 ps at FF | `make abut` |
-| Delivered SDC in OpenSTA without the sign-off installation | loads, no negative slack | setup +15.5 ps, hold +2.1 ps | setup +75.5 ps, hold +2.1 ps | `make handoff-sdc-check` |
+| Delivered SPEF and the views' source | the final layout's extraction with the platform's via resistances | 3 of 3 files equal to a fresh extraction | | `make spef-check` |
+| Liberty against extracted timing, func and shift | 10 ps | 2.83 ps at worst | | `make views-check` |
+| Two abutted engines from the views, setup and hold at SS and FF | no negative slack | +282.8 / +193.3 ps at SS, +512.3 / +101.2 ps at FF | +371.8 / +193.3 ps at SS, +601.3 / +101.2 ps at FF | `make abut` |
+| Delivered SDC in OpenSTA without the sign-off installation | loads, no negative slack | setup +19.9 ps, hold +5.4 ps | setup +70.2 ps, hold +5.4 ps | `make handoff-sdc-check` |
 | Scan chains that shift | 16 of 16 | 11,342 scan flops in 16 chains | | `make flowcheck`, `make scan-shift` |
 | Shapes within spacing of the west and east edges | factor pins meeting their twins, or factor nets facing only their twins | 1,269 shapes on M4 and M6, 534 of them pins, no fault | | `make seam-check` |
 | Markers of two abutted engines along the seam that neither shows alone | none | 0 of 3,784 | | `make seam-drc` |
@@ -51,13 +52,13 @@ The cycles between pairs at every rank from 1 to 32 are listed in the release no
 
 ## Building and testing
 
-The test command is `make ci`. It runs the model's self-test, the lane-count check, sequential equivalence with release 3.2, the sign-off command on the lock, design and testbench of both levels, the flow through placement at 800 ps with its equivalence check, the floorplan check and the early sign-off of `bilby_m2l_1250` (8.5 minutes at 4 threads on a clean clone of commit 667a1c8, beside a release run on 8 more threads).
+The test command is `make ci`. It runs the model's self-test, the lane-count check, sequential equivalence with release 3.2, the sign-off command on the lock, design and testbench of both levels, the flow through placement at 800 ps with its equivalence check, the floorplan check and the early sign-off of `bilby_m2l_1250` (10 minutes at 4 threads on a clean clone of commit 39fff82, beside a release run on 8 more threads).
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, signs the layout off at both levels and runs `make signoff-own`, the 22 own checks of what the sign-off command leaves out (85 minutes at 8 threads in run r30, and the seam checks since add two minutes). `make handoff` collects the views in `build/handoff/`. Its SDCs are written flat (`make handoff-sdc`), and `make handoff-sdc-check` times them in OpenSTA without the sign-off installation (integration notes, Deliverables).
+`make signoff` rebuilds every stage from a clean checkout to GDS, signs the layout off at both levels and runs `make signoff-own`, the 24 own checks of what the sign-off command leaves out (85 minutes at 8 threads in run r30, and the seam and SPEF checks since add a few minutes). `make handoff` collects the views in `build/handoff/`. Its SDCs are written flat (`make handoff-sdc`), and `make handoff-sdc-check` times them in OpenSTA without the sign-off installation (integration notes, Deliverables).
 
-`make seam-check` and `make seam-drc` check the seam that two abutted engines form, and run among the own checks (integration notes, Abutment seam). `make -j3 drc-die` runs the sign-off's DRC with ten more seeds and maps the windows that they drew, and `make handoff-compare` holds the hand-off to release 3.2's checksums.
+`make seam-check` and `make seam-drc` check the seam that two abutted engines form, and run among the own checks (integration notes, Abutment seam). `make -j3 drc-die` runs the sign-off's DRC with ten more seeds and maps the windows that they drew, and `make handoff-compare` holds the hand-off to the checksums of run r33. `make spef-check` extracts the final DEF afresh and fails unless the final stage's SPEF, the views' source and the hand-off's SPEF equal that extraction.
 
-Every stage reads the 800 ps constraints, and a layout stage reruns only when the content of its inputs changes. The ECO stage (`flow/eco.tcl`) repairs what misses on the sign-off's extraction (`flow/extract.tcl`) and lists its changes in `build/eco/reports/eco.rpt`. `make timing-ends` sorts setup ends into path classes and reports the worst path of each, and `make idle-power` runs the workload and the idle run at SS, TT and FF at both clocks and splits the standard cells' leakage by threshold voltage and class.
+Every stage reads the 800 ps constraints, and a layout stage reruns only when the content of its inputs changes. The ECO stage (`flow/eco.tcl`) repairs what misses on the sign-off's extraction (`flow/extract.tcl`) and lists its changes in `build/eco/reports/eco.rpt`, and the final stage extracts the finished layout with the same script into the SPEF that the views and the hand-off take. `make timing-ends` sorts setup ends into path classes and reports the worst path of each, and `make idle-power` runs the workload and the idle run at SS, TT and FF at both clocks and splits the standard cells' leakage by threshold voltage and class.
 
 The project needs the installed sign-off command `signoff`, which judges every check of the release, and the tools named in `tools/`, with OpenROAD, Yosys, Verilator and KLayout. `.ci/run` installs the system packages that it uses.
 
@@ -80,7 +81,7 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - The static drop at 1.25 GHz is 1.71% of 1.8%, with the memories at the locked estimate of 3.34 mW each (integration notes, Power).
 - Only 16 lanes elaborate (block plan, Lanes and schedule).
 - The fakeram7 memories' timing, power and drop are estimates, and LVS takes them as black boxes (integration notes, Deliverables). Their power at SS and FF is the TT estimate (integration notes, Power).
-- Hold at FF is +6.5 ps in the block alone and may read a few ps less in a top timed flat (run r05). The delivered SDC reads +2.1 ps of hold in OpenSTA, and +15.5 ps of setup at 800 ps (integration notes, Deliverables).
+- Hold at FF is +6.5 ps in the block alone and may read a few ps less in a top timed flat (run r05). The delivered SDC reads +5.4 ps of hold in OpenSTA, and +19.9 ps of setup at 800 ps (integration notes, Deliverables). That check and `make handoff-sdc` read the SPEF once for all three corners, which the sign-off command's notes say can leave hold at the fast corner a few ps off; reading it for each corner was not tried.
 - OpenSTA with the kit's libraries unchanged leaves the ends behind the clock gates unconstrained in shift mode (integration notes, Deliverables).
 - The sign-off RTL check settles 876 of 36,672 compare points by random cycles, not by proof (run r29; run r10 describes such points).
 - `make seq-equiv` finds every module equal to release 3.1 in text, so this release needed no proof; where it proves a changed module, it leaves clock crossings unchecked (release notes, Checks of the release).
@@ -90,7 +91,7 @@ The project needs the installed sign-off command `signoff`, which judges every c
 - FWD_OFF on any engine but the east-most hangs the row without an error bit (interface specification, Forward-off control). The bench does not see the cycle of a CONTROL write (release notes, Release 1.2).
 - Two mutants survive, the sigma queue's write of its second entry and the reset of `mac_last`, judged equivalent by reasoning (runs r05 and r10).
 - `scan_mode` must not change while a reset is asserted (release notes, Release 1.0).
-- Shift hold from chain to chain between abutted engines is only estimated, 85.9 ps at FF on the core_clk chains and 105.4 ps on chain 15 (run r29), and no check of this project times it (integration notes, Scan).
+- Shift hold from chain to chain between abutted engines is only estimated, 83.0 ps at FF on the core_clk chains and 103.1 ps on chain 15 (run r34), and no check of this project times it (integration notes, Scan).
 - M9 signal routing over the abstract's openings is not checked (run r13).
 - The router kept off the first and last M3, M5 and M7 tracks, which reach the seam, for a reason that was not found out, so the edges hold no blockage and `make seam-check` and `make seam-drc` hold each layout to the seam instead (run r31).
 - The sign-off's DRC drew 222 of the die's 378 windows of this layout in 11 runs, and the other 156, mostly over the memories and along the edges, were never checked by it (run r31).
